@@ -1,0 +1,381 @@
+Mesarthim-TSDF interface
+========================
+
+Mesarthim-TSDF takes range points and configuration packets on one 128-bit
+stream, folds them into a hashed map of 8x8x8-voxel blocks spread over four
+slices, and lets the SoC's DMA page blocks in and out. This document gives
+everything that is visible at the ports, bit for bit, and the outcome
+wherever two requests meet on one address or resource. All ports are
+synchronous to the rising edge of ``clk``. Bit 0 is the least significant
+bit, and a signed field is two's complement.
+
+Ports of tsdf_top
+-----------------
+
+=====================  =====  =====  ==========================================
+Port                   Dir    Width  Use
+=====================  =====  =====  ==========================================
+``clk``                in     1      clock, 1.0 GHz
+``rst_n``              in     1      synchronous reset, active low
+``pt_valid``           in     1      packet valid
+``pt_ready``           out    1      packet accepted when high with pt_valid
+``pt_data``            in     128    packet
+``ev_valid``           out    1      event valid
+``ev_ready``           in     1      event taken when high with ev_valid
+``ev_data``            out    64     event
+``pg_req_valid``       in     1      paging request valid
+``pg_req_ready``       out    1      paging request accepted
+``pg_req_op``          in     2      0 QUERY, 1 READ, 2 EVICT, 3 LOAD
+``pg_req_slice``       in     2      slice number
+``pg_req_slot``        in     5      slot number (ignored by LOAD)
+``pg_wr_valid``        in     1      LOAD data beat valid
+``pg_wr_ready``        out    1      LOAD data beat accepted
+``pg_wr_data``         in     128    LOAD data beat
+``pg_wr_last``         in     1      last beat of a LOAD
+``pg_rd_valid``        out    1      response beat valid
+``pg_rd_ready``        in     1      response beat taken
+``pg_rd_data``         out    128    response beat
+``pg_rd_last``         out    1      last beat of a response
+``pg_rd_status``       out    2      0 OK, 1 EMPTY, 2 PRESENT, 3 FULL
+``pg_rd_retired``      out    32     retired-step count of the slice
+``scan_en``            in     1      scan shift enable
+``scan_in``            in     20     scan chain inputs
+``scan_out``           out    20     scan chain outputs
+=====================  =====  =====  ==========================================
+
+Every stream is valid/ready: a beat moves in a cycle in which both are high.
+A sender holds valid and the beat until it moves. Each output valid is
+driven from a flop, and each input is registered before any logic but the
+ready term. ``pt_``, ``ev_``, ``clk``, ``rst_n`` and ``scan_`` pins sit on
+the west edge, ``pg_`` pins on the north edge.
+
+Scan chains 0 to 3 run through the top's own flops, and chains 4k to 4k+3
+run through slice k (``u_slice0`` to ``u_slice3``), so ``scan_in[4k+4+j]``
+feeds chain j of slice k. In functional mode ``scan_en`` is low and
+``scan_out`` carries no meaning.
+
+Reset
+-----
+
+``rst_n`` resets the whole design, and there is no partial reset. The
+sequence, counted in rising edges of ``clk``:
+
+1. At the first edge at which ``rst_n`` is sampled low, every port flop that
+   drives ``pt_ready``, ``pg_req_ready``, ``pg_wr_ready``, ``ev_valid`` and
+   ``pg_rd_valid`` is cleared, so these outputs are low from that edge on.
+   A beat offered in that cycle or later does not move.
+2. The internal reset stays asserted while ``rst_n`` is low and for 16
+   cycles after the first edge at which it is sampled high, so a one-cycle
+   pulse resets the design as fully as a long one. The internal reset
+   reaches every flop of the top and of the slices at the same depth.
+3. Each slice then clears its hash table, one entry per cycle (128
+   cycles).
+4. The input readies rise together no later than 200 cycles after the
+   first edge at which ``rst_n`` is sampled high. A beat that is valid in
+   the first cycle in which its ready is high moves in that cycle.
+
+A reset empties the map: every slot is free, every table entry empty, the
+configuration returns to its reset values (below), and every packet, step,
+paging request, response and event in flight is lost. Bank contents are
+not cleared by reset, because a block is cleared when it is allocated.
+
+Packets on pt_data
+------------------
+
+Bits 127:124 give the packet type. Other type codes are accepted and
+dropped. Unused bits are ignored.
+
+===========  ====  ==========================================================
+Packet       Type  Fields
+===========  ====  ==========================================================
+POINT        1     x [19:0], y [39:20], z [59:40], signed, in mm
+FRAME_START  2     origin x [19:0], y [39:20], z [59:40] in mm; frame [75:60]
+CONFIG       3     voxel size [9:0] in mm (0 reads as 1); band [24:16] in
+                   1/128 voxel; weight cap [37:32]
+FRAME_END    4     frame [75:60]
+===========  ====  ==========================================================
+
+Reset values: voxel size 50 mm, band 384 (3 voxels), weight cap 63, origin
+(0, 0, 0), frame 0.
+
+A frame is a FRAME_START, the points that follow, and a FRAME_END. The
+frame numbers of FRAME_START and FRAME_END are carried as given and are
+not checked against each other.
+
+Order of processing
+-------------------
+
+Packets are grouped into windows of up to 256 points. A window closes when
+it holds 256 points or when a control packet (any type but POINT) arrives,
+and the control packet becomes the window's trailer. Note that a window
+without a later control packet never closes, so every frame must end with
+FRAME_END.
+
+The points of a closed window are processed in this order:
+
+* a full window of 256 points in the order ``(77 * j) mod 256`` of arrival
+  position, for j = 0, 1, ... 255;
+* a shorter window in arrival order;
+* then the trailer.
+
+This order is the processing order, and every rule below that speaks of
+order means it. A CONFIG applies to the points processed after it. A
+FRAME_START sets the origin and current frame for the points after it.
+
+The ingress holds ``pt_ready`` low on a FRAME_END while four frames are
+outstanding. A frame is outstanding from the acceptance of its FRAME_END
+until its FRAME_DONE event has left ``ev_``.
+
+From point to steps
+-------------------
+
+All arithmetic is on integers. ``>>>`` is an arithmetic shift right.
+
+Voxel position. ``inv = floor(65536 / voxel_size)`` (17 bits). For each
+axis, ``p8 = (p_mm * inv) >>> 8``, kept as a 24-bit two's complement value
+(Q16.8, in 1/256 voxel), so that the integer voxel is ``v = p8 >>> 8`` (16
+bits) and the fraction ``f = p8[7:0]``.
+
+Direction. ``d = p_mm - origin_mm`` per axis (21 bits signed). A point with
+d = (0, 0, 0) makes no steps. Otherwise let ``m = max(|dx|, |dy|, |dz|)``,
+``s = max(0, bitlength(m) - 12)``, and ``a = |d| >> s`` per axis, so that
+every a is below 4096. An axis is active when its a is not zero. The sign
+of an axis is ``sg = -1`` when d < 0, else +1. The dominant axis is the one
+with the largest a, the lowest index (x, y, z) on a tie.
+
+Walk. A walk starts at voxel v and point p8 and moves one voxel per step in
+direction sign ``sigma`` per axis. For each active axis the distance to the
+next boundary in 1/256 voxel is ``b = 256 - f`` when sigma = +1 and ``b = f``
+when sigma = -1. With ``P`` the product of the a of the other active axes
+(1 when there is none), ``T = b * P`` and ``D = 256 * P``. Each step takes
+the active axis with the smallest T (x before y before z on a tie), moves
+the voxel by sigma on that axis and adds D to its T.
+
+The eight steps of a point, in this order:
+
+====  =========================================================
+Step  Voxel
+====  =========================================================
+0     v, the surface voxel
+1..4  a walk of four steps from v with sigma = -sg (toward the sensor)
+5..7  a walk of three steps from v with sigma = +sg (behind the surface)
+====  =========================================================
+
+Distance. For a step voxel u and the dominant axis k,
+``e = (p8_k - (256 * u_k + 128)) * sg_k`` in 1/256 voxel, and the step's
+distance is ``clamp(e >>> 1, -band, +band)``, a 10-bit signed value in
+1/128 voxel. It is positive in front of the surface.
+
+Block key and offset. Per axis ``kb = u[15:3]`` (13 bits) and ``o = u[2:0]``.
+The key is ``{kz, ky, kx}`` (39 bits, kx in bits 12:0) and the offset
+``{oz, oy, ox}`` (9 bits).
+
+Hash. ``h = ((kx * 93) ^ (ky * 159) ^ (kz * 439)) mod 512`` on the low 9
+bits of each key part (the spatial hash of Teschner et al., constants
+reduced modulo 512). The slice is ``h[1:0]`` and the table index
+``h[8:2]``. Note that h[1:0] depends only on the two low bits of each key
+part, so neighbouring blocks along any axis go to different slices.
+
+Steps
+-----
+
+A step is 60 bits on the link to a slice. Bits 59:58 give the kind.
+
+======  ====  ===============================================================
+Kind    Code  Fields
+======  ====  ===============================================================
+UPDATE  0     key [57:19], offset [18:10], distance [9:0]
+CONFIG  1     weight cap [5:0]
+FENCE   2     frame [15:0], from FRAME_END
+FRAME   3     frame [15:0], from FRAME_START
+======  ====  ===============================================================
+
+Each UPDATE goes to the slice of its key. CONFIG, FENCE and FRAME go to all
+four slices. A POINT makes up to eight UPDATE steps, a CONFIG one CONFIG
+step, and FRAME_START and FRAME_END one FRAME and one FENCE step. Each
+slice receives its steps in processing order, and in step order within a
+point. The slice counts every step that passes its lookup stage, of any
+kind and whether applied or dropped, in a 32-bit retired-step count that
+wraps and is cleared by reset.
+
+Map
+---
+
+Voxel and bank word. A voxel is 16 bits: distance [15:6] (signed, 1/128
+voxel) and weight [5:0] (0 means never observed). A block has 64 rows of
+eight voxels along x. Row ``r = 8 * oz + oy`` is one 128-bit bank word,
+with the voxel of offset ox in bits ``16 * ox + 15 : 16 * ox``.
+
+Banks. Row (oy, oz) of the block in slot S lives in bank
+``(oy + 3 * oz) mod 8`` at address ``8 * S + oz``. Neighbouring rows along y
+or z are in different banks.
+
+Update. An UPDATE with distance s on a voxel (d, w), with the current
+weight cap c:
+
+* ``recip[w] = floor((4096 + (w + 1) / 2) / (w + 1))`` with integer
+  division, so recip[0] = 4096 and recip[63] = 64 (13 bits unsigned);
+* ``d' = d + ((s - d) * recip[w] + 2048) >>> 12``;
+* ``w' = min(w + 1, c)``.
+
+The result never leaves the range of d and s, so no clamp is needed. A
+newly allocated block reads as all zeros.
+
+Hash table. Each slice has 128 entries, each empty, occupied (key, slot)
+or a tombstone, and 32 slots. A slot is free or holds one block, with its
+key, table index and last frame (the current frame at its allocation and
+at each later UPDATE). The current frame of a slice is set by FRAME steps
+and is 0 after reset.
+
+Lookup of key K with index h examines entries ``(h + i) mod 128`` for i = 0
+to 7 and stops at the first empty entry or the entry that holds K. The
+insertion position is the first tombstone examined, else the empty entry
+where the search stopped.
+
+An UPDATE whose key is found updates the voxel. Otherwise:
+
+1. with no free slot, the step is dropped with reason NO_SLOT;
+2. with no insertion position, the step is dropped with reason
+   PROBE_LIMIT;
+3. otherwise the lowest-numbered free slot is allocated, its block is
+   cleared to zeros, the entry at the insertion position becomes occupied
+   by (K, slot), and the update is applied.
+
+A dropped step is never retried. CONFIG sets the weight cap for later
+UPDATE steps. FRAME sets the current frame. FENCE ends the frame (see
+Events).
+
+Paging
+------
+
+A request names an operation, a slice and a slot. Requests are served in
+order, and their responses leave ``pg_rd_`` in request order. A request
+takes effect in its slice between two steps, and its response carries that
+slice's retired-step count at that point in ``pg_rd_retired`` on every beat.
+Which two steps is decided by timing, and only that is free. Paging makes
+progress whatever ``ev_ready`` does.
+
+=========  ===============================================  ==============================
+Operation  Effect                                           Response
+=========  ===============================================  ==============================
+QUERY      none                                             one beat, OK
+READ       none; the data is the block as it stands         64 beats, OK; or one beat,
+           where the request takes effect                   EMPTY, for a free slot
+EVICT      the table entry becomes a tombstone and the      64 beats, OK; or one beat,
+           slot is free from that point on; the data is     EMPTY, for a free slot
+           the block as it stood there
+LOAD       see below                                        one beat: OK, PRESENT or FULL
+=========  ===============================================  ==============================
+
+A READ or EVICT response carries rows 0 to 63 in order, one bank word per
+beat. A QUERY beat carries the slot's key [38:0], table index [45:39], last
+frame [61:46] and an allocated bit [63]; a free slot reads as zeros. A
+one-beat EMPTY response has data zero.
+
+LOAD takes its first ``pg_wr_`` beat as the key [38:0] and the next 64 beats
+as rows 0 to 63 of the block, the last of them with ``pg_wr_last``. Beats on
+``pg_wr_`` belong to LOAD requests in request order. Where the LOAD takes
+effect:
+
+1. when the key is found, the response is PRESENT and the 64 rows are
+   discarded;
+2. with no free slot, or with no insertion position, the response is
+   FULL and the rows are discarded;
+3. otherwise the lowest free slot is allocated for the key, the entry is
+   written as for an UPDATE, the 64 rows are written into the block, and
+   the response is OK with the slot in data [4:0]. The slot's last frame
+   is the current frame.
+
+A LOAD takes effect only once its key beat has reached the slice, so the
+slice's steps wait behind it until then.
+
+Where requests meet
+-------------------
+
+* Two steps to one voxel or one bank word take effect in processing order;
+  a later step always reads the earlier result.
+* A step to a new block and the steps behind it: the block is allocated
+  once, and the steps behind it find it.
+* A step and a paging request in one slice: the request takes effect
+  between two steps, and the steps after it see its effect. READ returns
+  the block exactly as the steps before it left it. After EVICT, a step to
+  the evicted key allocates a new block (cleared). After LOAD, a step to
+  the loaded key updates the loaded block.
+* EVICT frees the slot at once, so a later allocation may reuse it while
+  its rows are still being read out; the allocation's effect on the map is
+  as if the readout had finished.
+* Two paging requests take effect in request order, also in different
+  slices.
+* Events of one slice leave in order. Events of different slices in one
+  frame may leave in any order. A frame's FRAME_DONE leaves after every
+  failure event of that frame.
+* A reset cancels every request; its response may be cut off.
+
+Events on ev_data
+-----------------
+
+===========  =======  ========================================================
+Event        [63:62]  Fields
+===========  =======  ========================================================
+FAIL         0        slice [61:60], reason [59] (0 NO_SLOT, 1 PROBE_LIMIT),
+                      frame [58:43], key [38:0]
+FRAME_DONE   1        frame [58:43], dropped failures [15:0] (saturating)
+===========  =======  ========================================================
+
+A dropped UPDATE makes a FAIL event with the slice's current frame, unless
+its key is in the slice's filter. The filter holds the four keys most
+recently reported (or counted as dropped) and is cleared by each FENCE.
+Each slice keeps a queue of eight events (FAIL events and FENCE markers). A
+FAIL enters it only while it holds fewer than four events. Otherwise the
+FAIL is not sent and counts as dropped for the slice's current frame, and
+its key still enters the filter. A FENCE marker always finds room, because
+at most four frames are outstanding.
+
+FRAME_DONE for a FENCE's frame leaves once every slice has passed the FENCE
+and every FAIL event of that frame has left, and carries the sum over the
+slices of the failures dropped in that frame.
+
+Slice ports (tsdf_slice)
+------------------------
+
+Each link is flop to flop with credits. A credit is a one-cycle pulse that
+returns one beat of space. A sender may send while it holds a credit, and
+may spend a credit in the cycle in which it arrives.
+
+==================  ====  =====  ===============================================
+Port                Dir   Width  Use
+==================  ====  =====  ===============================================
+``clk``             in    1      clock
+``rst_n``           in    1      reset from the top, already stretched
+``step_valid``      in    1      step beat
+``step_data``       in    60     step
+``step_credit``     out   1      step queue space (8 credits at reset)
+``pgreq_valid``     in    1      paging request beat
+``pgreq_data``      in    7      {op[1:0], slot[4:0]}
+``pgreq_credit``    out   1      request queue space (2 at reset)
+``pgwr_valid``      in    1      LOAD data beat
+``pgwr_data``       in    128    LOAD key or row
+``pgwr_last``       in    1      last beat of a LOAD
+``pgwr_credit``     out   1      LOAD buffer space (4 at reset)
+``pgrd_valid``      out   1      response beat
+``pgrd_data``       out   128    response beat
+``pgrd_last``       out   1      last beat of a response
+``pgrd_status``     out   2      as pg_rd_status
+``pgrd_retired``    out   32     as pg_rd_retired
+``pgrd_credit``     in    1      top return buffer space (4 at reset)
+``evt_valid``       out   1      event beat
+``evt_data``        out   57     slice event
+``evt_credit``      in    1      top event buffer space (2 at reset)
+``scan_en``         in    1      scan shift enable
+``scan_in``         in    4      scan chain inputs
+``scan_out``        out   4      scan chain outputs
+==================  ====  =====  ===============================================
+
+Slice event (``evt_data``): bit 56 is 0 for FAIL, with reason [55], frame
+[54:39] and key [38:0], and 1 for a FENCE marker, with frame [54:39] and the
+slice's dropped failures of that frame [15:0]. The top adds the slice
+number.
+
+Inside the slice, ``rst_n`` passes exactly two flops before it resets
+anything, and the top drives it so that these flops put the slice's reset
+at the same depth as the top's own.

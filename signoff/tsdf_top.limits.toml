@@ -1,0 +1,80 @@
+# tsdf_top: the fusion engine with four tsdf_slice partitions
+kind = "block"
+kit = "asap7"
+cells = 32000
+
+[limits]
+ir_drop_pct = 2.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+# north edge: paging port, the NoC stop is far
+[[timing.port]]
+name = "pg_*"
+modes = ["func"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+# west edge: point ingress and events, the depth engine is adjacent
+[[timing.port]]
+name = "pt_*"
+modes = ["func"]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.35]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "ev_*"
+modes = ["func"]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.35]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# west edge: clock, reset and test pins
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.35]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# scan shift at 100 MHz: the tester side takes 30% of the period
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[power]
+macro_mw.fakeram_256x128 = 3.0
+
+# sustained workload: voxel updates per 1000 cycles
+[[goal]]
+figure = "bench_updates_per_kcycle"
+min = 3200
+
+# first READ word, idle banks, worst slice
+[[goal]]
+figure = "bench_paging_read_cycles"
+max = 12
