@@ -82,8 +82,8 @@ not cleared by reset, because a block is cleared when it is allocated.
 Packets on pt_data
 ------------------
 
-Bits 127:124 give the packet type. Other type codes are accepted and
-dropped. Unused bits are ignored.
+Bits 127:124 give the packet type. A packet of any other type is accepted
+and dropped, and has no other effect. Unused bits are ignored.
 
 ===========  ====  ==========================================================
 Packet       Type  Fields
@@ -106,7 +106,8 @@ Order of processing
 -------------------
 
 Packets are grouped into windows of up to 256 points. A window closes when
-it holds 256 points or when a control packet (any type but POINT) arrives,
+it holds 256 points or when a control packet (FRAME_START, CONFIG or
+FRAME_END) arrives,
 and the control packet becomes the window's trailer. Note that a window
 without a later control packet never closes, so every frame must end with
 FRAME_END.
@@ -133,7 +134,7 @@ All arithmetic is on integers. ``>>>`` is an arithmetic shift right.
 
 Voxel position. ``inv = floor(65536 / voxel_size)`` (17 bits). For each
 axis, ``p8 = (p_mm * inv) >>> 8``, kept as a 24-bit two's complement value
-(Q16.8, in 1/256 voxel), so that the integer voxel is ``v = p8 >>> 8`` (16
+(Q16.8, in 1/256 voxel, wrapping without saturation), so that the integer voxel is ``v = p8 >>> 8`` (16
 bits) and the fraction ``f = p8[7:0]``.
 
 Direction. ``d = p_mm - origin_mm`` per axis (21 bits signed). A point with
@@ -166,7 +167,9 @@ Distance. For a step voxel u and the dominant axis k,
 distance is ``clamp(e >>> 1, -band, +band)``, a 10-bit signed value in
 1/128 voxel. It is positive in front of the surface.
 
-Block key and offset. Per axis ``kb = u[15:3]`` (13 bits) and ``o = u[2:0]``.
+Block key and offset. A step voxel u wraps to 16 bits on each axis, and its
+distance is computed from the wrapped value. Per axis ``kb = u[15:3]`` (13
+bits) and ``o = u[2:0]``.
 The key is ``{kz, ky, kx}`` (39 bits, kx in bits 12:0) and the offset
 ``{oz, oy, ox}`` (9 bits).
 
@@ -219,12 +222,13 @@ weight cap c:
 * ``w' = min(w + 1, c)``.
 
 The result never leaves the range of d and s, so no clamp is needed. A
-newly allocated block reads as all zeros.
+newly allocated block reads as all zeros. A cap below a voxel's weight
+applies as written, so an UPDATE can lower the weight to the cap.
 
 Hash table. Each slice has 128 entries, each empty, occupied (key, slot)
 or a tombstone, and 32 slots. A slot is free or holds one block, with its
-key, table index and last frame (the current frame at its allocation and
-at each later UPDATE). The current frame of a slice is set by FRAME steps
+key, home index h[8:2] and last frame (the current frame at its
+allocation, at a LOAD and at each later applied UPDATE). The current frame of a slice is set by FRAME steps
 and is 0 after reset.
 
 Lookup of key K with index h examines entries ``(h + i) mod 128`` for i = 0
@@ -268,9 +272,9 @@ LOAD       see below                                        one beat: OK, PRESEN
 =========  ===============================================  ==============================
 
 A READ or EVICT response carries rows 0 to 63 in order, one bank word per
-beat. A QUERY beat carries the slot's key [38:0], table index [45:39], last
+beat. A QUERY beat carries the slot's key [38:0], home index [45:39], last
 frame [61:46] and an allocated bit [63]; a free slot reads as zeros. A
-one-beat EMPTY response has data zero.
+one-beat EMPTY, PRESENT or FULL response has data zero.
 
 LOAD takes its first ``pg_wr_`` beat as the key [38:0] and the next 64 beats
 as rows 0 to 63 of the block, the last of them with ``pg_wr_last``. Beats on
@@ -324,16 +328,19 @@ FRAME_DONE   1        frame [58:43], dropped failures [15:0] (saturating)
 
 A dropped UPDATE makes a FAIL event with the slice's current frame, unless
 its key is in the slice's filter. The filter holds the four keys most
-recently reported (or counted as dropped) and is cleared by each FENCE.
+recently reported (or counted as dropped), first in first out, and is
+cleared by each FENCE. A failure that finds its key in the filter is
+neither reported nor counted, and does not refresh the key.
 Each slice keeps a queue of eight events (FAIL events and FENCE markers). A
 FAIL enters it only while it holds fewer than four events. Otherwise the
 FAIL is not sent and counts as dropped for the slice's current frame, and
 its key still enters the filter. A FENCE marker always finds room, because
 at most four frames are outstanding.
 
-FRAME_DONE for a FENCE's frame leaves once every slice has passed the FENCE
-and every FAIL event of that frame has left, and carries the sum over the
-slices of the failures dropped in that frame.
+FRAME_DONE carries the frame number of the FENCE step. It leaves once every
+slice has passed the FENCE and every FAIL event that a slice queued before
+the FENCE has left, and carries the sum over the slices of the failures
+dropped since each slice's previous FENCE.
 
 Slice ports (tsdf_slice)
 ------------------------

@@ -1,0 +1,178 @@
+Design review
+=============
+
+The architecture plan was reviewed before design work by engineers who had
+no part in it and had only the requirements and the plan. Each finding came
+with a failing case worked through the plan. A second reading of the plan
+and the requirements added S1 to S5. Every finding below changed the plan
+or the specification, and no requirement was eased. The last column names
+the testbench run (``+test=NAME``) or flow run that covers the case.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A raster sensor puts about 25 points in a row into one block, so
+       about 200 steps in a row go to one slice, and lanes fed in strict
+       rotation reach only 1.9 to 2.7 updates per cycle.
+     - high
+     - Two 256-point reorder windows read with stride 77, any free lane
+       takes the next point, and each slice's merge skips points whose
+       mask excludes it. The load study sized the router queues.
+     - load study; ``workload``
+   * - R2
+     - A ray along x puts all eight steps in one bank word, and a read plus
+       a write-back per step gives 0.5 updates per cycle.
+     - high
+     - The update pipeline keeps the open word in a register and writes it
+       back only when the stream moves on.
+     - Murphi pipeline model; ``directed``
+   * - R3
+     - A READ streams rows while later steps update rows not yet read, so
+       the copy matches no state of the map.
+     - medium
+     - READ marks its slot busy like LOAD, and every response carries the
+       retired-step count at which it took effect.
+     - ``paging_traffic``
+   * - R4
+     - A failure of frame f+1 is reported before another slice retires
+       frame f, and the event carries no frame.
+     - medium
+     - Every event carries slice and frame, and FRAME_DONE of f follows
+       every failure of f.
+     - ``overflow``
+   * - R5
+     - At weight 63 the index w+1 wraps to entry 0 of a 64-entry table.
+     - medium
+     - The table is indexed by w and entry w holds 1/(w+1), with format
+       and rounding fixed in the interface specification.
+     - ``directed``
+   * - R6
+     - Three steps for a new block read the table in three cycles before
+       the first one writes it, so the block gets three slots.
+     - high
+     - Only the lookup stage changes the map, and a miss stalls the
+       lookups behind it until probe, table write, cache fill and clear
+       are done.
+     - Murphi map model; ``directed``
+   * - R7
+     - EVICT tombstones a key while a step for it is past the table read,
+       or LOAD inserts a key that a step has just found absent.
+     - high
+     - Paging requests take effect at the lookup stage between two steps,
+       and EVICT waits for the updates already past lookup.
+     - Murphi map model; ``paging_traffic``
+   * - R8
+     - With the shard full and ``ev_ready`` low, a failing step waits for
+       an event credit and holds the slot that an EVICT waits for.
+     - high
+     - Steps never wait on events. Failures go to a small queue and are
+       counted as dropped when it is full.
+     - ``overflow``
+   * - R9
+     - Top credit counters leave reset two cycles before the slices, which
+       then return credits for old steps, and a counter reads 10 for an
+       8-entry queue.
+     - medium
+     - Reset is stretched to 16 cycles and reaches every flop, link flops
+       included, at the same depth.
+     - ``reset``
+   * - R10
+     - One event per key per frame needs a set of every failed key.
+     - medium
+     - Replaced by S5's filter of four keys.
+     - ``overflow``
+   * - R11
+     - The top cannot come in near 16,000 cells.
+     - high
+     - The planned size is corrected from the first synthesis, within the
+       specification's ceiling of 32,000 cells.
+     - first synthesis of tsdf_top
+   * - R12
+     - 1,177 SRAM inputs per slice need 50 ps of hold, and hold repair runs
+       out of buffers.
+     - medium
+     - The macros are clocked slightly early, and the HB delay cells are
+       freed for hold repair.
+     - slice clock tree and hold repair run
+   * - R13
+     - The drop along a slice's M5 straps falls between the two levels'
+       IR runs.
+     - medium
+     - The top's M8 crosses the slice straps at most 20 um apart, and the
+       slice's IR run is fed at those via points.
+     - slice and top IR runs
+   * - R14
+     - The keep-out on the hub's east side blocks M1 to M7 in front of slice
+       0's west-edge pins.
+     - medium
+     - The keep-out stays at least 10 um from every pin edge and from slice
+       0, and pin windows avoid its band.
+     - floorplan check in CI; top global route
+   * - R15
+     - The latency table leaves out the macro's own input register.
+     - medium
+     - Counts redone with the macro stage, and the router uses a credit in
+       the cycle it arrives.
+     - ``paging_idle``; ``one_slice``; bus plan
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - With the shard full, EVICT of slot 5 takes effect after step N, but
+       the slot stays unusable for its 64-cycle readout, so the steps
+       behind it that need a block are dropped, and the map depends on
+       ``pg_rd_ready``.
+     - high
+     - The slot is free from the point where EVICT takes effect. An
+       allocation that picks it waits at lookup until the readout ends.
+     - ``paging_traffic``
+   * - S2
+     - With a reset depth of four, a one-cycle pulse leaves the port
+       readies high for three cycles, and beats accepted then are erased.
+     - high
+     - The flops behind every port ready and valid are cleared from the
+       first reset register, and stay low until the design is out of
+       reset.
+     - ``reset``
+   * - S3
+     - The hub's flops are clocked about 390 ps after the clock pin, which
+       leaves 30 ps for the ``pg_`` output paths.
+     - medium
+     - Port budgets count from the mean clock arrival at the port
+       registers, and the clock tree keeps the north port registers near
+       it.
+     - top clock tree run; flat timing
+   * - S4
+     - With ``ev_ready`` low for many frames, frame completions and their
+       dropped counts need unbounded storage.
+     - medium
+     - At most four frames are outstanding. The ingress holds a FRAME_END
+       back until a FRAME_DONE leaves.
+     - ``overflow``
+   * - S5
+     - Two failing blocks that share a table index suppress each other's
+       events with per-index flags, so one is never reported.
+     - medium
+     - A filter of the four most recently reported keys, cleared by each
+       FENCE, suppresses an event only on a full key match.
+     - ``overflow``
