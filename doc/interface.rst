@@ -308,12 +308,17 @@ Where requests meet
 * EVICT frees the slot at once, so a later allocation may reuse it while
   its rows are still being read out; the allocation's effect on the map is
   as if the readout had finished.
-* Two paging requests take effect in request order, also in different
-  slices.
-* Events of one slice leave in order. Events of different slices in one
-  frame may leave in any order. A frame's FRAME_DONE leaves after every
-  failure event of that frame.
-* A reset cancels every request; its response may be cut off.
+* Two paging requests to one slice take effect in request order. Requests
+  to different slices act on different shards, so their relative order has
+  no visible effect, and their responses still leave in request order.
+* Events of one slice leave in order. Events of different slices may leave
+  in any order. A frame's FRAME_DONE leaves after every failure event of
+  that frame, but a FAIL of the next frame from another slice may leave
+  before it.
+* A reset cancels every request, and its response may be cut off. The hub
+  may accept ``pg_wr_`` beats ahead of their LOAD request, and a reset
+  loses them too, so every LOAD without a complete response is sent again
+  in full, key beat first.
 
 Events on ev_data
 -----------------

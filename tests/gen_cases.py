@@ -1,0 +1,1097 @@
+#!/usr/bin/env python3
+"""Stimulus and expected results of the tsdf_top testbench, one tests/cases/NAME.hex per run."""
+
+import argparse
+import copy
+import os
+import pickle
+import random
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, ROOT)
+
+from model.tsdf_model import (STEP_FENCE, Tsdf, config, frame_end, frame_start, hash_key,  # noqa: E402
+                              point)
+from model.scene import room_scene  # noqa: E402
+
+# paging operations and the OK status, as the interface numbers them
+QUERY = 0
+READ = 1
+EVICT = 2
+LOAD = 3
+OK = 0
+
+CASES_DIR = os.path.join(ROOT, "tests", "cases")
+GENERATOR = "tests/gen_cases.py"
+MAGIC = 0x5453_4446_4243_0001
+HEADER_LINES = 32
+MEM_LINES = 1 << 18
+MAX_REQUESTS = 4096
+SLICES = 4
+SLOTS = 32
+
+# port modes: kind, percent, longest run
+ALWAYS = (0, 100, 1)
+NEVER = (3, 0, 1)
+PORTS = ("pt", "req", "wr", "ev", "rd")
+
+# run flags
+FLAG_WORKLOAD = 1 << 0
+FLAG_PAGING_FIGURE = 1 << 1
+FLAG_EXPECT_HOLD = 1 << 2
+FLAG_ONE_SLICE = 1 << 3
+FLAG_EXPECT_DROPS = 1 << 4
+FLAG_EXPECT_RESET = 1 << 5
+
+# response compare masks
+MASK_FULL = 0
+MASK_QUERY = 1
+MASK_LOAD_SLOT = 2
+MASK_NONE = 3
+
+# Far origin on -x: with voxel coordinates near 0 the rays run along +x and, while |dy| and
+# |dz| stay below 256 mm, y and z are inactive, so the eight steps of a point stay in one row.
+FAR_X = -524288
+
+
+def random_mode(percent):
+    return (1, percent, 1)
+
+
+def burst_mode(percent, longest):
+    return (2, percent, longest)
+
+
+def encode_mode(mode):
+    kind, percent, longest = mode
+    return (kind << 21) | (percent << 13) | min(longest, 0x1FFF)
+
+
+def encode_gate(gate):
+    return (gate.get("p", 0) | (gate.get("q", 0) << 24) | (gate.get("r", 0) << 40) | (gate.get("d", 0) << 56)
+            | (gate.get("x", 0) << 72) | (gate.get("delay", 0) << 80))
+
+
+class Case:
+    """Streams of one run: packets, paging requests, LOAD beats and port-mode changes, each behind a gate."""
+
+    def __init__(self, name, seed=1):
+        self.name = name
+        self.seed = seed
+        self.packets = []
+        self.requests = []
+        self.controls = []
+        self.modes = {port: ALWAYS for port in PORTS}
+        self.flags = 0
+        self.max_cycles = 400000
+        self.stall_limit = 20000
+        self.rate_floor = 0
+        self.measured_updates = 0
+        self.notes = []
+
+    def packet(self, word, reset_cycles=0, **gate):
+        self.packets.append({"word": word, "gate": gate, "reset": reset_cycles})
+        return len(self.packets) - 1
+
+    def packets_of(self, words, **gate):
+        first = None
+        for word in words:
+            index = self.packet(word, **gate)
+            gate = {}
+            first = index if first is None else first
+        return first
+
+    def request(self, op, s, slot=0, wr=None, unchecked=False, measure=False, rate=None, **gate):
+        if op == LOAD and (wr is None or len(wr) != 65):
+            raise ValueError("LOAD needs a key beat and 64 rows")
+        self.requests.append({"op": op, "s": s, "slot": slot, "wr": wr, "gate": gate, "unchecked": unchecked,
+                              "measure": measure, "rate": rate, "wr_gate": {}})
+        return len(self.requests) - 1
+
+    def control(self, modes, **gate):
+        self.controls.append({"modes": modes, "gate": gate})
+
+    def readout(self, **gate):
+        """QUERY every slot of every slice, then READ every slot (a free one answers EMPTY)."""
+        first = len(self.requests)
+        for op in (QUERY, READ):
+            for s in range(SLICES):
+                for slot in range(SLOTS):
+                    self.request(op, s, slot, **gate)
+                    gate = {}
+        return first
+
+
+# Expected results
+
+class Holder:
+    """A model and the number of packets fed to it; slices that have not diverged share one."""
+
+    def __init__(self, model, fed):
+        self.model = model
+        self.fed = fed
+
+    def feed(self, packets, limit):
+        while self.fed < limit:
+            self.model.packet(packets[self.fed])
+            self.fed += 1
+
+
+class Branch:
+    def __init__(self, number, s, holder):
+        self.number = number
+        self.s = s
+        self.holder = holder
+
+
+def produced(model, s):
+    return model.retired(s) + len(model.pending_steps(s))
+
+
+def fingerprint(model):
+    return pickle.dumps(model, protocol=4)
+
+
+def merged_outcomes(rows):
+    return {(row[1], row[4]) for row in rows}
+
+
+def changes_map(model, op, s, slot, wr):
+    """Whether a request can change the map where it takes effect (EVICT of a held slot, LOAD that may load)."""
+    if op == EVICT:
+        return model.slot(s, slot)[0]
+    if op == LOAD:
+        held = [model.slot(s, n) for n in range(SLOTS)]
+        present = any(item[0] and item[1] == wr[0] & ((1 << 39) - 1) for item in held)
+        return not present and not all(item[0] for item in held)
+    return False
+
+
+class Expectations:
+    """Responses for every retired count at which a request can take effect.
+
+    Each slice's map has its own history: a request that changes the map at a count that timing decides
+    splits the slice's branch into one branch per distinct outcome, and the bench follows the branch that
+    the retired counts of the responses select."""
+
+    def __init__(self, case):
+        self.case = case
+        self.beats = {}
+        self.beat_list = []
+        self.expects = {}
+        self.expect_list = []
+        self.index_list = []
+        self.rows = {}
+        self.branch_events = {}
+        self.branch_count = 0
+        self.forks = 0
+        self.raced = []
+        self.statuses = set()
+
+    def beat(self, data):
+        if data not in self.beats:
+            self.beats[data] = len(self.beat_list)
+            self.beat_list.append(data)
+        return self.beats[data]
+
+    def expect(self, op, response):
+        status = response[0][2]
+        if op == QUERY:
+            mask = MASK_QUERY
+        elif op == LOAD:
+            mask = MASK_LOAD_SLOT if status == OK else MASK_NONE
+        else:
+            mask = MASK_FULL
+        data = tuple(beat[0] for beat in response)
+        if any(beat[2] != status for beat in response) or [beat[1] for beat in response][-1] != 1:
+            raise ValueError("model response with mixed status or no last beat")
+        key = (status, mask, data)
+        self.statuses.add((("QUERY", "READ", "EVICT", "LOAD")[op], ("OK", "EMPTY", "PRESENT", "FULL")[status]))
+        if key not in self.expects:
+            first = len(self.index_list)
+            self.index_list.extend(self.beat(word) for word in data)
+            self.expects[key] = len(self.expect_list)
+            self.expect_list.append((status, len(data), mask, first))
+        return self.expects[key]
+
+    def new_branch(self, s, holder):
+        branch = Branch(self.branch_count, s, holder)
+        self.branch_count += 1
+        return branch
+
+    def run(self):
+        case = self.case
+        packets = [item["word"] for item in case.packets]
+        resets = [k for k, item in enumerate(case.packets) if item["reset"]]
+        if len(resets) > 1:
+            raise ValueError("one reset per run at most")
+        segment_start = resets[0] if resets else 0
+
+        # last packet that can be accepted before each response completes
+        limit = []
+        for j in range(len(case.requests)):
+            bound = len(packets)
+            for k, item in enumerate(case.packets):
+                if item["gate"].get("r", 0) >= j + 1:
+                    bound = k
+                    break
+            limit.append(bound)
+
+        # steps of the segment after the reset, never retired, for fence positions
+        production = Tsdf()
+        production.reset()
+        for word in packets[segment_start:]:
+            production.packet(word)
+        fences = []
+        for s in range(SLICES):
+            steps = production.pending_steps(s)
+            fences.append([n + 1 for n, step in enumerate(steps) if step >> 58 == STEP_FENCE])
+        self.done_expected = len(fences[0])
+
+        start = Tsdf()
+        start.reset()
+        shared = Holder(start, segment_start)
+        self.first_branch = [self.new_branch(s, None).number for s in range(SLICES)] if resets else None
+        live = {s: [self.new_branch(s, shared)] for s in range(SLICES)}
+        if self.first_branch is None:
+            self.first_branch = [live[s][0].number for s in range(SLICES)]
+        self.reset_branch = [live[s][0].number for s in range(SLICES)]
+        floor = [0] * SLICES
+        done_gate = 0
+        after_reset = False
+
+        for j, request in enumerate(case.requests):
+            after_reset = after_reset or request["gate"].get("x", 0) >= 1
+            if request["unchecked"]:
+                self.rows[j] = []
+                if after_reset:
+                    raise ValueError("an unchecked request must come before the reset")
+                continue
+            if resets and not after_reset:
+                raise ValueError(f"request {j} before the reset must be unchecked")
+
+            # requests leave in order, so a FRAME_DONE gate holds for every later request too
+            s = request["s"]
+            op = request["op"]
+            slot = request["slot"]
+            wr = request["wr"]
+            done_gate = max(done_gate, request["gate"].get("d", 0))
+            low = floor[s]
+            if done_gate:
+                low = max(low, fences[s][done_gate - 1])
+            floor[s] = low
+            rows = []
+            next_live = []
+            for branch in live[s]:
+                holder = branch.holder
+                holder.feed(packets, limit[j])
+                model = holder.model
+                high = produced(model, s)
+                if low > high:
+                    raise ValueError(f"request {j}: lowest count {low} above the highest {high}")
+                if model.retired(s) > low:
+                    raise ValueError(f"request {j}: slice {s} of branch {branch.number} already at "
+                                     f"{model.retired(s)}, above the lowest count {low}; gate it later")
+                if low == high:
+                    model.retire(s, low)
+                    response = model.page(op, s, slot, wr)
+                    rows.append([branch.number, branch.number, low, low, self.expect(op, response)])
+                    next_live.append(branch)
+                    continue
+                walker = copy.deepcopy(model)
+                classes = {}
+                for count in range(low, high + 1):
+                    walker.retire(s, count)
+                    if not changes_map(walker, op, s, slot, wr):
+                        response = walker.page(op, s, slot, wr)
+                        key = (self.expect(op, response), None)
+                        if key not in classes:
+                            classes[key] = branch
+                    else:
+                        fork = copy.deepcopy(walker)
+                        self.forks += 1
+                        response = fork.page(op, s, slot, wr)
+                        fork.retire(s, high)
+                        key = (self.expect(op, response), fingerprint(fork))
+                        if key not in classes:
+                            classes[key] = self.new_branch(s, Holder(fork, holder.fed))
+                    rows.append([branch.number, classes[key].number, count, count, key[0]])
+                for outcome in classes.values():
+                    if outcome not in next_live:
+                        next_live.append(outcome)
+            live[s] = next_live
+            if high > low:
+                self.raced.append((j, low, high, len(merged_outcomes(rows)), len(next_live)))
+            if len(next_live) > 64:
+                raise ValueError(f"request {j}: {len(next_live)} branches in slice {s}; narrow the race")
+
+            # merge runs of counts with one outcome
+            merged = []
+            for row in rows:
+                if merged and merged[-1][0] == row[0] and merged[-1][1] == row[1] and merged[-1][4] == row[4] \
+                        and merged[-1][3] + 1 == row[2]:
+                    merged[-1][3] = row[3]
+                else:
+                    merged.append(row)
+            self.rows[j] = merged
+
+        # events of each branch at the end: its own slice's FAIL events, and the FRAME_DONE list
+        self.live = live
+        finished = {}
+        for s in range(SLICES):
+            for branch in live[s]:
+                holder = branch.holder
+                if id(holder) not in finished:
+                    holder.feed(packets, len(packets))
+                    holder.model.retire_all()
+                    finished[id(holder)] = holder.model.events()
+                events = finished[id(holder)]
+                self.branch_events[branch.number] = [data for owner, data in events if owner == s]
+                self.dones = [data for owner, data in events if owner is None]
+        return self
+
+
+# Encoding
+
+def write_case(case, expectations):
+    lines = [0] * HEADER_LINES
+    sections = {}
+
+    def section(name, values):
+        sections[name] = (len(lines), len(values))
+        lines.extend(values)
+
+    section("packets", [item["word"] | (encode_gate(item["gate"]) << 128) | ((1 << 224) if item["reset"] else 0)
+                        | (item["reset"] << 232) for item in case.packets])
+
+    requests = []
+    rows = []
+    for j, request in enumerate(case.requests):
+        own = expectations.rows[j]
+        word = request["op"] | (request["s"] << 2) | (request["slot"] << 4)
+        word |= (int(request["unchecked"]) << 9) | (int(request["measure"]) << 10)
+        if request["rate"] is not None:
+            word |= 1 << (11 + request["rate"])
+        word |= (len(rows) << 32) | (len(own) << 64) | (encode_gate(request["gate"]) << 128)
+        requests.append(word)
+        for branch_in, branch_out, low, high, expect in own:
+            rows.append(branch_in | (branch_out << 12) | (low << 24) | (high << 56) | (expect << 88))
+    section("requests", requests)
+
+    writes = []
+    for j, request in enumerate(case.requests):
+        if request["op"] != LOAD:
+            continue
+        for n, data in enumerate(request["wr"]):
+            gate = request["wr_gate"] if n == 0 else {}
+            writes.append(data | (encode_gate(gate) << 128) | (int(n == 64) << 225) | (j << 232))
+    section("writes", writes)
+
+    controls = []
+    for item in case.controls:
+        word = 0
+        for p, port in enumerate(PORTS):
+            if port in item["modes"]:
+                word |= (encode_mode(item["modes"][port]) << (24 * p)) | (1 << (120 + p))
+        controls.append(word | (encode_gate(item["gate"]) << 128))
+    section("controls", controls)
+    section("rows", rows)
+    section("expects", [status | ((count - 1) << 2) | (mask << 9) | (first << 32)
+                        for status, count, mask, first in expectations.expect_list])
+    indices = expectations.index_list
+    section("indices", [sum(indices[i + k] << (32 * k) for k in range(8) if i + k < len(indices))
+                        for i in range(0, len(indices), 8)])
+    sections["indices"] = (sections["indices"][0], len(indices))
+    section("beats", expectations.beat_list)
+
+    branches = [0] * expectations.branch_count
+    events = []
+    for number, items in sorted(expectations.branch_events.items()):
+        branches[number] = len(events) | (len(items) << 32)
+        events.extend(items)
+    section("branches", branches)
+    section("events", events)
+    section("dones", expectations.dones)
+
+    order = ["packets", "requests", "writes", "controls", "rows", "expects", "indices", "beats", "branches",
+             "events", "dones"]
+    lines[0] = MAGIC
+    for n, name in enumerate(order):
+        base, count = sections[name]
+        lines[1 + n] = (base << 32) | count
+    lines[12] = case.flags
+    lines[13] = case.max_cycles | (case.stall_limit << 32)
+    lines[14] = case.measured_updates
+    lines[15] = sum(encode_mode(case.modes[port]) << (24 * p) for p, port in enumerate(PORTS))
+    lines[16] = case.seed
+    lines[17] = expectations.done_expected
+    lines[18] = sum(number << (16 * s) for s, number in enumerate(expectations.first_branch))
+    lines[19] = sum(number << (16 * s) for s, number in enumerate(expectations.reset_branch))
+    lines[20] = case.rate_floor
+    if len(lines) > MEM_LINES:
+        raise ValueError(f"{case.name}: {len(lines)} lines, the bench holds {MEM_LINES}")
+    if len(case.requests) > MAX_REQUESTS:
+        raise ValueError(f"{case.name}: {len(case.requests)} requests, the bench holds {MAX_REQUESTS}")
+
+    path = os.path.join(CASES_DIR, case.name + ".hex")
+    with open(path, "w") as out:
+        out.write(f"// {GENERATOR} {case.name}\n")
+        for value in lines:
+            out.write(f"{value:x}\n")
+    return path, len(lines)
+
+
+# Stimulus helpers
+
+def key_of(kx, ky, kz):
+    return ((kz & 0x1FFF) << 26) | ((ky & 0x1FFF) << 13) | (kx & 0x1FFF)
+
+
+def slice_of(kx, ky, kz):
+    return hash_key(key_of(kx, ky, kz))[0]
+
+
+def index_of(kx, ky, kz):
+    return hash_key(key_of(kx, ky, kz))[1]
+
+
+class RayGrid:
+    """Points whose eight steps fill one bank word: voxel size 4 mm, sensor far out on -x."""
+
+    VOXEL = 4
+
+    def __init__(self, y0=0, z0=0):
+        self.y0 = y0
+        self.z0 = z0
+
+    def origin(self, frame):
+        return frame_start(FAR_X, self.y0, self.z0, frame)
+
+    def config(self, band=384, cap=63):
+        return config(self.VOXEL, band, cap)
+
+    def point(self, block, row, ox=4, fraction=0):
+        """Point at offset ox of row (oy, oz) of a block; fraction 0..3 moves it by quarter voxels."""
+        kx, ky, kz = block
+        oy, oz = row % 8, row // 8
+        vx, vy, vz = 8 * kx + ox, 8 * ky + oy, 8 * kz + oz
+        y = 4 * vy + 2
+        z = 4 * vz + 2
+        if abs(y - self.y0) >= 256 or abs(z - self.z0) >= 256 or vx < 0:
+            raise ValueError(f"block {block} row {row} is off the ray grid")
+        return point(4 * vx + fraction, y, z)
+
+    def blocks(self, s, count, used=(), index=None, kx_range=range(1, 40)):
+        """Blocks of slice s within the grid's y and z reach, optionally all with one table index."""
+        found = []
+        taken = set(used)
+        for kz in range(self.z0 // 32 - 8, self.z0 // 32 + 8):
+            for ky in range(self.y0 // 32 - 8, self.y0 // 32 + 8):
+                for kx in kx_range:
+                    block = (kx, ky, kz)
+                    key = key_of(*block)
+                    if block in taken or hash_key(key)[0] != s:
+                        continue
+                    if index is not None and hash_key(key)[1] != index:
+                        continue
+                    try:
+                        self.point(block, 0)
+                        self.point(block, 63)
+                    except ValueError:
+                        continue
+                    found.append(block)
+                    taken.add(block)
+                    if len(found) == count:
+                        return found
+        raise ValueError(f"only {len(found)} blocks found for slice {s}")
+
+
+def window_order(points):
+    """Arrival order that makes a full window of 256 points come out in the given processing order."""
+    if len(points) != 256:
+        raise ValueError("a full window has 256 points")
+    arrival = [None] * 256
+    for j, item in enumerate(points):
+        arrival[(77 * j) % 256] = item
+    return arrival
+
+
+def plain_model(packets):
+    model = Tsdf()
+    model.reset()
+    for word in packets:
+        model.packet(word)
+    model.retire_all()
+    return model
+
+
+def fail_events(model):
+    return [data for s, data in model.events() if s is not None]
+
+
+def require(condition, message):
+    if not condition:
+        raise ValueError(message)
+
+
+def unknown_packet(kind):
+    return (kind << 124) | 0x0123_4567_89AB_CDEF
+
+
+# Runs
+
+def case_workload():
+    case = Case("workload", seed=11)
+    packets = room_scene(3, 64, 48, seed=1)
+    case.packets_of(packets)
+    case.readout(d=3, delay=20)
+    case.flags = FLAG_WORKLOAD
+
+    # updates of frames 2 and 3, measured from the first FRAME_DONE
+    model = Tsdf()
+    model.reset()
+    for word in packets:
+        model.packet(word)
+    for s in range(SLICES):
+        steps = model.pending_steps(s)
+        first_fence = next(n for n, step in enumerate(steps) if step >> 58 == STEP_FENCE)
+        model.retire(s, first_fence + 1)
+    first = sum(model.updates_applied(s) for s in range(SLICES))
+    model.retire_all()
+    case.measured_updates = sum(model.updates_applied(s) for s in range(SLICES)) - first
+    require(not fail_events(model), "workload overflows a shard")
+    case.notes.append(f"{sum(1 for w in packets if w >> 124 == 1)} points, {case.measured_updates} updates measured")
+    return case
+
+
+def case_paging_idle():
+    case = Case("paging_idle", seed=12)
+    packets = room_scene(1, 24, 18, seed=3)
+    case.packets_of(packets)
+    model = plain_model(packets)
+    first = None
+    for s in range(SLICES):
+        slot = next(n for n in range(SLOTS) if model.slot(s, n)[0])
+        gate = {"d": 1, "delay": 100} if s == 0 else {"r": first + s, "delay": 40}
+        j = case.request(READ, s, slot, measure=True, **gate)
+        first = j if first is None else first
+    case.readout(r=first + 4, d=1, delay=20)
+    case.flags = FLAG_PAGING_FIGURE
+    return case
+
+
+def case_rays():
+    case = Case("rays", seed=13)
+    case.modes["ev"] = random_mode(70)
+    case.modes["rd"] = random_mode(60)
+    grid = RayGrid()
+    blocks = []
+    for s in range(SLICES):
+        blocks += grid.blocks(s, 2, used=blocks)
+    hot = blocks[0]
+    hot_rows = (5, 13)
+
+    # x-aligned rays, all eight steps in one word
+    words = [grid.config(), grid.origin(1)]
+    for block in blocks:
+        for row in range(8):
+            words.append(grid.point(block, 9 * row % 64, fraction=row % 4))
+    words.append(grid.config())
+
+    # weights to the cap
+    for n in range(140):
+        words.append(grid.point(hot, hot_rows[n % 2], fraction=n % 4))
+    words.append(frame_end(1))
+    case.packets_of(words)
+    hot_slot = plain_model(words).slot(slice_of(*hot), 0)
+    require(hot_slot[1] == key_of(*hot), "hot block is not in slot 0")
+    j = case.request(READ, slice_of(*hot), 0, d=1)
+
+    # the cap lowered, then raised, each in its own frame with the block read in between
+    phases = [(20, 20, 2), (63, 100, 3)]
+    for cap, count, frame in phases:
+        words = [grid.config(cap=cap), grid.origin(frame)]
+        for n in range(count):
+            words.append(grid.point(hot, hot_rows[n % 2], fraction=(n + frame) % 4))
+        words.append(frame_end(frame))
+        case.packet(words[0], r=j + 1)
+        case.packets_of(words[1:])
+        j = case.request(READ, slice_of(*hot), 0, d=frame)
+
+    # same voxel in successive steps, rays crossing into the next block
+    generator = random.Random(5)
+    edge = blocks[2]
+    words = [grid.config(), grid.origin(4)]
+    words.append(grid.point(edge, 20, ox=4))
+    words.append(grid.point(edge, 20, ox=7))
+    words.append(grid.point((edge[0] + 1, edge[1], edge[2]), 20, ox=1))
+    for n in range(60):
+        words.append(grid.point(edge, 20, ox=generator.randrange(8), fraction=generator.randrange(4)))
+
+    # FRAME_END numbers are carried as given, even when they differ from the FRAME_START
+    words.append(frame_end(44))
+
+    # general rays from a near origin, blocks entered back to back, voxel size and band changed mid-stream
+    def patch(count, spread, distance, seed):
+        local = random.Random(seed)
+        return [point(distance + local.randint(-40, 40), local.randint(-spread, spread),
+                      local.randint(-spread, spread)) for _ in range(count)]
+
+    words.append(config(20, 300, 63))
+    words.append(frame_start(0, 0, 0, 5))
+    words += patch(60, 260, 1500, 21)
+    words.append(unknown_packet(0))
+    words += patch(40, 260, 1500, 22)
+    words.append(config(33, 200, 50))
+    words += patch(60, 300, 1400, 23)
+    words.append(unknown_packet(9))
+    words += patch(256, 300, 1400, 24)
+    words += patch(30, 300, 1400, 25)
+    words.append(config(0, 511, 63))
+    words += [point(900 + n % 5, 3 * (n % 7), 2 * (n % 3)) for n in range(12)]
+
+    # a point at the sensor makes no steps
+    words.append(point(0, 0, 0))
+    words.append(frame_end(5))
+    case.packet(words[0], r=j + 1)
+    case.packets_of(words[1:])
+    case.readout(d=5, delay=20)
+
+    model = plain_model([item["word"] for item in case.packets])
+    require(not fail_events(model), "rays run drops steps")
+    weights = {(model.block(slice_of(*hot), 0)[row] >> (16 * ox)) & 0x3F for row in hot_rows for ox in range(8)}
+    require(weights == {63}, "hot voxels do not end at the cap")
+    blocks_used = [sum(model.slot(s, n)[0] for n in range(SLOTS)) for s in range(SLICES)]
+    case.notes.append(f"blocks per slice {blocks_used}")
+    return case
+
+
+def probe_set(grid, s, count):
+    """Blocks of slice s that share one table index, from the lowest index that has enough."""
+    best = None
+    for index in range(128):
+        try:
+            found = grid.blocks(s, count, index=index)
+        except ValueError:
+            continue
+        best = (index, found)
+        break
+    require(best is not None, "no table index with enough blocks")
+    return best
+
+
+def case_overflow():
+    case = Case("overflow", seed=14)
+    grid = RayGrid()
+    index, chain = probe_set(grid, 0, 14)
+    words = [grid.config(), grid.origin(1)]
+
+    # eight keys fill the probe run of one index, the rest fail with PROBE_LIMIT
+    for block in chain[:8]:
+        words.append(grid.point(block, 3))
+    words.append(grid.point(chain[8], 3))
+    words.append(grid.point(chain[9], 3))
+    words.append(grid.point(chain[8], 4))
+    for block in chain[10:14]:
+        words.append(grid.point(block, 3))
+    words.append(grid.point(chain[8], 5))
+    words.append(grid.point(chain[9], 5))
+    words.append(frame_end(1))
+
+    # a full shard in slice 1, then NO_SLOT
+    full = grid.blocks(1, 32 + 38)
+    words.append(grid.origin(2))
+    for n, block in enumerate(full[:32]):
+        words.append(grid.point(block, n % 64))
+    for block in full[32:38]:
+        words.append(grid.point(block, 0))
+    words.append(grid.point(full[32], 1))
+    words.append(grid.point(chain[8], 6))
+    words.append(frame_end(2))
+
+    # back-to-back frames full of failures while ev_ready is held low
+    frame_end_index = {}
+    for frame in range(3, 9):
+        words.append(grid.origin(frame))
+        for n in range(12):
+            words.append(grid.point(full[38 + (n + 3 * frame) % 30], n))
+            words.append(grid.point(full[(frame * 5 + n) % 32], (frame + n) % 64))
+            if n % 2 == 0:
+                words.append(grid.point(chain[8 + (n // 2 + frame) % 6], n))
+        words.append(frame_end(frame))
+        frame_end_index[frame] = len(words) - 1
+    case.packets_of(words)
+    case.control({"ev": NEVER}, d=2)
+    case.control({"ev": ALWAYS}, p=frame_end_index[7], delay=400)
+    case.readout(d=8, delay=20)
+    case.flags = FLAG_EXPECT_HOLD | FLAG_EXPECT_DROPS
+
+    model = plain_model(words)
+    fails = fail_events(model)
+    reasons = {(data >> 59) & 1 for data in fails}
+    probe_keys = {data & ((1 << 39) - 1) for data in fails if (data >> 59) & 1 and (data >> 43) & 0xFFFF == 1}
+    require(reasons == {0, 1}, "overflow run misses a failure reason")
+    require(len(probe_keys) >= 2, "overflow run misses two failing keys of one index")
+    case.notes.append(f"table index {index}, {len(fails)} FAIL events without drops")
+    return case
+
+
+class Traffic:
+    """Rays over resident blocks, windows closed every few points by a CONFIG, so steps flow at once."""
+
+    def __init__(self, grid, blocks, seed):
+        self.grid = grid
+        self.blocks = blocks
+        self.random = random.Random(seed)
+
+    def points(self, count, weights=None, every=40):
+        words = []
+        for n in range(count):
+            block = self.random.choices(self.blocks, weights)[0]
+            words.append(self.grid.point(block, self.random.randrange(64), ox=self.random.choice((4, 4, 4, 3, 5)),
+                                         fraction=self.random.randrange(4)))
+            if n % every == every - 1:
+                words.append(self.grid.config())
+        return words
+
+
+def case_paging_traffic():
+    case = Case("paging_traffic", seed=15)
+    case.modes["rd"] = random_mode(70)
+    grid = RayGrid()
+    blocks = []
+    for s in range(SLICES):
+        blocks += grid.blocks(s, 3, used=blocks)
+    traffic = Traffic(grid, blocks, 31)
+    words = [grid.config(), grid.origin(1)]
+    for block in blocks:
+        for row in range(0, 64, 4):
+            words.append(grid.point(block, row))
+    words.append(frame_end(1))
+    case.packets_of(words)
+    model = plain_model(words)
+    slot_of = {}
+    for s in range(SLICES):
+        for slot in range(SLOTS):
+            allocated, key, _, _ = model.slot(s, slot)
+            if allocated:
+                slot_of[key] = (s, slot)
+
+    def slot_for(block):
+        return slot_of[key_of(*block)]
+
+    def frame(number, requests, ev_low=False):
+        start = len(case.packets)
+        case.packet(grid.origin(number))
+        body = traffic.points(180)
+        gate_at = 120
+        if ev_low:
+            case.control({"ev": NEVER}, d=number - 1)
+        for op, block in requests:
+            s, slot = slot_for(block)
+            case.request(op, s, slot, d=number - 1, p=start + 60)
+        last = len(case.requests)
+        for n, word in enumerate(body):
+            if n == gate_at:
+                case.packet(word, r=last)
+            else:
+                case.packet(word)
+        case.packet(frame_end(number))
+        if ev_low:
+            case.control({"ev": ALWAYS}, r=last, delay=150)
+
+    frame(2, [(READ, blocks[0]), (QUERY, blocks[4])])
+    frame(3, [(READ, blocks[7]), (READ, blocks[10]), (QUERY, blocks[1])], ev_low=True)
+
+    # EVICT with no step in flight, then steps to the evicted key allocate it afresh
+    s, slot = slot_for(blocks[5])
+    j = case.request(EVICT, s, slot, d=3, delay=30)
+    case.packet(grid.origin(4), r=j + 1)
+    case.packets_of(traffic.points(120, weights=[4 if b == blocks[5] else 1 for b in blocks]))
+    case.packet(frame_end(4))
+    case.request(QUERY, s, slot, d=4, delay=10)
+    frame(5, [(READ, blocks[5]), (READ, blocks[2])])
+    case.readout(d=5, delay=20)
+    return case
+
+
+def load_rows(seed):
+    local = random.Random(seed)
+    rows = []
+    for _ in range(64):
+        word = 0
+        for ox in range(8):
+            weight = local.randrange(64)
+            distance = local.randrange(-384, 385) & 0x3FF if weight else 0
+            word |= ((distance << 6) | weight) << (16 * ox)
+        rows.append(word)
+    return rows
+
+
+def case_evict_load():
+    case = Case("evict_load", seed=16)
+    case.modes["rd"] = random_mode(80)
+    grid = RayGrid()
+    shard = grid.blocks(2, 40)
+    own = grid.blocks(3, 8)
+    words = [grid.config(), grid.origin(1)]
+    for n, block in enumerate(shard[:32]):
+        words.append(grid.point(block, n))
+    for block in own[:2]:
+        words.append(grid.point(block, 7))
+    words.append(frame_end(1))
+    case.packets_of(words)
+    model = plain_model(words)
+    slot_of = {model.slot(2, n)[1]: n for n in range(SLOTS)}
+    target = shard[6]
+    target_slot = slot_of[key_of(*target)]
+
+    # EVICT of a full shard racing steps for its key and for new keys, ev_ready held low
+    start = len(case.packets)
+    case.packet(grid.origin(2))
+    case.control({"ev": NEVER}, d=1)
+    j = case.request(EVICT, 2, target_slot, d=1, p=start + 4)
+    body = []
+    newcomers = {3: 32, 6: 33, 12: 34, 15: 35, 20: 32}
+    for n in range(24):
+        if n in (1, 9, 21):
+            body.append(grid.point(target, (5 * n) % 64, fraction=n % 4))
+        elif n in newcomers:
+            body.append(grid.point(shard[newcomers[n]], n % 64))
+        else:
+            body.append(grid.point(shard[(n * 7) % 32], n % 64))
+        if n % 6 == 5:
+            body.append(grid.config())
+    for n, word in enumerate(body):
+        case.packet(word, **({"r": j + 1} if n == 18 else {}))
+    case.packet(frame_end(2))
+    case.control({"ev": ALWAYS}, r=j + 1, delay=200)
+
+    # LOAD into the full shard, then EVICT with no step in flight: new blocks must find the freed slot
+    second = shard[11]
+    case.request(LOAD, 2, 0, wr=[key_of(*shard[36])] + load_rows(5), d=2, delay=20)
+    case.request(EVICT, 2, slot_of[key_of(*second)])
+    case.request(QUERY, 2, slot_of[key_of(*second)])
+    case.request(READ, 2, slot_of[key_of(*second)])
+    case.request(QUERY, 0, 0)
+    case.request(READ, 0, 3)
+    case.request(EVICT, 0, 5)
+    key_loaded = key_of(*own[3])
+    case.request(LOAD, 3, 0, wr=[key_loaded] + load_rows(3))
+    case.request(LOAD, 3, 9, wr=[key_loaded] + load_rows(4))
+    case.request(READ, 3, 2)
+    case.packet(grid.origin(3), r=len(case.requests))
+    case.packets_of([grid.point(shard[37], n) for n in range(3)] + [grid.point(second, 9)]
+                    + [grid.point(own[3], n, fraction=n % 4) for n in range(0, 64, 3)])
+    case.packet(frame_end(3))
+
+    # LOAD racing steps for its own key, with the key beat held back
+    racing = own[4]
+    start = len(case.packets)
+    case.packet(grid.origin(4))
+    j = case.request(LOAD, 3, 0, wr=[key_of(*racing)] + load_rows(6), d=3, p=start + 3)
+    case.requests[j]["wr_gate"] = {"delay": 40}
+    body = []
+    for n in range(20):
+        body.append(grid.point(racing if n % 4 == 1 else own[n % 2], (3 * n) % 64, fraction=n % 4))
+        if n % 5 == 4:
+            body.append(grid.config())
+    for n, word in enumerate(body):
+        case.packet(word, **({"r": j + 1} if n == 16 else {}))
+    case.packet(frame_end(4))
+    case.readout(d=4, delay=20)
+    return case
+
+
+def case_reset():
+    case = Case("reset", seed=17)
+    case.modes["rd"] = random_mode(80)
+    packets = room_scene(2, 32, 24, seed=7)
+    second = next(n for n, w in enumerate(packets) if w >> 124 == 2 and (w >> 60) & 0xFFFF == 2)
+    cut = second + 300
+    case.packets_of(packets[:cut])
+    case.request(READ, 0, 0, unchecked=True, p=cut - 40)
+    case.request(QUERY, 1, 0, unchecked=True, p=cut - 30)
+
+    # one-cycle pulse with a packet, a LOAD request and its key beat all waiting
+    case.packet(packets[cut], reset_cycles=1, q=2)
+    for n, word in enumerate(packets[cut + 1:]):
+        case.packet(word, **({"r": 4} if n == 8 else {}))
+    later = room_scene(3, 32, 24, seed=8)
+    third = next(n for n, w in enumerate(later) if w >> 124 == 2 and (w >> 60) & 0xFFFF == 3)
+    case.packets_of([later[0]] + later[third:])
+    far = next(block for block in ((40 + n, 2, 3) for n in range(8)) if slice_of(*block) == 1)
+    case.request(LOAD, 1, 0, wr=[key_of(*far)] + load_rows(9), x=1)
+    case.request(QUERY, 1, 0, x=1)
+    case.readout(x=1, d=2, delay=20)
+    case.flags = FLAG_EXPECT_RESET
+    return case
+
+
+def case_backpressure():
+    case = Case("backpressure", seed=18)
+    case.modes = {"pt": burst_mode(60, 40), "req": random_mode(50), "wr": burst_mode(50, 20),
+                  "ev": burst_mode(50, 90), "rd": burst_mode(55, 50)}
+    packets = room_scene(2, 40, 30, seed=5)
+    second = next(n for n, w in enumerate(packets) if w >> 124 == 2 and (w >> 60) & 0xFFFF == 2)
+    model = plain_model(packets[:second])
+
+    def busiest(s):
+        return max((n for n in range(SLOTS) if model.slot(s, n)[0]),
+                   key=lambda n: sum(1 for row in model.block(s, n) if row))
+
+    # LOAD and EVICT between the frames, READ and QUERY while frame 2 streams
+    case.packets_of(packets[:second])
+    far = next(block for block in ((300 + n, 200, 100) for n in range(8)) if slice_of(*block) == 2)
+    case.request(LOAD, 2, 0, wr=[key_of(*far)] + load_rows(11), d=1)
+    j = case.request(EVICT, 3, busiest(3), d=1)
+    case.packet(packets[second], r=j + 1)
+    case.packets_of(packets[second + 1:second + 500])
+    case.request(READ, 0, busiest(0), p=second + 300)
+    j = case.request(QUERY, 1, busiest(1), p=second + 300)
+    case.packet(packets[second + 500], r=j + 1)
+    case.packets_of(packets[second + 501:])
+    case.readout(d=2, delay=20)
+    case.max_cycles = 600000
+    return case
+
+
+def case_one_slice():
+    case = Case("one_slice", seed=19)
+    grid = RayGrid()
+    s = 1
+    blocks = grid.blocks(s, 4)
+    words = [grid.config(), grid.origin(1)]
+    for block in blocks:
+        for row in range(64):
+            words.append(grid.point(block, row))
+    words.append(frame_end(1))
+    case.packets_of(words)
+
+    # rows in sequence, so neighbours in the stream sit in different banks and words
+    stream = []
+    for n in range(256 * 6):
+        stream.append(grid.point(blocks[(n // 64) % 4], n % 64, fraction=n % 4))
+    start = case.packet(grid.origin(2))
+    for w in range(6):
+        case.packets_of(window_order(stream[256 * w:256 * (w + 1)]))
+    case.packet(frame_end(2))
+    j = case.request(QUERY, s, 0, rate=0, d=1, p=start + 400)
+    case.request(QUERY, s, 0, rate=1, r=j + 1, delay=2000)
+    case.readout(d=2, delay=20)
+    case.flags = FLAG_ONE_SLICE
+    case.rate_floor = 970
+    return case
+
+
+def case_stalls():
+    case = Case("stalls", seed=20)
+    case.modes = {"pt": random_mode(70), "req": random_mode(60), "wr": random_mode(60), "ev": random_mode(60),
+                  "rd": random_mode(65)}
+    scene = room_scene(2, 40, 30, seed=9)
+    settings = scene[0]
+
+    # the scene cut into short frames, windows closed every 30 points so that steps flow at once
+    chunks = []
+    origin = None
+    points = []
+    for word in scene[1:]:
+        kind = word >> 124
+        if kind == 2:
+            origin = word & ((1 << 60) - 1)
+        elif kind == 1:
+            points.append((origin, word))
+    for first in range(0, len(points), 120):
+        chunks.append(points[first:first + 120])
+
+    def chunk_words(number, chunk):
+        words = [(2 << 124) | (number << 60) | chunk[0][0]]
+        for n, (_, word) in enumerate(chunk):
+            words.append(word)
+            if n % 30 == 29:
+                words.append(settings)
+        words.append(frame_end(number))
+        return words
+
+    def step_hits(before, words, s):
+        model = plain_model(before)
+        model.reset()
+        for word in before + words:
+            model.packet(word)
+        hits = {}
+        for step in model.pending_steps(s):
+            if step >> 58 == 0:
+                key = (step >> 19) & ((1 << 39) - 1)
+                hits[key] = hits.get(key, 0) + 1
+        return hits
+
+    # one EVICT or LOAD race in each slice, then READ under traffic
+    case.packet(settings)
+    sent = [settings]
+    for number, chunk in enumerate(chunks, start=1):
+        words = chunk_words(number, chunk)
+        start = len(case.packets)
+        if number >= 2:
+            model = plain_model(sent)
+            s = number % SLICES
+            before = step_hits(sent, [], s)
+            window = step_hits(sent, words[:70], s)
+            held = {model.slot(s, n)[1]: n for n in range(SLOTS) if model.slot(s, n)[0]}
+            if number <= 5:
+                racing = [key for key in held if 2 <= window.get(key, 0) - before.get(key, 0) <= 10]
+                fresh = [key for key in window if key not in held and key not in before]
+                if number % 2 == 0 and racing:
+                    j = case.request(EVICT, s, held[racing[0]], d=number - 1, p=start + 20)
+                else:
+                    key = fresh[0] if fresh else key_of(500, 20 + number, 7)
+                    j = case.request(LOAD, s, 0, wr=[key] + load_rows(number), d=number - 1, p=start + 20)
+                    case.requests[j]["wr_gate"] = {"delay": 10 * (number % 4)}
+            else:
+                busy = max(held, key=lambda key: window.get(key, 0) - before.get(key, 0))
+                j = case.request(READ, s, held[busy], d=number - 1, p=start + 25)
+            for n, word in enumerate(words):
+                case.packet(word, **({"r": j + 1} if n == 70 else {}))
+        else:
+            case.packets_of(words)
+        sent += words
+    case.readout(d=len(chunks), delay=20)
+    return case
+
+
+CASES = {
+    "workload": case_workload,
+    "paging_idle": case_paging_idle,
+    "rays": case_rays,
+    "overflow": case_overflow,
+    "paging_traffic": case_paging_traffic,
+    "evict_load": case_evict_load,
+    "reset": case_reset,
+    "backpressure": case_backpressure,
+    "one_slice": case_one_slice,
+    "stalls": case_stalls,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("names", nargs="*", help="runs to generate (default: all)")
+    args = parser.parse_args()
+    os.makedirs(CASES_DIR, exist_ok=True)
+    for name in args.names or CASES:
+        case = CASES[name]()
+        expectations = Expectations(case).run()
+        path, lines = write_case(case, expectations)
+        rows = sum(len(rows) for rows in expectations.rows.values())
+        for j, low, high, outcomes, branches in expectations.raced:
+            request = case.requests[j]
+            print(f"  request {j} ({['QUERY', 'READ', 'EVICT', 'LOAD'][request['op']]} slice {request['s']} "
+                  f"slot {request['slot']}): counts {low} to {high}, {outcomes} outcomes, {branches} branches after")
+        print(f"{name}: {len(case.packets)} packets, {len(case.requests)} requests, {rows} response rows, "
+              f"{expectations.branch_count} branches, {expectations.forks} forks, {lines} lines; "
+              f"{'; '.join(case.notes)}")
+        print("  responses: " + ", ".join(f"{op} {status}" for op, status in sorted(expectations.statuses)))
+
+
+if __name__ == "__main__":
+    main()
