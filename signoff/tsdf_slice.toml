@@ -1,0 +1,42 @@
+# tsdf_slice: the hardened map slice, tested in place by the top-level testbench
+include = "signoff/tsdf_slice.limits.toml"
+design = "designs/tsdf_slice.json"
+
+[files]
+synth = "build/tsdf_slice/synth.v"
+odb = "build/tsdf_slice/final.odb"
+gds = "build/tsdf_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tsdf_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tsdf_slice.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.v"]
+
+# scan chains are stitched after placement, so the RTL has only their ports
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after synthesis"
+
+[power]
+workload = "test=workload"
+from_ns = "frame1_done_ns"
+to_ns = "last_done_ns"
+
+# Yosys reads the gate as plain logic, and the gated registers then race the
+# clock in simulation; kept as written, the gate keeps its latch timing
+[[mutants.keep]]
+module = "clock_gate"
+reason = "the integrated clock gate's latch must keep its event order in simulation"
