@@ -1,7 +1,7 @@
 // Bank scheduler with the eight voxel banks and their read mux.
-// Each bank takes one access per cycle. Write-backs from the update pipeline
-// always win, because their timing is fixed three cycles ahead; paging comes
-// next, then an update read and last the clear of a new block.
+// Each bank takes one access per cycle. Victim write-backs from the update
+// pipeline always win, because their timing is fixed three cycles ahead; paging
+// comes next, then an update read and last the clear of a new block.
 // All macro pins are driven straight from flops, and the 8:1 read mux is
 // registered before anyone uses the data.
 module bank_sched (

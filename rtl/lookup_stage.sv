@@ -185,7 +185,7 @@ module lookup_stage (
   end
 
   always_ff @(posedge clk) begin
-    if (!skid_valid & head_pop & !compare_ready)
+    if (!skid_valid)
       skid_step <= head_step;
     if (compare_load)
       compare_step <= skid_valid ? skid_step : head_step;

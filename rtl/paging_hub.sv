@@ -354,7 +354,8 @@ module paging_hub (
   );
 
   assign pg_rd_data = port_beat[127:0];
-  assign pg_rd_last = port_beat[128];
+  // The port register has no reset, so qualify last with valid to keep it known
+  assign pg_rd_last = port_beat[128] & pg_rd_valid;
   assign pg_rd_status = port_beat[130:129];
   assign pg_rd_retired = port_beat[162:131];
 

@@ -41,13 +41,33 @@ module tsdf_slice #(
   // The chains are stitched by the flow
   assign scan_out = '0;
 
-  // Reset, two flops deep
-  logic reset_stage;
-  logic reset_n;
+  // Reset, two flops deep. The second flop is kept once per unit to split its fanout.
+  localparam int PORTS = 0;
+  localparam int LOOKUP = 1;
+  localparam int CACHE = 2;
+  localparam int PROBE = 3;
+  localparam int UPDATE = 4;
+  localparam int BANKS = 5;
+  localparam int PAGING = 6;
+  localparam int EVENTS = 7;
+
+  logic       reset_stage;
+  logic [7:0] reset_n;
 
   always_ff @(posedge clk) begin
     reset_stage <= rst_n;
-    reset_n <= reset_stage;
+  end
+
+  for (genvar unit = 0; unit < 8; unit++) begin : g_reset
+    (* keep *)
+    logic unit_reset_n;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      unit_reset_n <= reset_stage;
+    end
+
+    assign reset_n[unit] = unit_reset_n;
   end
 
   // Port flops
@@ -62,7 +82,7 @@ module tsdf_slice #(
   logic         evt_credit_q;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_n[PORTS]) begin
       step_valid_q <= 1'b0;
       pgreq_valid_q <= 1'b0;
       pgwr_valid_q <= 1'b0;
@@ -100,7 +120,7 @@ module tsdf_slice #(
     .WIDTH (60)
   ) u_step_queue (
     .clk       (clk),
-    .reset_n   (reset_n),
+    .reset_n   (reset_n[PORTS]),
     .scan_en   (scan_en),
     .in_valid  (step_valid_q),
     .in_data   (step_data_q),
@@ -115,7 +135,7 @@ module tsdf_slice #(
     .WIDTH (7)
   ) u_request_queue (
     .clk       (clk),
-    .reset_n   (reset_n),
+    .reset_n   (reset_n[PORTS]),
     .scan_en   (scan_en),
     .in_valid  (pgreq_valid_q),
     .in_data   (pgreq_data_q),
@@ -130,7 +150,7 @@ module tsdf_slice #(
     .WIDTH (129)
   ) u_load_buffer (
     .clk       (clk),
-    .reset_n   (reset_n),
+    .reset_n   (reset_n[PORTS]),
     .scan_en   (scan_en),
     .in_valid  (pgwr_valid_q),
     .in_data   ({pgwr_last_q, pgwr_data_q}),
@@ -226,7 +246,7 @@ module tsdf_slice #(
   // Lookup
   lookup_stage u_lookup (
     .clk             (clk),
-    .reset_n         (reset_n),
+    .reset_n         (reset_n[LOOKUP]),
     .head_valid      (head_valid),
     .head_step       (head_step),
     .head_pop        (head_pop),
@@ -271,7 +291,7 @@ module tsdf_slice #(
     .ENTRIES (CACHE_ENTRIES)
   ) u_cache (
     .clk              (clk),
-    .reset_n          (reset_n),
+    .reset_n          (reset_n[CACHE]),
     .scan_en          (scan_en),
     .lookup_key       (cache_key),
     .lookup_hit       (cache_hit),
@@ -286,7 +306,7 @@ module tsdf_slice #(
   // Hash table and slots; a LOAD probes only while the lookup stage is empty
   hash_probe u_probe (
     .clk             (clk),
-    .reset_n         (reset_n),
+    .reset_n         (reset_n[PROBE]),
     .scan_en         (scan_en),
     .ready           (table_ready),
     .idle            (table_idle),
@@ -320,7 +340,7 @@ module tsdf_slice #(
   // Updates
   update_pipe u_update (
     .clk               (clk),
-    .reset_n           (reset_n),
+    .reset_n           (reset_n[UPDATE]),
     .scan_en           (scan_en),
     .lookup_valid      (update_valid),
     .lookup_slot       (update_slot),
@@ -355,7 +375,7 @@ module tsdf_slice #(
   // Banks
   bank_sched u_banks (
     .clk                  (clk),
-    .reset_n              (reset_n),
+    .reset_n              (reset_n[BANKS]),
     .scan_en              (scan_en),
     .victim_valid         (victim_valid),
     .victim_bank          (victim_bank),
@@ -386,7 +406,7 @@ module tsdf_slice #(
   // Paging
   page_engine u_page (
     .clk                (clk),
-    .reset_n            (reset_n),
+    .reset_n            (reset_n[PAGING]),
     .request_valid      (request_valid),
     .request_op         (request_data[6:5]),
     .request_slot       (request_data[4:0]),
@@ -444,7 +464,7 @@ module tsdf_slice #(
   // Events
   slice_events u_events (
     .clk           (clk),
-    .reset_n       (reset_n),
+    .reset_n       (reset_n[EVENTS]),
     .scan_en       (scan_en),
     .fail_valid    (fail_valid),
     .fail_reason   (fail_reason),

@@ -168,8 +168,12 @@ module update_pipe #(
   // Write-back in this cycle, the victim of the step in U1 or else a flush
   logic                  victim_writeback;
   logic [WORDS-1:0]      flush_request;
-  logic                  flush_valid;
+  logic                  flush_found;
+  logic [ENTRY_BITS-1:0] flush_choice;
+  logic                  flush_pending;
   logic [ENTRY_BITS-1:0] flush_entry;
+  logic [10:0]           flush_word;
+  logic                  flush_valid;
   logic                  pipe_idle;
   logic [3:0]            idle_count;
   logic [ENTRY_BITS-1:0] writeback_entry;
@@ -178,23 +182,40 @@ module update_pipe #(
   assign victim_writeback = u1_valid & u1_miss & u1_victim_valid & dirty[u1_entry];
   assign pipe_idle = lookup_idle & !r_valid & !x_valid & !u1_valid & !u2_valid & !u3_valid;
 
+  // The flush is chosen one cycle ahead, with its word, to keep the choice off the issue path.
+  // An entry taken for a new word in between still holds the old word's data until its fill.
   always_comb begin
-    flush_entry = '0;
+    flush_choice = '0;
     for (int index = WORDS - 1; index >= 0; index--) begin
       flush_request[index] = tag_valid[index] & dirty[index] & !fill_pending[index]
+                           & !(flush_valid & (flush_entry == ENTRY_BITS'(index)))
                            & (fence_pending[index] | idle_count[3]
                               | (drain_valid & (tag_slot[index] == drain_slot)));
       if (flush_request[index])
-        flush_entry = ENTRY_BITS'(index);
+        flush_choice = ENTRY_BITS'(index);
+    end
+  end
+
+  assign flush_found = |flush_request;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      flush_pending <= 1'b0;
+      flush_entry <= '0;
+      flush_word <= '0;
+    end else begin
+      flush_pending <= flush_found;
+      flush_entry <= flush_choice;
+      flush_word <= tag[flush_choice];
     end
   end
 
   // Flushes wait while paging uses the banks, so paging only yields to victims
-  assign flush_valid = !victim_writeback & (|flush_request) & !page_claim & !page_write_valid;
+  assign flush_valid = flush_pending & !victim_writeback & !page_claim & !page_write_valid;
   assign victim_valid = victim_writeback;
   assign victim_bank = word_bank(u1_victim_tag);
   assign writeback_entry = victim_writeback ? u1_entry : flush_entry;
-  assign writeback_word = victim_writeback ? u1_victim_tag : tag[flush_entry];
+  assign writeback_word = victim_writeback ? u1_victim_tag : flush_word;
   assign writeback_valid = victim_writeback | flush_valid;
   assign writeback_bank = word_bank(writeback_word);
   assign writeback_address = word_address(writeback_word);
@@ -323,9 +344,14 @@ module update_pipe #(
     assign fill = u1_fill & (u1_entry == ENTRY_BITS'(index));
     assign write = u3_write & (u3_entry == ENTRY_BITS'(index));
 
+    // Lane insert by constant selects: Verilator reads a variable-base insert,
+    // as Yosys writes it back out, as zeros in every lane but the first
     always_comb begin
       merged = data[index];
-      merged[16 * u3_lane +: 16] = u3_voxel;
+      for (int lane = 0; lane < 8; lane++) begin
+        if (u3_lane == 3'(lane))
+          merged[16 * lane +: 16] = u3_voxel;
+      end
     end
 
     clock_gate u_gate (
