@@ -293,6 +293,13 @@ effect:
 A LOAD takes effect only once its key beat has reached the slice, so the
 slice's steps wait behind it until then.
 
+The SoC must take ``pg_rd_`` beats without waiting for ``pg_req_`` or
+``pg_wr_`` to accept anything. A response can wait on LOAD data that is
+queued behind it: a LOAD's status beat holds its slot busy, a step waits
+on that slot, and a second LOAD's key beat waits behind the step, so a
+DMA that holds ``pg_rd_ready`` low until it has sent the second LOAD's
+rows would deadlock.
+
 Where requests meet
 -------------------
 
