@@ -4,7 +4,7 @@
 // voxel banks. Paging requests take effect between two steps and return their
 // rows and statuses on the response link, and failures leave as slice events.
 module tsdf_slice #(
-  parameter int CACHE_ENTRIES = 16
+  parameter int CACHE_ENTRIES = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,
