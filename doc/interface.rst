@@ -381,7 +381,7 @@ Port                Dir   Width  Use
 ``pgrd_last``       out   1      last beat of a response
 ``pgrd_status``     out   2      as pg_rd_status
 ``pgrd_retired``    out   32     as pg_rd_retired
-``pgrd_credit``     in    1      top return buffer space (4 at reset)
+``pgrd_credit``     in    1      top return buffer space (2 at reset)
 ``evt_valid``       out   1      event beat
 ``evt_data``        out   57     slice event
 ``evt_credit``      in    1      top event buffer space (2 at reset)

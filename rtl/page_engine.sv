@@ -205,7 +205,7 @@ module page_engine (
       reading <= 1'b0;
       read_row <= '0;
       claim_q <= 1'b0;
-      credits <= 3'd4;
+      credits <= 3'd2;
       probe_wait <= 1'b0;
       writing <= 1'b0;
       write_row <= '0;

@@ -49,7 +49,7 @@ module paging_hub (
   localparam logic [1:0] OP_LOAD = 2'd3;
   localparam int REQUEST_CREDITS = 2;
   localparam int WRITE_CREDITS = 4;
-  localparam int RETURN_BEATS = 4;
+  localparam int RETURN_BEATS = 2;
   localparam int ORDER_DEPTH = 8;
   localparam int WRITE_DEPTH = 2;
   localparam int BEAT = 163;
