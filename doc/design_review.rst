@@ -35,7 +35,7 @@ First review
      - high
      - The update pipeline keeps the open word in a register and writes it
        back only when the stream moves on.
-     - Murphi pipeline model; ``directed``
+     - Murphi pipeline model; ``rays``
    * - R3
      - A READ streams rows while later steps update rows not yet read, so
        the copy matches no state of the map.
@@ -55,7 +55,7 @@ First review
      - medium
      - The table is indexed by w and entry w holds 1/(w+1), with format
        and rounding fixed in the interface specification.
-     - ``directed``
+     - ``rays``
    * - R6
      - Three steps for a new block read the table in three cycles before
        the first one writes it, so the block gets three slots.
@@ -63,21 +63,21 @@ First review
      - Only the lookup stage changes the map, and a miss stalls the
        lookups behind it until probe, table write, cache fill and clear
        are done.
-     - Murphi map model; ``directed``
+     - Murphi map model; ``rays``
    * - R7
      - EVICT tombstones a key while a step for it is past the table read,
        or LOAD inserts a key that a step has just found absent.
      - high
      - Paging requests take effect at the lookup stage between two steps,
        and EVICT waits for the updates already past lookup.
-     - Murphi map model; ``paging_traffic``
+     - Murphi map model; ``evict_load``; ``stalls``
    * - R8
      - With the shard full and ``ev_ready`` low, a failing step waits for
        an event credit and holds the slot that an EVICT waits for.
      - high
      - Steps never wait on events. Failures go to a small queue and are
        counted as dropped when it is full.
-     - ``overflow``
+     - ``overflow``; ``paging_traffic``
    * - R9
      - Top credit counters leave reset two cycles before the slices, which
        then return credits for old steps, and a counter reads 10 for an
@@ -145,7 +145,7 @@ Second review
      - high
      - The slot is free from the point where EVICT takes effect. An
        allocation that picks it waits at lookup until the readout ends.
-     - ``paging_traffic``
+     - ``evict_load``
    * - S2
      - With a reset depth of four, a one-cycle pulse leaves the port
        readies high for three cycles, and beats accepted then are erased.

@@ -7,6 +7,33 @@ synth = "build/tsdf_slice/synth.v"
 odb = "build/tsdf_slice/final.odb"
 gds = "build/tsdf_slice/final.gds"
 
+# Port budgets, derived from the top floorplan in the specification: a link
+# flop at the top plus the run to the farthest slice takes 400 ps of the
+# cycle on either side, and the scan pins add the top's own port budget.
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.65]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tsdf_slice.func.sdc"]
