@@ -49,7 +49,7 @@ driven from a flop, and each input is registered before any logic but the
 ready term. ``pt_``, ``ev_``, ``clk``, ``rst_n`` and ``scan_`` pins sit on
 the west edge, ``pg_`` pins on the north edge.
 
-Scan chains 0 to 3 run through the top's own flops, and chains 4k to 4k+3
+Scan chains 0 to 3 run through the top's own flops, and chains 4k+4 to 4k+7
 run through slice k (``u_slice0`` to ``u_slice3``), so ``scan_in[4k+4+j]``
 feeds chain j of slice k. In functional mode ``scan_en`` is low and
 ``scan_out`` carries no meaning.

@@ -3,6 +3,8 @@
 // with the smallest T while the other adds D to the T it picked before, so both finish seven cycles after a load.
 // The emit stage meanwhile sends the previous point's eight steps, one per cycle, each with its slice and a flag on
 // the last step of the point for that slice, and reports once per point the exact set of slices that it reaches.
+// A step carries its block key as one bit per axis above the point's lowest block key, which the lane holds for its
+// current and its previous point, because the eight voxels span at most two blocks on every axis.
 module march_lane (
   input  logic         clk,
   input  logic         rst_n,
@@ -14,7 +16,9 @@ module march_lane (
   input  logic         out_ready,
   output logic [1:0]   out_slice,
   output logic         out_end,
-  output logic [57:0]  out_data,
+  output logic [21:0]  out_data,
+  output logic [38:0]  point_key,
+  output logic [38:0]  previous_key,
   output logic         mask_valid,
   output logic [3:0]   mask,
   input  logic         mask_ready
@@ -71,6 +75,8 @@ module march_lane (
   logic [1:0]        moved_slice;
   logic [1:0]        surface_slice;
   logic              walk_done;
+  logic [2:0]        below;
+  logic [2:0][12:0]  lowest_block;
   logic              transfer;
   logic [2:0]        back_write;
   logic [2:0]        front_write;
@@ -80,7 +86,10 @@ module march_lane (
   logic              emit_busy;
   logic              emit_first;
   logic [2:0]        emit_index;
-  logic [2:0][15:0]  emit_voxel;
+  logic [2:0][2:0]   emit_low;
+  logic [2:0]        emit_below;
+  logic [2:0][12:0]  emit_block;
+  logic [2:0][12:0]  emit_previous_block;
   logic [7:0]        emit_surface;
   logic [1:0]        emit_dominant;
   logic [2:0]        emit_negative;
@@ -93,7 +102,8 @@ module march_lane (
   logic              emit_free;
   logic              point_clk;
   logic [7:0]        last_of_slice;
-  logic [2:0][15:0]  step_voxel;
+  logic [2:0][4:0]   step_low;
+  logic [2:0]        step_above;
   logic [3:0]        toward;
   logic signed [10:0] half_distance;
   logic [9:0]        distance;
@@ -187,6 +197,17 @@ module march_lane (
         back_slice_next[walk_index] = moved_slice;
       end
     end
+  end
+
+  // lowest block of the point on each axis
+  for (genvar axis = 0; axis < 3; axis++) begin : g_lowest
+    logic [4:0] back_low;
+    logic [4:0] front_low;
+
+    assign back_low = {2'd0, voxel[axis][2:0]} + 5'($signed(back_offset_next[axis]));
+    assign front_low = {2'd0, voxel[axis][2:0]} + 5'($signed(front_offset_next[axis]));
+    assign below[axis] = back_low[4] || front_low[4];
+    assign lowest_block[axis] = voxel[axis][15:3] - 13'(below[axis]);
   end
 
   // The last add of each walk is not written, because its T is never compared again, so T fits 34 bits.
@@ -303,7 +324,10 @@ module march_lane (
   );
 
   always_ff @(posedge point_clk) begin
-    emit_voxel <= voxel;
+    emit_low <= {voxel[2][2:0], voxel[1][2:0], voxel[0][2:0]};
+    emit_below <= below;
+    emit_block <= lowest_block;
+    emit_previous_block <= emit_block;
     emit_surface <= surface;
     emit_dominant <= dominant;
     emit_negative <= negative;
@@ -358,10 +382,9 @@ module march_lane (
   end
 
   // step fields
-  always_comb begin
-    for (int axis = 0; axis < 3; axis++) begin
-      step_voxel[axis] = emit_voxel[axis] + 16'($signed(emit_offset[axis]));
-    end
+  for (genvar axis = 0; axis < 3; axis++) begin : g_step
+    assign step_low[axis] = {2'd0, emit_low[axis]} + 5'($signed(emit_offset[axis]));
+    assign step_above[axis] = emit_below[axis] ? !step_low[axis][4] : (step_low[axis][4:3] == 2'b01);
   end
 
   // The distance along the dominant axis k is e0 / 2 - 128 * (u_k - v_k) * sg_k, where u_k - v_k is the offset.
@@ -382,6 +405,8 @@ module march_lane (
   assign out_valid = emit_busy;
   assign out_slice = emit_slice[emit_index];
   assign out_end = last_of_slice[emit_index];
-  assign out_data = {step_voxel[2][15:3], step_voxel[1][15:3], step_voxel[0][15:3], step_voxel[2][2:0], step_voxel[1][2:0], step_voxel[0][2:0], distance};
+  assign out_data = {step_above, step_low[2][2:0], step_low[1][2:0], step_low[0][2:0], distance};
+  assign point_key = {emit_block[2], emit_block[1], emit_block[0]};
+  assign previous_key = {emit_previous_block[2], emit_previous_block[1], emit_previous_block[0]};
 
 endmodule

@@ -4,6 +4,8 @@
 // order queue and takes the point's steps from the queue of that lane and slice up to the step that ends the point
 // for the slice, so a point that sends a slice nothing costs that slice no cycle. Each link is launched from flops
 // and spends credits, eight at reset, and may spend a credit in the cycle in which it arrives.
+// The order record of a point holds its lowest block key, so a queued step keeps only the bits by which its own key
+// lies above it, and the merge rebuilds the full key just before launch.
 module step_router #(
   parameter int QUEUE_DEPTH = 4,
   parameter int ORDER_DEPTH = 8,
@@ -23,7 +25,9 @@ module step_router #(
   output logic [3:0]       lane_ready,
   input  logic [3:0][1:0]  lane_slice,
   input  logic [3:0]       lane_end,
-  input  logic [3:0][57:0] lane_data,
+  input  logic [3:0][21:0] lane_data,
+  input  logic [3:0][38:0] lane_key,
+  input  logic [3:0][38:0] lane_previous_key,
   input  logic [3:0]       mask_valid,
   input  logic [3:0][3:0]  mask_data,
   output logic [3:0]       mask_ready,
@@ -68,9 +72,12 @@ module step_router #(
   logic [1:0]               mask_count [4];
   logic [3:0]               mask_pop;
   logic [3:0]               head_mask;
+  logic [38:0]              head_key;
+  logic [37:0]              head_record;
 
   // order queues, one per slice
   logic [2:0]               order_queue [4][ORDER_DEPTH];
+  logic [37:0]              order_record [4][ORDER_DEPTH];
   logic [ORDER_BITS-1:0]    order_write [4];
   logic [ORDER_BITS-1:0]    order_read [4];
   logic [ORDER_BITS:0]      order_count [4];
@@ -79,7 +86,7 @@ module step_router #(
   logic [3:0]               order_pop;
 
   // step queues, one per lane and slice, numbered 4 * lane + slice
-  logic [58:0]              queue_head [16];
+  logic [21:0]              queue_head [16];
   logic [15:0]              queue_full;
   logic [15:0]              queue_filled;
   logic [3:0][3:0]          pop_by_slice;
@@ -237,6 +244,25 @@ module step_router #(
   assign head_lane = dispatch_head[1:0];
   assign head_mask = mask_queue[head_lane][mask_read[head_lane]];
 
+  // A lane may have begun its next point before the head point is resolved, and then the head is its previous one.
+  always_comb begin
+    if ((mask_count[head_lane] == 2'd2) || mask_valid[head_lane]) begin
+      head_key = lane_previous_key[head_lane];
+    end else begin
+      head_key = lane_key[head_lane];
+    end
+  end
+
+  // The record drops the two low bits of the x part, which each merge rebuilds from its slice number, and keeps a
+  // flag for a lowest x part that ends in 2'b11.
+  always_comb begin
+    if (dispatch_head[2]) begin
+      head_record = {20'd0, ring_step[dispatch_head[1:0]]};
+    end else begin
+      head_record = {head_key[38:2], (head_key[1:0] == 2'b11)};
+    end
+  end
+
   always_comb begin
     dispatch_pop = 1'b0;
     order_push = 4'd0;
@@ -260,6 +286,7 @@ module step_router #(
     for (genvar slot = 0; slot < ORDER_DEPTH; slot++) begin : g_slot
       logic entry_clk;
       logic [2:0] stored;
+      logic [37:0] stored_record;
 
       clock_gate u_gate (
         .clk         (clk),
@@ -270,9 +297,11 @@ module step_router #(
 
       always_ff @(posedge entry_clk) begin
         stored <= dispatch_head;
+        stored_record <= head_record;
       end
 
       assign order_queue[slice][slot] = stored;
+      assign order_record[slice][slot] = stored_record;
     end
 
     always_ff @(posedge clk) begin
@@ -299,7 +328,7 @@ module step_router #(
     assign lane_ready[lane] = !(lane_valid[lane] && queue_full[4 * lane + lane_slice[lane]]);
 
     for (genvar slice = 0; slice < 4; slice++) begin : g_queue
-      logic [58:0]           entry [QUEUE_DEPTH];
+      logic [21:0]           entry [QUEUE_DEPTH];
       logic [QUEUE_BITS-1:0] write_pointer;
       logic [QUEUE_BITS-1:0] read_pointer;
       logic [QUEUE_BITS:0]   count;
@@ -311,7 +340,7 @@ module step_router #(
 
       for (genvar slot = 0; slot < QUEUE_DEPTH; slot++) begin : g_slot
         logic entry_clk;
-        logic [58:0] stored;
+        logic [21:0] stored;
 
         clock_gate u_gate (
           .clk         (clk),
@@ -321,7 +350,7 @@ module step_router #(
         );
 
         always_ff @(posedge entry_clk) begin
-          stored <= {lane_end[lane], lane_data[lane]};
+          stored <= {lane_end[lane], lane_data[lane][21:20], lane_data[lane][18:0]};
         end
 
         assign entry[slot] = stored;
@@ -353,8 +382,12 @@ module step_router #(
   for (genvar slice = 0; slice < 4; slice++) begin : g_merge
     logic [2:0]  head;
     logic [1:0]  tag;
-    logic [58:0] step;
-    logic [17:0] control_step;
+    logic [21:0] step;
+    logic [37:0] record;
+    logic [12:0] key_z;
+    logic [12:0] key_y;
+    logic [1:0]  key_x_low;
+    logic [10:0] key_x_high;
     logic        waiting;
     logic        can_send;
     logic        send;
@@ -367,7 +400,16 @@ module step_router #(
     assign head = order_queue[slice][order_read[slice]];
     assign tag = head[1:0];
     assign step = queue_head[4 * tag + slice];
-    assign control_step = ring_step[tag];
+    assign record = order_record[slice][order_read[slice]];
+
+    // The low two bits of every key part decide the slice, so this slice's number and the y and z parts give the
+    // two low bits of the x part. The x part is the lowest one or one above it, so it carries into bit 2 only when
+    // the lowest ends in 2'b11 and the step's ends in 2'b00.
+    assign key_z = record[37:25] + 13'(step[20]);
+    assign key_y = record[24:12] + 13'(step[19]);
+    assign key_x_low = 2'(slice) ^ (2'd0 - key_y[1:0]) ^ (2'd0 - key_z[1:0]);
+    assign key_x_high = record[11:1] + 11'(record[0] && (key_x_low == 2'b00));
+
     assign waiting = (order_count[slice] != '0);
     assign can_send = (credits != 4'd0) || credit_in;
 
@@ -376,17 +418,17 @@ module step_router #(
       order_pop[slice] = 1'b0;
       pop_by_slice[slice] = 4'd0;
       sent_by_slice[slice] = 4'd0;
-      send_data = {2'b00, step[57:0]};
+      send_data = {2'b00, key_z, key_y, key_x_high, key_x_low, step[18:0]};
       if (waiting && can_send) begin
         if (head[2]) begin
           send = 1'b1;
           order_pop[slice] = 1'b1;
           sent_by_slice[slice][tag] = 1'b1;
-          send_data = {control_step[17:16], 42'd0, control_step[15:0]};
+          send_data = {record[17:16], 42'd0, record[15:0]};
         end else if (queue_filled[4 * tag + slice]) begin
           send = 1'b1;
           pop_by_slice[slice][tag] = 1'b1;
-          order_pop[slice] = step[58];
+          order_pop[slice] = step[21];
         end
       end
     end

@@ -127,77 +127,87 @@ module tsdf_top (
   logic [3:0]       lane_ready;
   logic [3:0][1:0]  lane_slice;
   logic [3:0]       lane_end;
-  logic [3:0][57:0] lane_data;
+  logic [3:0][21:0] lane_data;
+  logic [3:0][38:0] lane_key;
+  logic [3:0][38:0] lane_previous_key;
   logic [3:0]       mask_valid;
   logic [3:0][3:0]  mask_data;
   logic [3:0]       mask_ready;
 
   march_lane u_lane0 (
-    .clk        (clk),
-    .rst_n      (unit_rst_n[LANE + 0]),
-    .scan_en    (scan_en),
-    .idle       (lane_idle[0]),
-    .load       (lane_load[0]),
-    .ray_data   (ray_data),
-    .out_valid  (lane_valid[0]),
-    .out_ready  (lane_ready[0]),
-    .out_slice  (lane_slice[0]),
-    .out_end    (lane_end[0]),
-    .out_data   (lane_data[0]),
-    .mask_valid (mask_valid[0]),
-    .mask       (mask_data[0]),
-    .mask_ready (mask_ready[0])
+    .clk          (clk),
+    .rst_n        (unit_rst_n[LANE + 0]),
+    .scan_en      (scan_en),
+    .idle         (lane_idle[0]),
+    .load         (lane_load[0]),
+    .ray_data     (ray_data),
+    .out_valid    (lane_valid[0]),
+    .out_ready    (lane_ready[0]),
+    .out_slice    (lane_slice[0]),
+    .out_end      (lane_end[0]),
+    .out_data     (lane_data[0]),
+    .point_key    (lane_key[0]),
+    .previous_key (lane_previous_key[0]),
+    .mask_valid   (mask_valid[0]),
+    .mask         (mask_data[0]),
+    .mask_ready   (mask_ready[0])
   );
 
   march_lane u_lane1 (
-    .clk        (clk),
-    .rst_n      (unit_rst_n[LANE + 1]),
-    .scan_en    (scan_en),
-    .idle       (lane_idle[1]),
-    .load       (lane_load[1]),
-    .ray_data   (ray_data),
-    .out_valid  (lane_valid[1]),
-    .out_ready  (lane_ready[1]),
-    .out_slice  (lane_slice[1]),
-    .out_end    (lane_end[1]),
-    .out_data   (lane_data[1]),
-    .mask_valid (mask_valid[1]),
-    .mask       (mask_data[1]),
-    .mask_ready (mask_ready[1])
+    .clk          (clk),
+    .rst_n        (unit_rst_n[LANE + 1]),
+    .scan_en      (scan_en),
+    .idle         (lane_idle[1]),
+    .load         (lane_load[1]),
+    .ray_data     (ray_data),
+    .out_valid    (lane_valid[1]),
+    .out_ready    (lane_ready[1]),
+    .out_slice    (lane_slice[1]),
+    .out_end      (lane_end[1]),
+    .out_data     (lane_data[1]),
+    .point_key    (lane_key[1]),
+    .previous_key (lane_previous_key[1]),
+    .mask_valid   (mask_valid[1]),
+    .mask         (mask_data[1]),
+    .mask_ready   (mask_ready[1])
   );
 
   march_lane u_lane2 (
-    .clk        (clk),
-    .rst_n      (unit_rst_n[LANE + 2]),
-    .scan_en    (scan_en),
-    .idle       (lane_idle[2]),
-    .load       (lane_load[2]),
-    .ray_data   (ray_data),
-    .out_valid  (lane_valid[2]),
-    .out_ready  (lane_ready[2]),
-    .out_slice  (lane_slice[2]),
-    .out_end    (lane_end[2]),
-    .out_data   (lane_data[2]),
-    .mask_valid (mask_valid[2]),
-    .mask       (mask_data[2]),
-    .mask_ready (mask_ready[2])
+    .clk          (clk),
+    .rst_n        (unit_rst_n[LANE + 2]),
+    .scan_en      (scan_en),
+    .idle         (lane_idle[2]),
+    .load         (lane_load[2]),
+    .ray_data     (ray_data),
+    .out_valid    (lane_valid[2]),
+    .out_ready    (lane_ready[2]),
+    .out_slice    (lane_slice[2]),
+    .out_end      (lane_end[2]),
+    .out_data     (lane_data[2]),
+    .point_key    (lane_key[2]),
+    .previous_key (lane_previous_key[2]),
+    .mask_valid   (mask_valid[2]),
+    .mask         (mask_data[2]),
+    .mask_ready   (mask_ready[2])
   );
 
   march_lane u_lane3 (
-    .clk        (clk),
-    .rst_n      (unit_rst_n[LANE + 3]),
-    .scan_en    (scan_en),
-    .idle       (lane_idle[3]),
-    .load       (lane_load[3]),
-    .ray_data   (ray_data),
-    .out_valid  (lane_valid[3]),
-    .out_ready  (lane_ready[3]),
-    .out_slice  (lane_slice[3]),
-    .out_end    (lane_end[3]),
-    .out_data   (lane_data[3]),
-    .mask_valid (mask_valid[3]),
-    .mask       (mask_data[3]),
-    .mask_ready (mask_ready[3])
+    .clk          (clk),
+    .rst_n        (unit_rst_n[LANE + 3]),
+    .scan_en      (scan_en),
+    .idle         (lane_idle[3]),
+    .load         (lane_load[3]),
+    .ray_data     (ray_data),
+    .out_valid    (lane_valid[3]),
+    .out_ready    (lane_ready[3]),
+    .out_slice    (lane_slice[3]),
+    .out_end      (lane_end[3]),
+    .out_data     (lane_data[3]),
+    .point_key    (lane_key[3]),
+    .previous_key (lane_previous_key[3]),
+    .mask_valid   (mask_valid[3]),
+    .mask         (mask_data[3]),
+    .mask_ready   (mask_ready[3])
   );
 
   // slice links
@@ -222,27 +232,29 @@ module tsdf_top (
   logic [3:0]        evt_credit;
 
   step_router u_step_router (
-    .clk         (clk),
-    .rst_n       (unit_rst_n[ROUTER]),
-    .scan_en     (scan_en),
-    .ray_valid   (ray_valid),
-    .ray_control (ray_control),
-    .ray_empty   (ray_empty),
-    .ray_step    (ray_step),
-    .ray_take    (ray_take),
-    .lane_idle   (lane_idle),
-    .lane_load   (lane_load),
-    .lane_valid  (lane_valid),
-    .lane_ready  (lane_ready),
-    .lane_slice  (lane_slice),
-    .lane_end    (lane_end),
-    .lane_data   (lane_data),
-    .mask_valid  (mask_valid),
-    .mask_data   (mask_data),
-    .mask_ready  (mask_ready),
-    .step_valid  (step_valid),
-    .step_data   (step_data),
-    .step_credit (step_credit)
+    .clk               (clk),
+    .rst_n             (unit_rst_n[ROUTER]),
+    .scan_en           (scan_en),
+    .ray_valid         (ray_valid),
+    .ray_control       (ray_control),
+    .ray_empty         (ray_empty),
+    .ray_step          (ray_step),
+    .ray_take          (ray_take),
+    .lane_idle         (lane_idle),
+    .lane_load         (lane_load),
+    .lane_valid        (lane_valid),
+    .lane_ready        (lane_ready),
+    .lane_slice        (lane_slice),
+    .lane_end          (lane_end),
+    .lane_data         (lane_data),
+    .lane_key          (lane_key),
+    .lane_previous_key (lane_previous_key),
+    .mask_valid        (mask_valid),
+    .mask_data         (mask_data),
+    .mask_ready        (mask_ready),
+    .step_valid        (step_valid),
+    .step_data         (step_data),
+    .step_credit       (step_credit)
   );
 
   // paging and events
