@@ -67,3 +67,9 @@ to_ns = "last_done_ns"
 [[mutants.keep]]
 module = "clock_gate"
 reason = "the integrated clock gate's latch must keep its event order in simulation"
+
+# lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_chain*_lockup*"]
+reason = "scan lockup latches, each a negative-level latch on the launching flop's clock where a chain steps between the free clock and a gated branch"
