@@ -7,6 +7,7 @@ module tsdf_tb;
   localparam int MAX_REQUESTS = 4096;
   localparam int MAX_FAILS = 16384;
   localparam int MAX_DONES = 256;
+  localparam int RATE_GROUPS = 8;
   localparam int ERROR_LIMIT = 20;
 
   localparam logic [1:0] OP_QUERY = 2'd0;
@@ -36,6 +37,7 @@ module tsdf_tb;
   localparam int H_FIRST_BRANCH = 18;
   localparam int H_RESET_BRANCH = 19;
   localparam int H_RATE = 20;
+  localparam int H_READ_LIMIT = 21;
 
   // run flags
   localparam int F_WORKLOAD = 0;
@@ -165,6 +167,7 @@ module tsdf_tb;
   int done_expected;
   int branch_after_reset [4];
   int rate_floor;
+  int read_limit;
 
   function automatic int field_base(int line);
     return int'(mem[line][63:32]);
@@ -285,9 +288,10 @@ module tsdf_tb;
   bit          slice_count_known [4];
   int          worst_read_cycles = -1;
   int          measured_reads = 0;
-  longint      rate_count [2];
-  longint      rate_cycle [2];
-  bit          rate_seen [2];
+  longint      rate_count [RATE_GROUPS][2];
+  longint      rate_cycle [RATE_GROUPS][2];
+  bit          rate_seen [RATE_GROUPS][2];
+  bit          rate_used [RATE_GROUPS];
 
   // events
   logic [63:0] fail_seen [4][MAX_FAILS];
@@ -415,6 +419,7 @@ module tsdf_tb;
       branch_after_reset[s] = int'(mem[H_RESET_BRANCH][16 * s +: 16]);
     end
     rate_floor = int'(mem[H_RATE][31:0]);
+    read_limit = int'(mem[H_READ_LIMIT][31:0]);
     for (int p = 0; p < 5; p++) begin
       port_mode[p] = mem[H_MODES][p * 24 +: 24];
       port_burst_left[p] = 0;
@@ -437,8 +442,17 @@ module tsdf_tb;
       fail_seen_count[s] = 0;
       slice_count_known[s] = 0;
     end
-    rate_seen[0] = 0;
-    rate_seen[1] = 0;
+    // each group of one-slice QUERYs measures its own stream
+    for (int g = 0; g < RATE_GROUPS; g++) begin
+      rate_used[g] = 0;
+      rate_seen[g][0] = 0;
+      rate_seen[g][1] = 0;
+    end
+    for (int j = 0; j < req_count; j++) begin
+      if (mem[req_base + j][11] || mem[req_base + j][12]) begin
+        rate_used[int'(mem[req_base + j][15:13])] = 1;
+      end
+    end
     $display("test %s: %0d packets, %0d requests, %0d LOAD beats, %0d response rows, %0d branches",
              test_name, pkt_count, req_count, wr_count, row_count, branch_count);
   endtask
@@ -509,13 +523,11 @@ module tsdf_tb;
           branch[slice] = next_branch;
         end
       end
-      if (item[11]) begin
-        rate_seen[0] = 1;
-        rate_count[0] = longint'(pg_rd_retired);
-      end
-      if (item[12]) begin
-        rate_seen[1] = 1;
-        rate_count[1] = longint'(pg_rd_retired);
+      for (int edge_index = 0; edge_index < 2; edge_index++) begin
+        if (item[11 + edge_index]) begin
+          rate_seen[int'(item[15:13])][edge_index] = 1;
+          rate_count[int'(item[15:13])][edge_index] = longint'(pg_rd_retired);
+        end
       end
     end
     if (pg_rd_retired != resp_retired) begin
@@ -687,20 +699,26 @@ module tsdf_tb;
       if (measured_reads >= 4) begin
         $display("FIGURE paging_read_cycles %0d", worst_read_cycles);
       end else begin
-        fail($sformatf("paging latency: %0d READ responses measured, expected 4", measured_reads));
+        fail($sformatf("paging latency: %0d READ responses measured, expected at least 4", measured_reads));
       end
     end
     if (run_flags[F_ONE_SLICE]) begin
-      if (rate_seen[0] && rate_seen[1] && rate_cycle[1] > rate_cycle[0]) begin
-        longint rate;
-        rate = ((rate_count[1] - rate_count[0]) * 1000) / (rate_cycle[1] - rate_cycle[0]);
-        $display("one-slice stream: %0d steps in %0d cycles, %0d steps per 1000 cycles",
-                 rate_count[1] - rate_count[0], rate_cycle[1] - rate_cycle[0], rate);
-        if (rate < longint'(rate_floor)) begin
-          fail($sformatf("one-slice stream retires %0d steps per 1000 cycles, below %0d", rate, rate_floor));
+      for (int g = 0; g < RATE_GROUPS; g++) begin
+        if (!rate_used[g]) begin
+          continue;
         end
-      end else begin
-        fail("one-slice stream: the two QUERY responses were not seen");
+        if (rate_seen[g][0] && rate_seen[g][1] && rate_cycle[g][1] > rate_cycle[g][0]) begin
+          longint rate;
+          rate = ((rate_count[g][1] - rate_count[g][0]) * 1000) / (rate_cycle[g][1] - rate_cycle[g][0]);
+          $display("one-slice stream %0d: %0d steps in %0d cycles, %0d steps per 1000 cycles", g,
+                   rate_count[g][1] - rate_count[g][0], rate_cycle[g][1] - rate_cycle[g][0], rate);
+          if (rate < longint'(rate_floor)) begin
+            fail($sformatf("one-slice stream %0d retires %0d steps per 1000 cycles, below %0d", g, rate,
+                           rate_floor));
+          end
+        end else begin
+          fail($sformatf("one-slice stream %0d: the two QUERY responses were not seen", g));
+        end
       end
     end
     if (run_flags[F_EXPECT_HOLD] && hold_cycles == 0) begin
@@ -818,12 +836,15 @@ module tsdf_tb;
         if (latency > worst_read_cycles) begin
           worst_read_cycles = latency;
         end
+        if (read_limit > 0 && latency > read_limit) begin
+          fail($sformatf("READ slice %0d: first row %0d cycles after the request was accepted, limit %0d",
+                         item[3:2], latency, read_limit));
+        end
       end
-      if (item[11]) begin
-        rate_cycle[0] = cycle;
-      end
-      if (item[12]) begin
-        rate_cycle[1] = cycle;
+      for (int edge_index = 0; edge_index < 2; edge_index++) begin
+        if (item[11 + edge_index]) begin
+          rate_cycle[int'(item[15:13])][edge_index] = cycle;
+        end
       end
     end
 

@@ -87,6 +87,7 @@ class Case:
         self.max_cycles = 400000
         self.stall_limit = 20000
         self.rate_floor = 0
+        self.read_limit = 0
         self.measured_updates = 0
         self.notes = []
 
@@ -102,11 +103,11 @@ class Case:
             first = index if first is None else first
         return first
 
-    def request(self, op, s, slot=0, wr=None, unchecked=False, measure=False, rate=None, **gate):
+    def request(self, op, s, slot=0, wr=None, unchecked=False, measure=False, rate=None, group=0, **gate):
         if op == LOAD and (wr is None or len(wr) != 65):
             raise ValueError("LOAD needs a key beat and 64 rows")
         self.requests.append({"op": op, "s": s, "slot": slot, "wr": wr, "gate": gate, "unchecked": unchecked,
-                              "measure": measure, "rate": rate, "wr_gate": {}})
+                              "measure": measure, "rate": rate, "group": group, "wr_gate": {}})
         return len(self.requests) - 1
 
     def control(self, modes, **gate):
@@ -372,7 +373,7 @@ def write_case(case, expectations):
         word = request["op"] | (request["s"] << 2) | (request["slot"] << 4)
         word |= (int(request["unchecked"]) << 9) | (int(request["measure"]) << 10)
         if request["rate"] is not None:
-            word |= 1 << (11 + request["rate"])
+            word |= (1 << (11 + request["rate"])) | (request["group"] << 13)
         word |= (len(rows) << 32) | (len(own) << 64) | (encode_gate(request["gate"]) << 128)
         requests.append(word)
         for branch_in, branch_out, low, high, expect in own:
@@ -429,6 +430,7 @@ def write_case(case, expectations):
     lines[18] = sum(number << (16 * s) for s, number in enumerate(expectations.first_branch))
     lines[19] = sum(number << (16 * s) for s, number in enumerate(expectations.reset_branch))
     lines[20] = case.rate_floor
+    lines[21] = case.read_limit
     if len(lines) > MEM_LINES:
         raise ValueError(f"{case.name}: {len(lines)} lines, the bench holds {MEM_LINES}")
     if len(case.requests) > MAX_REQUESTS:
@@ -576,8 +578,30 @@ def case_paging_idle():
         gate = {"d": 1, "delay": 100} if s == 0 else {"r": first + s, "delay": 40}
         j = case.request(READ, s, slot, measure=True, **gate)
         first = j if first is None else first
-    case.readout(r=first + 4, d=1, delay=20)
+
+    # Mid-frame, with no FENCE since the last updates: once a slice has been idle for a while, a READ
+    # of the block it wrote last must still return its first row within 12 cycles
+    grid = RayGrid()
+    blocks = [grid.blocks(s, 1)[0] for s in range(SLICES)]
+    words = [grid.config(), grid.origin(2)]
+    for block in blocks:
+        for row in range(6):
+            words.append(grid.point(block, 9 * row % 64, fraction=row % 4))
+    words.append(grid.config())
+    case.packet(words[0], r=first + 4)
+    case.packets_of(words[1:])
+    settled = len(case.packets)
+    model = plain_model(packets + words)
+    second = None
+    for s, block in enumerate(blocks):
+        slot = next(n for n in range(SLOTS) if model.slot(s, n)[0] and model.slot(s, n)[1] == key_of(*block))
+        gate = {"p": settled, "delay": 1000} if s == 0 else {"r": second + s, "delay": 40}
+        j = case.request(READ, s, slot, measure=True, **gate)
+        second = j if second is None else second
+    case.packet(frame_end(2), r=second + 4)
+    case.readout(d=2, delay=20)
     case.flags = FLAG_PAGING_FIGURE
+    case.read_limit = 12
     return case
 
 
@@ -648,6 +672,14 @@ def case_rays():
     words.append(unknown_packet(9))
     words += patch(256, 300, 1400, 24)
     words += patch(30, 300, 1400, 25)
+
+    # rays whose dominant axis points toward -x, -y and -z
+    for axis in range(3):
+        local = random.Random(26 + axis)
+        for _ in range(20):
+            position = [local.randint(-300, 300) for _ in range(3)]
+            position[axis] = local.randint(-1440, -1360)
+            words.append(point(*position))
     words.append(config(0, 511, 63))
     words += [point(900 + n % 5, 3 * (n % 7), 2 * (n % 3)) for n in range(12)]
 
@@ -685,6 +717,7 @@ def case_overflow():
     case = Case("overflow", seed=14)
     grid = RayGrid()
     index, chain = probe_set(grid, 0, 14)
+    others = [probe_set(grid, s, 14)[1] for s in (2, 3)]
     words = [grid.config(), grid.origin(1)]
 
     # eight keys fill the probe run of one index, the rest fail with PROBE_LIMIT
@@ -697,6 +730,9 @@ def case_overflow():
         words.append(grid.point(block, 3))
     words.append(grid.point(chain[8], 5))
     words.append(grid.point(chain[9], 5))
+    for other in others:
+        for block in other[:8]:
+            words.append(grid.point(block, 3))
     words.append(frame_end(1))
 
     # a full shard in slice 1, then NO_SLOT
@@ -719,6 +755,9 @@ def case_overflow():
             words.append(grid.point(full[(frame * 5 + n) % 32], (frame + n) % 64))
             if n % 2 == 0:
                 words.append(grid.point(chain[8 + (n // 2 + frame) % 6], n))
+            else:
+                for other in others:
+                    words.append(grid.point(other[8 + (n // 2 + frame) % 6], n))
         words.append(frame_end(frame))
         frame_end_index[frame] = len(words) - 1
     case.packets_of(words)
@@ -812,7 +851,43 @@ def case_paging_traffic():
     case.packet(frame_end(4))
     case.request(QUERY, s, slot, d=4, delay=10)
     frame(5, [(READ, blocks[5]), (READ, blocks[2])])
-    case.readout(d=5, delay=20)
+
+    # slot 0 of every slice holds a block with rows far into the readout, and its key is cached
+    held = [blocks[3 * s] for s in range(SLICES)]
+    model = plain_model([item["word"] for item in case.packets])
+    require(all(model.slot(s, 0)[1] == key_of(*held[s]) for s in range(SLICES)), "slot 0 holds another block")
+    resident = {model.slot(s, n)[1] for s in range(SLICES) for n in range(SLOTS) if model.slot(s, n)[0]}
+    newcomers = [next(block for block in grid.blocks(s, 40, used=blocks) if key_of(*block) not in resident)
+                 for s in range(SLICES)]
+
+    # Two QUERYs of slot 1 leave slot 1 in both entries of each slice's request queue. Each EVICT below
+    # then reaches an idle slice and takes effect at once, and the finished QUERY stands at the head.
+    first = len(case.requests)
+    for n in range(2):
+        for s in range(SLICES):
+            case.request(QUERY, s, 1, **({"d": 5, "delay": 20} if n == 0 and s == 0 else {}))
+    case.packet(grid.origin(6), r=first + 2 * SLICES)
+    for row in (22, 38, 54):
+        for s in range(SLICES):
+            case.packet(grid.point(held[s], row, fraction=row % 4))
+    case.packet(frame_end(6))
+
+    # EVICT of slot 0 with pg_rd_ held off, so a new block takes the slot while its rows are still to be read
+    case.control({"rd": NEVER}, d=6)
+    for s in range(SLICES):
+        case.request(EVICT, s, 0, **({"d": 6, "delay": 20} if s == 0 else {}))
+    last = len(case.requests) - 1
+    case.packet(grid.origin(7), q=last + 1, delay=60)
+    for s in range(SLICES):
+        case.packet(grid.point(newcomers[s], 60))
+    case.packet(grid.config())
+    case.control({"rd": random_mode(70)}, q=last + 1, delay=400)
+
+    # the evicted keys come back once the readouts are done and must be allocated afresh
+    for s in range(SLICES):
+        case.packet(grid.point(held[s], 46, fraction=1), **({"r": last + 1} if s == 0 else {}))
+    case.packet(frame_end(7))
+    case.readout(d=7, delay=20)
     return case
 
 
@@ -900,7 +975,16 @@ def case_evict_load():
     for n, word in enumerate(body):
         case.packet(word, **({"r": j + 1} if n == 16 else {}))
     case.packet(frame_end(4))
-    case.readout(d=4, delay=20)
+
+    # LOAD in every slice: a new key, the same key again (PRESENT or FULL, rows discarded), another key
+    fresh = [grid.blocks(s, 3, used=shard + own) for s in range(SLICES)]
+    for s in range(SLICES):
+        for n, block in enumerate((fresh[s][0], fresh[s][0], fresh[s][1])):
+            gate = {"d": 4, "delay": 20} if s == 0 and n == 0 else {}
+            case.request(LOAD, s, 0, wr=[key_of(*block)] + load_rows(20 + 3 * s + n), **gate)
+    last_load = len(case.requests) - 1
+
+    case.readout(r=last_load + 1, d=4, delay=20)
     return case
 
 
@@ -960,26 +1044,33 @@ def case_backpressure():
 def case_one_slice():
     case = Case("one_slice", seed=19)
     grid = RayGrid()
-    s = 1
-    blocks = grid.blocks(s, 4)
+    sets = [grid.blocks(s, 10) for s in range(SLICES)]
+
+    # Eight blocks fill each slice's block cache, so the two blocks of the stream take their entries
+    # by replacement. The stream alternates between them every point and must still flow at one step
+    # per cycle.
     words = [grid.config(), grid.origin(1)]
-    for block in blocks:
-        for row in range(64):
-            words.append(grid.point(block, row))
+    for n in range(10):
+        for s in range(SLICES):
+            words.append(grid.point(sets[s][n], 0))
     words.append(frame_end(1))
     case.packets_of(words)
+    model = plain_model(words)
 
     # rows in sequence, so neighbours in the stream sit in different banks and words
-    stream = []
-    for n in range(256 * 6):
-        stream.append(grid.point(blocks[(n // 64) % 4], n % 64, fraction=n % 4))
-    start = case.packet(grid.origin(2))
-    for w in range(6):
-        case.packets_of(window_order(stream[256 * w:256 * (w + 1)]))
-    case.packet(frame_end(2))
-    j = case.request(QUERY, s, 0, rate=0, d=1, p=start + 400)
-    case.request(QUERY, s, 0, rate=1, r=j + 1, delay=2000)
-    case.readout(d=2, delay=20)
+    for s in range(SLICES):
+        pair = sets[s][8:]
+        slot = next(n for n in range(SLOTS) if model.slot(s, n)[1] == key_of(*pair[0]))
+        stream = [grid.point(pair[n % 2], (n // 2) % 64, fraction=n % 4) for n in range(256 * 3)]
+        start = case.packet(grid.origin(2 + s))
+        for w in range(3):
+            case.packets_of(window_order(stream[256 * w:256 * (w + 1)]))
+        case.packet(frame_end(2 + s))
+        # an unmeasured QUERY of the stream's block, then the measured pair 2,000 cycles apart
+        case.request(QUERY, s, slot, d=1 + s, p=start + 100)
+        j = case.request(QUERY, s, slot, rate=0, group=s, p=start + 400)
+        case.request(QUERY, s, slot, rate=1, group=s, r=j + 1, delay=2000)
+    case.readout(d=1 + SLICES, delay=20)
     case.flags = FLAG_ONE_SLICE
     case.rate_floor = 970
     return case

@@ -1,0 +1,385 @@
+Mesarthim-TSDF specification
+============================
+
+Mesarthim-TSDF is the truncated signed distance fusion engine of the robot
+mapping SoC. It takes range points from the stereo depth engines on one
+128-bit stream, turns each point into eight band steps along its ray, and
+folds every step into a hashed map of 8x8x8-voxel blocks with a running
+weighted average. The map is split into four shards, one per slice, and the
+SoC's DMA pages blocks in and out through a paging port. The block is built
+in ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V, 100 C) as two levels:
+the top ``tsdf_top`` and four copies of the hardened slice ``tsdf_slice``.
+
+Everything that is visible at the ports (packet, step, voxel and event
+formats, the arithmetic from point to step, the map rules, paging and
+reset) is given in the interface specification. This document explains how
+the design meets it: the units, the pipelines, the sizes and margins, the
+floorplan, clocking, power and test.
+
+Data flow
+---------
+
+A point enters on the west edge and goes through these units, all in the
+hub at the west end of the die:
+
+``ingress``
+   Registers the packet, parses it, and for a CONFIG computes the inverse
+   voxel size with a 17-cycle divider. It holds a FRAME_END while four
+   frames are outstanding.
+``stage_buffer``
+   Two windows of 256 points, one ``sram_256x128`` each. One window fills
+   while the other is read out in the processing order: stride 77 for a
+   full window, arrival order for a short one, then the trailer.
+``normalizer``
+   Turns a point into a ray record: the point in voxel units, the direction
+   scaled to 12 bits, the products P and the starting T of both walks, the
+   dominant axis and the band. Control packets pass through in order.
+``march_lane`` (four)
+   A free lane takes the next ray and walks its eight voxels, one step per
+   cycle, with key, offset, distance and slice.
+``step_router``
+   A queue of four steps per lane and slice, a dispatch record per point,
+   and one merge per slice that takes points in number order and skips a
+   point whose slice mask leaves that slice out. One credit counter per
+   slice.
+
+Each slice has its own step link, paging links and event link, all flop to
+flop with credits. Inside a slice a step waits in the eight-entry
+``step_queue``, is looked up in ``block_cache`` and, on a miss, in the hash
+table of ``hash_probe``, and then updates its voxel in ``update_pipe``,
+which reads and writes the eight voxel banks through ``bank_sched``.
+``page_engine`` serves paging requests between steps, and ``slice_events``
+queues failure events and FENCE markers. At the top, ``paging_hub`` returns
+paging responses in request order and ``event_merge`` builds FRAME_DONE.
+
+Why a block cache and reorder windows
+-------------------------------------
+
+Successive steps of a ray mostly stay in one block, and successive points
+of one raster row mostly hit the same few blocks. "VoxelCache: Accelerating
+Online Mapping in Robotics and 3D Reconstruction Tasks" explains this reuse
+in section 2 (Background and Motivation), and in section 6 (Evaluation)
+shows that a fully associative buffer of block pointers in front of the
+hash table catches most lookups. Our buffer is the block cache of eight
+entries, which the load study below finds hitting 99.0% to 99.5% of
+lookups on the room workload (99.6% with 16 entries). Eight is the depth,
+within the accepted 8 to 32, that brings the slice nearest its planned
+size.
+
+The same locality hurts the balance between slices. A raster sensor puts
+about 25 points in a row into one block, so about 200 consecutive steps
+would go to one slice. The stage buffer therefore reads each full window
+with stride 77, so that points processed back to back lie 77 pixels apart,
+and any free lane takes the next point.
+
+Load study
+----------
+
+Before the RTL, the reference model measured the per-slice load of the room
+workload (three frames of 64 x 48 points, voxel 80 mm, band 3 voxels) and
+ran a cycle-level model of the step path. The figures are from
+``python3 -m model.load_study``.
+
+.. list-table:: Updates per 1,000 cycles after the first frame
+   :header-rows: 1
+
+   * - Router queue per lane and slice
+     - Stride 77
+     - Stride 1
+   * - 2
+     - 1,635
+     - 1,314
+   * - 4
+     - 2,109
+     - 1,433
+   * - 8
+     - 2,585
+     - 1,970
+   * - 16
+     - 2,809
+     - 2,749
+
+Eight entries per lane and slice would gain 18% over four, but they cost
+about 9,000 cells, and the top is already near its ceiling of 48,000
+synthesized cells. Neither depth reaches 3,200, so we keep four entries.
+The lanes report the exact set of slices that a point's steps reach,
+rather than the slices of its voxel range, which gains 17% at four
+entries in the study (2,477 against 2,109).
+
+The study also shows a limit that no practical queue removes. A 256-point
+window of a 64-wide image covers four image rows, and its 2,048 steps fall
+mostly on about 11 blocks, so the busiest slice gets on average 0.338 of a
+window's steps. With unlimited buffering inside each window the rate is
+bounded at 2,956 updates per 1,000 cycles, below the required 3,200. Only
+buffering that spans thousands of steps passes it. The measured rate of the
+RTL and the options are recorded with the open items in the README.
+
+Slice pipeline
+--------------
+
+A step passes these stages in the slice. Each row is one register stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - P
+     - Port flops of every link input.
+   * - Q
+     - Step queue, eight entries. A credit goes back when a step leaves.
+   * - C
+     - Key against the eight cache entries, one-hot slot select.
+   * - K
+     - Lookup: busy-slot check, open-word tags, same-voxel and bank
+       checks, issue. A miss starts the probe here. CONFIG, FRAME and
+       FENCE act here, steps retire here, and paging requests take effect
+       here when K is empty.
+   * - R
+     - Bank address flops and the macro access of a word that is not
+       open.
+   * - X
+     - 8:1 bank read mux, registered beside the macros.
+   * - U1
+     - Word from the bank or from its open word, lane select, s - d,
+       recip[w] and min(w + 1, cap).
+   * - U2
+     - The two halves of (s - d) x recip[w].
+   * - U3
+     - Add with rounding, and the voxel written into its open word.
+
+The update pipeline holds four open words with least-recently-used
+replacement. A step into an open word needs no bank access. A step into
+another word takes the least recently used open word, whose contents are
+written back when the new word arrives from the bank. The plan had one
+open word, but a stream that returns to a word (A B A) would then read it
+before its write-back reached the bank, and forwarding from the write-backs
+in flight needs three 128-bit history registers and a wide mux in U1. With
+four words the victim's last update has always left U3, and the only
+remaining hazard is a short stall. Dirty words are also written back after
+a FENCE and whenever the pipeline is idle, so that idle banks really are
+idle for a paging read.
+
+A miss probes the hash table one entry per cycle from the home index: the
+table address flop, the macro, the output register, the compare register
+and the decision. A new block is then cleared through the bank scheduler,
+eight rows of every bank in eight cycles, before the step goes on.
+
+The lookup stage holds a step for these reasons, counted in cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Cause
+     - Stall
+   * - Cache miss, key in the table at probe distance i
+     - 6 + i
+   * - Cache miss, new block
+     - about 16 (probe, then the 8-cycle clear)
+   * - Same voxel as the step issued one or two cycles before
+     - 2 or 1, so a stream on one voxel runs at one update in three cycles
+   * - Slot held by a READ, EVICT or LOAD
+     - until the last row is read or written
+   * - Word not open, its bank written back in that cycle
+     - 1
+   * - Word not open, evicted by one of the three updates ahead
+     - 1 to 3, until that update has left U1
+   * - Word not open, paging holds the read port
+     - at most every other cycle during a readout
+   * - Paging request waiting at the head of its queue
+     - until K is empty and the request has taken effect
+
+Steps never wait on events. With every block resident and cached, a
+stream retires one update per cycle whether it stays in one word, moves
+to a new word every step or alternates between two words. Diagonal rays
+run at 0.97 and random voxels over 12 blocks at 0.89 updates per cycle.
+
+Latency budgets
+---------------
+
+Two loops are fixed by the architecture. The counts below are in cycles
+and come from the testbench and the RTL. The routed counts are given per
+slice in the bus plan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Loop
+     - Stages
+     - Cycles
+     - Budget
+   * - Step credit
+     - router launch flop, slice port flop, queue, credit flop, router
+       credit flop, with the credit spent in the cycle it arrives
+     - 5
+     - 8
+   * - Paging read, first row
+     - pg_req port flop, hub launch flop, slice port flop, lookup, bank
+       address flop, macro, read mux flop, slice port flop, hub return
+       buffer, pg_rd port flop
+     - 11
+     - 12
+
+A station on a link costs two cycles of its loop. The step link has none.
+A paging link could take one each way and still meet its budget, but no
+link needs one at the current floorplan.
+
+Reset
+-----
+
+``rst_n`` is registered once at the west edge, stretched to 16 cycles
+after it is sampled high, and pipelined through registered copies so that
+every flop of the top and of the slices, link flops included, sees it at
+depth four. Each slice registers its ``rst_n`` twice, so the top drives it
+from a depth-two flop. The port flops behind every input ready and output
+valid are cleared straight from the pin at the first edge that samples it
+low, which closes every port at once even for a one-cycle pulse. The
+slices then clear their hash tables (128 cycles), and the input readies
+rise together 156 cycles after ``rst_n`` is first sampled high.
+
+Clocking
+--------
+
+There is one clock, ``clk``, at 1.0 ns in functional mode and 10.0 ns in
+scan shift. Setup uncertainty is 30 ps and hold uncertainty 8 ps at every
+level. Timing uses 5% on-chip variation on cells and nets, and 10% on the
+SRAM macros, which have only a typical view.
+
+Inside a slice the macros are clocked slightly ahead of the flops that
+drive them. This helps the read path and buys hold margin at the 1,177
+macro inputs, which need 50 ps of hold. The HB delay cells are freed for
+hold repair. At the top, the tree feeds each slice's clock pin early by the
+slice's own insertion delay, so that the slice's port flops and the top's
+link flops see the same edge.
+
+Port budgets count from the mean clock arrival at the port registers
+(``at_mean_arrival``), as the specification's limits require. The west
+ports have 350 ps on either side of the boundary and the north ports 550
+ps.
+
+Slice port budgets
+------------------
+
+The slice's limits hold no port budgets, so they come from the top
+floorplan. All delays count from the mean clock arrival at the port
+registers.
+
+The farthest slice, ``u_slice3``, has its link pins about 405 um from the
+middle of the hub. A 410 um run on M6 with repeaters in the channels takes
+about 350 ps at the slow corner with its launch flop (the architecture's
+estimate), and we add 50 ps for the residual skew between the top's link
+flops and the slice's port flops. So a link input arrives at most 400 ps
+into the cycle, which leaves the slice 1,000 - 400 - 30 (uncertainty) -
+about 10 (setup), or 560 ps, for a port buffer and the wire to its port
+flop. On the way back the run takes 300 ps without the launch flop, plus
+50 ps of skew and 50 ps for the top's capture flop, so a link output may
+leave at most 600 ps into the cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input delay (ps)
+     - Output delay (ps)
+     - Reason
+   * - ``step_``, ``pgreq_``, ``pgwr_``, ``pgrd_``, ``evt_``, ``rst_n``
+     - 400
+     - 400
+     - link flop and run to the farthest slice
+   * - ``scan_in``, ``scan_out``, functional mode
+     - 650
+     - 650
+     - the top's 350 ps port budget plus the 300 ps run, with no flop
+   * - ``scan_in``, ``scan_out``, shift mode
+     - 3,300
+     - 3,300
+     - the tester's 3,000 ps plus the 300 ps run
+   * - every minimum
+     - 0
+     - 0
+     - the nearest slice sits beside the hub
+
+Every input is driven by a BUFx2 (a channel repeater or a link flop) and
+every output sees 5 fF, a few microns of wire to the first repeater. The
+slice's Liberty abstract then gives the top its side of every link, and
+the top times its paths to and from the slices against it.
+
+Floorplan
+---------
+
+The slice outline follows from its starting utilization. The standard
+cells of the first placement take 4,150 um2 and the nine macros 11,597
+um2, so at 52% the core needs 30,280 um2. The width is fixed by the banks:
+each row holds two facing pairs, a bank in MY and a bank in R0 with their
+pin edges across a 22.464 um channel, and the pairs stand back to back on
+the centre line, so the core is 4 x 16.848 + 2 x 22.464 = 112.3 um wide.
+The height then comes to 270 um, and with the die margin the slice is
+113.184 x 274.320 um at 51.9% (52% snapped to the row and track grid of
+0.432 x 2.16 um).
+
+The channels hold the banks' pin fan-out and their hold buffers. The
+middle band between the rows, 102 um high, holds the hash macro (R0, pins
+west), the cache, the update pipeline and the 8:1 read mux at the centre
+of the banks' pins. The 437 link pins sit on M4 on the west edge in the
+middle band, y 105.7 to 168.5 um, and the M5 straps (0.12 um wide, 2.976
+um pitch) are the slice's supply pins.
+
+The top places the four slices in R0 in a row with channels of 11.664 um,
+the largest multiple of 0.432 um under 12. An aspect of 2.2:1 on a die
+283 um high then gives 622.5 um, and the hub takes the 126 um west of
+the slices. It holds every top unit and the staging pair (MY and R0 with
+their pins facing across a 10.8 um channel) at its south-west corner.
+
+The 25 x 25 um keep-out for the process and thermal monitor stands at
+(93.3, 58.3) to (118.3, 83.3) um, in the south half of the hub. It is
+93.3 um from the west edge, 199.6 um from the north edge and 12.15 um from
+``u_slice0``, and it carries a placement blockage and routing obstructions
+on M1 to M7. The west pins (M4, y 124.3 to 158.6 um) and the slices' link
+band (y 110.1 to 172.9 um) both stay clear of its band. The ``pg_`` pins sit
+on M5 on the north edge above the hub, so that every long bus starts in
+the hub.
+
+Top signals route on M1 to M7, over the slices too, and the channels are
+the only top placement area east of the hub, for repeaters. Power runs on
+M8 (1.2 um wide, 17.28 um pitch per net, so via stacks land on the slice
+straps less than 20 um apart) and M9 (1.6 um, 25 um pitch per net), which
+carries the supply pins.
+
+Power
+-----
+
+Static IR drop is shared between the levels, since their drops add: 1% of
+the supply inside a slice and 2% from the top's bumps to the slice pins and
+top cells. The slices use M1 to M5, with M5 straps as block pins. The top
+routes signals on M1 to M7, over the slices too, and puts power on M8 and
+M9, with via stacks down to the slice straps where M8 crosses them, at
+most 20 um apart. The top is fed at one VDD and one VSS bump every 50 um on
+M9. The slice's own IR run is fed at the top's via points, so its 1%
+includes the drop along its straps. Power uses 3.0 mW per 256x128 macro and
+1.0 mW per 128x64 macro, as the specification states.
+
+Test
+----
+
+Every flop is a scan flop. ASAP7's scan flop SDFH has only an inverted
+output and no asynchronous reset, which suits the synchronous reset. The
+flow maps flops to DFFHQN and swaps them for SDFH after the floorplan,
+then stitches chains by location. Each slice has four chains on its own
+``scan_`` ports, and the top has four of its own, so the top has twenty
+chains in all (see the interface specification). Clock gates sit behind
+``clock_gate``, whose test enable is ``scan_en``, so every gated register
+shifts.
+
+Verification
+------------
+
+The reference model (``model/tsdf_model.py``) implements the interface
+specification bit for bit. Two Murphi models check the map protocol and the
+slice's update pipeline before the RTL (``make model``). The top-level
+testbench is written from the interface specification and compares every
+port with the model, including paging under traffic by the retired-step
+count that each response carries. Its runs and what each covers are listed
+in ``tb/README.rst``, and the design review table names the run that covers
+each finding.

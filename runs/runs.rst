@@ -1,0 +1,66 @@
+Runs
+====
+
+One row per run that decided something. Timing is at the slow corner (SS,
+0.63 V, 100 C) with 5% on-chip variation, 10% on the SRAMs and 30 ps of
+setup uncertainty. Before the clock tree the clock is ideal, so hold is not
+judged and the column reads "not run". Overflow and DRC count belong to
+routing, which no run has reached yet. Area is standard-cell area without
+taps and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - `Trial synthesis <trial_synthesis.rst>`_
+     - 0381c67, 852abe1
+     - both
+     - synthesis
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - see record
+   * - `First top placement <placement.rst>`_
+     - 3d97980 (scan_en free)
+     - tsdf_top
+     - detailed placement
+     - -334
+     - -1,453
+     - not run
+     - not run
+     - not run
+     - not recorded
+   * - `Placement <placement.rst>`_
+     - 3d97980
+     - tsdf_slice
+     - detailed placement
+     - 0 (+66.9)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 4,141
+   * - `Placement <placement.rst>`_
+     - 3d97980
+     - tsdf_top
+     - detailed placement
+     - -30.9
+     - -228
+     - not run
+     - not run
+     - not run
+     - 7,210
+
+The workload rate and the load study that sized the router are recorded
+in `workload_rate.rst <workload_rate.rst>`_.
