@@ -6,7 +6,7 @@ module clock_gate (
   output logic gated_clk
 );
 
-  ICGx1_ASAP7_75t_R u_gate (
+  ICGx1_ASAP7_75t_L u_gate (
     .CLK  (clk),
     .ENA  (enable),
     .SE   (test_enable),

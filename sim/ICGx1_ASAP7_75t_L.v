@@ -1,5 +1,5 @@
 // Simulation model of the ASAP7 integrated clock gate: enable latched while the clock is low
-module ICGx1_ASAP7_75t_R (
+module ICGx1_ASAP7_75t_L (
   output wire GCLK,
   input  wire ENA,
   input  wire SE,
