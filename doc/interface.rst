@@ -291,7 +291,12 @@ effect:
    is the current frame.
 
 A LOAD takes effect only once its key beat has reached the slice, so the
-slice's steps wait behind it until then.
+slice's steps wait behind it until then. A LOAD takes its key beat only
+after every earlier LOAD to that slice has taken its 64 rows, a LOAD
+answered PRESENT or FULL still takes and discards its 64 rows, and the
+status beat of every LOAD leaves after its last row. An EVICT may name a
+slot that an earlier READ or LOAD still holds, and then returns the block
+as they left it.
 
 The SoC must take ``pg_rd_`` beats without waiting for ``pg_req_`` or
 ``pg_wr_`` to accept anything. A response can wait on LOAD data that is

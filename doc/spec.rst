@@ -196,6 +196,33 @@ stream retires one update per cycle whether it stays in one word, moves
 to a new word every step or alternates between two words. Diagonal rays
 run at 0.97 and random voxels over 12 blocks at 0.89 updates per cycle.
 
+Map protocol rules
+------------------
+
+The Murphi model of the map protocol showed that each of these rules is
+needed, because with any one taken out it finds a case in which the map
+goes wrong or the slice stops:
+
+* Only the lookup stage changes the map, and a step or request that waits
+  there holds every later one behind it.
+* A READ waits, as an EVICT does, until every update to its slot that
+  passed lookup before it has been written.
+* An EVICT cancels a cache hit that the step right behind it has already
+  taken on the evicted slot, and that step compares again.
+* An allocation, by a step or by a LOAD, whose lowest free slot is still
+  being read out waits until the last word is read and never takes a
+  higher slot instead.
+* A LOAD writes its table entry but does not fill the block cache.
+* A READ or EVICT whose slot has no update in flight and no open word
+  starts its readout in the cycle after it takes effect. Otherwise the
+  readout waits for the slot's open word to be written back. Without this
+  fast path the idle-bank paging read would take about 14 cycles.
+
+The pipeline model follows the plan's single open word, and its rules on
+the in-flight word, the same-voxel stall and bank priority are those of
+that design. The RTL keeps four open words (below), and its data is
+checked against the reference model by the testbench.
+
 Latency budgets
 ---------------
 
