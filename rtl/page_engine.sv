@@ -176,7 +176,8 @@ module page_engine (
   assign load_pop = take_load | (page_write_valid & page_write_grant) | (discarding & load_valid);
 
   assign beats_in_flight = launch_valid | macro_valid | mux_valid;
-  assign emit_single = single_pending & (credits != '0) & !beats_in_flight & !claim_q;
+  // A LOAD's status waits for its last row, written or discarded
+  assign emit_single = single_pending & (credits != '0) & !beats_in_flight & !claim_q & !writing & !discarding;
   assign finished = active & !query_capture & !single_pending & !draining & !reading & !probe_wait & !writing
                   & !discarding & !beats_in_flight;
 

@@ -270,6 +270,7 @@ module tsdf_tb;
   // LOAD data driver
   int     wr_next = 0;
   longint wr_gate_since = -1;
+  bit     load_rows_in [MAX_REQUESTS];
 
   // control stream
   int     ctl_next = 0;
@@ -437,6 +438,7 @@ module tsdf_tb;
     end
     for (int j = 0; j < MAX_REQUESTS; j++) begin
       req_state[j] = R_IDLE;
+      load_rows_in[j] = 0;
     end
     for (int s = 0; s < 4; s++) begin
       fail_seen_count[s] = 0;
@@ -558,6 +560,11 @@ module tsdf_tb;
       end
     end
     resp_beat++;
+
+    // a LOAD answers only after its last row has been taken
+    if (pg_rd_last && mem[req_base + resp_request][1:0] == OP_LOAD && !load_rows_in[resp_request]) begin
+      fail($sformatf("%s: status beat before the last LOAD row was accepted", request_text(resp_request)));
+    end
     if (pg_rd_last) begin
       if (verbose) begin
         $display("cycle %0d: %s answered, %0d beats, status %0d, count %0d", cycle, request_text(resp_request),
@@ -887,6 +894,14 @@ module tsdf_tb;
       req_gate_since = -1;
     end
     if (wr_fire) begin
+      if (verbose && (pg_wr_last || wr_next == 0
+                      || mem[wr_base + wr_next - 1][255:232] != mem[wr_base + wr_next][255:232])) begin
+        $display("cycle %0d: %s of request %0d accepted", cycle, pg_wr_last ? "last LOAD row" : "LOAD key beat",
+                 mem[wr_base + wr_next][255:232]);
+      end
+      if (pg_wr_last) begin
+        load_rows_in[int'(mem[wr_base + wr_next][255:232])] = 1;
+      end
       wr_next++;
       wr_gate_since = -1;
     end

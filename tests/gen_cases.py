@@ -103,11 +103,13 @@ class Case:
             first = index if first is None else first
         return first
 
-    def request(self, op, s, slot=0, wr=None, unchecked=False, measure=False, rate=None, group=0, **gate):
+    def request(self, op, s, slot=0, wr=None, unchecked=False, measure=False, rate=None, group=0, exact=False,
+                **gate):
         if op == LOAD and (wr is None or len(wr) != 65):
             raise ValueError("LOAD needs a key beat and 64 rows")
         self.requests.append({"op": op, "s": s, "slot": slot, "wr": wr, "gate": gate, "unchecked": unchecked,
-                              "measure": measure, "rate": rate, "group": group, "wr_gate": {}})
+                              "measure": measure, "rate": rate, "group": group, "wr_gate": {}, "rows_gate": {},
+                              "exact": exact})
         return len(self.requests) - 1
 
     def control(self, modes, **gate):
@@ -129,9 +131,10 @@ class Case:
 class Holder:
     """A model and the number of packets fed to it; slices that have not diverged share one."""
 
-    def __init__(self, model, fed):
+    def __init__(self, model, fed, exact=False):
         self.model = model
         self.fed = fed
+        self.exact = exact
 
     def feed(self, packets, limit):
         while self.fed < limit:
@@ -289,20 +292,22 @@ class Expectations:
                 holder.feed(packets, limit[j])
                 model = holder.model
                 high = produced(model, s)
-                if low > high:
-                    raise ValueError(f"request {j}: lowest count {low} above the highest {high}")
-                if model.retired(s) > low:
+                # a branch that stands at the exact count of an earlier request starts from there
+                start = max(low, model.retired(s)) if holder.exact else low
+                if start > high:
+                    raise ValueError(f"request {j}: lowest count {start} above the highest {high}")
+                if model.retired(s) > start:
                     raise ValueError(f"request {j}: slice {s} of branch {branch.number} already at "
-                                     f"{model.retired(s)}, above the lowest count {low}; gate it later")
-                if low == high:
-                    model.retire(s, low)
+                                     f"{model.retired(s)}, above the lowest count {start}; gate it later")
+                if start == high:
+                    model.retire(s, start)
                     response = model.page(op, s, slot, wr)
-                    rows.append([branch.number, branch.number, low, low, self.expect(op, response)])
+                    rows.append([branch.number, branch.number, start, start, self.expect(op, response)])
                     next_live.append(branch)
                     continue
                 walker = copy.deepcopy(model)
                 classes = {}
-                for count in range(low, high + 1):
+                for count in range(start, high + 1):
                     walker.retire(s, count)
                     if not changes_map(walker, op, s, slot, wr):
                         response = walker.page(op, s, slot, wr)
@@ -313,10 +318,11 @@ class Expectations:
                         fork = copy.deepcopy(walker)
                         self.forks += 1
                         response = fork.page(op, s, slot, wr)
-                        fork.retire(s, high)
+                        if not request["exact"]:
+                            fork.retire(s, high)
                         key = (self.expect(op, response), fingerprint(fork))
                         if key not in classes:
-                            classes[key] = self.new_branch(s, Holder(fork, holder.fed))
+                            classes[key] = self.new_branch(s, Holder(fork, holder.fed, request["exact"]))
                     rows.append([branch.number, classes[key].number, count, count, key[0]])
                 for outcome in classes.values():
                     if outcome not in next_live:
@@ -385,7 +391,7 @@ def write_case(case, expectations):
         if request["op"] != LOAD:
             continue
         for n, data in enumerate(request["wr"]):
-            gate = request["wr_gate"] if n == 0 else {}
+            gate = request["wr_gate"] if n == 0 else request["rows_gate"] if n == 1 else {}
             writes.append(data | (encode_gate(gate) << 128) | (int(n == 64) << 225) | (j << 232))
     section("writes", writes)
 
@@ -985,7 +991,113 @@ def case_evict_load():
     last_load = len(case.requests) - 1
 
     case.readout(r=last_load + 1, d=4, delay=20)
+    model_counterexamples(case, frame=5, done=4)
     return case
+
+
+def model_counterexamples(case, frame, done):
+    """Sequences that the protocol models found, each in its own frame and at a known retired count."""
+    grid = RayGrid()
+    resident = {item["wr"][0] for item in case.requests if item["wr"]}
+    model = plain_model([item["word"] for item in case.packets])
+    resident |= {model.slot(s, n)[1] for s in range(SLICES) for n in range(SLOTS) if model.slot(s, n)[0]}
+    pool = {s: [block for block in grid.blocks(s, 40) if key_of(*block) not in resident] for s in (0, 1)}
+
+    def fresh(s):
+        return pool[s].pop(0)
+
+    def lowest_free(s):
+        branch = Expectations(case).run()
+        models = {id(item.holder.model): item.holder.model for item in branch.live[s]}
+        free = set()
+        for item in models.values():
+            item.retire_all()
+            free.add(next(n for n in range(SLOTS) if not item.slot(s, n)[0]))
+        require(len(free) == 1, f"slice {s}: the lowest free slot depends on the branch")
+        return free.pop()
+
+    # Steps of a window reach the slice about 45 cycles after the CONFIG that closes it. A request
+    # accepted then lands right behind the first step, because a step to a new block waits for its
+    # clear. From about 60 cycles on the steps pass one per cycle.
+    behind_first = 45
+    behind_eighth = 65
+    behind_eighth_loaded = 58
+
+    def window(s, points, op, slot, delay):
+        nonlocal frame, done
+        case.packet(grid.origin(frame), d=done, r=len(case.requests))
+        case.packets_of(points)
+        closing = case.packet(grid.config())
+        j = case.request(op, s, slot, d=done, p=closing + 1, delay=delay)
+        case.packet(frame_end(frame), r=j + 1)
+        frame += 1
+        done += 1
+        return j
+
+    def empty_frame(**gate):
+        nonlocal frame, done
+        case.packet(grid.origin(frame), **gate)
+        case.packet(frame_end(frame))
+        frame += 1
+        done += 1
+
+    case.control({"rd": ALWAYS, "ev": ALWAYS}, r=len(case.requests))
+
+    # Slice 1. Where a race lands elsewhere, the slots below hold other blocks and the requests are
+    # still checked against the model; only the intended order is lost.
+    slot = lowest_free(1)
+
+    # step to a new block, EVICT of its slot, the next step to the same key
+    window(1, [grid.point(fresh(1), 0)], EVICT, slot, behind_first)
+    slot += 1
+
+    # step to a new block and a READ of its slot right behind it
+    window(1, [grid.point(fresh(1), 0)], READ, slot, behind_first)
+    slot += 1
+
+    # READ between the last step to row 0 and the first to row 1 of the same block
+    block = fresh(1)
+    window(1, [grid.point(block, 0), grid.point(block, 1)], READ, slot, behind_eighth + 1)
+    slot += 1
+
+    # READ right behind the last step to its slot, with no step to that slot after it
+    window(1, [grid.point(fresh(1), 0)], READ, slot, behind_eighth)
+
+    # LOAD whose rows are held until a step to its key waits at lookup, then a second LOAD behind
+    # that step, whose rows are held until the first status has left; pg_rd_ready stays high
+    loaded = fresh(1)
+    case.packet(grid.origin(frame), d=done, r=len(case.requests))
+    first = case.request(LOAD, 1, 0, wr=[key_of(*loaded)] + load_rows(40), exact=True, d=done,
+                         p=len(case.packets))
+    case.packet(grid.point(loaded, 5), q=first + 1, delay=2)
+    closing = case.packet(grid.config())
+    case.requests[first]["rows_gate"] = {"p": closing + 1, "delay": 60}
+    following = case.request(LOAD, 1, 0, wr=[key_of(*fresh(1))] + load_rows(41), p=closing + 1, delay=50)
+    case.requests[following]["rows_gate"] = {"r": first + 1, "delay": 200}
+    case.packet(frame_end(frame), r=following + 1)
+    frame += 1
+    done += 1
+
+    # Slice 0: EVICT of slot 0, then at once a LOAD that needs the slot still being read out
+    slot = 0
+    case.request(EVICT, 0, slot, d=done, r=len(case.requests))
+    case.request(LOAD, 0, 0, wr=[key_of(*fresh(0))] + load_rows(43))
+    case.request(READ, 0, slot)
+
+    # EVICT of a loaded slot while that LOAD's rows are still held back
+    slot = lowest_free(0)
+    j = case.request(LOAD, 0, 0, wr=[key_of(*fresh(0))] + load_rows(44), r=len(case.requests))
+    case.request(EVICT, 0, slot)
+    case.requests[j]["rows_gate"] = {"q": j + 2, "delay": 30}
+    case.request(QUERY, 0, slot)
+
+    # LOAD, a frame end, a step to the loaded key, EVICT right behind its last step, then a new key
+    loaded = fresh(0)
+    slot = lowest_free(0)
+    j = case.request(LOAD, 0, 0, wr=[key_of(*loaded)] + load_rows(42), r=len(case.requests))
+    empty_frame(r=j + 1)
+    window(0, [grid.point(loaded, 9), grid.point(fresh(0), 9)], EVICT, slot, behind_eighth_loaded)
+    case.readout(r=len(case.requests), d=done, delay=20)
 
 
 def case_reset():
