@@ -12,6 +12,9 @@ SHELL := /bin/bash
 # with other work, so 8 is the most a run may take.
 THREADS ?= 8
 
+# The ORFS installation whose ASAP7 platform files are used where they lie
+FLOW_HOME ?= /opt/orfs/flow
+
 BUILD ?= build
 SLICE := $(BUILD)/tsdf_slice
 TOP := $(BUILD)/tsdf_top
@@ -140,8 +143,13 @@ $(TOP)/synth.v: $(TOP)/synth.inputs | $(KIT_LIBS)
 	$(call stage,$(TOP),synth,DESIGN=tsdf_top BLACKBOXES=tsdf_slice SPEED_UNITS="$(TOP_SPEED_UNITS)" OUT_DIR=$(TOP) RTL="$(TOP_RTL)" $(SYNTH_ENV) yosys -c flow/synth.tcl)
 
 # Slice physical stages
+# The slice spreads its logic over the middle band at 45%, below the
+# platform's 60%, which packed it against the west pins and left the east
+# third empty.
+SLICE_PLACE_DENSITY ?= 0.45
+SLICE_PLACE_SETTINGS = PLACE_DENSITY=$(SLICE_PLACE_DENSITY)
 SLICE_ENV = LEVEL=tsdf_slice OUT_DIR=$(SLICE) NETLIST=$(SLICE)/synth.v SDC=constraints/tsdf_slice.func.sdc \
-  $(SLICE_SETTINGS) $(PLACE_SETTINGS) CHECKS_FATAL=$(SLICE_CHECKS_FATAL)
+  $(SLICE_SETTINGS) $(SLICE_PLACE_SETTINGS) CHECKS_FATAL=$(SLICE_CHECKS_FATAL)
 
 $(SLICE)/floorplan.inputs: $(SLICE)/synth.v FORCE
 	$(call inputs,flow/setup.tcl flow/floorplan_slice.tcl $<,$(SLICE_SETTINGS))
@@ -149,36 +157,135 @@ $(SLICE)/floorplan.inputs: $(SLICE)/synth.v FORCE
 $(SLICE)/floorplan.odb: $(SLICE)/floorplan.inputs
 	$(call stage,$(SLICE),floorplan,$(SLICE_ENV) $(OPENROAD) flow/floorplan_slice.tcl)
 
-$(SLICE)/grid.inputs: $(SLICE)/floorplan.odb FORCE
+# Plain flops become scan flops ahead of the grid, because SDFH is a quarter
+# wider than DFFHQN. The chains are stitched by location between global and
+# detailed placement, so that legalization and repair see the new cells.
+$(SLICE)/scan_swap.inputs: $(SLICE)/floorplan.odb FORCE
+	$(call inputs,flow/scan_swap.tcl $<,)
+
+$(SLICE)/scan_swap.odb: $(SLICE)/scan_swap.inputs
+	$(call stage,$(SLICE),scan_swap,INPUT_DB=$(SLICE)/floorplan.odb OUTPUT_DB=$@ $(OPENROAD) flow/scan_swap.tcl)
+
+$(SLICE)/grid.inputs: $(SLICE)/scan_swap.odb FORCE
 	$(call inputs,flow/setup.tcl flow/grid_slice.tcl $<,$(SLICE_SETTINGS))
 
 $(SLICE)/grid.odb: $(SLICE)/grid.inputs
 	$(call stage,$(SLICE),grid,$(SLICE_ENV) $(OPENROAD) flow/grid_slice.tcl)
 
 $(SLICE)/place_global.inputs: $(SLICE)/grid.odb FORCE
-	$(call inputs,flow/setup.tcl flow/place_global.tcl constraints/tsdf_slice.func.sdc $<,$(PLACE_SETTINGS) $(SLICE_CHECKS_FATAL))
+	$(call inputs,flow/setup.tcl flow/place_global.tcl constraints/tsdf_slice.func.sdc $<,$(SLICE_PLACE_SETTINGS) $(SLICE_CHECKS_FATAL))
 
 $(SLICE)/place_global.odb: $(SLICE)/place_global.inputs
 	$(call stage,$(SLICE),place_global,$(SLICE_ENV) $(OPENROAD) flow/place_global.tcl)
 
-$(SLICE)/place.inputs: $(SLICE)/place_global.odb FORCE
-	$(call inputs,flow/setup.tcl flow/place_detail.tcl constraints/tsdf_slice.func.sdc $<,$(PLACE_SETTINGS))
+$(SLICE)/scan_stitch.inputs: $(SLICE)/place_global.odb FORCE
+	$(call inputs,flow/scan_stitch.tcl $<,)
+
+$(SLICE)/scan_stitch.odb: $(SLICE)/scan_stitch.inputs
+	$(call stage,$(SLICE),scan_stitch,INPUT_DB=$(SLICE)/place_global.odb OUTPUT_DB=$@ CHAINS=$(SLICE)/scan_chains.txt $(OPENROAD) flow/scan_stitch.tcl)
+
+$(SLICE)/scan_chains.txt: $(SLICE)/scan_stitch.odb ;
+
+$(SLICE)/place.inputs: $(SLICE)/scan_stitch.odb FORCE
+	$(call inputs,flow/setup.tcl flow/place_detail.tcl constraints/tsdf_slice.func.sdc $<,$(SLICE_PLACE_SETTINGS))
 
 $(SLICE)/place.odb: $(SLICE)/place.inputs
-	$(call stage,$(SLICE),place_detail,$(SLICE_ENV) $(OPENROAD) flow/place_detail.tcl)
+	$(call stage,$(SLICE),place_detail,PLACE_INPUT=scan_stitch.odb $(SLICE_ENV) $(OPENROAD) flow/place_detail.tcl)
+
+# Slice clock tree, routing and layout
+# Repair sees the slow and the fast corner in one session. The macros are
+# clocked 20 ps ahead of the registers' mean at the fast corner, fed from
+# the register tree by their own buffers, one every 50 um. Hold repair keeps
+# 10 ps of margin for the drop from placement to extracted parasitics.
+# Signals route on M2 to M5 (the slice's top layer) and the tree on M4 and
+# M5; M1 serves pin access.
+BACKEND_CORNERS ?= slow fast
+CTS_ROOT_BUFFER ?= BUFx12f_ASAP7_75t_L
+CTS_BUFFERS ?= BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+CTS_CLUSTER_SIZE ?= 20
+CTS_CLUSTER_DIAMETER ?= 30
+MACRO_CLOCK_BUFFER ?= BUFx8_ASAP7_75t_L
+MACRO_CLOCK_LEAD_PS ?= 20
+MACRO_CLOCK_SPAN ?= 50
+SETUP_MARGIN_PS ?= 10
+HOLD_MARGIN_PS ?= 10
+SLICE_TOP_LAYER ?= M5
+ROUTE_ADJUSTMENT ?= 0.25
+CTS_SETTINGS = CORNERS="$(BACKEND_CORNERS)" CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_BUFFERS="$(CTS_BUFFERS)" \
+  CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) \
+  MACRO_CLOCK_BUFFER=$(MACRO_CLOCK_BUFFER) MACRO_CLOCK_LEAD_PS=$(MACRO_CLOCK_LEAD_PS) MACRO_CLOCK_SPAN=$(MACRO_CLOCK_SPAN) \
+  SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS)
+ROUTE_SETTINGS = CORNERS="$(BACKEND_CORNERS)" SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) \
+  TOP_LAYER=$(SLICE_TOP_LAYER) ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT)
+SLICE_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach flavor,L SL R,$(PLATFORM)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+  $(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeram7_128x64.lef
+SLICE_GDS = $(foreach flavor,L SL R,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+
+.PHONY: slice-cts slice-route-global slice-route slice-final
+slice-cts: $(SLICE)/cts.odb
+slice-route-global: $(SLICE)/route_global.odb
+slice-route: $(SLICE)/route.odb
+slice-final: $(SLICE)/final.odb $(SLICE)/final.gds $(SLICE)/final.png slice-abstract
+
+$(SLICE)/cts.inputs: $(SLICE)/place.odb FORCE
+	$(call inputs,flow/setup.tcl flow/cts.tcl constraints/tsdf_slice.func.sdc $<,$(CTS_SETTINGS))
+
+$(SLICE)/cts.odb: $(SLICE)/cts.inputs
+	$(call stage,$(SLICE),cts,$(SLICE_ENV) $(CTS_SETTINGS) $(OPENROAD) flow/cts.tcl)
+
+$(SLICE)/route_global.inputs: $(SLICE)/cts.odb FORCE
+	$(call inputs,flow/setup.tcl flow/route_global.tcl constraints/tsdf_slice.func.sdc $<,$(ROUTE_SETTINGS))
+
+$(SLICE)/route_global.odb: $(SLICE)/route_global.inputs
+	$(call stage,$(SLICE),route_global,$(SLICE_ENV) $(ROUTE_SETTINGS) $(OPENROAD) flow/route_global.tcl)
+
+$(SLICE)/route.inputs: $(SLICE)/route_global.odb FORCE
+	$(call inputs,flow/setup.tcl flow/route_detail.tcl $<,$(ROUTE_SETTINGS))
+
+$(SLICE)/route.odb: $(SLICE)/route.inputs
+	$(call stage,$(SLICE),route_detail,$(SLICE_ENV) $(ROUTE_SETTINGS) $(OPENROAD) flow/route_detail.tcl)
+
+# Fill, final database, netlist and DEF
+$(SLICE)/final.inputs: $(SLICE)/route.odb FORCE
+	$(call inputs,flow/setup.tcl flow/finish.tcl $<,)
+
+$(SLICE)/final.odb: $(SLICE)/final.inputs
+	$(call stage,$(SLICE),finish,$(SLICE_ENV) $(OPENROAD) flow/finish.tcl)
+
+$(SLICE)/final.def $(SLICE)/final.v: $(SLICE)/final.odb ;
+
+# GDS, streamed by KLayout with the platform's layer map, every cell kept as
+# an instance of the kit's layout. The macros have no layout and stay empty.
+$(SLICE)/final.gds: $(SLICE)/final.def
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
+	  --output $(SLICE)/klayout.lyt --reference-dir $(SLICE) --lef-files $(SLICE_LEFS)
+	$(call stage,$(SLICE),stream,GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=tsdf_slice -rd in_def=$< \
+	  -rd in_files="$(SLICE_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$@ -rd tech_file=$(SLICE)/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py)
+
+# Supply feed points of the slice's IR run, at the top's via stacks. They
+# are read from whatever top grid has been built, which never runs the top.
+.PHONY: slice-feeds
+slice-feeds:
+	@test -f $(TOP)/grid.odb || { echo "slice-feeds reads $(TOP)/grid.odb: run make top-grid first"; exit 1; }
+	TOP_GRID_DB=$(TOP)/grid.odb SIGNOFF_CONFIG=signoff/tsdf_slice.toml $(OPENROAD) flow/slice_feeds.tcl
 
 # Slice views: the LEF and the slow Liberty in one session, every other
-# corner in a session of its own.
-$(SLICE)/abstract.inputs: $(SLICE)/place.odb FORCE
-	$(call inputs,flow/setup.tcl flow/abstract_slice.tcl constraints/tsdf_slice.func.sdc $<,)
+# corner in a session of its own. They come from the routed slice with
+# extracted parasitics. CI, which only needs the pins, takes them from the
+# placement (SLICE_ABSTRACT_SOURCE=place), with an ideal clock.
+SLICE_ABSTRACT_SOURCE ?= final
+
+$(SLICE)/abstract.inputs: $(SLICE)/$(SLICE_ABSTRACT_SOURCE).odb FORCE
+	$(call inputs,flow/setup.tcl flow/abstract_slice.tcl constraints/tsdf_slice.func.sdc $<,$(SLICE_ABSTRACT_SOURCE))
 
 $(SLICE)/tsdf_slice.lef: $(SLICE)/abstract.inputs
-	$(call stage,$(SLICE),abstract_slow,CORNER=slow $(SLICE_ENV) $(OPENROAD) flow/abstract_slice.tcl)
+	$(call stage,$(SLICE),abstract_slow,CORNER=slow ABSTRACT_SOURCE=$(SLICE_ABSTRACT_SOURCE) $(SLICE_ENV) $(OPENROAD) flow/abstract_slice.tcl)
 
 $(SLICE)/tsdf_slice_slow.lib: $(SLICE)/tsdf_slice.lef ;
 
 $(SLICE)/tsdf_slice_%.lib: $(SLICE)/abstract.inputs
-	$(call stage,$(SLICE),abstract_$*,CORNER=$* $(SLICE_ENV) $(OPENROAD) flow/abstract_slice.tcl)
+	$(call stage,$(SLICE),abstract_$*,CORNER=$* ABSTRACT_SOURCE=$(SLICE_ABSTRACT_SOURCE) $(SLICE_ENV) $(OPENROAD) flow/abstract_slice.tcl)
 
 # Top physical stages
 TOP_ENV = LEVEL=tsdf_top OUT_DIR=$(TOP) NETLIST=$(TOP)/synth.v SDC=constraints/tsdf_top.func.sdc SLICE_DIR=$(SLICE) \
@@ -190,7 +297,14 @@ $(TOP)/floorplan.inputs: $(TOP)/synth.v $(SLICE)/tsdf_slice.lef $(SLICE)/tsdf_sl
 $(TOP)/floorplan.odb: $(TOP)/floorplan.inputs
 	$(call stage,$(TOP),floorplan,$(TOP_ENV) $(OPENROAD) flow/floorplan_top.tcl)
 
-$(TOP)/grid.inputs: $(TOP)/floorplan.odb FORCE
+# Scan flops before the grid, chains stitched before detailed placement
+$(TOP)/scan_swap.inputs: $(TOP)/floorplan.odb FORCE
+	$(call inputs,flow/scan_swap.tcl $<,)
+
+$(TOP)/scan_swap.odb: $(TOP)/scan_swap.inputs
+	$(call stage,$(TOP),scan_swap,INPUT_DB=$(TOP)/floorplan.odb OUTPUT_DB=$@ $(OPENROAD) flow/scan_swap.tcl)
+
+$(TOP)/grid.inputs: $(TOP)/scan_swap.odb FORCE
 	$(call inputs,flow/setup.tcl flow/grid_top.tcl $<,$(TOP_SETTINGS))
 
 $(TOP)/grid.odb: $(TOP)/grid.inputs
@@ -202,15 +316,129 @@ $(TOP)/place_global.inputs: $(TOP)/grid.odb FORCE
 $(TOP)/place_global.odb: $(TOP)/place_global.inputs
 	$(call stage,$(TOP),place_global,$(TOP_ENV) $(OPENROAD) flow/place_global.tcl)
 
-$(TOP)/place.inputs: $(TOP)/place_global.odb FORCE
+$(TOP)/scan_stitch.inputs: $(TOP)/place_global.odb FORCE
+	$(call inputs,flow/scan_stitch.tcl $<,)
+
+$(TOP)/scan_stitch.odb: $(TOP)/scan_stitch.inputs
+	$(call stage,$(TOP),scan_stitch,INPUT_DB=$(TOP)/place_global.odb OUTPUT_DB=$@ CHAINS=$(TOP)/scan_chains.txt $(OPENROAD) flow/scan_stitch.tcl)
+
+$(TOP)/scan_chains.txt: $(TOP)/scan_stitch.odb ;
+
+$(TOP)/place.inputs: $(TOP)/scan_stitch.odb FORCE
 	$(call inputs,flow/setup.tcl flow/place_detail.tcl constraints/tsdf_top.func.sdc $<,$(PLACE_SETTINGS))
 
 $(TOP)/place.odb: $(TOP)/place.inputs
-	$(call stage,$(TOP),place_detail,$(TOP_ENV) $(OPENROAD) flow/place_detail.tcl)
+	$(call stage,$(TOP),place_detail,PLACE_INPUT=scan_stitch.odb $(TOP_ENV) $(OPENROAD) flow/place_detail.tcl)
+
+# Top clock tree
+# The register tree is built in the hub. Each slice's clock pin is fed
+# from a trunk with a buffer in each channel, ahead of the top's register
+# mean by the slice's own mean clock arrival, measured on the database its
+# views come from. The staging macros hang on the register tree as the
+# slice's macros do, and repair follows as in the slice.
+TOP_CLOCK_WIRE_LAYER ?= M6
+TOP_CLOCK_DELAY_BUFFER ?= BUFx4_ASAP7_75t_L
+TOP_CLOCK_DELAY_STEP_PS ?= 25
+TOP_MACRO_CLOCK_LEAD_PS ?= 20
+TOP_CTS_SETTINGS = CORNERS="$(BACKEND_CORNERS)" CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_BUFFERS="$(CTS_BUFFERS)" \
+  CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) \
+  CLOCK_WIRE_LAYER=$(TOP_CLOCK_WIRE_LAYER) CLOCK_DELAY_BUFFER=$(TOP_CLOCK_DELAY_BUFFER) \
+  CLOCK_DELAY_STEP_PS=$(TOP_CLOCK_DELAY_STEP_PS) \
+  MACRO_CLOCK_BUFFER=$(MACRO_CLOCK_BUFFER) MACRO_CLOCK_LEAD_PS=$(TOP_MACRO_CLOCK_LEAD_PS) \
+  SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS)
+SLICE_VIEW_DB = $(SLICE)/$(SLICE_ABSTRACT_SOURCE).odb
+
+.PHONY: top-cts
+top-cts: $(TOP)/cts.odb
+
+$(TOP)/slice_latency.inputs: $(SLICE_VIEW_DB) FORCE
+	$(call inputs,flow/setup.tcl flow/slice_latency_top.tcl constraints/tsdf_slice.func.sdc $<,)
+
+$(TOP)/slice_latency_%.txt: $(TOP)/slice_latency.inputs
+	$(call stage,$(TOP),slice_latency_$*,CORNER=$* SLICE_DB=$(SLICE_VIEW_DB) SLICE_SDC=constraints/tsdf_slice.func.sdc \
+	  OUT_DIR=$(TOP) $(OPENROAD) flow/slice_latency_top.tcl)
+
+$(TOP)/cts.inputs: $(TOP)/place.odb $(TOP)/slice_latency_slow.txt $(TOP)/slice_latency_fast.txt FORCE
+	$(call inputs,flow/setup.tcl flow/cts_top.tcl constraints/tsdf_top.func.sdc $(TOP)/slice_latency_slow.txt \
+	  $(TOP)/slice_latency_fast.txt $<,$(TOP_CTS_SETTINGS))
+
+$(TOP)/cts.odb: $(TOP)/cts.inputs
+	$(call stage,$(TOP),cts,$(TOP_ENV) $(TOP_CTS_SETTINGS) $(OPENROAD) flow/cts_top.tcl)
+
+# Top routing and layout
+# Signals route on M2 to M7, over the slices too, and the tree on M6 and
+# M7. M1 serves pin access, and M8 and M9 carry power only. The GDS takes
+# the slice's own layout for each copy.
+TOP_ROUTE_LAYER ?= M7
+TOP_ROUTE_ADJUSTMENT ?= 0.25
+TOP_ROUTE_SETTINGS = CORNERS="$(BACKEND_CORNERS)" SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) \
+  TOP_LAYER=$(TOP_ROUTE_LAYER) ROUTE_ADJUSTMENT=$(TOP_ROUTE_ADJUSTMENT)
+TOP_LEFS = $(SLICE_LEFS) $(SLICE)/tsdf_slice.lef
+
+.PHONY: top-route-global top-route top-final
+top-route-global: $(TOP)/route_global.odb
+top-route: $(TOP)/route.odb
+top-final: $(TOP)/final.odb $(TOP)/final.gds $(TOP)/final.png
+
+$(TOP)/route_global.inputs: $(TOP)/cts.odb FORCE
+	$(call inputs,flow/setup.tcl flow/route_global.tcl constraints/tsdf_top.func.sdc $<,$(TOP_ROUTE_SETTINGS))
+
+$(TOP)/route_global.odb: $(TOP)/route_global.inputs
+	$(call stage,$(TOP),route_global,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(OPENROAD) flow/route_global.tcl)
+
+$(TOP)/route.inputs: $(TOP)/route_global.odb FORCE
+	$(call inputs,flow/setup.tcl flow/route_detail.tcl $<,$(TOP_ROUTE_SETTINGS))
+
+$(TOP)/route.odb: $(TOP)/route.inputs
+	$(call stage,$(TOP),route_detail,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(OPENROAD) flow/route_detail.tcl)
+
+$(TOP)/final.inputs: $(TOP)/route.odb FORCE
+	$(call inputs,flow/setup.tcl flow/finish.tcl $<,)
+
+$(TOP)/final.odb: $(TOP)/final.inputs
+	$(call stage,$(TOP),finish,$(TOP_ENV) $(OPENROAD) flow/finish.tcl)
+
+$(TOP)/final.def $(TOP)/final.v: $(TOP)/final.odb ;
+
+$(TOP)/final.gds: $(TOP)/final.def $(SLICE)/final.gds
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
+	  --output $(TOP)/klayout.lyt --reference-dir $(TOP) --lef-files $(TOP_LEFS)
+	$(call stage,$(TOP),stream,GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=tsdf_top -rd in_def=$< \
+	  -rd in_files="$(SLICE_GDS) $(SLICE)/final.gds" -rd seal_file= -rd layer_map= -rd out_file=$@ \
+	  -rd tech_file=$(TOP)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py)
+
+# Flat timing
+# Both levels' final netlists, each copy of the slice with the slice's own
+# extracted SPEF, in one sta session for each mode and corner. The target
+# fails on negative slack or on any error, and the logs name the paths.
+FLAT := $(TOP)/flat
+
+.PHONY: flat-timing
+$(FLAT)/tsdf_top.spef: $(TOP)/final.odb flow/spef_top.tcl
+	@mkdir -p $(FLAT)
+	$(call stage,$(FLAT),spef_top,$(TOP_ENV) DB=$< SPEF=$@ $(OPENROAD) flow/spef_top.tcl)
+
+$(FLAT)/tsdf_slice.spef: $(SLICE)/final.odb flow/spef_top.tcl
+	@mkdir -p $(FLAT)
+	$(call stage,$(FLAT),spef_slice,$(SLICE_ENV) DB=$< SPEF=$@ $(OPENROAD) flow/spef_top.tcl)
+
+flat-timing: $(FLAT)/tsdf_top.spef $(FLAT)/tsdf_slice.spef $(TOP)/final.v $(SLICE)/final.v
+	@status=0; \
+	for mode in func shift; do for corner in slow fast; do \
+	  log=$(FLAT)/$${mode}_$${corner}.log; \
+	  MODE=$$mode CORNER=$$corner TOP_NETLIST=$(TOP)/final.v SLICE_NETLIST=$(SLICE)/final.v \
+	    TOP_SPEF=$(FLAT)/tsdf_top.spef SLICE_SPEF=$(FLAT)/tsdf_slice.spef \
+	    sta -no_splash -exit flow/flat_timing.tcl > $$log 2>&1 || status=1; \
+	  grep -h "^flat timing\|FLAT TIMING FAILED" $$log || { echo "$$log gave no result"; status=1; }; \
+	done; done; \
+	exit $$status
 
 # Pictures
 %/place.png: %/place.odb flow/picture.tcl flow/picture.py
 	$(call stage,$*,picture,LEVEL=$(notdir $*) OUT_DIR=$* $(OPENROAD) flow/picture.tcl)
+
+%/final.png: %/final.odb flow/picture.tcl flow/picture.py
+	$(call stage,$*,picture_final,LEVEL=$(notdir $*) OUT_DIR=$* PICTURE=final $(OPENROAD) flow/picture.tcl)
 
 # Floorplan checks
 # check_floorplan.tcl holds a placed database to the settings above. With
@@ -224,16 +452,18 @@ slice-check: $(SLICE)/place.odb
 top-check: $(TOP)/place.odb
 	$(CHECK_ENV) LEVEL=tsdf_top DB=$< $(OPENROAD) flow/check_floorplan.tcl
 
-check-fails: $(SLICE)/place_global.odb
-	@if $(CHECK_ENV) LEVEL=tsdf_slice DB=$< BREAK=pin $(OPENROAD) flow/check_floorplan.tcl > $(SLICE)/check_fails.log 2>&1; then \
-	  echo "check_floorplan passed a slice with a pin moved to the north edge"; exit 1; \
-	else \
-	  grep "FLOORPLAN CHECK FAILED" $(SLICE)/check_fails.log; echo "check_floorplan fails on the broken copy, as it should"; \
-	fi
+check-fails: $(SLICE)/scan_stitch.odb
+	@for fault in pin chain; do \
+	  if $(CHECK_ENV) LEVEL=tsdf_slice DB=$< BREAK=$$fault $(OPENROAD) flow/check_floorplan.tcl > $(SLICE)/check_fails_$$fault.log 2>&1; then \
+	    echo "check_floorplan passed a slice broken by BREAK=$$fault"; exit 1; \
+	  else \
+	    grep "FLOORPLAN CHECK FAILED" $(SLICE)/check_fails_$$fault.log; echo "check_floorplan fails with BREAK=$$fault, as it should"; \
+	  fi; \
+	done
 
-# Continuous integration: the slice through global placement, its checks,
-# and the floorplan check on that placement.
-ci-flow: $(SLICE)/place_global.odb
+# Continuous integration: the slice through global placement and scan
+# stitching, and the floorplan and chain checks on that placement.
+ci-flow: $(SLICE)/scan_stitch.odb
 	$(CHECK_ENV) LEVEL=tsdf_slice DB=$< $(OPENROAD) flow/check_floorplan.tcl
 	@$(MAKE) --no-print-directory check-fails
 
@@ -255,5 +485,5 @@ ci:
 	tests/xcheck/run.sh
 	$(MAKE) --no-print-directory ci-flow
 	signoff run signoff/tsdf_slice.toml --early $(SLICE)/place_global.odb --out $(CI_OUT)/slice_early
-	$(MAKE) --no-print-directory slice-abstract top-synth
+	$(MAKE) --no-print-directory slice-abstract top-synth SLICE_ABSTRACT_SOURCE=place
 	signoff run signoff/tsdf_top.toml --early $(TOP)/synth.v --out $(CI_OUT)/top_early

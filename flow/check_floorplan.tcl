@@ -314,7 +314,122 @@ if {$level eq "tsdf_slice"} {
 }
 
 # Scan
-note "scan chains are not stitched yet and were not checked"
+# Each chain is traced back from its scan_out port through port buffers,
+# lockup latches and scan flops (SI) to its scan_in port. A database whose
+# chains are not stitched yet (scan_out still tied) is only noted.
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc trace_chain {index} {
+  set net [[$::block findBTerm "scan_out\[$index\]"] getNet]
+  set flops 0
+  while {1} {
+    set source [driver $net]
+    if {$source eq ""} {
+      set ports [lmap bterm [$net getBTerms] {$bterm getName}]
+      set input [lsearch -inline -glob $ports "scan_in*"]
+      if {$input ne "scan_in\[$index\]"} {
+        fail "chain $index starts at {$ports}, not at scan_in\[$index\]"
+      }
+      return $flops
+    }
+    set inst [$source getInst]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $::chain_seen [$inst getName]]} {
+      fail "chain $index passes [$inst getName] a second time"
+      return $flops
+    }
+    dict set ::chain_seen [$inst getName] $index
+    switch -glob $master {
+      SDFH* {
+        incr flops
+        set net [[$inst findITerm SI] getNet]
+      }
+      DLL* -
+      BUF* {
+        set net [[$inst findITerm [expr {[string match DLL* $master] ? "D" : "A"}]] getNet]
+      }
+      tsdf_slice {
+        set pin [$source getMTerm]
+        set net [[$inst findITerm [string map {scan_out scan_in} [$pin getName]]] getNet]
+      }
+      default {
+        fail "chain $index passes $master [$inst getName]"
+        return $flops
+      }
+    }
+    if {$net eq "NULL" || $net eq ""} {
+      fail "chain $index is open at [$inst getName]"
+      return $flops
+    }
+  }
+}
+
+# Bad input on request
+# BREAK=chain joins the SI of one scan flop to the net ahead of its
+# driver, so that the chain skips a flop, in memory only.
+if {[info exists ::env(BREAK)] && $::env(BREAK) eq "chain"} {
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set si [$inst findITerm SI]
+    set before [driver [$si getNet]]
+    if {$before eq "" || ![string match SDFH* [[[$before getInst] getMaster] getName]]} continue
+    set skip [[[$before getInst] findITerm SI] getNet]
+    $si disconnect
+    $si connect $skip
+    note "BREAK=chain joined [$inst getName]/SI past [[$before getInst] getName]"
+    break
+  }
+}
+
+set scan_flops [lmap inst [$block getInsts] {
+  expr {[string match SDFH* [[$inst getMaster] getName]] ? [$inst getName] : [continue]}
+}]
+set plain_flops [llength [lmap inst [$block getInsts] {
+  expr {[string match DFFHQN* [[$inst getMaster] getName]] ? 1 : [continue]}
+}]]
+if {$plain_flops} {
+  fail "$plain_flops flops are not scan flops"
+}
+set net [[$block findBTerm "scan_out\[0\]"] getNet]
+while {[set source [driver $net]] ne "" && [string match BUF* [[[$source getInst] getMaster] getName]]} {
+  set net [[[$source getInst] findITerm A] getNet]
+}
+if {$source eq "" || [string match TIE* [[[$source getInst] getMaster] getName]]} {
+  note "scan chains are not stitched yet and were not traced ([llength $scan_flops] scan flops)"
+} else {
+  set chain_seen {}
+  set lengths {}
+  set chains [expr {$level eq "tsdf_slice" ? 4 : 20}]
+  for {set index 0} {$index < $chains} {incr index} {
+    lappend lengths [trace_chain $index]
+  }
+  set own [lrange $lengths 0 3]
+  if {[tcl::mathfunc::max {*}$own] - [tcl::mathfunc::min {*}$own] > 1} {
+    fail "own chains are not balanced: $own"
+  }
+  set traced [llength [lmap name $scan_flops {expr {[dict exists $chain_seen $name] ? 1 : [continue]}}]]
+  if {$traced != [llength $scan_flops]} {
+    fail "[expr {[llength $scan_flops] - $traced}] of [llength $scan_flops] scan flops are on no chain"
+  }
+  foreach name $scan_flops {
+    set net [[[$block findInst $name] findITerm SE] getNet]
+    while {[set source [driver $net]] ne "" && [string match BUF* [[[$source getInst] getMaster] getName]]} {
+      set net [[[$source getInst] findITerm A] getNet]
+    }
+    if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] scan_en] < 0} {
+      fail "$name/SE is not driven from scan_en"
+      break
+    }
+  }
+  note "scan chains of [join $own { }] flops traced, [llength $scan_flops] scan flops on SE from scan_en"
+}
 
 if {[llength $failures]} {
   foreach message $failures {

@@ -100,6 +100,28 @@ place_macro -macro_name [$hash_macro getName] -location [list $hash_x $hash_y] -
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $halo -halo_width_y $halo
 
+# Channel blockages
+# Global placement keeps out of the channels between facing banks, and
+# legalization may still put repair and hold buffers there. With logic in
+# the channels, the nets between the two channels of a row crossed the back
+# to back banks, where M2 to M4 are blocked, and global routing overflowed
+# by 28,000. Each channel then carries only its banks' own pins up to the
+# middle band.
+foreach inst $banks {
+  if {[$inst getOrient] ne "MY"} continue
+  set box [$inst getBBox]
+  set facing ""
+  foreach other $banks {
+    set other_box [$other getBBox]
+    if {[$other_box yMin] != [$box yMin] || [$other_box xMin] <= [$box xMax]} continue
+    if {$facing eq "" || [$other_box xMin] < [[$facing getBBox] xMin]} {
+      set facing $other
+    }
+  }
+  set blockage [odb::dbBlockage_create $block [$box xMax] [$box yMin] [[$facing getBBox] xMin] [$box yMax]]
+  $blockage setSoft
+}
+
 # Link pins
 # Every port sits on the west edge on M4 inside the middle band, clear of the
 # south half where the top's keep-out lies. From north to south: paging

@@ -131,6 +131,22 @@ foreach row [$block getRows] {
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $halo -halo_width_y $halo
 
+# Channels
+# Only repeaters belong between the slices. Global placement otherwise
+# draws link flops and the buffers and state behind them toward the slice
+# pins, and soft blockages did not keep all of them out. The channels are
+# blocked for global placement and opened again before repair
+# (place_detail.tcl), which legalizes its repeaters there.
+set slice_boxes [lsort -real -index 0 [lmap name $slices {
+  set box [[$block findInst $name] getBBox]
+  list [$box xMin] [$box xMax]
+}]]
+set core [$block getCoreArea]
+for {set index 1} {$index < [llength $slice_boxes]} {incr index} {
+  odb::dbBlockage_create $block [lindex $slice_boxes [expr {$index - 1}] 1] [$core yMin] \
+    [lindex $slice_boxes $index 0] [$core yMax]
+}
+
 # West pins
 # Clock, reset, points, events and test pins, north of the keep-out band
 # with a 10 um margin, centred on the slices' link band.

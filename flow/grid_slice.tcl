@@ -1,5 +1,5 @@
 # tsdf_slice power grid: M1 and M2 rails, M5 straps as block pins
-set input_db $::env(OUT_DIR)/floorplan.odb
+set input_db $::env(OUT_DIR)/scan_swap.odb
 source $::env(FLOW_DIR)/setup.tcl
 
 # Supplies

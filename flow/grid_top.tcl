@@ -1,5 +1,5 @@
 # tsdf_top power grid: hub rails and straps, M8 and M9 mesh, via stacks to the slices
-set input_db $::env(OUT_DIR)/floorplan.odb
+set input_db $::env(OUT_DIR)/scan_swap.odb
 source $::env(FLOW_DIR)/setup.tcl
 
 # Supplies

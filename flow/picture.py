@@ -41,6 +41,10 @@ def show(name, color, dither, width=1):
 # Macros and slice abstracts, standard cells
 show("M4.OBS", 0xc4c4c4, 0)
 show("OUTLINE", 0x4f6fa8, 1)
+# Signal and clock wires of a routed level
+if routed == "1":
+    for name, color in (("M2", 0x7fa7d8), ("M3", 0x8cc084), ("M4", 0xe0b060), ("M5", 0xc080c0)):
+        show(name, color, 1)
 # Upper supply straps, pins and the keep-out
 show("M8", 0x3c9a5a, 1)
 show("M9", 0x8a5ab8, 1)

@@ -1,7 +1,8 @@
-# Picture of a placed level, drawn by KLayout from a DEF
-set input_db $::env(OUT_DIR)/place.odb
+# Picture of a placed or routed level, drawn by KLayout from a DEF
+set stage [expr {[info exists ::env(PICTURE)] ? $::env(PICTURE) : "place"}]
+set input_db $::env(OUT_DIR)/$stage.odb
 read_db $input_db
-set def $::env(OUT_DIR)/place.def
+set def $::env(OUT_DIR)/picture_$stage.def
 write_def $def
 
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -17,5 +18,5 @@ set die [[ord::get_db_block] getDieArea]
 set width 1600
 set height [expr {int($width * [$die dy] / [$die dx]) + 40}]
 exec klayout -zz -r $::env(FLOW_DIR)/picture.py -rd def_file=$def -rd lefs=[join $lefs] \
-  -rd out=$::env(OUT_DIR)/place.png -rd width=$width -rd height=$height
+  -rd out=$::env(OUT_DIR)/$stage.png -rd width=$width -rd height=$height -rd routed=[expr {$stage ne "place"}]
 file delete $def

@@ -1,10 +1,44 @@
 # Electrical repair and detailed placement
-set input_db $::env(OUT_DIR)/place_global.odb
+# A level with scan starts from its stitched placement (PLACE_INPUT).
+set input_db $::env(OUT_DIR)/[expr {[info exists ::env(PLACE_INPUT)] ? $::env(PLACE_INPUT) : "place_global.odb"}]
 source $::env(FLOW_DIR)/setup.tcl
 
 read_constraints $::env(SDC)
 release_scan_enable
 estimate_parasitics -placement
+
+# The top's channels were blocked for global placement only (the blockages
+# that span the core's height), and take the repeaters of repair. The few
+# cells that global placement still left in them move to the hub's east
+# edge first, since legalizing them from up to 370 um away took minutes.
+if {$level eq "tsdf_top"} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set hub_east [$core xMax]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "tsdf_slice"} {
+      set hub_east [expr {min($hub_east, [[$inst getBBox] xMin])}]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box yMin] != [$core yMin] || [$box yMax] != [$core yMax]} continue
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] ne "PLACED"} continue
+      lassign [$inst getLocation] x y
+      if {$x >= [$box xMin] && $x < [$box xMax]} {
+        $inst setLocation [expr {$hub_east - 3000 - [[$inst getMaster] getWidth]}] $y
+      }
+    }
+  }
+  detailed_placement
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box yMin] == [$core yMin] && [$box yMax] == [$core yMax]} {
+      odb::dbBlockage_destroy $blockage
+    }
+  }
+}
 
 # Repair
 # A buffer at every switching port, then slew, capacitance and fanout.
@@ -14,7 +48,13 @@ repair_design
 global_connect
 
 # Legalization
-detailed_placement
+# At the top, repair leaves repeaters over the slices, up to 60 um from the
+# nearest channel or the hub, beyond the legalizer's default reach.
+if {$level eq "tsdf_top"} {
+  detailed_placement -max_displacement {200 40}
+} else {
+  detailed_placement
+}
 optimize_mirroring
 check_placement -verbose
 global_connect

@@ -20,25 +20,33 @@ if {[info exists input_db]} {
   }
 }
 
-# Timing views at one corner
+# Timing views at one corner (CORNER), or at several (CORNERS) for repair
 # Standard cells come first, so that the session works in their ps and fF.
 # RVT is read for the clock gate and for the port drivers of the SDC.
 source $platform/liberty_suppressions.tcl
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
-set process [dict get {slow SS typical TT fast FF} $corner]
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $corner}]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+  set corner [lindex $corners 0]
+}
 set lib_dir $platform/lib/NLDM
-foreach flavor {LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${flavor}_${process}_nldm_*]] 0]
+foreach view_corner $corners {
+  set process [dict get {slow SS typical TT fast FF} $view_corner]
+  set scope [expr {[llength $corners] > 1 ? [list -corner $view_corner] : {}}]
+  foreach flavor {LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      read_liberty {*}$scope [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${flavor}_${process}_nldm_*]] 0]
+    }
   }
-}
-foreach group {INVBUF SEQ} {
-  read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_RVT_${process}_nldm_*]] 0]
-}
-read_liberty $lib_dir/fakeram_256x128.lib
-read_liberty $lib_dir/fakeram7_128x64.lib
-if {$level eq "tsdf_top"} {
-  read_liberty $::env(SLICE_DIR)/tsdf_slice_$corner.lib
+  foreach group {INVBUF SEQ} {
+    read_liberty {*}$scope [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_RVT_${process}_nldm_*]] 0]
+  }
+  read_liberty {*}$scope $lib_dir/fakeram_256x128.lib
+  read_liberty {*}$scope $lib_dir/fakeram7_128x64.lib
+  if {$level eq "tsdf_top"} {
+    read_liberty {*}$scope $::env(SLICE_DIR)/tsdf_slice_$view_corner.lib
+  }
 }
 
 if {![info exists input_db]} {

@@ -4,8 +4,8 @@ Runs
 One row per run that decided something. Timing is at the slow corner (SS,
 0.63 V, 100 C) with 5% on-chip variation, 10% on the SRAMs and 30 ps of
 setup uncertainty. Before the clock tree the clock is ideal, so hold is not
-judged and the column reads "not run". Overflow and DRC count belong to
-routing, which no run has reached yet. Area is standard-cell area without
+judged and the column reads "not run". Overflow is from global routing, and
+no run has reached detailed routing, so the DRC column is empty. Area is standard-cell area without
 taps and macros.
 
 .. list-table::
@@ -51,6 +51,26 @@ taps and macros.
      - not run
      - not run
      - 4,141
+   * - `First slice global route <slice_route_first.rst>`_
+     - 03c4da8 with the back-end stages
+     - tsdf_slice
+     - global route, failed
+     - +23.1 (after the tree)
+     - 0
+     - +6.3 (fast)
+     - 28,481
+     - not run
+     - not recorded
+   * - `Slice global route, channels blocked <slice_route_first.rst>`_
+     - b44d88b with the back-end stages
+     - tsdf_slice
+     - global route
+     - +6.6
+     - 0
+     - +10.0 (fast)
+     - 0
+     - not run
+     - not recorded
    * - `Placement <placement.rst>`_
      - 3d97980
      - tsdf_top

@@ -30,6 +30,30 @@ tree, which join logic in the middle band to pins that face the two
 
 The fix belongs to the floorplan and placement, not to the router's
 settings: every net that reaches a bank pin has to run vertically in its
-channel to the middle band, so the logic that serves a bank must sit at
-the channel's mouth and the channel must carry about 530 vertical nets
-per pair of banks. Not yet done: the rerun, detailed routing and DRC.
+channel to the middle band. Global placement had put logic in the
+channels between facing banks, and the nets between the two channels of a
+row then crossed the back-to-back banks. The slice floorplan now puts a
+soft placement blockage over each channel between a facing pair, so that
+only legalization may use it for repair and hold buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Overflow
+     - Wire length (um)
+     - Setup WNS, slow (ps)
+     - Hold WNS, fast (ps)
+   * - logic in the channels
+     - 28,481
+     - 617,807
+     - not reached
+     - not reached
+   * - channels blocked for placement
+     - 0
+     - 518,988
+     - +6.6
+     - +10.0
+
+The second row is after repair at global route. Not yet done: detailed
+routing, DRC, GDS and the slice's routed abstracts.

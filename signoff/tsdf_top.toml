@@ -41,6 +41,408 @@ reason = "scan flops and chains are added after synthesis"
 workload = "test=workload"
 from_ns = "frame1_done_ns"
 to_ns = "last_done_ns"
+# one VDD and one VSS bump every 50 um on M9, three feed points under each
+# 16 um pad (written by flow/bumps_top.tcl from the top's grid)
+sources.VDD = [
+  ["M9", 20.660, 2.151],
+  ["M9", 20.660, 10.151],
+  ["M9", 20.660, 18.151],
+  ["M9", 20.660, 52.151],
+  ["M9", 20.660, 60.151],
+  ["M9", 20.660, 68.151],
+  ["M9", 20.660, 102.151],
+  ["M9", 20.660, 110.151],
+  ["M9", 20.660, 118.151],
+  ["M9", 20.660, 152.151],
+  ["M9", 20.660, 160.151],
+  ["M9", 20.660, 168.151],
+  ["M9", 20.660, 202.151],
+  ["M9", 20.660, 210.151],
+  ["M9", 20.660, 218.151],
+  ["M9", 20.660, 252.151],
+  ["M9", 20.660, 260.151],
+  ["M9", 20.660, 268.151],
+  ["M9", 70.660, 2.151],
+  ["M9", 70.660, 10.151],
+  ["M9", 70.660, 18.151],
+  ["M9", 70.660, 52.151],
+  ["M9", 70.660, 60.151],
+  ["M9", 70.660, 68.151],
+  ["M9", 70.660, 102.151],
+  ["M9", 70.660, 110.151],
+  ["M9", 70.660, 118.151],
+  ["M9", 70.660, 152.151],
+  ["M9", 70.660, 160.151],
+  ["M9", 70.660, 168.151],
+  ["M9", 70.660, 202.151],
+  ["M9", 70.660, 210.151],
+  ["M9", 70.660, 218.151],
+  ["M9", 70.660, 252.151],
+  ["M9", 70.660, 260.151],
+  ["M9", 70.660, 268.151],
+  ["M9", 120.660, 2.151],
+  ["M9", 120.660, 10.151],
+  ["M9", 120.660, 18.151],
+  ["M9", 120.660, 52.151],
+  ["M9", 120.660, 60.151],
+  ["M9", 120.660, 68.151],
+  ["M9", 120.660, 102.151],
+  ["M9", 120.660, 110.151],
+  ["M9", 120.660, 118.151],
+  ["M9", 120.660, 152.151],
+  ["M9", 120.660, 160.151],
+  ["M9", 120.660, 168.151],
+  ["M9", 120.660, 202.151],
+  ["M9", 120.660, 210.151],
+  ["M9", 120.660, 218.151],
+  ["M9", 120.660, 252.151],
+  ["M9", 120.660, 260.151],
+  ["M9", 120.660, 268.151],
+  ["M9", 170.660, 2.151],
+  ["M9", 170.660, 10.151],
+  ["M9", 170.660, 18.151],
+  ["M9", 170.660, 52.151],
+  ["M9", 170.660, 60.151],
+  ["M9", 170.660, 68.151],
+  ["M9", 170.660, 102.151],
+  ["M9", 170.660, 110.151],
+  ["M9", 170.660, 118.151],
+  ["M9", 170.660, 152.151],
+  ["M9", 170.660, 160.151],
+  ["M9", 170.660, 168.151],
+  ["M9", 170.660, 202.151],
+  ["M9", 170.660, 210.151],
+  ["M9", 170.660, 218.151],
+  ["M9", 170.660, 252.151],
+  ["M9", 170.660, 260.151],
+  ["M9", 170.660, 268.151],
+  ["M9", 220.660, 2.151],
+  ["M9", 220.660, 10.151],
+  ["M9", 220.660, 18.151],
+  ["M9", 220.660, 52.151],
+  ["M9", 220.660, 60.151],
+  ["M9", 220.660, 68.151],
+  ["M9", 220.660, 102.151],
+  ["M9", 220.660, 110.151],
+  ["M9", 220.660, 118.151],
+  ["M9", 220.660, 152.151],
+  ["M9", 220.660, 160.151],
+  ["M9", 220.660, 168.151],
+  ["M9", 220.660, 202.151],
+  ["M9", 220.660, 210.151],
+  ["M9", 220.660, 218.151],
+  ["M9", 220.660, 252.151],
+  ["M9", 220.660, 260.151],
+  ["M9", 220.660, 268.151],
+  ["M9", 270.660, 2.151],
+  ["M9", 270.660, 10.151],
+  ["M9", 270.660, 18.151],
+  ["M9", 270.660, 52.151],
+  ["M9", 270.660, 60.151],
+  ["M9", 270.660, 68.151],
+  ["M9", 270.660, 102.151],
+  ["M9", 270.660, 110.151],
+  ["M9", 270.660, 118.151],
+  ["M9", 270.660, 152.151],
+  ["M9", 270.660, 160.151],
+  ["M9", 270.660, 168.151],
+  ["M9", 270.660, 202.151],
+  ["M9", 270.660, 210.151],
+  ["M9", 270.660, 218.151],
+  ["M9", 270.660, 252.151],
+  ["M9", 270.660, 260.151],
+  ["M9", 270.660, 268.151],
+  ["M9", 320.660, 2.151],
+  ["M9", 320.660, 10.151],
+  ["M9", 320.660, 18.151],
+  ["M9", 320.660, 52.151],
+  ["M9", 320.660, 60.151],
+  ["M9", 320.660, 68.151],
+  ["M9", 320.660, 102.151],
+  ["M9", 320.660, 110.151],
+  ["M9", 320.660, 118.151],
+  ["M9", 320.660, 152.151],
+  ["M9", 320.660, 160.151],
+  ["M9", 320.660, 168.151],
+  ["M9", 320.660, 202.151],
+  ["M9", 320.660, 210.151],
+  ["M9", 320.660, 218.151],
+  ["M9", 320.660, 252.151],
+  ["M9", 320.660, 260.151],
+  ["M9", 320.660, 268.151],
+  ["M9", 370.660, 2.151],
+  ["M9", 370.660, 10.151],
+  ["M9", 370.660, 18.151],
+  ["M9", 370.660, 52.151],
+  ["M9", 370.660, 60.151],
+  ["M9", 370.660, 68.151],
+  ["M9", 370.660, 102.151],
+  ["M9", 370.660, 110.151],
+  ["M9", 370.660, 118.151],
+  ["M9", 370.660, 152.151],
+  ["M9", 370.660, 160.151],
+  ["M9", 370.660, 168.151],
+  ["M9", 370.660, 202.151],
+  ["M9", 370.660, 210.151],
+  ["M9", 370.660, 218.151],
+  ["M9", 370.660, 252.151],
+  ["M9", 370.660, 260.151],
+  ["M9", 370.660, 268.151],
+  ["M9", 420.660, 2.151],
+  ["M9", 420.660, 10.151],
+  ["M9", 420.660, 18.151],
+  ["M9", 420.660, 52.151],
+  ["M9", 420.660, 60.151],
+  ["M9", 420.660, 68.151],
+  ["M9", 420.660, 102.151],
+  ["M9", 420.660, 110.151],
+  ["M9", 420.660, 118.151],
+  ["M9", 420.660, 152.151],
+  ["M9", 420.660, 160.151],
+  ["M9", 420.660, 168.151],
+  ["M9", 420.660, 202.151],
+  ["M9", 420.660, 210.151],
+  ["M9", 420.660, 218.151],
+  ["M9", 420.660, 252.151],
+  ["M9", 420.660, 260.151],
+  ["M9", 420.660, 268.151],
+  ["M9", 470.660, 2.151],
+  ["M9", 470.660, 10.151],
+  ["M9", 470.660, 18.151],
+  ["M9", 470.660, 52.151],
+  ["M9", 470.660, 60.151],
+  ["M9", 470.660, 68.151],
+  ["M9", 470.660, 102.151],
+  ["M9", 470.660, 110.151],
+  ["M9", 470.660, 118.151],
+  ["M9", 470.660, 152.151],
+  ["M9", 470.660, 160.151],
+  ["M9", 470.660, 168.151],
+  ["M9", 470.660, 202.151],
+  ["M9", 470.660, 210.151],
+  ["M9", 470.660, 218.151],
+  ["M9", 470.660, 252.151],
+  ["M9", 470.660, 260.151],
+  ["M9", 470.660, 268.151],
+  ["M9", 520.660, 2.151],
+  ["M9", 520.660, 10.151],
+  ["M9", 520.660, 18.151],
+  ["M9", 520.660, 52.151],
+  ["M9", 520.660, 60.151],
+  ["M9", 520.660, 68.151],
+  ["M9", 520.660, 102.151],
+  ["M9", 520.660, 110.151],
+  ["M9", 520.660, 118.151],
+  ["M9", 520.660, 152.151],
+  ["M9", 520.660, 160.151],
+  ["M9", 520.660, 168.151],
+  ["M9", 520.660, 202.151],
+  ["M9", 520.660, 210.151],
+  ["M9", 520.660, 218.151],
+  ["M9", 520.660, 252.151],
+  ["M9", 520.660, 260.151],
+  ["M9", 520.660, 268.151],
+  ["M9", 570.660, 2.151],
+  ["M9", 570.660, 10.151],
+  ["M9", 570.660, 18.151],
+  ["M9", 570.660, 52.151],
+  ["M9", 570.660, 60.151],
+  ["M9", 570.660, 68.151],
+  ["M9", 570.660, 102.151],
+  ["M9", 570.660, 110.151],
+  ["M9", 570.660, 118.151],
+  ["M9", 570.660, 152.151],
+  ["M9", 570.660, 160.151],
+  ["M9", 570.660, 168.151],
+  ["M9", 570.660, 202.151],
+  ["M9", 570.660, 210.151],
+  ["M9", 570.660, 218.151],
+  ["M9", 570.660, 252.151],
+  ["M9", 570.660, 260.151],
+  ["M9", 570.660, 268.151],
+]
+sources.VSS = [
+  ["M9", 33.160, 27.151],
+  ["M9", 33.160, 35.151],
+  ["M9", 33.160, 43.151],
+  ["M9", 33.160, 77.151],
+  ["M9", 33.160, 85.151],
+  ["M9", 33.160, 93.151],
+  ["M9", 33.160, 127.151],
+  ["M9", 33.160, 135.151],
+  ["M9", 33.160, 143.151],
+  ["M9", 33.160, 177.151],
+  ["M9", 33.160, 185.151],
+  ["M9", 33.160, 193.151],
+  ["M9", 33.160, 227.151],
+  ["M9", 33.160, 235.151],
+  ["M9", 33.160, 243.151],
+  ["M9", 83.160, 27.151],
+  ["M9", 83.160, 35.151],
+  ["M9", 83.160, 43.151],
+  ["M9", 83.160, 77.151],
+  ["M9", 83.160, 85.151],
+  ["M9", 83.160, 93.151],
+  ["M9", 83.160, 127.151],
+  ["M9", 83.160, 135.151],
+  ["M9", 83.160, 143.151],
+  ["M9", 83.160, 177.151],
+  ["M9", 83.160, 185.151],
+  ["M9", 83.160, 193.151],
+  ["M9", 83.160, 227.151],
+  ["M9", 83.160, 235.151],
+  ["M9", 83.160, 243.151],
+  ["M9", 133.160, 27.151],
+  ["M9", 133.160, 35.151],
+  ["M9", 133.160, 43.151],
+  ["M9", 133.160, 77.151],
+  ["M9", 133.160, 85.151],
+  ["M9", 133.160, 93.151],
+  ["M9", 133.160, 127.151],
+  ["M9", 133.160, 135.151],
+  ["M9", 133.160, 143.151],
+  ["M9", 133.160, 177.151],
+  ["M9", 133.160, 185.151],
+  ["M9", 133.160, 193.151],
+  ["M9", 133.160, 227.151],
+  ["M9", 133.160, 235.151],
+  ["M9", 133.160, 243.151],
+  ["M9", 183.160, 27.151],
+  ["M9", 183.160, 35.151],
+  ["M9", 183.160, 43.151],
+  ["M9", 183.160, 77.151],
+  ["M9", 183.160, 85.151],
+  ["M9", 183.160, 93.151],
+  ["M9", 183.160, 127.151],
+  ["M9", 183.160, 135.151],
+  ["M9", 183.160, 143.151],
+  ["M9", 183.160, 177.151],
+  ["M9", 183.160, 185.151],
+  ["M9", 183.160, 193.151],
+  ["M9", 183.160, 227.151],
+  ["M9", 183.160, 235.151],
+  ["M9", 183.160, 243.151],
+  ["M9", 233.160, 27.151],
+  ["M9", 233.160, 35.151],
+  ["M9", 233.160, 43.151],
+  ["M9", 233.160, 77.151],
+  ["M9", 233.160, 85.151],
+  ["M9", 233.160, 93.151],
+  ["M9", 233.160, 127.151],
+  ["M9", 233.160, 135.151],
+  ["M9", 233.160, 143.151],
+  ["M9", 233.160, 177.151],
+  ["M9", 233.160, 185.151],
+  ["M9", 233.160, 193.151],
+  ["M9", 233.160, 227.151],
+  ["M9", 233.160, 235.151],
+  ["M9", 233.160, 243.151],
+  ["M9", 283.160, 27.151],
+  ["M9", 283.160, 35.151],
+  ["M9", 283.160, 43.151],
+  ["M9", 283.160, 77.151],
+  ["M9", 283.160, 85.151],
+  ["M9", 283.160, 93.151],
+  ["M9", 283.160, 127.151],
+  ["M9", 283.160, 135.151],
+  ["M9", 283.160, 143.151],
+  ["M9", 283.160, 177.151],
+  ["M9", 283.160, 185.151],
+  ["M9", 283.160, 193.151],
+  ["M9", 283.160, 227.151],
+  ["M9", 283.160, 235.151],
+  ["M9", 283.160, 243.151],
+  ["M9", 333.160, 27.151],
+  ["M9", 333.160, 35.151],
+  ["M9", 333.160, 43.151],
+  ["M9", 333.160, 77.151],
+  ["M9", 333.160, 85.151],
+  ["M9", 333.160, 93.151],
+  ["M9", 333.160, 127.151],
+  ["M9", 333.160, 135.151],
+  ["M9", 333.160, 143.151],
+  ["M9", 333.160, 177.151],
+  ["M9", 333.160, 185.151],
+  ["M9", 333.160, 193.151],
+  ["M9", 333.160, 227.151],
+  ["M9", 333.160, 235.151],
+  ["M9", 333.160, 243.151],
+  ["M9", 383.160, 27.151],
+  ["M9", 383.160, 35.151],
+  ["M9", 383.160, 43.151],
+  ["M9", 383.160, 77.151],
+  ["M9", 383.160, 85.151],
+  ["M9", 383.160, 93.151],
+  ["M9", 383.160, 127.151],
+  ["M9", 383.160, 135.151],
+  ["M9", 383.160, 143.151],
+  ["M9", 383.160, 177.151],
+  ["M9", 383.160, 185.151],
+  ["M9", 383.160, 193.151],
+  ["M9", 383.160, 227.151],
+  ["M9", 383.160, 235.151],
+  ["M9", 383.160, 243.151],
+  ["M9", 433.160, 27.151],
+  ["M9", 433.160, 35.151],
+  ["M9", 433.160, 43.151],
+  ["M9", 433.160, 77.151],
+  ["M9", 433.160, 85.151],
+  ["M9", 433.160, 93.151],
+  ["M9", 433.160, 127.151],
+  ["M9", 433.160, 135.151],
+  ["M9", 433.160, 143.151],
+  ["M9", 433.160, 177.151],
+  ["M9", 433.160, 185.151],
+  ["M9", 433.160, 193.151],
+  ["M9", 433.160, 227.151],
+  ["M9", 433.160, 235.151],
+  ["M9", 433.160, 243.151],
+  ["M9", 483.160, 27.151],
+  ["M9", 483.160, 35.151],
+  ["M9", 483.160, 43.151],
+  ["M9", 483.160, 77.151],
+  ["M9", 483.160, 85.151],
+  ["M9", 483.160, 93.151],
+  ["M9", 483.160, 127.151],
+  ["M9", 483.160, 135.151],
+  ["M9", 483.160, 143.151],
+  ["M9", 483.160, 177.151],
+  ["M9", 483.160, 185.151],
+  ["M9", 483.160, 193.151],
+  ["M9", 483.160, 227.151],
+  ["M9", 483.160, 235.151],
+  ["M9", 483.160, 243.151],
+  ["M9", 533.160, 27.151],
+  ["M9", 533.160, 35.151],
+  ["M9", 533.160, 43.151],
+  ["M9", 533.160, 77.151],
+  ["M9", 533.160, 85.151],
+  ["M9", 533.160, 93.151],
+  ["M9", 533.160, 127.151],
+  ["M9", 533.160, 135.151],
+  ["M9", 533.160, 143.151],
+  ["M9", 533.160, 177.151],
+  ["M9", 533.160, 185.151],
+  ["M9", 533.160, 193.151],
+  ["M9", 533.160, 227.151],
+  ["M9", 533.160, 235.151],
+  ["M9", 533.160, 243.151],
+  ["M9", 583.160, 27.151],
+  ["M9", 583.160, 35.151],
+  ["M9", 583.160, 43.151],
+  ["M9", 583.160, 77.151],
+  ["M9", 583.160, 85.151],
+  ["M9", 583.160, 93.151],
+  ["M9", 583.160, 127.151],
+  ["M9", 583.160, 135.151],
+  ["M9", 583.160, 143.151],
+  ["M9", 583.160, 177.151],
+  ["M9", 583.160, 185.151],
+  ["M9", 583.160, 193.151],
+  ["M9", 583.160, 227.151],
+  ["M9", 583.160, 235.151],
+  ["M9", 583.160, 243.151],
+]
 
 # Yosys reads the gate as plain logic, and the gated registers then race the
 # clock in simulation; kept as written, the gate keeps its latch timing

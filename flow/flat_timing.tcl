@@ -1,0 +1,92 @@
+# Flat timing of tsdf_top with its four slices, one mode and one corner a session
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set limit_paths 20
+
+proc fail {message} {
+  puts "FLAT TIMING FAILED: $message"
+  exit 1
+}
+
+if {[catch {
+  # Kit views at one corner
+  set platform $::env(FLOW_HOME)/platforms/asap7
+  set lib_dir $platform/lib/NLDM
+  set process [dict get {slow SS typical TT fast FF} $corner]
+  source $platform/liberty_suppressions.tcl
+  foreach flavor {LVT SLVT RVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${flavor}_${process}_nldm_*]] 0]
+    }
+  }
+  read_liberty $lib_dir/fakeram_256x128.lib
+  read_liberty $lib_dir/fakeram7_128x64.lib
+
+  # Both levels' final netlists
+  read_verilog $::env(SLICE_NETLIST)
+  read_verilog $::env(TOP_NETLIST)
+  link_design tsdf_top
+
+  # Parasitics
+  # The top's SPEF stops at the slice pins, and each copy of the slice takes
+  # the slice's own SPEF under its instance.
+  read_spef $::env(TOP_SPEF)
+  foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
+    read_spef -path $slice $::env(SLICE_SPEF)
+  }
+
+  # Constraints
+  # The top's SDC with the tree built, so that the port budgets count from
+  # the registers' mean arrival. The slices' hash macros have a typical view
+  # only, as the staging macros do, and get the same derate.
+  set ::clock_tree_built 1
+  read_sdc constraints/tsdf_top.$mode.sdc
+  set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_128x64]
+  set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_128x64]
+} message]} {
+  fail "$mode $corner could not be set up: $message"
+}
+
+# Annotation
+# Every loaded net needs its extracted parasitics, or the flat run would
+# time a wire load and pass what sign-off fails.
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+puts $annotation
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  fail "$mode $corner: report_parasitic_annotation gave no count"
+}
+if {$unannotated} {
+  fail "$mode $corner: $unannotated drivers have no parasitics"
+}
+
+# Slack
+if {[catch {
+  set setup_wns [sta::worst_slack -max]
+  set setup_tns [sta::total_negative_slack -max]
+  set hold_wns [sta::worst_slack -min]
+  set hold_tns [sta::total_negative_slack -min]
+} message]} {
+  fail "$mode $corner: $message"
+}
+puts [format "flat timing %s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" \
+  $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns]
+
+set failed 0
+if {$setup_wns < 0} {
+  puts "failing setup paths, worst first:"
+  report_checks -path_delay max -slack_max 0 -group_path_count $limit_paths -format end
+  report_checks -path_delay max -format full_clock_expanded
+  set failed 1
+}
+if {$hold_wns < 0} {
+  puts "failing hold paths, worst first:"
+  report_checks -path_delay min -slack_max 0 -group_path_count $limit_paths -format end
+  report_checks -path_delay min -format full_clock_expanded
+  set failed 1
+}
+if {$failed} {
+  fail "$mode $corner has negative slack"
+}
+puts "flat timing $mode $corner passed"
