@@ -40,7 +40,11 @@ hub at the west end of the die:
 ``step_router``
    A queue of four steps per lane and slice, a dispatch record per point,
    and one merge per slice that takes points in number order and skips a
-   point whose slice mask leaves that slice out. One credit counter per
+   point whose slice mask leaves that slice out. All eight steps of a point
+   lie within one block of its surface voxel on every axis, so the slice's
+   order record keeps the point's lowest block key once and each queue
+   entry only a one-bit step per axis, 22 bits in place of 59. The merge
+   rebuilds the key before the link launch flop. One credit counter per
    slice.
 
 Each slice has its own step link, paging links and event link, all flop to
@@ -393,9 +397,15 @@ Test
 Every flop is a scan flop. ASAP7's scan flop SDFH has only an inverted
 output and no asynchronous reset, which suits the synchronous reset. The
 flow maps flops to DFFHQN and swaps them for SDFH after the floorplan,
-then stitches chains by location. Each slice has four chains on its own
-``scan_`` ports, and the top has four of its own, so the top has twenty
-chains in all (see the interface specification). Clock gates sit behind
+then stitches chains by location after global placement, as serpentines
+that start and end on the west edge beside the scan pins. Each slice has
+four chains of 1,636 or 1,637 flops on its own ``scan_`` ports, and the
+top has four of its own, so the top has twenty chains in all (see the
+interface specification). A lockup latch (DLLx1) goes only where a chain
+steps between the free clock and a gated branch, whose skew the tree
+balances only roughly. The floorplan check traces every chain from its
+``scan_out`` port to its ``scan_in`` port, and a shift simulation
+(``tests/scan``) flushes a pattern through every chain of both levels. Clock gates sit behind
 ``clock_gate``, whose test enable is ``scan_en``, so every gated register
 shifts.
 
