@@ -211,20 +211,34 @@ SETUP_MARGIN_PS ?= 10
 HOLD_MARGIN_PS ?= 10
 SLICE_TOP_LAYER ?= M5
 ROUTE_ADJUSTMENT ?= 0.25
+# Sign-off's extracted slice reads setup up to 28 ps and hold up to 14 ps
+# worse than the flow's global-route estimate, and its first run found 70
+# pins over the slew limit. The slice therefore repairs with 40 ps of setup
+# margin, 20 ps of hold margin (which also covers the few ps that flat
+# timing of both levels loses), and slew and capacitance 30% inside their
+# limits at global route. Wires are buffered every 100 um, since a 146 um
+# read mux net from a channel to the middle band still came out 7% over the
+# slew limit.
+SLICE_SETUP_MARGIN_PS ?= 40
+SLICE_HOLD_MARGIN_PS ?= 20
+SLICE_SLEW_MARGIN_PCT ?= 30
+SLICE_MAX_WIRE_UM ?= 100
 CTS_SETTINGS = CORNERS="$(BACKEND_CORNERS)" CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_BUFFERS="$(CTS_BUFFERS)" \
   CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) \
   MACRO_CLOCK_BUFFER=$(MACRO_CLOCK_BUFFER) MACRO_CLOCK_LEAD_PS=$(MACRO_CLOCK_LEAD_PS) MACRO_CLOCK_SPAN=$(MACRO_CLOCK_SPAN) \
-  SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS)
-ROUTE_SETTINGS = CORNERS="$(BACKEND_CORNERS)" SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) \
-  TOP_LAYER=$(SLICE_TOP_LAYER) ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT)
+  SETUP_MARGIN_PS=$(SLICE_SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(SLICE_HOLD_MARGIN_PS)
+ROUTE_SETTINGS = CORNERS="$(BACKEND_CORNERS)" SETUP_MARGIN_PS=$(SLICE_SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(SLICE_HOLD_MARGIN_PS) \
+  SLEW_MARGIN_PCT=$(SLICE_SLEW_MARGIN_PCT) MAX_WIRE_UM=$(SLICE_MAX_WIRE_UM) TOP_LAYER=$(SLICE_TOP_LAYER) \
+  ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT)
 SLICE_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach flavor,L SL R,$(PLATFORM)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
   $(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeram7_128x64.lef
 SLICE_GDS = $(foreach flavor,L SL R,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 
-.PHONY: slice-cts slice-route-global slice-route slice-final
+.PHONY: slice-cts slice-route-global slice-route slice-eco slice-final
 slice-cts: $(SLICE)/cts.odb
 slice-route-global: $(SLICE)/route_global.odb
 slice-route: $(SLICE)/route.odb
+slice-eco: $(SLICE)/eco.odb
 slice-final: $(SLICE)/final.odb $(SLICE)/final.gds $(SLICE)/final.png slice-abstract
 
 $(SLICE)/cts.inputs: $(SLICE)/place.odb FORCE
@@ -245,14 +259,28 @@ $(SLICE)/route.inputs: $(SLICE)/route_global.odb FORCE
 $(SLICE)/route.odb: $(SLICE)/route.inputs
 	$(call stage,$(SLICE),route_detail,$(SLICE_ENV) $(ROUTE_SETTINGS) $(OPENROAD) flow/route_detail.tcl)
 
+# ECO on the routed slice
+# With extracted wires the slice read 9 pins over the slew limit and 4.7 ps
+# of hold at the fast corner, which flat timing cuts by 4 to 6 ps. The ECO
+# repairs slew and capacitance 10% inside their limits and hold with 15 ps
+# of margin, and routes only the nets that it touched.
+SLICE_ECO_SETTINGS = CORNERS="$(BACKEND_CORNERS)" SETUP_MARGIN_PS=20 HOLD_MARGIN_PS=15 SLEW_MARGIN_PCT=10 \
+  TOP_LAYER=$(SLICE_TOP_LAYER)
+
+$(SLICE)/eco.inputs: $(SLICE)/route.odb FORCE
+	$(call inputs,flow/setup.tcl flow/report.tcl flow/eco.tcl constraints/tsdf_slice.func.sdc $<,$(SLICE_ECO_SETTINGS))
+
+$(SLICE)/eco.odb: $(SLICE)/eco.inputs
+	$(call stage,$(SLICE),eco,$(SLICE_ENV) $(SLICE_ECO_SETTINGS) $(OPENROAD) flow/eco.tcl)
+
 # Fill, final database, netlist and DEF
-$(SLICE)/final.inputs: $(SLICE)/route.odb FORCE
-	$(call inputs,flow/setup.tcl flow/finish.tcl $<,)
+$(SLICE)/final.inputs: $(SLICE)/eco.odb FORCE
+	$(call inputs,flow/setup.tcl flow/finish.tcl constraints/tsdf_slice.func.sdc $<,CORNERS="$(BACKEND_CORNERS)")
 
 $(SLICE)/final.odb: $(SLICE)/final.inputs
-	$(call stage,$(SLICE),finish,$(SLICE_ENV) $(OPENROAD) flow/finish.tcl)
+	$(call stage,$(SLICE),finish,CORNERS="$(BACKEND_CORNERS)" $(SLICE_ENV) $(OPENROAD) flow/finish.tcl)
 
-$(SLICE)/final.def $(SLICE)/final.v: $(SLICE)/final.odb ;
+$(SLICE)/final.def $(SLICE)/final.v $(SLICE)/final.spef: $(SLICE)/final.odb ;
 
 # GDS, streamed by KLayout with the platform's layer map, every cell kept as
 # an instance of the kit's layout. The macros have no layout and stay empty.
@@ -269,6 +297,13 @@ $(SLICE)/final.gds: $(SLICE)/final.def
 slice-feeds:
 	@test -f $(TOP)/grid.odb || { echo "slice-feeds reads $(TOP)/grid.odb: run make top-grid first"; exit 1; }
 	TOP_GRID_DB=$(TOP)/grid.odb SIGNOFF_CONFIG=signoff/tsdf_slice.toml $(OPENROAD) flow/slice_feeds.tcl
+
+# Bump feed points of the top's IR run, one VDD and one VSS bump every 50
+# um on the M9 straps of the top's grid.
+.PHONY: top-bumps
+top-bumps:
+	@test -f $(TOP)/grid.odb || { echo "top-bumps reads $(TOP)/grid.odb: run make top-grid first"; exit 1; }
+	DB=$(TOP)/grid.odb SIGNOFF_CONFIG=signoff/tsdf_top.toml $(OPENROAD) flow/bumps_top.tcl
 
 # Slice views: the LEF and the slow Liberty in one session, every other
 # corner in a session of its own. They come from the routed slice with
@@ -324,26 +359,43 @@ $(TOP)/scan_stitch.odb: $(TOP)/scan_stitch.inputs
 
 $(TOP)/scan_chains.txt: $(TOP)/scan_stitch.odb ;
 
-$(TOP)/place.inputs: $(TOP)/scan_stitch.odb FORCE
+# Slice links: the channels, blocked for global placement, are cleared and
+# opened, and every net to a slice east of u_slice0 gets a repeater at the
+# hub's edge and in each channel it crosses.
+# The repeaters sit on lanes that spread the slices' 63 um pin band over
+# 270 um, so that the M6 tracks over the slices hold every link.
+TOP_LINK_REPEATER ?= BUFx6f_ASAP7_75t_L
+TOP_LINK_SPAN_UM ?= 270
+TOP_LINK_SETTINGS = LINK_REPEATER=$(TOP_LINK_REPEATER) LINK_SPAN_UM=$(TOP_LINK_SPAN_UM)
+
+$(TOP)/links.inputs: $(TOP)/scan_stitch.odb FORCE
+	$(call inputs,flow/setup.tcl flow/links_top.tcl $<,$(TOP_LINK_SETTINGS))
+
+$(TOP)/links.odb: $(TOP)/links.inputs
+	$(call stage,$(TOP),links,$(TOP_LINK_SETTINGS) $(TOP_ENV) $(OPENROAD) flow/links_top.tcl)
+
+$(TOP)/place.inputs: $(TOP)/links.odb FORCE
 	$(call inputs,flow/setup.tcl flow/place_detail.tcl constraints/tsdf_top.func.sdc $<,$(PLACE_SETTINGS))
 
 $(TOP)/place.odb: $(TOP)/place.inputs
-	$(call stage,$(TOP),place_detail,PLACE_INPUT=scan_stitch.odb $(TOP_ENV) $(OPENROAD) flow/place_detail.tcl)
+	$(call stage,$(TOP),place_detail,PLACE_INPUT=links.odb $(TOP_ENV) $(OPENROAD) flow/place_detail.tcl)
 
 # Top clock tree
-# The register tree is built in the hub. Each slice's clock pin is fed
-# from a trunk with a buffer in each channel, ahead of the top's register
-# mean by the slice's own mean clock arrival, measured on the database its
-# views come from. The staging macros hang on the register tree as the
-# slice's macros do, and repair follows as in the slice.
+# The register tree is built in the hub, and its groups are trimmed to
+# within 15 ps of one another. Each slice's clock pin is fed from a trunk
+# with a buffer in each channel, ahead of the top's register mean by the
+# slice's own mean clock arrival, measured on the database its views come
+# from. The staging macros hang on the register tree as the slice's macros
+# do, and repair follows as in the slice.
 TOP_CLOCK_WIRE_LAYER ?= M6
 TOP_CLOCK_DELAY_BUFFER ?= BUFx4_ASAP7_75t_L
 TOP_CLOCK_DELAY_STEP_PS ?= 25
+TOP_CLOCK_TRIM_PS ?= 15
 TOP_MACRO_CLOCK_LEAD_PS ?= 20
 TOP_CTS_SETTINGS = CORNERS="$(BACKEND_CORNERS)" CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_BUFFERS="$(CTS_BUFFERS)" \
   CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) \
   CLOCK_WIRE_LAYER=$(TOP_CLOCK_WIRE_LAYER) CLOCK_DELAY_BUFFER=$(TOP_CLOCK_DELAY_BUFFER) \
-  CLOCK_DELAY_STEP_PS=$(TOP_CLOCK_DELAY_STEP_PS) \
+  CLOCK_DELAY_STEP_PS=$(TOP_CLOCK_DELAY_STEP_PS) CLOCK_TRIM_PS=$(TOP_CLOCK_TRIM_PS) \
   MACRO_CLOCK_BUFFER=$(MACRO_CLOCK_BUFFER) MACRO_CLOCK_LEAD_PS=$(TOP_MACRO_CLOCK_LEAD_PS) \
   SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS)
 SLICE_VIEW_DB = $(SLICE)/$(SLICE_ABSTRACT_SOURCE).odb
@@ -367,24 +419,31 @@ $(TOP)/cts.odb: $(TOP)/cts.inputs
 
 # Top routing and layout
 # Signals route on M2 to M7, over the slices too, and the tree on M6 and
-# M7. M1 serves pin access, and M8 and M9 carry power only. The GDS takes
-# the slice's own layout for each copy.
+# M7. M1 serves pin access, and M8 and M9 carry power only. Global routing
+# has a script of its own (CUGR, see there); detailed routing and the
+# finish are the slice's. The GDS takes the slice's own layout for each
+# copy.
 TOP_ROUTE_LAYER ?= M7
-TOP_ROUTE_ADJUSTMENT ?= 0.25
+# Global routing gives M6 only four tracks a gcell, about half of what
+# detailed routing finds, and over the slices M6 is the links' only layer
+# running east. Any adjustment takes one of the four, so the top routes
+# with none; its lower layers stay near 20% in use.
+TOP_ROUTE_ADJUSTMENT ?= 0
 TOP_ROUTE_SETTINGS = CORNERS="$(BACKEND_CORNERS)" SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) \
   TOP_LAYER=$(TOP_ROUTE_LAYER) ROUTE_ADJUSTMENT=$(TOP_ROUTE_ADJUSTMENT)
 TOP_LEFS = $(SLICE_LEFS) $(SLICE)/tsdf_slice.lef
 
-.PHONY: top-route-global top-route top-final
+.PHONY: top-route-global top-route top-eco top-final
 top-route-global: $(TOP)/route_global.odb
 top-route: $(TOP)/route.odb
+top-eco: $(TOP)/eco.odb
 top-final: $(TOP)/final.odb $(TOP)/final.gds $(TOP)/final.png
 
 $(TOP)/route_global.inputs: $(TOP)/cts.odb FORCE
-	$(call inputs,flow/setup.tcl flow/route_global.tcl constraints/tsdf_top.func.sdc $<,$(TOP_ROUTE_SETTINGS))
+	$(call inputs,flow/setup.tcl flow/route_global_top.tcl constraints/tsdf_top.func.sdc $<,$(TOP_ROUTE_SETTINGS))
 
 $(TOP)/route_global.odb: $(TOP)/route_global.inputs
-	$(call stage,$(TOP),route_global,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(OPENROAD) flow/route_global.tcl)
+	$(call stage,$(TOP),route_global,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(OPENROAD) flow/route_global_top.tcl)
 
 $(TOP)/route.inputs: $(TOP)/route_global.odb FORCE
 	$(call inputs,flow/setup.tcl flow/route_detail.tcl $<,$(TOP_ROUTE_SETTINGS))
@@ -392,13 +451,23 @@ $(TOP)/route.inputs: $(TOP)/route_global.odb FORCE
 $(TOP)/route.odb: $(TOP)/route.inputs
 	$(call stage,$(TOP),route_detail,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(OPENROAD) flow/route_detail.tcl)
 
-$(TOP)/final.inputs: $(TOP)/route.odb FORCE
-	$(call inputs,flow/setup.tcl flow/finish.tcl $<,)
+# ECO on the routed top, as on the slice
+TOP_ECO_SETTINGS = CORNERS="$(BACKEND_CORNERS)" SETUP_MARGIN_PS=10 HOLD_MARGIN_PS=10 SLEW_MARGIN_PCT=10 \
+  TOP_LAYER=$(TOP_ROUTE_LAYER)
+
+$(TOP)/eco.inputs: $(TOP)/route.odb FORCE
+	$(call inputs,flow/setup.tcl flow/report.tcl flow/eco.tcl constraints/tsdf_top.func.sdc $<,$(TOP_ECO_SETTINGS))
+
+$(TOP)/eco.odb: $(TOP)/eco.inputs
+	$(call stage,$(TOP),eco,$(TOP_ENV) $(TOP_ECO_SETTINGS) $(OPENROAD) flow/eco.tcl)
+
+$(TOP)/final.inputs: $(TOP)/eco.odb FORCE
+	$(call inputs,flow/setup.tcl flow/finish.tcl constraints/tsdf_top.func.sdc $<,CORNERS="$(BACKEND_CORNERS)")
 
 $(TOP)/final.odb: $(TOP)/final.inputs
-	$(call stage,$(TOP),finish,$(TOP_ENV) $(OPENROAD) flow/finish.tcl)
+	$(call stage,$(TOP),finish,CORNERS="$(BACKEND_CORNERS)" $(TOP_ENV) $(OPENROAD) flow/finish.tcl)
 
-$(TOP)/final.def $(TOP)/final.v: $(TOP)/final.odb ;
+$(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb ;
 
 $(TOP)/final.gds: $(TOP)/final.def $(SLICE)/final.gds
 	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
@@ -487,3 +556,6 @@ ci:
 	signoff run signoff/tsdf_slice.toml --early $(SLICE)/place_global.odb --out $(CI_OUT)/slice_early
 	$(MAKE) --no-print-directory slice-abstract top-synth SLICE_ABSTRACT_SOURCE=place
 	signoff run signoff/tsdf_top.toml --early $(TOP)/synth.v --out $(CI_OUT)/top_early
+
+# Sign-off, own checks and the bus plan
+-include $(wildcard mk/*.mk)

@@ -47,12 +47,30 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/workload.hex"
+      "tests/cases/workload.hex",
+      "tests/cases/paging_idle.hex",
+      "tests/cases/rays.hex",
+      "tests/cases/overflow.hex",
+      "tests/cases/paging_traffic.hex",
+      "tests/cases/evict_load.hex",
+      "tests/cases/reset.hex",
+      "tests/cases/backpressure.hex",
+      "tests/cases/one_slice.hex",
+      "tests/cases/stalls.hex"
     ],
     "seconds": 40,
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=paging_idle",
+      "+test=rays",
+      "+test=overflow",
+      "+test=paging_traffic",
+      "+test=evict_load",
+      "+test=reset",
+      "+test=backpressure",
+      "+test=one_slice",
+      "+test=stalls"
     ],
     "timescale": "1ns/1ps"
   },

@@ -9,7 +9,7 @@ set die [$block getDieArea]
 set pitch 50.0
 set pad 16.0
 
-set output [open $::env(OUTPUT) w]
+set lines {}
 foreach net_name {VDD VSS} offset {0.0 25.0} {
   set straps {}
   foreach swire [[$block findNet $net_name] getSWires] {
@@ -38,8 +38,10 @@ foreach net_name {VDD VSS} offset {0.0 25.0} {
       }
     }
   }
-  puts $output "sources.$net_name = \["
-  puts $output [join $points \n]
-  puts $output "\]"
+  lappend lines "sources.$net_name = \[" {*}$points "\]"
+  puts "$net_name: [llength $points] feed points"
 }
-close $output
+
+# Between the markers
+source $::env(FLOW_DIR)/splice_sources.tcl
+splice_sources $::env(SIGNOFF_CONFIG) $lines

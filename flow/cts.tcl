@@ -139,7 +139,7 @@ foreach iterm $macro_pins index [lsearch -all $macro_pins *] {
 }
 
 set_propagated_clock [all_clocks]
-for {set round 0} {$round < 6} {incr round} {
+for {set round 0} {$round < 12} {incr round} {
   estimate_parasitics -placement
   sta::worst_slack -max
   set target [expr {[mean_clock_arrival clk fast] - $::env(MACRO_CLOCK_LEAD_PS)}]

@@ -1,6 +1,7 @@
 # tsdf_top clock tree: register tree, staging macros on it, slices fed early
 set input_db $::env(OUT_DIR)/place.odb
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/report.tcl
 
 read_constraints $::env(SDC)
 release_scan_enable
@@ -440,14 +441,6 @@ read_constraints $::env(SDC)
 release_scan_enable
 estimate_parasitics -placement
 
-proc report_corners {label} {
-  foreach view_corner $::corners {
-    puts [format "%s %s: setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f ps" $label $view_corner \
-      [sta::worst_slack -max -corner $view_corner] [sta::total_negative_slack -max -corner $view_corner] \
-      [sta::worst_slack -min -corner $view_corner] [sta::total_negative_slack -min -corner $view_corner]]
-  }
-}
-
 proc report_feeds {} {
   sta::worst_slack -max
   foreach view_corner $::corners {
@@ -460,8 +453,85 @@ proc report_feeds {} {
     }
   }
 }
+# Register arrivals
+# Spread of the top's own registers, and the registers behind each group
+# of ports, against the mean that the port budgets count from.
+proc register_arrival_ps {pin corner} {
+  return [expr {[dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk $corner] * 1e12}]
+}
+
+# Flops that a group of ports reaches through logic alone, both ways
+proc port_registers {pattern} {
+  set flops [dict create]
+  set seen [dict create]
+  set nets {}
+  foreach bterm [$::block getBTerms] {
+    if {[string match $pattern [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+      lappend nets [list [$bterm getNet] [$bterm getIoType]]
+    }
+  }
+  while {[llength $nets]} {
+    lassign [lindex $nets 0] net direction
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} continue
+      if {$direction eq "INPUT" && [$iterm isInputSignal] || $direction eq "OUTPUT" && [$iterm isOutputSignal]} {
+        if {[regexp {^(SDF|DFF|DLL)} [$master getName]]} {
+          dict set flops $inst 1
+        } elseif {![regexp {^(ICG|TAP)} [$master getName]]} {
+          foreach other [$inst getITerms] {
+            set wanted [expr {$direction eq "INPUT" ? [$other isOutputSignal] : [$other isInputSignal]}]
+            if {$wanted && [$other getNet] ne "NULL"} {
+              lappend nets [list [$other getNet] $direction]
+            }
+          }
+        }
+      }
+    }
+  }
+  return [dict keys $flops]
+}
+
+proc report_registers {} {
+  sta::worst_slack -max
+  foreach view_corner $::corners {
+    set mean [mean_clock_arrival clk $view_corner]
+    set times {}
+    foreach pin [sta::all_registers -clock_pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+      lappend times [register_arrival_ps $pin $view_corner]
+    }
+    set times [lsort -real $times]
+    set count [llength $times]
+    puts [format "registers %s: %d, arrival min %.1f, 5%% %.1f, median %.1f, 95%% %.1f, max %.1f, mean %.1f ps" \
+      $view_corner $count [lindex $times 0] [lindex $times [expr {$count / 20}]] [lindex $times [expr {$count / 2}]] \
+      [lindex $times [expr {$count * 19 / 20}]] [lindex $times end] $mean]
+    foreach group {pt_* ev_* pg_* scan_in* scan_out*} {
+      set pins {}
+      foreach flop [port_registers $group] {
+        lappend pins [get_pins [$flop getName]/CLK]
+      }
+      set offsets {}
+      foreach pin $pins {
+        lappend offsets [expr {[register_arrival_ps $pin $view_corner] - $mean}]
+      }
+      if {[llength $offsets]} {
+        set offsets [lsort -real $offsets]
+        puts [format "port registers %s %s: %d, %.1f to %.1f ps from the mean" \
+          $group $view_corner [llength $offsets] [lindex $offsets 0] [lindex $offsets end]]
+      }
+    }
+  }
+}
+
 report_corners "after the tree"
 report_feeds
+report_registers
 
 # Repair
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
@@ -485,6 +555,7 @@ set report $::env(OUT_DIR)/cts_timing.rpt
 file delete $report
 tee -file $report -append {report_corners "cts"}
 tee -file $report -append {report_feeds}
+tee -file $report -append {report_registers}
 tee -file $report -append {report_clock_skew -setup}
 tee -file $report -append {report_clock_skew -hold}
 tee -file $report -append {report_clock_latency}

@@ -89,8 +89,11 @@ foreach inst $banks index {0 1 2 3 4 5 6 7} {
 }
 
 # Hash macro
-# Centred in the middle band, pins west toward the step queue and link pins.
-set hash_x [expr {$grid_x * round(($width - $hash_width) / 2 / $grid_x)}]
+# Flush with the east core edge, centred in the middle band's height, pins
+# west toward the step queue and link pins. At the centre it stood where the
+# clock tree's root branches cross, and routing them around it skewed the
+# east half of the registers by 100 ps.
+set hash_x [expr {$width - $margin_x - $hash_width}]
 set hash_y [expr {$grid_y * round(($height - $hash_height) / 2 / $grid_y)}]
 place_macro -macro_name [$hash_macro getName] -location [list $hash_x $hash_y] -orientation R0
 

@@ -20,14 +20,17 @@ add_pdn_stripe -grid core -layer M8 -width 1.2 -spacing 1.2 -pitch $::env(TOP_M8
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 6.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# The M5 to M8 stacks keep three rows of cuts, so that M6 stays open under
+# the M8 straps for the slice links. A stack carries about a quarter of a
+# mA, some 2 mV across three cuts a level, against the top's 14 mV.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 3
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Slice grid
 # Every crossing of an M8 strap with a slice M5 strap gets a via stack, so
 # the slice is fed at most one M8 pitch apart along each strap.
 define_pdn_grid -name slices -macro -cells tsdf_slice -voltage_domains CORE -halo {0 0 0 0}
-add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch 0.078 -max_rows 3
 
 # Staging macros
 define_pdn_grid -name windows -macro -cells fakeram_256x128 -voltage_domains CORE -halo {2.16 2.16 2.16 2.16}

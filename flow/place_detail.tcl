@@ -7,39 +7,6 @@ read_constraints $::env(SDC)
 release_scan_enable
 estimate_parasitics -placement
 
-# The top's channels were blocked for global placement only (the blockages
-# that span the core's height), and take the repeaters of repair. The few
-# cells that global placement still left in them move to the hub's east
-# edge first, since legalizing them from up to 370 um away took minutes.
-if {$level eq "tsdf_top"} {
-  set block [ord::get_db_block]
-  set core [$block getCoreArea]
-  set hub_east [$core xMax]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "tsdf_slice"} {
-      set hub_east [expr {min($hub_east, [[$inst getBBox] xMin])}]
-    }
-  }
-  foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    if {[$box yMin] != [$core yMin] || [$box yMax] != [$core yMax]} continue
-    foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] ne "PLACED"} continue
-      lassign [$inst getLocation] x y
-      if {$x >= [$box xMin] && $x < [$box xMax]} {
-        $inst setLocation [expr {$hub_east - 3000 - [[$inst getMaster] getWidth]}] $y
-      }
-    }
-  }
-  detailed_placement
-  foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    if {[$box yMin] == [$core yMin] && [$box yMax] == [$core yMax]} {
-      odb::dbBlockage_destroy $blockage
-    }
-  }
-}
-
 # Repair
 # A buffer at every switching port, then slew, capacitance and fanout.
 # Setup repair waits for the clock tree.

@@ -30,20 +30,39 @@ release_scan_enable
 report_corners "global route"
 
 # Repair
-# Each repair moves cells, and only the nets that legalization touched are
-# routed again.
-repair_design
+# Slew and capacitance keep SLEW_MARGIN_PCT inside their limits, because
+# extracted wires come out longer than the global routes, and no wire runs
+# longer than MAX_WIRE_UM (the resizer's own bound where unset). Each repair
+# moves cells, and only the nets that legalization touched are routed again.
+# Rerouting can still move a slack, so timing is repaired up to twice more
+# while any corner fails.
+set margin [expr {[info exists ::env(SLEW_MARGIN_PCT)] ? $::env(SLEW_MARGIN_PCT) : 0}]
+set wire_bound [expr {[info exists ::env(MAX_WIRE_UM)] ? [list -max_wire_length $::env(MAX_WIRE_UM)] : {}}]
+repair_design -slew_margin $margin -cap_margin $margin {*}$wire_bound
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(OUT_DIR)/congestion_design.rpt
 estimate_parasitics -global_routing
 
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 30
-global_connect
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(OUT_DIR)/congestion_timing.rpt
+proc worst_slack_ps {} {
+  set worst 1e9
+  foreach view_corner $::corners {
+    set worst [expr {min($worst, [sta::worst_slack -max -corner $view_corner], [sta::worst_slack -min -corner $view_corner])}]
+  }
+  return $worst
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 30
+  global_connect
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(OUT_DIR)/congestion_timing.rpt
+  estimate_parasitics -global_routing
+  report_corners "repair round $round"
+  if {[worst_slack_ps] >= 0} break
+}
 check_placement -verbose
 
 write_db $::env(OUT_DIR)/route_global.odb

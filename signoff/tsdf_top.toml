@@ -43,6 +43,7 @@ from_ns = "frame1_done_ns"
 to_ns = "last_done_ns"
 # one VDD and one VSS bump every 50 um on M9, three feed points under each
 # 16 um pad (written by flow/bumps_top.tcl from the top's grid)
+# feed points: begin
 sources.VDD = [
   ["M9", 20.660, 2.151],
   ["M9", 20.660, 10.151],
@@ -443,6 +444,7 @@ sources.VSS = [
   ["M9", 583.160, 235.151],
   ["M9", 583.160, 243.151],
 ]
+# feed points: end
 
 # Yosys reads the gate as plain logic, and the gated registers then race the
 # clock in simulation; kept as written, the gate keeps its latch timing
