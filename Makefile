@@ -430,7 +430,7 @@ TOP_ROUTE_LAYER ?= M7
 # with none; its lower layers stay near 20% in use.
 TOP_ROUTE_ADJUSTMENT ?= 0
 TOP_ROUTE_SETTINGS = CORNERS="$(BACKEND_CORNERS)" SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) \
-  TOP_LAYER=$(TOP_ROUTE_LAYER) ROUTE_ADJUSTMENT=$(TOP_ROUTE_ADJUSTMENT)
+  TOP_LAYER=$(TOP_ROUTE_LAYER) ROUTE_ADJUSTMENT=$(TOP_ROUTE_ADJUSTMENT) CLOCK_WIRE_LAYER=$(TOP_CLOCK_WIRE_LAYER)
 TOP_LEFS = $(SLICE_LEFS) $(SLICE)/tsdf_slice.lef
 
 .PHONY: top-route-global top-route top-eco top-final
@@ -540,9 +540,8 @@ model:
 	bash model/murphi/run.sh
 
 # Continuous integration
-# The benches with coverage and mutants at the top, whose RTL holds the
-# slice's; the slice's own bench through the top; the four-state reset
-# check; the slice through global placement with its floorplan checks;
+# The bench with coverage and mutants at both levels, the slice tested
+# where it stands in the top; the four-state reset check; the slice through global placement with its floorplan checks;
 # and the early sign-off runs of both levels.
 CI_OUT ?= $(BUILD)/ci
 
@@ -550,7 +549,7 @@ CI_OUT ?= $(BUILD)/ci
 ci:
 	python3 model/test_model.py
 	signoff run signoff/tsdf_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top
-	signoff run signoff/tsdf_slice.toml --only lock,design,bench --out $(CI_OUT)/slice
+	signoff run signoff/tsdf_slice.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/slice
 	tests/xcheck/run.sh
 	$(MAKE) --no-print-directory ci-flow
 	signoff run signoff/tsdf_slice.toml --early $(SLICE)/place_global.odb --out $(CI_OUT)/slice_early

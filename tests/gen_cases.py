@@ -21,6 +21,8 @@ READ = 1
 EVICT = 2
 LOAD = 3
 OK = 0
+EMPTY = 1
+PRESENT = 2
 
 CASES_DIR = os.path.join(ROOT, "tests", "cases")
 GENERATOR = "tests/gen_cases.py"
@@ -991,7 +993,9 @@ def case_evict_load():
     last_load = len(case.requests) - 1
 
     case.readout(r=last_load + 1, d=4, delay=20)
-    model_counterexamples(case, frame=5, done=4)
+    frame, done = model_counterexamples(case, frame=5, done=4)
+    frame, done = slot_sequences(case, 3, frame, done)
+    case.readout(r=len(case.requests), d=done, delay=20)
     return case
 
 
@@ -1097,8 +1101,148 @@ def model_counterexamples(case, frame, done):
     j = case.request(LOAD, 0, 0, wr=[key_of(*loaded)] + load_rows(42), r=len(case.requests))
     empty_frame(r=j + 1)
     window(0, [grid.point(loaded, 9), grid.point(fresh(0), 9)], EVICT, slot, behind_eighth_loaded)
-    case.readout(r=len(case.requests), d=done, delay=20)
+    return frame, done
 
+
+def settled_models(case):
+    """Every branch's model once every packet so far has retired, by slice."""
+    expectations = Expectations(case).run()
+    return {s: [branch.holder.model for branch in expectations.live[s]] for s in range(SLICES)}
+
+
+def settled_model(models, s):
+    """The model of slice s, where all of its branches agree on the slots and the table."""
+    found = {}
+    for model in models[s]:
+        item = model.slices[s]
+        layout = (tuple(None if entry is None else entry["key"] for entry in item.slots), tuple(item.table))
+        found[layout] = model
+    require(len(found) == 1, f"slice {s}: the slot layout depends on the branch")
+    return copy.deepcopy(found.popitem()[1])
+
+
+def slice_keys(case, s):
+    """Every key that a step or a LOAD of the case has brought to slice s."""
+    model = Tsdf()
+    model.reset()
+    for item in case.packets:
+        model.packet(item["word"])
+    keys = {(step >> 19) & ((1 << 39) - 1) for step in model.pending_steps(s) if step >> 58 == 0}
+    keys |= {item["wr"][0] for item in case.requests if item["wr"] and item["s"] == s}
+    return keys
+
+
+def slot_sequences(case, s, frame, done):
+    """Directed sequences in one slice with no other traffic, each checked by its responses and the readout."""
+    grid = RayGrid()
+    models = settled_models(case)
+    model = settled_model(models, s)
+    item = model.slices[s]
+    known = slice_keys(case, s)
+    pool = [block for block in grid.blocks(s, 2000) if key_of(*block) not in known]
+
+    def take(index=None):
+        block = next(block for block in pool if index is None or index_of(*block) == index)
+        pool.remove(block)
+        return block
+
+    def page(op, slot, wr=None, **gate):
+        j = case.request(op, s, slot, wr=wr, **gate)
+        return j, model.page(op, s, slot, wr)[0][2]
+
+    def feed(words, **gate):
+        case.packets_of(words, **gate)
+        for word in words:
+            model.packet(word)
+        model.retire_all()
+
+    def at_home(slot):
+        key = item.slots[slot]["key"]
+        index = hash_key(key)[1]
+        return item.table[index] == (key, slot) and item.table[(index + 1) % 128] is None
+
+    # The stale slot holds a block at its home entry with an empty entry behind it, and two held slots
+    # lie below it
+    held = [n for n in range(SLOTS) if item.slots[n] is not None]
+    stale_slot = max(n for n in held if at_home(n) and sum(1 for m in held if m < n) >= 2)
+    loaded_slot, waiting_slot = [n for n in held if n < stale_slot][:2]
+    home = item.slots[stale_slot]["index"]
+
+    # A free slot keeps the table position of its last block. A LOAD of a new key with the same home index,
+    # and the high bits of every key axis set, takes that entry and the lower freed slot. A second EVICT of
+    # the free stale slot must leave the entry alone, so the key is then PRESENT.
+    twin = next(key_of(-kx, -ky, -kz) for kx in range(1, 200) for ky in range(1, 20) for kz in range(1, 20)
+                if hash_key(key_of(-kx, -ky, -kz)) == (s, home) and key_of(-kx, -ky, -kz) not in known)
+    page(EVICT, loaded_slot, r=len(case.requests), d=done, delay=20)
+    page(EVICT, stale_slot)
+    _, status = page(LOAD, 0, wr=[twin] + load_rows(60))
+    require(status == OK and item.slots[loaded_slot]["key"] == twin, "the twin key is not loaded into its slot")
+    require(item.table[home] == (twin, loaded_slot), "the twin key does not take the stale entry")
+    page(EVICT, stale_slot)
+    _, status = page(LOAD, 0, wr=[twin] + load_rows(61))
+    require(status == PRESENT, "the twin key is not found again")
+
+    # A step to another key of that home index while the lowest free slot is still read out, so the
+    # allocation waits with its insertion position one entry past the home index
+    case.control({"rd": NEVER}, r=len(case.requests))
+    j, _ = page(EVICT, waiting_slot, r=len(case.requests), delay=20)
+    deferred = take(home)
+    require(item.lookup(key_of(*deferred)) == (None, (home + 1) % 128), "the deferred key stops at its home")
+    feed([grid.origin(frame), grid.point(deferred, 12), frame_end(frame)], q=j + 1, r=j, delay=30)
+    require(item.slots[waiting_slot]["key"] == key_of(*deferred), "the deferred key takes another slot")
+    case.control({"rd": ALWAYS}, q=j + 1, delay=400)
+    frame += 1
+    done += 1
+    _, status = page(LOAD, 0, wr=[twin] + load_rows(62), r=j + 1, d=done)
+    require(status == PRESENT, "the twin key is lost after the deferred allocation")
+
+    # EVICT of the free stale slot with pg_rd_ held off. A READ of another slice heads the response order
+    # and two QUERY beats take the slice's two return credits, so the EMPTY beat cannot leave. A step that
+    # allocates the slot must still pass, because the frame has to end before pg_rd_ opens.
+    require(item.free_slot() == stale_slot, "the stale slot is not the lowest free slot")
+    head = next((n, slot) for n in range(SLICES) if n != s for slot in range(SLOTS)
+                if all(other.slices[n].slots[slot] is not None for other in models[n]))
+    case.control({"rd": NEVER}, r=len(case.requests), d=done)
+    first = case.request(READ, head[0], head[1], r=len(case.requests), d=done, delay=20)
+    page(QUERY, loaded_slot)
+    page(QUERY, waiting_slot)
+    j, status = page(EVICT, stale_slot)
+    require(status == EMPTY, "the stale slot is not free")
+    feed([grid.origin(frame), grid.point(take(), 30), frame_end(frame)], q=j + 1, r=first, delay=30)
+    case.control({"rd": ALWAYS}, d=done + 1)
+    frame += 1
+    done += 1
+
+    # A block updated in four rows, evicted, and a new block in the same slot updated in the same rows
+    rows = (8, 17, 26, 35)
+    evicted = take()
+    feed([grid.origin(frame)] + [grid.point(evicted, row) for row in rows] + [frame_end(frame)],
+         r=len(case.requests), d=done)
+    slot = next(n for n in range(SLOTS) if item.slots[n] and item.slots[n]["key"] == key_of(*evicted))
+    j, _ = page(EVICT, slot, d=done + 1, delay=20)
+    follower = take()
+    feed([grid.origin(frame + 1)] + [grid.point(follower, row, fraction=1) for row in rows]
+         + [frame_end(frame + 1)], r=j + 1)
+    require(item.slots[slot]["key"] == key_of(*follower), "the new block does not take the evicted slot")
+    page(READ, slot, d=done + 2, delay=20)
+    frame += 2
+    done += 2
+
+    # Sixteen new blocks cleared while the loaded block is read out, so that clears meet row reads in
+    # every bank
+    j, _ = page(READ, loaded_slot, r=len(case.requests), d=done, delay=20)
+    cleared = []
+    while len(cleared) < 16:
+        block = take()
+        index = index_of(*block)
+        if item.table[index] is None and all(index_of(*taken) != index for taken in cleared):
+            cleared.append(block)
+    feed([grid.origin(frame)] + [grid.point(block, (5 * n + 4) % 64) for n, block in enumerate(cleared)]
+         + [frame_end(frame)], q=j + 1, delay=5)
+    require(all(item.lookup(key_of(*block))[0] is not None for block in cleared), "a new block finds no slot")
+    frame += 1
+    done += 1
+    return frame, done
 
 def case_reset():
     case = Case("reset", seed=17)
