@@ -341,17 +341,21 @@ proc trace_chain {index} {
     }
     set inst [$source getInst]
     set master [[$inst getMaster] getName]
-    if {[dict exists $::chain_seen [$inst getName]]} {
-      fail "chain $index passes [$inst getName] a second time"
+
+    # A slice carries four chains, so each of its scan outputs is passed once.
+    set stop [expr {$master eq "tsdf_slice" ? "[$inst getName]/[[$source getMTerm] getName]" : [$inst getName]}]
+    if {[dict exists $::chain_seen $stop]} {
+      fail "chain $index passes $stop a second time"
       return $flops
     }
-    dict set ::chain_seen [$inst getName] $index
+    dict set ::chain_seen $stop $index
     switch -glob $master {
       SDFH* {
         incr flops
         set net [[$inst findITerm SI] getNet]
       }
       DLL* -
+      HB* -
       BUF* {
         set net [[$inst findITerm [expr {[string match DLL* $master] ? "D" : "A"}]] getNet]
       }
@@ -398,7 +402,7 @@ if {$plain_flops} {
   fail "$plain_flops flops are not scan flops"
 }
 set net [[$block findBTerm "scan_out\[0\]"] getNet]
-while {[set source [driver $net]] ne "" && [string match BUF* [[[$source getInst] getMaster] getName]]} {
+while {[set source [driver $net]] ne "" && [regexp {^(BUF|HB)} [[[$source getInst] getMaster] getName]]} {
   set net [[[$source getInst] findITerm A] getNet]
 }
 if {$source eq "" || [string match TIE* [[[$source getInst] getMaster] getName]]} {
@@ -420,7 +424,7 @@ if {$source eq "" || [string match TIE* [[[$source getInst] getMaster] getName]]
   }
   foreach name $scan_flops {
     set net [[[$block findInst $name] findITerm SE] getNet]
-    while {[set source [driver $net]] ne "" && [string match BUF* [[[$source getInst] getMaster] getName]]} {
+    while {[set source [driver $net]] ne "" && [regexp {^(BUF|HB)} [[[$source getInst] getMaster] getName]]} {
       set net [[[$source getInst] findITerm A] getNet]
     }
     if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] scan_en] < 0} {

@@ -1,0 +1,103 @@
+# Sign-off run of both levels, and the project's own checks on bad input
+
+RELEASE := $(BUILD)/signoff_release
+SIGNOFF_CORES ?= $(THREADS)
+LIMIT_FILES := signoff/tsdf_slice.limits.toml signoff/tsdf_top.limits.toml
+
+# Own checks on the final databases
+VT_CHECK = SLICE_DB=$(SLICE)/final.odb TOP_DB=$(TOP)/final.odb LIMITS="$(LIMIT_FILES)" $(OPENROAD) flow/check_vt.tcl
+SLICE_ROUTED_CHECK = LEVEL=tsdf_slice DB=$(SLICE)/final.odb FLOORPLAN_DB=$(SLICE)/floorplan.odb \
+  LIMITS=signoff/tsdf_slice.limits.toml $(OPENROAD) flow/check_routed.tcl
+TOP_ROUTED_CHECK = LEVEL=tsdf_top DB=$(TOP)/final.odb FLOORPLAN_DB=$(TOP)/floorplan.odb \
+  LIMITS=signoff/tsdf_top.limits.toml $(OPENROAD) flow/check_routed.tcl
+SLICE_FLOORPLAN_CHECK = $(CHECK_ENV) LEVEL=tsdf_slice DB=$(SLICE)/final.odb $(OPENROAD) flow/check_floorplan.tcl
+TOP_FLOORPLAN_CHECK = $(CHECK_ENV) LEVEL=tsdf_top DB=$(TOP)/final.odb $(OPENROAD) flow/check_floorplan.tcl
+
+# $(call release_step,NAME,COMMAND) runs COMMAND into NAME.log and adds a
+# row to the results. The recipe goes on after a failure. A sign-off run
+# passes only with SIGNOFF PASS, and its row shows any other verdict.
+define release_step
+	@echo "signoff: $(1)"; \
+	start=$$(date +%s); \
+	if ( $(2) ) > $(RELEASE)/$(1).log 2>&1; then result=PASS; else result=FAIL; fi; \
+	verdict=$$(grep -o '^SIGNOFF [A-Z]*' $(RELEASE)/$(1).log | tail -n 1 | cut -d ' ' -f 2); \
+	if [ -n "$$verdict" ] && [ "$$verdict" != PASS ]; then result=$$verdict; fi; \
+	printf '%-16s %-8s %7d  %s\n' $(1) $$result $$(( $$(date +%s) - start )) $(RELEASE)/$(1).log >> $(RELEASE)/results.txt
+endef
+
+# A sign-off run is judged by its last verdict line, since OPEN exits 0.
+signoff_verdict = test "$$(grep '^SIGNOFF ' $(RELEASE)/$(1).log | tail -n 1)" = "SIGNOFF PASS"
+
+.PHONY: signoff checks-fail
+
+signoff:
+	@rm -rf $(RELEASE)
+	@mkdir -p $(RELEASE)
+	@printf '%-16s %-8s %7s  %s\n' step result seconds log > $(RELEASE)/results.txt
+	$(call release_step,checkout,git rev-parse HEAD && git status --porcelain && test -z "$$(git status --porcelain)")
+	$(call release_step,slice_build,$(MAKE) --no-print-directory slice-final)
+	$(call release_step,top_build,$(MAKE) --no-print-directory top-final)
+	$(call release_step,signoff_slice,signoff run signoff/tsdf_slice.toml --record -j $(SIGNOFF_CORES); \
+	  $(call signoff_verdict,signoff_slice))
+	$(call release_step,signoff_top,signoff run signoff/tsdf_top.toml --record -j $(SIGNOFF_CORES); \
+	  $(call signoff_verdict,signoff_top))
+	$(call release_step,flat_timing,$(MAKE) --no-print-directory flat-timing)
+	$(call release_step,scan_slice,tests/scan/run.sh tsdf_slice)
+	$(call release_step,scan_top,tests/scan/run.sh tsdf_top)
+	$(call release_step,xcheck,tests/xcheck/run.sh)
+	$(call release_step,floorplan_slice,$(SLICE_FLOORPLAN_CHECK))
+	$(call release_step,floorplan_top,$(TOP_FLOORPLAN_CHECK))
+	$(call release_step,routed_slice,$(SLICE_ROUTED_CHECK))
+	$(call release_step,routed_top,$(TOP_ROUTED_CHECK))
+	$(call release_step,vt,$(VT_CHECK))
+	@echo; echo "Sign-off run of $$(git rev-parse --short HEAD), $$(date -u '+%Y-%m-%d %H:%M UTC')"; \
+	cat $(RELEASE)/results.txt; \
+	awk 'NR > 1 && $$2 != "PASS" { failed++ } END { if (failed) { print failed " steps did not pass"; exit 1 } print "every step passed" }' $(RELEASE)/results.txt
+
+# Own checks on bad input
+# Each case breaks its check's input in memory (BREAK) or hands it a
+# missing file, and passes only when the check then fails with its own
+# message, not by a crash. The scan and four-state checks break copies of
+# their netlist or RTL in their self-tests, which pass when the break is
+# caught.
+FAILS := $(BUILD)/checks/fails
+MISSING_DB := $(FAILS)/missing.odb
+
+# $(call expect_failure,NAME,COMMAND,PATTERN)
+define expect_failure
+	@echo "checks-fail: $(1)"; \
+	if ( $(2) ) > $(FAILS)/$(1).log 2>&1; then result="passed a broken input"; \
+	elif grep -Eq '$(3)' $(FAILS)/$(1).log; then result=caught; \
+	else result="failed without the expected message"; fi; \
+	printf '%-24s %s\n' $(1) "$$result" >> $(FAILS)/results.txt
+endef
+
+# $(call expect_selftest,NAME,COMMAND,PASS_LINE)
+define expect_selftest
+	@echo "checks-fail: $(1)"; \
+	if ( $(2) ) > $(FAILS)/$(1).log 2>&1 && grep -qx '$(3)' $(FAILS)/$(1).log; then result=caught; \
+	else result="self-test failed"; fi; \
+	printf '%-24s %s\n' $(1) "$$result" >> $(FAILS)/results.txt
+endef
+
+checks-fail:
+	@mkdir -p $(FAILS)
+	@rm -f $(FAILS)/results.txt $(MISSING_DB)
+	$(call expect_failure,floorplan_slice_pin,BREAK=pin $(SLICE_FLOORPLAN_CHECK),^FLOORPLAN CHECK FAILED: port step_valid)
+	$(call expect_failure,floorplan_slice_chain,BREAK=chain $(SLICE_FLOORPLAN_CHECK),^FLOORPLAN CHECK FAILED: .*(chain|scan flops))
+	$(call expect_failure,floorplan_top_pin,BREAK=pin $(TOP_FLOORPLAN_CHECK),^FLOORPLAN CHECK FAILED: port pt_valid)
+	$(call expect_failure,floorplan_top_chain,BREAK=chain $(TOP_FLOORPLAN_CHECK),^FLOORPLAN CHECK FAILED: .*(chain|scan flops))
+	$(call expect_failure,vt,BREAK=vt $(VT_CHECK),^VT CHECK FAILED: SLVT share)
+	$(call expect_failure,vt_missing,$(subst $(SLICE)/final.odb,$(MISSING_DB),$(VT_CHECK)),^VT CHECK FAILED: cannot read)
+	$(call expect_failure,routed_slice_layer,BREAK=layer $(SLICE_ROUTED_CHECK),^ROUTED CHECK FAILED: .* above M5)
+	$(call expect_failure,routed_slice_orient,BREAK=orient $(SLICE_ROUTED_CHECK),^ROUTED CHECK FAILED: macro .* the floorplan has)
+	$(call expect_failure,routed_slice_util,BREAK=util $(SLICE_ROUTED_CHECK),^ROUTED CHECK FAILED: starting utilization)
+	$(call expect_failure,routed_top_layer,BREAK=layer $(TOP_ROUTED_CHECK),^ROUTED CHECK FAILED: .* above M7)
+	$(call expect_failure,routed_top_orient,BREAK=orient $(TOP_ROUTED_CHECK),^ROUTED CHECK FAILED: macro .* the floorplan has)
+	$(call expect_failure,routed_top_keepout_cell,BREAK=keepout-cell $(TOP_ROUTED_CHECK),^ROUTED CHECK FAILED: instance .* in the keep-out)
+	$(call expect_failure,routed_top_keepout_wire,BREAK=keepout-wire $(TOP_ROUTED_CHECK),^ROUTED CHECK FAILED: net .* in the keep-out)
+	$(call expect_selftest,scan_slice,tests/scan/run.sh --selftest tsdf_slice,SCAN SELFTEST PASS)
+	$(call expect_selftest,scan_top,tests/scan/run.sh --selftest tsdf_top,SCAN SELFTEST PASS)
+	$(call expect_selftest,xcheck,tests/xcheck/run.sh --selftest,XCHECK SELFTEST PASS)
+	@cat $(FAILS)/results.txt; \
+	awk '$$2 != "caught" { missed++ } END { if (missed) { print missed " broken inputs were not caught"; exit 1 } print "every broken input was caught" }' $(FAILS)/results.txt
