@@ -8,12 +8,15 @@ proc fail {message} {
   exit 1
 }
 
+# A failed run must not leave an older run's bus slack behind for the bus plan
+set bus_slack [file dirname $::env(TOP_SPEF)]/bus_slack_${mode}_${corner}.txt
+file delete $bus_slack
+
 if {[catch {
   # Kit views at one corner
   set platform $::env(FLOW_HOME)/platforms/asap7
   set lib_dir $platform/lib/NLDM
   set process [dict get {slow SS typical TT fast FF} $corner]
-  source $platform/liberty_suppressions.tcl
   foreach flavor {LVT SLVT RVT} {
     foreach group {AO INVBUF OA SIMPLE SEQ} {
       read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${flavor}_${process}_nldm_*]] 0]
@@ -30,6 +33,11 @@ if {[catch {
   # Parasitics
   # The top's SPEF stops at the slice pins, and each copy of the slice takes
   # the slice's own SPEF under its instance.
+  foreach level {TOP SLICE} {
+    if {![file exists $::env(${level}_SPEF)]} {
+      fail "$mode $corner: no extracted parasitics in $::env(${level}_SPEF), and flat timing never runs without them"
+    }
+  }
   read_spef $::env(TOP_SPEF)
   foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
     read_spef -path $slice $::env(SLICE_SPEF)
@@ -72,6 +80,36 @@ if {[catch {
 }
 puts [format "flat timing %s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" \
   $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns]
+
+# Stage slack of the slice links
+# The worst setup and hold slack through each slice's pins of each bus,
+# for the bus plan. A bus with no timed path is written as none.
+proc worst_through {pins path_delay} {
+  set ends [find_timing_paths -through $pins -path_delay $path_delay -group_path_count 1 -sort_by_slack]
+  if {![llength $ends]} {
+    return none
+  }
+  return [format %.1f [get_property [lindex $ends 0] slack]]
+}
+
+if {[catch {
+  set lines {}
+  foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
+    foreach bus {step pgreq pgwr pgrd evt} {
+      set pins [get_pins $slice/${bus}_*]
+      if {![llength $pins]} {
+        error "$slice has no ${bus}_ pins"
+      }
+      lappend lines "$slice $bus [worst_through $pins max] [worst_through $pins min]"
+    }
+  }
+  set channel [open $bus_slack w]
+  puts $channel [join $lines \n]
+  close $channel
+} message]} {
+  fail "$mode $corner: bus slack: $message"
+}
+puts "flat timing $mode $corner: bus slack in $bus_slack"
 
 set failed 0
 if {$setup_wns < 0} {
