@@ -12,11 +12,11 @@ set ::clock_tree_built 1
 unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
 
 # Routing layers
-# M1 carries the rails and pins only. The tree's 2,400 nets may use every
-# signal layer: held to M6 and M7, their via stacks down to the hub's
-# flops overflowed 4,773 times where M6 already carries the slice links.
+# M1 carries the rails and pins only. The tree keeps to M6 and M7, as its
+# wires were estimated: on every layer it routed with 116 overflows against
+# 196, but fast-corner hold fell from -8 to -38 ps.
 set top_layer $::env(TOP_LAYER)
-set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
+set_routing_layers -signal M2-$top_layer -clock $::env(CLOCK_WIRE_LAYER)-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer $::env(ROUTE_ADJUSTMENT)
 
 # Route
