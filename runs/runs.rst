@@ -4,9 +4,9 @@ Runs
 One row per run that decided something. Timing is at the slow corner (SS,
 0.63 V, 100 C) with 5% on-chip variation, 10% on the SRAMs and 30 ps of
 setup uncertainty. Before the clock tree the clock is ideal, so hold is not
-judged and the column reads "not run". Overflow is from global routing, and
-no run has reached detailed routing, so the DRC column is empty. Area is standard-cell area without
-taps and macros.
+judged and the column reads "not run". Overflow is from global routing,
+and DRC counts the detailed router's violations, then sign-off's judged
+markers. Area is standard-cell area without taps and macros.
 
 .. list-table::
    :header-rows: 1
@@ -71,6 +71,36 @@ taps and macros.
      - 0
      - not run
      - not recorded
+   * - `First routed slice <slice_signoff_first.rst>`_
+     - 83a3666 with the back-end stages
+     - tsdf_slice
+     - GDS, sign-off FAIL
+     - +20.4
+     - 0
+     - +11.8 (fast)
+     - 0
+     - 0, 0
+     - 5,702
+   * - `Slice, margins at global route <slice_signoff_first.rst>`_
+     - bb8846c without the ECO stage
+     - tsdf_slice
+     - GDS
+     - +11.5
+     - 0
+     - +4.7 (fast)
+     - 0
+     - 0
+     - not recorded
+   * - `Slice with the ECO stage <slice_signoff_first.rst>`_
+     - 85f0244
+     - tsdf_slice
+     - GDS, SIGNOFF PASS
+     - +26.4
+     - 0
+     - +16.3 (fast)
+     - 0
+     - 0, 0
+     - 5,785
    * - `Placement <placement.rst>`_
      - 3d97980
      - tsdf_top
