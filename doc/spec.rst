@@ -372,6 +372,14 @@ band (y 110.1 to 172.9 um) both stay clear of its band. The ``pg_`` pins sit
 on M5 on the north edge above the hub, so that every long bus starts in
 the hub.
 
+The routed slice confirms the outline. Scan flops, the clock tree and
+repair grow its standard cells from the first placement's 4,150 um2 to
+5,785 um2, so its core ends at 57% with the macros, and it routes with no
+violations and passes sign-off. The 52% start therefore leaves the room
+that the back end needs, and we keep the slice at 113.184 x 274.320 um
+(31,049 um2). With four slices, three 11.664 um channels and the hub, the
+die is 622.512 x 282.960 um, an aspect of 2.20:1 and 176,146 um2.
+
 Top signals route on M1 to M7, over the slices too, and the channels are
 the only top placement area east of the hub, for repeaters. Power runs on
 M8 (1.2 um wide, 17.28 um pitch per net, so via stacks land on the slice
