@@ -417,6 +417,14 @@ balances only roughly. The floorplan check traces every chain from its
 ``clock_gate``, whose test enable is ``scan_en``, so every gated register
 shifts.
 
+The slices' chains run straight from the top's west pins to the slices,
+up to 500 um, so at 1 GHz a bit could not cross in one cycle. It never
+has to: with ``scan_en`` low the scan mux never selects SI, so the top's
+functional SDC drops the setup check from ``scan_in`` and to
+``scan_out`` and keeps their hold check. The shift mode times both at 100
+MHz. Sign-off's equivalence check at ``scan_en`` = 0 shows that no state
+depends on ``scan_in`` in functional mode, since the RTL has no scan.
+
 Verification
 ------------
 
