@@ -275,10 +275,10 @@ $(SLICE)/eco.odb: $(SLICE)/eco.inputs
 
 # Fill, final database, netlist and DEF
 $(SLICE)/final.inputs: $(SLICE)/eco.odb FORCE
-	$(call inputs,flow/setup.tcl flow/finish.tcl constraints/tsdf_slice.func.sdc $<,CORNERS="$(BACKEND_CORNERS)")
+	$(call inputs,flow/setup.tcl flow/finish.tcl constraints/tsdf_slice.func.sdc $<,CORNERS="$(BACKEND_CORNERS)" FINISH_INPUT=eco.odb)
 
 $(SLICE)/final.odb: $(SLICE)/final.inputs
-	$(call stage,$(SLICE),finish,CORNERS="$(BACKEND_CORNERS)" $(SLICE_ENV) $(OPENROAD) flow/finish.tcl)
+	$(call stage,$(SLICE),finish,CORNERS="$(BACKEND_CORNERS)" FINISH_INPUT=eco.odb $(SLICE_ENV) $(OPENROAD) flow/finish.tcl)
 
 $(SLICE)/final.def $(SLICE)/final.v $(SLICE)/final.spef: $(SLICE)/final.odb ;
 
@@ -433,10 +433,11 @@ TOP_ROUTE_SETTINGS = CORNERS="$(BACKEND_CORNERS)" SETUP_MARGIN_PS=$(SETUP_MARGIN
   TOP_LAYER=$(TOP_ROUTE_LAYER) ROUTE_ADJUSTMENT=$(TOP_ROUTE_ADJUSTMENT) CLOCK_WIRE_LAYER=$(TOP_CLOCK_WIRE_LAYER)
 TOP_LEFS = $(SLICE_LEFS) $(SLICE)/tsdf_slice.lef
 
-.PHONY: top-route-global top-route top-eco top-final
+.PHONY: top-route-global top-route top-eco top-swap top-final
 top-route-global: $(TOP)/route_global.odb
 top-route: $(TOP)/route.odb
 top-eco: $(TOP)/eco.odb
+top-swap: $(TOP)/swap.odb
 top-final: $(TOP)/final.odb $(TOP)/final.gds $(TOP)/final.png
 
 $(TOP)/route_global.inputs: $(TOP)/cts.odb FORCE
@@ -461,11 +462,23 @@ $(TOP)/eco.inputs: $(TOP)/route.odb FORCE
 $(TOP)/eco.odb: $(TOP)/eco.inputs
 	$(call stage,$(TOP),eco,$(TOP_ENV) $(TOP_ECO_SETTINGS) $(OPENROAD) flow/eco.tcl)
 
-$(TOP)/final.inputs: $(TOP)/eco.odb FORCE
-	$(call inputs,flow/setup.tcl flow/finish.tcl constraints/tsdf_top.func.sdc $<,CORNERS="$(BACKEND_CORNERS)")
+# Metal-free ECO on the top
+# After the ECO's second route the normalizer's scaling multiply missed
+# setup by 16 ps and one link repeater the slew limit by 1.4 ps. Vt swaps
+# keep every footprint, so they need no new routing.
+TOP_SWAP_SETTINGS = CORNERS="$(BACKEND_CORNERS)" SETUP_MARGIN_PS=10
+
+$(TOP)/swap.inputs: $(TOP)/eco.odb FORCE
+	$(call inputs,flow/setup.tcl flow/report.tcl flow/eco_swap.tcl constraints/tsdf_top.func.sdc $<,$(TOP_SWAP_SETTINGS))
+
+$(TOP)/swap.odb: $(TOP)/swap.inputs
+	$(call stage,$(TOP),swap,$(TOP_ENV) $(TOP_SWAP_SETTINGS) $(OPENROAD) flow/eco_swap.tcl)
+
+$(TOP)/final.inputs: $(TOP)/swap.odb FORCE
+	$(call inputs,flow/setup.tcl flow/finish.tcl constraints/tsdf_top.func.sdc $<,CORNERS="$(BACKEND_CORNERS)" FINISH_INPUT=swap.odb)
 
 $(TOP)/final.odb: $(TOP)/final.inputs
-	$(call stage,$(TOP),finish,CORNERS="$(BACKEND_CORNERS)" $(TOP_ENV) $(OPENROAD) flow/finish.tcl)
+	$(call stage,$(TOP),finish,CORNERS="$(BACKEND_CORNERS)" FINISH_INPUT=swap.odb $(TOP_ENV) $(OPENROAD) flow/finish.tcl)
 
 $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb ;
 

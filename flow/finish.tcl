@@ -1,5 +1,5 @@
 # Fill, final database, netlist and DEF
-set input_db $::env(OUT_DIR)/eco.odb
+set input_db $::env(OUT_DIR)/$::env(FINISH_INPUT)
 source $::env(FLOW_DIR)/setup.tcl
 
 # Fill

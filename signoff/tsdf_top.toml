@@ -457,3 +457,14 @@ reason = "the integrated clock gate's latch must keep its event order in simulat
 what = "latch"
 names = ["scan_chain*_lockup*"]
 reason = "scan lockup latches, each a negative-level latch on the launching flop's clock where a chain steps between the free clock and a gated branch"
+
+# interface bits that no packet or event uses
+[[allow]]
+what = "unread_input"
+names = ["pt_data[76]", "pt_data[77]", "pt_data[78]", "pt_data[79]", "pt_data[80]", "pt_data[81]", "pt_data[82]", "pt_data[83]", "pt_data[84]", "pt_data[85]", "pt_data[86]", "pt_data[87]", "pt_data[88]", "pt_data[89]", "pt_data[90]", "pt_data[91]", "pt_data[92]", "pt_data[93]", "pt_data[94]", "pt_data[95]", "pt_data[96]", "pt_data[97]", "pt_data[98]", "pt_data[99]", "pt_data[100]", "pt_data[101]", "pt_data[102]", "pt_data[103]", "pt_data[104]", "pt_data[105]", "pt_data[106]", "pt_data[107]", "pt_data[108]", "pt_data[109]", "pt_data[110]", "pt_data[111]", "pt_data[112]", "pt_data[113]", "pt_data[114]", "pt_data[115]", "pt_data[116]", "pt_data[117]", "pt_data[118]", "pt_data[119]", "pt_data[120]", "pt_data[121]", "pt_data[122]", "pt_data[123]"]
+reason = "no packet type defines pt_data bits 123 to 76, which the interface specification lets the ingress ignore"
+
+[[allow]]
+what = "constant_output"
+names = ["ev_data[39]", "ev_data[40]", "ev_data[41]", "ev_data[42]", "ev_data[63]"]
+reason = "ev_data bits 42 to 39 lie between an event's key and frame fields, and bit 63 of the event type is 0 for both types that the interface specification defines"
