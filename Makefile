@@ -284,10 +284,13 @@ $(SLICE)/final.def $(SLICE)/final.v $(SLICE)/final.spef: $(SLICE)/final.odb ;
 
 # GDS, streamed by KLayout with the platform's layer map, every cell kept as
 # an instance of the kit's layout. The macros have no layout and stay empty.
+# The DEF is streamed without the router's few-nm end stubs, which KLayout
+# joins so that the segment's end loses its extension (def_stubs.py).
 $(SLICE)/final.gds: $(SLICE)/final.def
 	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
 	  --output $(SLICE)/klayout.lyt --reference-dir $(SLICE) --lef-files $(SLICE_LEFS)
-	$(call stage,$(SLICE),stream,GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=tsdf_slice -rd in_def=$< \
+	python3 flow/def_stubs.py $< $(SLICE)/final_stream.def
+	$(call stage,$(SLICE),stream,GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=tsdf_slice -rd in_def=$(SLICE)/final_stream.def \
 	  -rd in_files="$(SLICE_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$@ -rd tech_file=$(SLICE)/klayout.lyt \
 	  -r $(FLOW_HOME)/util/def2stream.py)
 
@@ -454,10 +457,10 @@ $(TOP)/route.odb: $(TOP)/route.inputs
 
 # ECO on the routed top, as on the slice
 TOP_ECO_SETTINGS = CORNERS="$(BACKEND_CORNERS)" SETUP_MARGIN_PS=10 HOLD_MARGIN_PS=10 SLEW_MARGIN_PCT=10 \
-  TOP_LAYER=$(TOP_ROUTE_LAYER)
+  TOP_LAYER=$(TOP_ROUTE_LAYER) SDC=constraints/tsdf_top.eco.sdc
 
 $(TOP)/eco.inputs: $(TOP)/route.odb FORCE
-	$(call inputs,flow/setup.tcl flow/report.tcl flow/eco.tcl constraints/tsdf_top.func.sdc $<,$(TOP_ECO_SETTINGS))
+	$(call inputs,flow/setup.tcl flow/report.tcl flow/eco.tcl constraints/tsdf_top.func.sdc constraints/tsdf_top.eco.sdc $<,$(TOP_ECO_SETTINGS))
 
 $(TOP)/eco.odb: $(TOP)/eco.inputs
 	$(call stage,$(TOP),eco,$(TOP_ENV) $(TOP_ECO_SETTINGS) $(OPENROAD) flow/eco.tcl)
@@ -485,7 +488,8 @@ $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb ;
 $(TOP)/final.gds: $(TOP)/final.def $(SLICE)/final.gds
 	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
 	  --output $(TOP)/klayout.lyt --reference-dir $(TOP) --lef-files $(TOP_LEFS)
-	$(call stage,$(TOP),stream,GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=tsdf_top -rd in_def=$< \
+	python3 flow/def_stubs.py $< $(TOP)/final_stream.def
+	$(call stage,$(TOP),stream,GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=tsdf_top -rd in_def=$(TOP)/final_stream.def \
 	  -rd in_files="$(SLICE_GDS) $(SLICE)/final.gds" -rd seal_file= -rd layer_map= -rd out_file=$@ \
 	  -rd tech_file=$(TOP)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py)
 

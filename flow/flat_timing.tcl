@@ -45,10 +45,38 @@ if {[catch {
 
   # Constraints
   # The top's SDC with the tree built, so that the port budgets count from
-  # the registers' mean arrival. The slices' hash macros have a typical view
-  # only, as the staging macros do, and get the same derate.
+  # the registers' mean arrival. That mean is taken over the top's own
+  # registers, as in the top's sign-off where the slices are blocks: over
+  # the flat netlist the slices' 26,000 registers pulled it 107 ps later
+  # and took that much from every top port budget. The SDC's own copy of
+  # the arrival procedures is therefore sourced here first and narrowed.
+  # The slices' hash macros have a typical view only, as the staging
+  # macros do, and get the same derate.
   set ::clock_tree_built 1
-  read_sdc constraints/tsdf_top.$mode.sdc
+  set sdc_file [open constraints/tsdf_top.$mode.sdc]
+  set sdc_text [read $sdc_file]
+  close $sdc_file
+  if {![regexp -line {^source (\S+/sdc\.tcl)$} $sdc_text line arrival_script]} {
+    error "constraints/tsdf_top.$mode.sdc sources no arrival procedures"
+  }
+  source $arrival_script
+  rename ::clock_arrival::latencies ::clock_arrival::all_latencies
+  proc ::clock_arrival::latencies {{skip {}}} {
+    set found [::clock_arrival::all_latencies $skip]
+    dict for {clock pins} $found {
+      dict for {pin corners} $pins {
+        if {[string match u_slice* [sta::get_full_name $pin]]} {
+          dict unset found $clock $pin
+        }
+      }
+    }
+    return $found
+  }
+  set flat_sdc [file dirname $::env(TOP_SPEF)]/tsdf_top.$mode.flat.sdc
+  set sdc_file [open $flat_sdc w]
+  puts -nonewline $sdc_file [string map [list $line "# $line"] $sdc_text]
+  close $sdc_file
+  read_sdc $flat_sdc
   set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_128x64]
   set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_128x64]
 } message]} {
@@ -58,15 +86,27 @@ if {[catch {
 # Annotation
 # Every loaded net needs its extracted parasitics, or the flat run would
 # time a wire load and pass what sign-off fails.
+# A driver with no load has no wire and needs none: unread inputs such as
+# pt_data[123:76] and the SRAMs' unused read bits.
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-puts $annotation
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
   fail "$mode $corner: report_parasitic_annotation gave no count"
 }
-if {$unannotated} {
-  fail "$mode $corner: $unannotated drivers have no parasitics"
+set loaded {}
+foreach line [lrange [split $annotation \n] 1 end] {
+  set name [string map {\\ {}} [string trim $line]]
+  if {$name eq "" || [string match "Found *" $name]} continue
+  set net [expr {[llength [get_ports -quiet $name]] ? [get_nets -quiet $name] : [get_nets -quiet -of_objects [get_pins $name]]}]
+  if {![llength $net] || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+      || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
+    lappend loaded $name
+  }
+}
+puts "parasitics: $unannotated drivers unannotated, [llength $loaded] of them with loads"
+if {[llength $loaded]} {
+  fail "$mode $corner: [llength $loaded] loaded drivers have no parasitics, first [lindex $loaded 0]"
 }
 
 # Slack
