@@ -472,9 +472,10 @@ $(TOP)/eco.odb: $(TOP)/eco.inputs
 TOP_SWAP_SETTINGS = CORNERS="$(BACKEND_CORNERS)" SETUP_MARGIN_PS=10
 
 $(TOP)/swap.inputs: $(TOP)/eco.odb FORCE
-	$(call inputs,flow/setup.tcl flow/report.tcl flow/eco_swap.tcl constraints/tsdf_top.func.sdc $<,$(TOP_SWAP_SETTINGS))
+	$(call inputs,flow/setup.tcl flow/report.tcl flow/spef_top.tcl flow/eco_swap.tcl constraints/tsdf_top.func.sdc $<,$(TOP_SWAP_SETTINGS))
 
 $(TOP)/swap.odb: $(TOP)/swap.inputs
+	$(call stage,$(TOP),swap_spef,$(TOP_ENV) DB=$(TOP)/eco.odb SPEF=$(TOP)/swap_before.spef $(OPENROAD) flow/spef_top.tcl)
 	$(call stage,$(TOP),swap,$(TOP_ENV) $(TOP_SWAP_SETTINGS) $(OPENROAD) flow/eco_swap.tcl)
 
 $(TOP)/final.inputs: $(TOP)/swap.odb FORCE

@@ -9,9 +9,8 @@ set ::clock_tree_built 1
 set block [ord::get_db_block]
 
 # Extracted parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(OUT_DIR)/swap_before.spef
+# They come from a session of their own, because extract_parasitics drops
+# the router's patches from the database that this stage writes.
 foreach view_corner $corners {
   read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $view_corner] : {}}] $::env(OUT_DIR)/swap_before.spef
 }
