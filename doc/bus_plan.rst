@@ -138,22 +138,25 @@ only when the script then fails.
 Results
 -------
 
-The figures below are still from the top's clock tree database, before
-routing. Stations, repeaters and the top's stages are those of that
-database, the lengths are Manhattan distances, there are no layers, and
-flat timing has not run, because the top's routed netlist and SPEF do not
-exist yet.
+The figures below come from the routed top of commit 65bdbc6 (its
+``final.odb``, after both ECO stages) and from the flat timing of both
+levels' final netlists and SPEF on that database.
 
-On this database no link has a station, so every slice has the RTL's 5
-cycles in the credit loop and 11 in the paging read. A Manhattan length
-counts each hop's turn to and from its lane, so a wire to ``u_slice3``
-reads up to about 720 um for some 450 um of distance east. A few ``pgwr``
-launch flops are placed near the hub's west edge, and their wires are the
-longest.
+No link has a station, so every slice keeps the RTL's 5 cycles in the
+credit loop and 11 in the paging read, against limits of 8 and 12. The
+links to ``u_slice0`` need no repeater, and a wire to ``u_slice3`` passes
+up to seven. Over the slices the links run mostly on M6, as planned, and
+near the hub they drop to M3 and M4. The tightest stage is the paging
+response from the far slices into the hub, +45.4 ps of setup from
+``u_slice3`` and +72.4 ps from ``u_slice2`` at the slow corner, and the
+tightest hold is on ``u_slice0``'s links, +36 to +64 ps at the fast corner
+after the top's ECO repaired them for flat timing. A station on the
+response link would give that stage a full cycle but bring the paging read
+to 12, the limit.
 
 .. bus plan tables begin
 
-Written by ``flow/bus_plan.tcl`` from ``build/tsdf_top/cts.odb`` of ``tsdf_top`` (no wires, lengths as Manhattan distances between pins) and no flat timing.
+Written by ``flow/bus_plan.tcl`` from ``build/tsdf_top/final.odb`` of ``tsdf_top`` (routed wires, lengths along the wires) and flat timing runs func fast, func slow, shift fast, shift slow.
 
 .. list-table:: Loop latency in cycles: top stages counted on the database plus the slice's own
    :header-rows: 1
@@ -198,11 +201,11 @@ Written by ``flow/bus_plan.tcl`` from ``build/tsdf_top/cts.odb`` of ``tsdf_top``
      - no port
      - 0
      - 0 / 0
-     - 66
-     - 66
-     - no wires
-     - not run
-     - not run
+     - 65
+     - 65
+     - M6 49%, M4 35%, M3 8%
+     - 553.7 (func slow)
+     - 38.3 (func fast)
    * - u_slice0
      - ``pgreq``
      - 8 / 1
@@ -210,23 +213,23 @@ Written by ``flow/bus_plan.tcl`` from ``build/tsdf_top/cts.odb`` of ``tsdf_top``
      - 2 (pg_req_valid to pgreq_valid)
      - 0
      - 0 / 0
-     - 28
-     - 29
-     - no wires
-     - not run
-     - not run
+     - 34
+     - 37
+     - M4 48%, M6 21%, M3 17%
+     - 579.7 (func slow)
+     - 39.7 (func fast)
    * - u_slice0
      - ``pgwr``
      - 130 / 1
      - 1 / 1
      - 2 (pg_wr_valid to pgwr_valid)
      - 0
-     - 0 / 0
-     - 20
+     - 1 / 0
+     - 21
      - 24
-     - no wires
-     - not run
-     - not run
+     - M2 57%, M4 22%, M3 22%
+     - 515.0 (func slow)
+     - 48.1 (func fast)
    * - u_slice0
      - ``pgrd``
      - 1 / 164
@@ -234,11 +237,11 @@ Written by ``flow/bus_plan.tcl`` from ``build/tsdf_top/cts.odb`` of ``tsdf_top``
      - 2 (pgrd_valid to pg_rd_valid)
      - 0
      - 0 / 0
-     - 51
-     - 51
-     - no wires
-     - not run
-     - not run
+     - 50
+     - 50
+     - M4 55%, M6 26%, M3 12%
+     - 440.8 (func slow)
+     - 63.6 (func fast)
    * - u_slice0
      - ``evt``
      - 1 / 58
@@ -246,23 +249,23 @@ Written by ``flow/bus_plan.tcl`` from ``build/tsdf_top/cts.odb`` of ``tsdf_top``
      - 3 (evt_valid to ev_valid)
      - 0
      - 0 / 0
-     - 25
-     - 25
-     - no wires
-     - not run
-     - not run
+     - 24
+     - 24
+     - M4 59%, M3 33%, M5 5%
+     - 479.7 (func slow)
+     - 36.3 (func fast)
    * - u_slice1
      - ``step``
      - 61 / 1
      - 1 / 1
      - no port
      - 0
-     - 2 / 2
-     - 123
-     - 356
-     - no wires
-     - not run
-     - not run
+     - 4 / 2
+     - 144
+     - 373
+     - M3 40%, M6 37%, M5 12%
+     - 355.9 (func slow)
+     - 77.1 (func fast)
    * - u_slice1
      - ``pgreq``
      - 8 / 1
@@ -270,11 +273,11 @@ Written by ``flow/bus_plan.tcl`` from ``build/tsdf_top/cts.odb`` of ``tsdf_top``
      - 2 (pg_req_valid to pgreq_valid)
      - 0
      - 3 / 2
-     - 127
-     - 297
-     - no wires
-     - not run
-     - not run
+     - 129
+     - 312
+     - M6 57%, M3 18%, M4 14%
+     - 454.8 (func slow)
+     - 81.3 (func fast)
    * - u_slice1
      - ``pgwr``
      - 130 / 1
@@ -283,10 +286,10 @@ Written by ``flow/bus_plan.tcl`` from ``build/tsdf_top/cts.odb`` of ``tsdf_top``
      - 0
      - 4 / 2
      - 124
-     - 410
-     - no wires
-     - not run
-     - not run
+     - 405
+     - M6 43%, M3 37%, M5 12%
+     - 361.0 (func slow)
+     - 45.6 (func fast)
    * - u_slice1
      - ``pgrd``
      - 1 / 164
@@ -294,11 +297,11 @@ Written by ``flow/bus_plan.tcl`` from ``build/tsdf_top/cts.odb`` of ``tsdf_top``
      - 2 (pgrd_valid to pg_rd_valid)
      - 0
      - 3 / 2
-     - 124
-     - 246
-     - no wires
-     - not run
-     - not run
+     - 139
+     - 241
+     - M6 71%, M3 20%, M4 6%
+     - 242.8 (func slow)
+     - 95.2 (func fast)
    * - u_slice1
      - ``evt``
      - 1 / 58
@@ -307,10 +310,10 @@ Written by ``flow/bus_plan.tcl`` from ``build/tsdf_top/cts.odb`` of ``tsdf_top``
      - 0
      - 2 / 2
      - 123
-     - 282
-     - no wires
-     - not run
-     - not run
+     - 284
+     - M6 49%, M3 31%, M5 14%
+     - 268.8 (func slow)
+     - 57.7 (func fast)
    * - u_slice2
      - ``step``
      - 61 / 1
@@ -318,11 +321,11 @@ Written by ``flow/bus_plan.tcl`` from ``build/tsdf_top/cts.odb`` of ``tsdf_top``
      - no port
      - 0
      - 4 / 3
-     - 135
-     - 589
-     - no wires
-     - not run
-     - not run
+     - 144
+     - 611
+     - M6 54%, M3 28%, M5 9%
+     - 293.5 (func slow)
+     - 101.4 (func fast)
    * - u_slice2
      - ``pgreq``
      - 8 / 1
@@ -330,11 +333,11 @@ Written by ``flow/bus_plan.tcl`` from ``build/tsdf_top/cts.odb`` of ``tsdf_top``
      - 2 (pg_req_valid to pgreq_valid)
      - 0
      - 5 / 3
-     - 140
-     - 440
-     - no wires
-     - not run
-     - not run
+     - 143
+     - 443
+     - M6 66%, M4 14%, M3 13%
+     - 286.9 (func slow)
+     - 123.6 (func fast)
    * - u_slice2
      - ``pgwr``
      - 130 / 1
@@ -342,11 +345,11 @@ Written by ``flow/bus_plan.tcl`` from ``build/tsdf_top/cts.odb`` of ``tsdf_top``
      - 2 (pg_wr_valid to pgwr_valid)
      - 0
      - 5 / 3
-     - 125
-     - 511
-     - no wires
-     - not run
-     - not run
+     - 195
+     - 554
+     - M6 65%, M3 17%, M4 11%
+     - 258.6 (func slow)
+     - 74.2 (func fast)
    * - u_slice2
      - ``pgrd``
      - 1 / 164
@@ -354,11 +357,11 @@ Written by ``flow/bus_plan.tcl`` from ``build/tsdf_top/cts.odb`` of ``tsdf_top``
      - 2 (pgrd_valid to pg_rd_valid)
      - 0
      - 5 / 3
-     - 162
-     - 454
-     - no wires
-     - not run
-     - not run
+     - 177
+     - 458
+     - M6 75%, M4 14%, M3 8%
+     - 72.4 (func slow)
+     - 154.2 (func fast)
    * - u_slice2
      - ``evt``
      - 1 / 58
@@ -366,11 +369,11 @@ Written by ``flow/bus_plan.tcl`` from ``build/tsdf_top/cts.odb`` of ``tsdf_top``
      - 3 (evt_valid to ev_valid)
      - 0
      - 3 / 3
-     - 190
-     - 515
-     - no wires
-     - not run
-     - not run
+     - 194
+     - 519
+     - M6 67%, M3 14%, M4 8%
+     - 184.4 (func slow)
+     - 85.4 (func fast)
    * - u_slice3
      - ``step``
      - 61 / 1
@@ -378,11 +381,11 @@ Written by ``flow/bus_plan.tcl`` from ``build/tsdf_top/cts.odb`` of ``tsdf_top``
      - no port
      - 0
      - 6 / 4
-     - 194
-     - 713
-     - no wires
-     - not run
-     - not run
+     - 193
+     - 811
+     - M6 62%, M3 20%, M4 9%
+     - 156.9 (func slow)
+     - 143.9 (func fast)
    * - u_slice3
      - ``pgreq``
      - 8 / 1
@@ -390,11 +393,11 @@ Written by ``flow/bus_plan.tcl`` from ``build/tsdf_top/cts.odb`` of ``tsdf_top``
      - 2 (pg_req_valid to pgreq_valid)
      - 0
      - 7 / 4
-     - 161
-     - 581
-     - no wires
-     - not run
-     - not run
+     - 134
+     - 576
+     - M6 73%, M4 11%, M3 10%
+     - 233.3 (func slow)
+     - 131.0 (func fast)
    * - u_slice3
      - ``pgwr``
      - 130 / 1
@@ -403,10 +406,10 @@ Written by ``flow/bus_plan.tcl`` from ``build/tsdf_top/cts.odb`` of ``tsdf_top``
      - 0
      - 6 / 4
      - 177
-     - 723
-     - no wires
-     - not run
-     - not run
+     - 699
+     - M6 73%, M3 14%, M4 8%
+     - 140.2 (func slow)
+     - 85.2 (func fast)
    * - u_slice3
      - ``pgrd``
      - 1 / 164
@@ -415,10 +418,10 @@ Written by ``flow/bus_plan.tcl`` from ``build/tsdf_top/cts.odb`` of ``tsdf_top``
      - 0
      - 7 / 4
      - 165
-     - 584
-     - no wires
-     - not run
-     - not run
+     - 583
+     - M6 85%, M3 7%, M4 5%
+     - 45.4 (func slow)
+     - 160.4 (func fast)
    * - u_slice3
      - ``evt``
      - 1 / 58
@@ -426,10 +429,10 @@ Written by ``flow/bus_plan.tcl`` from ``build/tsdf_top/cts.odb`` of ``tsdf_top``
      - 3 (evt_valid to ev_valid)
      - 0
      - 6 / 4
-     - 196
-     - 648
-     - no wires
-     - not run
-     - not run
+     - 214
+     - 655
+     - M6 72%, M3 11%, M4 8%
+     - 49.4 (func slow)
+     - 195.9 (func fast)
 
 .. bus plan tables end

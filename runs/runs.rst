@@ -101,6 +101,26 @@ markers. Area is standard-cell area without taps and macros.
      - 0
      - 0, 0
      - 5,785
+   * - `Top global route experiments <top_route_first.rst>`_
+     - 7f7cc68 with the back-end stages
+     - tsdf_top
+     - global route
+     - -23.7 to -238
+     - see record
+     - -3.7 to -37.6 (fast)
+     - 116 to 4,773
+     - not run
+     - not recorded
+   * - `First routed top <top_route_first.rst>`_
+     - e28ecda
+     - tsdf_top
+     - GDS, sign-off FAIL
+     - +10.0
+     - 0
+     - +0.4 (fast); flat -18.5
+     - 246
+     - 0, stopped in sign-off
+     - not recorded
    * - `Placement <placement.rst>`_
      - 3d97980
      - tsdf_top

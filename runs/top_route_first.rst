@@ -156,3 +156,43 @@ behind the slice's clock pin, well behind the slice's mean insertion of
 98 ps, but why the view leaves out 59 ps was not found. The ECO stage now
 repairs hold with 70 ps more uncertainty at ``u_slice0``'s clock pin, in
 an SDC of its own (``constraints/tsdf_top.eco.sdc``).
+
+First sign-off run
+------------------
+
+``signoff run signoff/tsdf_top.toml`` on that final (commit e28ecda)
+passed lock, size, bench, structure (with the interface's unused bits
+listed), design, coverage, equiv, gatesim, mutants, power, electrical,
+parasitics, corners, placement, grid, exceptions, clocks, constrained, sdc
+and macros. It was stopped during DRC, once the failures below were known:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Cause and fix
+   * - slack
+     - hold -0.25 ps at FF, ``pg_wr_data[119]`` into the write queue
+     - the flow read +0.4 ps; the second ECO repairs with 10 ps of margin
+   * - routing
+     - 17,395 M2 minimum-area markers, 5,465 corner-spacing markers
+     - the swap stage extracted in its own session, which drops every
+       router patch from the database it writes; it now reads a SPEF
+       extracted in a session of its own
+   * - lvs
+     - 16 wires of the database missing from the GDS
+     - KLayout joined few-nm end stubs into their segments and took the
+       stubs' zero extension; the stream now drops those stubs first
+       (``flow/def_stubs.py``), which keeps the drawn metal
+   * - crossings
+     - 16 unlisted crossings from ``scan_in`` into the slices
+     - the setup exception on the scan ports makes them asynchronous to
+       the checker; listed as static in functional mode
+   * - rtl
+     - 3,068 of 11,215 registers differ, 2,319 unmatched
+     - not analysed yet; equiv and gatesim pass
+   * - ir
+     - VDD 10.3%, VSS 6.2% (2%)
+     - the slices' nodes read 0.628 to 0.637 V, the worst top cell 0.672
+       V; the grid needs rework at the next top run
