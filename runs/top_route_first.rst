@@ -196,3 +196,41 @@ and macros. It was stopped during DRC, once the failures below were known:
      - VDD 10.3%, VSS 6.2% (2%)
      - the slices' nodes read 0.628 to 0.637 V, the worst top cell 0.672
        V; the grid needs rework at the next top run
+
+Second ECO
+----------
+
+The ECO stage ran again from the routed database with the added hold
+uncertainty at ``u_slice0`` and inserted 651 hold buffers, and the swap
+stage, now reading a SPEF from its own extraction, swapped 101 gates::
+
+    routed slow: setup WNS -12.3 TNS -25.6, hold WNS 0.2 TNS 0.0 ps
+    after the swap slow: setup WNS 10.4 TNS 0.0, hold WNS 0.2 TNS 0.0 ps
+    after the swap fast: setup WNS 167.1 TNS 0.0, hold WNS -0.1 TNS -0.1 ps
+    def_stubs: 15 end stubs of at most 8 nm dropped
+
+KLayout then joined no path. Flat timing of this final (commit 65bdbc6):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+   * - func, slow
+     - +10.3
+     - -0.1 (``pg_wr_data[121]`` into the write queue)
+   * - func, fast
+     - +167.3
+     - +0.1
+   * - shift, slow
+     - +4,788.2
+     - +29.8
+   * - shift, fast
+     - +4,871.0
+     - +10.0
+
+The links to ``u_slice0`` now read +36 to +64 ps of hold at the fast
+corner. What is left is a 0.1 ps hold miss on two north input ports of
+the top itself, which the next round can mend with a slower flavor of one
+gate on the path, without new wires.
