@@ -121,6 +121,16 @@ markers. Area is standard-cell area without taps and macros.
      - 246
      - 0, stopped in sign-off
      - not recorded
+   * - `Top after the second ECO <top_route_first.rst>`_
+     - 65bdbc6
+     - tsdf_top
+     - GDS, sign-off FAIL
+     - +10.3
+     - 0
+     - -0.05 (slow); flat -0.1
+     - 246
+     - 0, 0 judged
+     - 10,122
    * - `Placement <placement.rst>`_
      - 3d97980
      - tsdf_top

@@ -234,3 +234,22 @@ The links to ``u_slice0`` now read +36 to +64 ps of hold at the fast
 corner. What is left is a 0.1 ps hold miss on two north input ports of
 the top itself, which the next round can mend with a slower flavor of one
 gate on the path, without new wires.
+
+Sign-off run of the second ECO's final
+--------------------------------------
+
+``signoff run signoff/tsdf_top.toml --record`` on the final of commit
+65bdbc6 (recorded in runs/signoff.csv) passed 21 checks, among them
+levels (the slice's run passes on the same GDS and RTL), routing (0
+violations, the patches kept), electrical, clocks, constrained, sdc,
+exceptions, gatesim, equiv, mutants and coverage. Setup reads +10.3 ps.
+Still open, each in signoff/pending:
+
+* hold -0.05 ps at the slow corner, ``pg_wr_data[121]`` into the write
+  queue, 1 of 23,733 endpoints;
+* one M2 wire missing from the GDS at (37.051, 183.105) um, in lvs and
+  drc: a stand-alone 3 nm stub segment, which ``flow/def_stubs.py``
+  reduces to a single point that KLayout drops; the DRC deck judged no
+  marker on 366 of the 1,827 windows;
+* IR drop 10.3% (VDD) and 6.2% (VSS), as before;
+* the rtl check, as before.
