@@ -25,3 +25,10 @@ uncertainty_ns = [0.008, 0.030]
 [power]
 macro_mw.fakeram_256x128 = 3.0
 macro_mw.fakeram7_128x64 = 1.0
+
+# slice outline fixed at its freeze: 113.184 x 274.320 um at 52% starting
+# utilization
+[[goal]]
+figure = "die_area_um2"
+min = 30950
+max = 31150
