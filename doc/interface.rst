@@ -76,14 +76,20 @@ sequence, counted in rising edges of ``clk``:
 
 A reset empties the map: every slot is free, every table entry empty, the
 configuration returns to its reset values (below), and every packet, step,
-paging request, response and event in flight is lost. Bank contents are
-not cleared by reset, because a block is cleared when it is allocated.
+paging request, response and event in flight is lost, including the up to
+512 packets that the point ring holds and any FRAME_END already accepted.
+Bank contents are not cleared by reset, because a block is cleared when it
+is allocated.
 
 Packets on pt_data
 ------------------
 
 Bits 127:124 give the packet type. A packet of any other type is accepted
-and dropped, and has no other effect. Unused bits are ignored.
+and dropped, and has no other effect. Unused bits are ignored. Every
+accepted POINT, FRAME_START, CONFIG and FRAME_END takes one of the 512
+places of the point ring until all four slices have passed it, and
+``pt_ready`` stays low while every place is taken. A packet of unknown
+type takes no place.
 
 ===========  ====  ==========================================================
 Packet       Type  Fields
@@ -105,27 +111,29 @@ not checked against each other.
 Order of processing
 -------------------
 
-Packets are grouped into windows of up to 256 points. A window closes when
-it holds 256 points or when a control packet (FRAME_START, CONFIG or
-FRAME_END) arrives,
-and the control packet becomes the window's trailer. Note that a window
-without a later control packet never closes, so every frame must end with
-FRAME_END.
+Packets are processed in arrival order, one at a time, as soon as they
+are accepted. No later packet is needed to start a point, so a frame is
+fully processed without waiting for its FRAME_END. A CONFIG applies to
+the points accepted after it, and a FRAME_START sets the origin and the
+current frame for the points accepted after it. Both take effect in the
+normalizer, ahead of the march, so a point never sees part of a change.
 
-The points of a closed window are processed in this order:
+Each slice receives its steps in the arrival order of their packets, and
+the steps of one point in step order (0 to 7, as the next section numbers
+them), leaving out the steps that go to other slices. CONFIG, FRAME and
+FENCE steps reach all four slices in line with the steps around them.
 
-* a full window of 256 points in the order ``(77 * j) mod 256`` of arrival
-  position, for j = 0, 1, ... 255;
-* a shorter window in arrival order;
-* then the trailer.
-
-This order is the processing order, and every rule below that speaks of
-order means it. A CONFIG applies to the points processed after it. A
-FRAME_START sets the origin and current frame for the points after it.
+The slices do not wait for each other. The point ring holds 512 packets,
+and a packet's place is reused only once all four slices have passed it,
+so one slice can be up to 512 packets ahead of another, plus the steps on
+its link and in its queue. Each slice's retired-step count therefore
+advances on its own, and a paging response or a FAIL event of one slice
+can reflect points that another slice has not yet retired.
 
 The ingress holds ``pt_ready`` low on a FRAME_END while four frames are
 outstanding. A frame is outstanding from the acceptance of its FRAME_END
-until its FRAME_DONE event has left ``ev_``.
+until its FRAME_DONE event has left ``ev_``. It also holds ``pt_ready``
+low while all 512 places of the ring are taken.
 
 From point to steps
 -------------------
@@ -173,11 +181,14 @@ bits) and ``o = u[2:0]``.
 The key is ``{kz, ky, kx}`` (39 bits, kx in bits 12:0) and the offset
 ``{oz, oy, ox}`` (9 bits).
 
-Hash. ``h = ((kx * 93) ^ (ky * 159) ^ (kz * 439)) mod 512`` on the low 9
-bits of each key part (the spatial hash of Teschner et al., constants
-reduced modulo 512). The slice is ``h[1:0]`` and the table index
-``h[8:2]``. Note that h[1:0] depends only on the two low bits of each key
-part, so neighbouring blocks along any axis go to different slices.
+Slice and table index. The slice of a step is
+``{ky[0] ^ kz[0], kx[0] ^ kz[0]}`` on its block key, so any 2 x 2 blocks in
+an axis plane (for example the keys with kx in {4, 5} and ky in {7, 8} at
+one kz) fall in four different slices, and neighbouring blocks along any
+axis never share a slice. The table index is ``h[8:2]`` of
+``h = ((kx * 93) ^ (ky * 159) ^ (kz * 439)) mod 512``, on the low 9 bits of
+each key part (the spatial hash of Teschner et al., constants reduced
+modulo 512).
 
 Steps
 -----
@@ -196,8 +207,8 @@ FRAME   3     frame [15:0], from FRAME_START
 Each UPDATE goes to the slice of its key. CONFIG, FENCE and FRAME go to all
 four slices. A POINT makes up to eight UPDATE steps, a CONFIG one CONFIG
 step, and FRAME_START and FRAME_END one FRAME and one FENCE step. Each
-slice receives its steps in processing order, and in step order within a
-point. The slice counts every step that passes its lookup stage, of any
+slice receives its steps in arrival order, and the steps of one point in
+step order. The slice counts every step that passes its lookup stage, of any
 kind and whether applied or dropped, in a 32-bit retired-step count that
 wraps and is cleared by reset.
 
@@ -257,7 +268,10 @@ order, and their responses leave ``pg_rd_`` in request order. A request
 takes effect in its slice between two steps, and its response carries that
 slice's retired-step count at that point in ``pg_rd_retired`` on every beat.
 Which two steps is decided by timing, and only that is free. Paging makes
-progress whatever ``ev_ready`` does.
+progress whatever ``ev_ready`` does. A LOAD must name the slice of its key,
+``{ky[0] ^ kz[0], kx[0] ^ kz[0]}``. A block loaded into another slice takes
+a slot there but is never found by a step, because every UPDATE for its
+key goes to the key's own slice.
 
 =========  ===============================================  ==============================
 Operation  Effect                                           Response
@@ -308,7 +322,7 @@ rows would deadlock.
 Where requests meet
 -------------------
 
-* Two steps to one voxel or one bank word take effect in processing order;
+* Two steps to one voxel or one bank word take effect in arrival order;
   a later step always reads the earlier result.
 * A step to a new block and the steps behind it: the block is allocated
   once, and the steps behind it find it.
@@ -323,6 +337,10 @@ Where requests meet
 * Two paging requests to one slice take effect in request order. Requests
   to different slices act on different shards, so their relative order has
   no visible effect, and their responses still leave in request order.
+* Two slices need not agree on how far they have come. A READ in one
+  slice and a READ in another, sent back to back, can return blocks that
+  reflect points several hundred packets apart in arrival order. Within
+  one slice every rule above holds unchanged.
 * Events of one slice leave in order. Events of different slices may leave
   in any order. A frame's FRAME_DONE leaves after every failure event of
   that frame, but a FAIL of the next frame from another slice may leave
@@ -357,7 +375,11 @@ at most four frames are outstanding.
 FRAME_DONE carries the frame number of the FENCE step. It leaves once every
 slice has passed the FENCE and every FAIL event that a slice queued before
 the FENCE has left, and carries the sum over the slices of the failures
-dropped since each slice's previous FENCE.
+dropped since each slice's previous FENCE. A slice may pass the FENCE of
+a later frame before another slice has passed that of an earlier one, up
+to the four outstanding frames that the FRAME_END hold allows. FRAME_DONE
+events still leave in frame order, each once every slice has passed its
+FENCE.
 
 Slice ports (tsdf_slice)
 ------------------------

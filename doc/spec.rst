@@ -56,8 +56,8 @@ which reads and writes the eight voxel banks through ``bank_sched``.
 queues failure events and FENCE markers. At the top, ``paging_hub`` returns
 paging responses in request order and ``event_merge`` builds FRAME_DONE.
 
-Why a block cache and reorder windows
--------------------------------------
+Why a block cache and a record ring
+-----------------------------------
 
 Successive steps of a ray mostly stay in one block, and successive points
 of one raster row mostly hit the same few blocks. "VoxelCache: Accelerating
@@ -65,58 +65,304 @@ Online Mapping in Robotics and 3D Reconstruction Tasks" explains this reuse
 in section 2 (Background and Motivation), and in section 6 (Evaluation)
 shows that a fully associative buffer of block pointers in front of the
 hash table catches most lookups. Our buffer is the block cache of eight
-entries, which the load study below finds hitting 99.0% to 99.5% of
-lookups on the room workload (99.6% with 16 entries). Eight is the depth,
-within the accepted 8 to 32, that brings the slice nearest its planned
-size.
+entries, which the load study below finds hitting 99.6% of lookups on the
+room workload. Sixteen entries would add 0.1% to the rate (``--cache 16``),
+so eight is the depth, within the accepted 8 to 32, that brings the slice
+nearest its planned size.
 
 The same locality hurts the balance between slices. A raster sensor puts
 about 25 points in a row into one block, so about 200 consecutive steps
-would go to one slice. The stage buffer therefore reads each full window
-with stride 77, so that points processed back to back lie 77 pixels apart,
-and any free lane takes the next point.
+would go to one slice. Two things spread that load. The slice function
+puts any 2 x 2 blocks in an axis plane into four different slices, so the
+few blocks under a stretch of a raster row reach all four. And every point
+is marched once, before it is staged, into a record that lists the slice
+of each of its steps. The records wait in a ring of 512, and each slice
+reads the ring on its own, skipping the records that hold nothing for it.
+A slice that meets a long run of its own steps falls behind by up to 512
+packets while the others go on, and catches up once the run has passed.
+The first design reordered the points of 256-point windows instead and
+merged each slice's steps in point order, so one busy slice stopped the
+lanes for all four and the design measured 2,176 updates per 1,000 cycles.
 
 Load study
 ----------
 
-Before the RTL, the reference model measured the per-slice load of the room
-workload (three frames of 64 x 48 points, voxel 80 mm, band 3 voxels) and
-ran a cycle-level model of the step path. The figures are from
-``python3 -m model.load_study``.
+Before the RTL of the step path, a cycle model of it ran on the room
+workload (three frames of 64 x 48 points, voxel 80 mm, band 3 voxels). The
+rate is counted in updates per 1,000 cycles from the completion of the
+first frame to that of the third. All figures come from
+``python3 -m model.load_study`` (about 35 s) unless a table names other
+options.
 
-.. list-table:: Updates per 1,000 cycles after the first frame
+The model follows a packet through the ingress, which reserves a ring
+place when it accepts the packet, the normalizer (a packet every second
+cycle, 12 cycles), the lane in turn (8 cycles), the record write into one
+of the two staging macros, the expander of each slice and the credit link
+into the slice. Each macro does one access a cycle, and a lane's write
+goes first. An expander skips places without its slice at no cost, holds
+up to three records, can launch a record's first step three cycles after
+its read is granted, and launches steps back to back across records. The
+slice is modelled as built: the skid and compare stages, the eight-entry
+block cache with round-robin replacement, a table hit at probe distance i
+costing 6 + i cycles and a new block 14 + i including its eight-cycle
+clear, the same-voxel stall, the four open words with their stale-read and
+write-back bank stalls, and the flushes at a FENCE and when idle. Paging
+and event backpressure are left out, because the workload has neither.
+
+The slice model gives the rates that the slice pipeline section states
+for fixed streams of one slice:
+
+.. list-table::
    :header-rows: 1
 
-   * - Router queue per lane and slice
-     - Stride 77
-     - Stride 1
+   * - Stream, every block resident
+     - Model (updates per cycle)
+     - Specification
+   * - eight voxels of one word
+     - 1.000
+     - 1
+   * - a new word every step
+     - 1.000
+     - 1
+   * - two words in turn
+     - 1.000
+     - 1
+   * - one voxel
+     - 0.334
+     - 1/3
+   * - nine blocks in turn, each a table hit at distance 0
+     - 0.142
+     - 1/7
+
+We checked the model against the first design, whose RTL measured 2,176.
+The first design's own study left out the slices' stalls, used a 16-entry
+cache and let each merge look ahead without limit. With the slice as
+built the model comes to 8.6% above the RTL, and with the router's
+dispatch, mask and order queues (eight, two and eight entries), the
+normalizer's packet every second cycle and the lanes' seven-cycle walk it
+comes to 3.9% above:
+
+.. list-table:: First design, windows with stride 77, queue of 4 per lane and slice
+   :header-rows: 1
+
+   * - Top model
+     - Plan's slice
+     - Slice as built
+     - Against the RTL's 2,176
+   * - as the first study modelled it
+     - 2,451
+     - 2,362
+     - +8.6%
+   * - with the router's queue depths
+     - 2,335
+     - 2,260
+     - +3.9%
+
+In the model the slices issue a step in 92% to 95% of the cycles in which
+their lookup stage holds one, and the RTL issued in 93% to 95% (Workload
+rate run record), so most of the remaining 3.9% lies in the first design's
+top, which the revised path replaces.
+
+The revised path gives these rates. The plan's slice has the 16-entry
+cache and cache-miss stalls only, the slice as built has all the stalls
+above. "Parity" is the slice function ``{ky[0] ^ kz[0], kx[0] ^ kz[0]}``,
+"hash" is h[1:0] of the first design, and "mixed" is parity xor h[1:0] of
+the key shifted right by one bit:
+
+.. list-table:: Revised path, updates per 1,000 cycles after the first frame
+   :header-rows: 1
+
+   * - Slice function
+     - Ring
+     - Plan's slice
+     - Slice as built
+     - Slices per point
+     - Busiest slice's share
+   * - parity
+     - 256
+     - 3,464
+     - 3,361
+     - 1.83
+     - 0.263
+   * - parity
+     - 512
+     - 3,670
+     - 3,535
+     - 1.83
+     - 0.263
+   * - hash
+     - 256
+     - 3,338
+     - 3,195
+     - 1.72
+     - 0.289
+   * - hash
+     - 512
+     - 3,382
+     - 3,239
+     - 1.72
+     - 0.289
+   * - mixed
+     - 256
+     - 3,149
+     - 2,909
+     - 1.57
+     - 0.290
+   * - mixed
+     - 512
+     - 3,329
+     - 3,101
+     - 1.57
+     - 0.290
+
+We take the ring of 512 and the parity function: 3,535 with the stalls
+in, 5.5% above the 3,350 that the architecture asks of the model and 10%
+above the 3,200 of the bench. The rate follows the busiest slice's share
+of the steps, and the parity function spreads them best, because the
+surfaces of the room lie along the axes and any 2 x 2 blocks in such a
+plane reach four slices. Mixing in higher key bits keeps fewer slices per
+point but loses that balance. A ring of 512 uses every word of the two
+macros, and at 256 the ring fills more often (24% of the cycles against
+17%) and the rate drops 5%.
+
+Per-slice load with the chosen path, after the first frame:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice
+     - Share of the updates
+     - Blocks
+     - Cache hits
+     - Table hits
+     - Lookup stage issuing
+     - Empty
+     - Probe, same voxel, stale word, bank
+   * - 0
+     - 0.263
+     - 25
+     - 99.63%
+     - 48
+     - 93.9%
+     - 0.5%
+     - 2.2%, 2.0%, 0.9%, 0.4%
+   * - 1
+     - 0.233
+     - 26
+     - 99.55%
+     - 51
+     - 84.6%
+     - 9.5%
+     - 2.3%, 2.4%, 0.7%, 0.4%
    * - 2
-     - 1,635
-     - 1,314
-   * - 4
-     - 2,109
-     - 1,433
-   * - 8
-     - 2,585
-     - 1,970
-   * - 16
-     - 2,809
-     - 2,749
+     - 0.263
+     - 23
+     - 99.64%
+     - 47
+     - 93.2%
+     - 0.4%
+     - 2.1%, 2.1%, 1.7%, 0.6%
+   * - 3
+     - 0.241
+     - 27
+     - 99.56%
+     - 51
+     - 87.1%
+     - 6.9%
+     - 2.4%, 2.5%, 0.7%, 0.4%
 
-Eight entries per lane and slice would gain 18% over four, but they cost
-about 9,000 cells, and the top is already near its ceiling of 48,000
-synthesized cells. Neither depth reaches 3,200, so we keep four entries.
-The lanes report the exact set of slices that a point's steps reach,
-rather than the slices of its voxel range, which gains 17% at four
-entries in the study (2,477 against 2,109).
+The two busiest slices are empty in under 1% of the cycles, so the path
+feeds them as fast as they can go. The lanes take 0.406 packets a cycle of
+their 0.5, the ingress is held for want of a place in 17% of the cycles,
+and one slice ran the full 511 places ahead of the slowest. Each staging
+macro sees 0.20 record writes and 0.40 record reads a cycle, 0.61 accesses
+in all. A record holds a point's eight steps in one word, and the lane
+writes it, the expander reads it and rebuilds every step bit for bit
+(checked on the workload and on 20,000 random points, coordinate wrap
+included).
 
-The study also shows a limit that no practical queue removes. A 256-point
-window of a 64-wide image covers four image rows, and its 2,048 steps fall
-mostly on about 11 blocks, so the busiest slice gets on average 0.338 of a
-window's steps. With unlimited buffering inside each window the rate is
-bounded at 2,956 updates per 1,000 cycles, below the required 3,200. Only
-buffering that spans thousands of steps passes it. The measured rate of the
-RTL and the options are recorded with the open items in the README.
+The expander's timing matters more than the ring's depth:
+
+.. list-table:: Chosen path with one expander property changed
+   :header-rows: 1
+
+   * - Expander
+     - Rate
+   * - three records, first step 3 cycles after the grant (as chosen)
+     - 3,535
+   * - two records
+     - 3,479
+   * - two records, first step 5 cycles after the grant
+     - 3,241
+   * - three records, first step 5 cycles after the grant
+     - 3,516
+   * - one cycle lost after each record
+     - 3,066
+   * - at most 4 places skipped a cycle
+     - 3,532
+
+A slice's share of a point is about four steps, so a cycle lost between
+records costs about a fifth of the launch rate. The expander therefore
+holds three records and moves from one record to the next without a lost
+cycle. Skipping four places a cycle is enough.
+
+The parity function leaves the table index as it was, and the keys of a
+slice still spread over its 128 entries. Inserted in the order in which
+the workload first meets them, the resident blocks probe a mean distance
+of 0.09 to 0.16 entries per slice, worst 1 (the first design's slices:
+0.04 to 0.12, worst 2). Full shards of 32 keys taken from 300 compact
+boxes of blocks at random places give a mean of 0.15 to 0.17 and a worst
+of 6 or 7 for both functions. Of their 38,400 keys, two pass the probe
+limit of eight with the parity function and three with the hash.
+
+.. list-table:: Probe distance per slice, parity function
+   :header-rows: 1
+
+   * - Slice
+     - Workload blocks
+     - Mean
+     - Worst
+     - Full shards: mean
+     - Worst
+     - Past the limit
+   * - 0
+     - 25
+     - 0.16
+     - 1
+     - 0.15
+     - 6
+     - 1
+   * - 1
+     - 26
+     - 0.12
+     - 1
+     - 0.16
+     - 6
+     - 0
+   * - 2
+     - 23
+     - 0.09
+     - 1
+     - 0.17
+     - 7
+     - 1
+   * - 3
+     - 27
+     - 0.11
+     - 1
+     - 0.15
+     - 7
+     - 0
+
+The model leaves out the new top's RTL timing beyond the latencies named
+above, paging under traffic and events held by ``ev_ready``. The room's
+walls lie along the axes. Turned 20 and 45 degrees about the vertical
+(``--yaw 20``, ``--yaw 45``), the same scene gives 3,204 and 3,011 with the
+parity function, and 2,796 and 2,768 with the first design's hash. The
+loss there is in the slices: diagonal rays revisit words that have just
+left the four open words, and the stale-word stall takes 10% to 20% of the
+lookup cycles at 45 degrees, while the ring stays full a third of the
+time.
 
 Slice pipeline
 --------------

@@ -5,11 +5,12 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
+from model import load_study  # noqa: E402
 from model import tsdf_model as tm  # noqa: E402
 from model.scene import room_scene, scene_summary  # noqa: E402
 from model.tsdf_model import (EVICT, FULL, LOAD, OK, PRESENT, QUERY, READ, EMPTY, STEP_CONFIG,  # noqa: E402
                               STEP_FENCE, STEP_FRAME, STEP_UPDATE, Tsdf, config, frame_end, frame_start,
-                              hash_key, point, steps_of_point)
+                              hash_key, point, slice_of, steps_of_point)
 
 
 def new_model():
@@ -24,14 +25,19 @@ def inject(model, s, steps):
         model.sequence += 1
 
 
+def key_of(kx, ky, kz):
+    return ((kz & 0x1FFF) << 26) | ((ky & 0x1FFF) << 13) | (kx & 0x1FFF)
+
+
 def keys_with_hash(s, index, count):
-    """Keys that hash to one slice and table index (kx and kx + 512 share the hash)."""
-    base = next(kx for kx in range(512) if hash_key(kx) == (s, index))
+    """Keys of one slice and table index (kx and kx + 512 share both)."""
+    base = next(key_of(kx, ky, 0) for ky in range(512) for kx in range(512)
+                if hash_key(key_of(kx, ky, 0)) == (s, index))
     return [base + 512 * i for i in range(count)]
 
 
 def keys_of_slice(s, count):
-    return [key for key in range(4096) if hash_key(key)[0] == s][:count]
+    return [key_of(kx, ky, 0) for ky in range(2) for kx in range(4096) if slice_of(key_of(kx, ky, 0)) == s][:count]
 
 
 def decode_update(step):
@@ -75,15 +81,27 @@ def test_voxel_update():
     assert tm.update_voxel((5 << 6) | 20, 5, 0) & 0x3F == 0
 
 
-def test_hash():
+def test_slice_and_index():
     assert hash_key(1) == (1, 23)
-    assert hash_key(1 << 13) == (3, 39)
+    assert hash_key(1 << 13) == (2, 39)
     assert hash_key(1 << 26) == (3, 109)
+    assert hash_key(key_of(1, 1, 1)) == (0, 93)
     assert hash_key(512) == hash_key(0)
-    for key in range(64):
-        for shift in (0, 13, 26):
-            neighbour = key + (1 << shift)
-            assert hash_key(key)[0] != hash_key(neighbour)[0]
+    assert slice_of(key_of(-1, 0, 0)) == 1
+
+    # any 2 x 2 blocks in an axis plane reach all four slices, at any position
+    for a in range(-3, 4):
+        for b in range(-3, 4):
+            for c in (-5, 0, 6):
+                corners = [(a, b), (a + 1, b), (a, b + 1), (a + 1, b + 1)]
+                assert {slice_of(key_of(x, y, c)) for x, y in corners} == {0, 1, 2, 3}
+                assert {slice_of(key_of(x, c, z)) for x, z in corners} == {0, 1, 2, 3}
+                assert {slice_of(key_of(c, y, z)) for y, z in corners} == {0, 1, 2, 3}
+
+    # the table index keeps its hash bits
+    for key in (key_of(5, 9, 3), key_of(-7, 100, -1), key_of(4095, 0, 511)):
+        kx, ky, kz = (tm.field(key, 13 * i, 9) for i in range(3))
+        assert hash_key(key)[1] == (((kx * 93) ^ (ky * 159) ^ (kz * 439)) % 512) >> 2
 
 
 # Point to steps
@@ -131,7 +149,7 @@ def test_band_and_voxel_wrap():
     assert tm.voxel_position(32768, 65536) == (-(1 << 23), -32768, 0)
 
 
-# Windows and processing order
+# Processing order
 
 def all_pending(model):
     entries = []
@@ -140,35 +158,52 @@ def all_pending(model):
     return [step for _, step in sorted(entries)]
 
 
-def test_full_window_order():
+def test_arrival_order():
     model = new_model()
-    points = [(1000 + 97 * i, 40 * (i % 13), -30 * (i % 7)) for i in range(256)]
-    for p in points[:255]:
-        model.packet(point(*p))
-    assert all_pending(model) == []
-    model.packet(point(*points[255]))
+    points = [(1000 + 97 * i, 40 * (i % 13), -30 * (i % 7)) for i in range(300)]
     expected = []
-    for j in range(256):
-        expected += steps_of_point(*points[(77 * j) % 256])
-    assert all_pending(model) == expected
+    for p in points:
+        model.packet(point(*p))
+        expected += steps_of_point(*p)
+        assert all_pending(model) == expected
     model.packet(frame_end(3))
-    assert all_pending(model)[-1] == tm.fence_step(3)
+    assert all_pending(model)[-4:] == [tm.fence_step(3)] * 4
 
 
-def test_short_window_order_and_config():
+def test_control_in_order():
     model = new_model()
     model.packet(config(80, 200, 40))
     model.packet(frame_start(10, 20, 30, 5))
     points = [(1000 + 97 * i, 40 * i, -30 * i) for i in range(5)]
-    for p in points:
+    for p in points[:3]:
         model.packet(point(*p))
     model.packet((7 << 124) | 123)
+    model.packet(config(50, 384, 20))
+    for p in points[3:]:
+        model.packet(point(*p))
     model.packet(frame_end(5))
     expected = [tm.config_step(40)] * 4 + [tm.frame_step(5)] * 4
-    for p in points:
+    for p in points[:3]:
         expected += steps_of_point(*p, origin=(10, 20, 30), voxel_mm=80, band=200)
+    expected += [tm.config_step(20)] * 4
+    for p in points[3:]:
+        expected += steps_of_point(*p, origin=(10, 20, 30))
     expected += [tm.fence_step(5)] * 4
     assert all_pending(model) == expected
+
+
+def test_march_order_within_a_slice():
+    # the ray passes blocks (0, 0, 0), (1, 0, 0), (1, 1, 0) and (1, 1, 1); the first and last share slice 0
+    model = new_model()
+    model.packet(point(360, 360, 360))
+    words = steps_of_point(360, 360, 360)
+    first, last = key_of(0, 0, 0), key_of(1, 1, 1)
+    assert slice_of(first) == slice_of(last) == 0
+    assert model.pending_steps(0) == [word for word in words if slice_of(decode_update(word)[0]) == 0]
+    assert decode_update(model.pending_steps(0)[-1])[0] == last
+    model.retire_all()
+    assert model.slot(0, 0)[1] == first
+    assert model.slot(0, 1)[1] == last
 
 
 # Map
@@ -325,6 +360,42 @@ def test_reset():
     model.packet(point(1000, 0, 0))
     model.packet(frame_end(1))
     assert all_pending(model)[:8] == steps_of_point(1000, 0, 0)
+
+
+# Revised step path
+
+def test_point_records_rebuild_the_march():
+    cases = [((1000, 0, 0), (0, 0, 0), 50, 384), ((1000, 1000, 0), (900, 900, 0), 50, 384),
+             ((360, 360, 360), (0, 0, 0), 50, 384), ((1000, 0, 0), (-4000, -2, 0), 50, 10),
+             ((524280, 0, 0), (0, 0, 0), 16, 384), ((-524288, 3, -9), (1000, 0, 0), 16, 511),
+             ((-3000, 2500, -700), (120, -80, 40), 80, 0)]
+    for p, origin, voxel_mm, band in cases:
+        inv = tm.inverse_voxel_size(voxel_mm)
+        record = load_study.point_record(p, origin, inv, band)
+        assert record >> 100 == 0
+        expected = [(slice_of(tm.block_key(u)), tm.block_key(u), tm.voxel_offset(u), distance)
+                    for u, distance in tm.march(p, origin, inv, band)]
+        assert load_study.expand_record(record) == expected
+    assert load_study.point_record((5, 6, 7), (5, 6, 7), 1310, 384) is None
+    # behind the surface the x voxel wraps from 32767 to -32768, which clamps the distance to +band
+    assert [step[3] for step in load_study.expand_record(
+        load_study.point_record((524280, 0, 0), (0, 0, 0), 4096, 384))][5:] == [384, 384, 384]
+
+
+def test_ring_path_keeps_the_reference_order():
+    packets = room_scene(2, 16, 12, seed=2)
+    model = new_model()
+    for word in packets:
+        model.packet(word)
+    result = load_study.simulate_ring(load_study.arrival_items(packets, slice_of), 32, trace=True)
+    for s in range(4):
+        expected = []
+        for step in model.pending_steps(s):
+            if tm.step_kind(step) == STEP_UPDATE:
+                expected.append((STEP_UPDATE, tm.field(step, 19, 39), tm.field(step, 10, 9)))
+            else:
+                expected.append((tm.step_kind(step), None, None))
+        assert result["sent"][s] == expected
 
 
 def test_scene():

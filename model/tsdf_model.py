@@ -40,8 +40,6 @@ SLOTS = 32
 TABLE_ENTRIES = 128
 PROBE_LIMIT_ENTRIES = 8
 ROWS = 64
-WINDOW_POINTS = 256
-WINDOW_STRIDE = 77
 EVENT_ADMIT_LIMIT = 4
 FILTER_KEYS = 4
 
@@ -104,14 +102,20 @@ def step_kind(step):
     return step >> 58
 
 
-# Hash
+# Slice and table index
+
+def slice_of(key):
+    kx, ky, kz = (field(key, 13 * i, 1) for i in range(3))
+    return (kx ^ kz) | ((ky ^ kz) << 1)
+
 
 def hash_key(key):
+    """Slice of a block key and its home index in the slice's table."""
     kx = field(key, 0, 13) & 0x1FF
     ky = field(key, 13, 13) & 0x1FF
     kz = field(key, 26, 13) & 0x1FF
     h = ((kx * 93) ^ (ky * 159) ^ (kz * 439)) % 512
-    return h & 3, h >> 2
+    return slice_of(key), h >> 2
 
 
 def block_key(voxel):
@@ -380,32 +384,19 @@ class Tsdf:
         self.band = RESET_BAND
         self.origin = (0, 0, 0)
         self.frame = 0
-        self.window = []
         self.sequence = 0
         self.event_list = []
         self.frames_done = 0
         for item in self.slices:
             item.reset()
 
-    # Packets and windows
+    # Packets in arrival order
     def packet(self, word):
         kind = field(word, 124, 4)
         if kind == PACKET_POINT:
-            self.window.append(tuple(signed(field(word, 20 * i, 20), 20) for i in range(3)))
-            if len(self.window) == WINDOW_POINTS:
-                self.close_window(None)
+            self.process_point(tuple(signed(field(word, 20 * i, 20), 20) for i in range(3)))
         elif kind in (PACKET_FRAME_START, PACKET_CONFIG, PACKET_FRAME_END):
-            self.close_window(word)
-
-    def close_window(self, trailer):
-        points = self.window
-        self.window = []
-        if len(points) == WINDOW_POINTS:
-            points = [points[(WINDOW_STRIDE * j) % WINDOW_POINTS] for j in range(WINDOW_POINTS)]
-        for p in points:
-            self.process_point(p)
-        if trailer is not None:
-            self.process_control(trailer)
+            self.process_control(word)
 
     def send(self, s, step):
         self.slices[s].pending.append((self.sequence, step))
@@ -418,7 +409,7 @@ class Tsdf:
     def process_point(self, p):
         for voxel, distance in march(p, self.origin, self.inv, self.band):
             key = block_key(voxel)
-            self.send(hash_key(key)[0], update_step(key, voxel_offset(voxel), distance))
+            self.send(slice_of(key), update_step(key, voxel_offset(voxel), distance))
 
     def process_control(self, word):
         kind = field(word, 124, 4)
