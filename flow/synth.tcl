@@ -46,6 +46,15 @@ foreach module [split $::env(BLACKBOXES)] {
   }
 }
 
+# Register arrays
+# An array that the RTL writes is mapped to one register per word before the
+# memory passes, which would otherwise widen its words or fold an address
+# register into a read port. Both leave registers whose names no longer match
+# the RTL's, and the rtl check pairs registers by name. Tables that are only
+# read stay memories.
+memory_collect {t:$memwr_v2} %m
+memory_map r:WR_PORTS>0
+
 # Coarse synthesis, keeping the larger units as modules
 # Liberty cells carry no cost estimate, so every instanced cell counts as
 # one gate when the unit sizes are compared.
