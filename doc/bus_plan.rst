@@ -3,12 +3,12 @@ Bus plan
 
 Every long bus of Mesarthim-TSDF runs between the hub at the west end of
 the die and one of the four slices east of it. Each slice has five links,
-all flop to flop with credits and never with a ready over the long wires.
-They start in the hub's step router, paging hub and event merge, run east
-over the slices and end on the slice's link pins, which sit on M4 on its
-west edge in the middle band (y 110.1 to 172.9 um on the die). The paging
-and event ports sit on the hub's own edges, so every long bus starts in
-the hub.
+all flop to flop with credits and never with a ready over the long wires,
+and one clock trunk. The links start in the hub's step router, paging hub
+and event merge, run east over the slices and end on the slice's link
+pins, which sit on M4 on its west edge in the middle band (y 110.1 to
+172.9 um on the die). The paging and event ports sit on the hub's own
+edges, so every long bus starts in the hub.
 
 .. list-table::
    :header-rows: 1
@@ -45,6 +45,11 @@ the hub.
      - ``evt_valid``, ``evt_data`` (58 wires)
      - event merge
      - 2
+   * - clock
+     - ``clk``
+     -
+     - clock tree
+     -
 
 Floorplan of the links
 ----------------------
@@ -58,22 +63,138 @@ repeater (BUFx6f) at the hub's east edge, x = 126 um, and one in the middle
 of each channel it reaches, at x = 249, 374 and 499 um, and slice k's pin
 hangs on the repeater in its own channel. A wire from slice k runs the same
 way back. No wire therefore crosses more than one slice without a
-repeater.
+repeater. Timing repair adds a few buffers between a unit's flop and the
+first link repeater in the hub, and the top's hold repair put a delay cell
+(HB4xp67) on 129 of the 130 ``pgwr`` wires to ``u_slice0``, the one slice
+without link repeaters.
 
 Over the slices, which keep M1 to M5, M6 is the only top layer that runs
 east to west, since M7 runs north to south and M8 and M9 carry power. The
-slices' pin band is only 63 um high, far too narrow for the 1,300 nets that
+slices' pin band is only 63 um high, far too narrow for the links that
 cross ``u_slice0``, so the repeaters stand on lanes spread over 270 um in
 the order of the pins, and a wire turns to its pin inside the pin's own
-channel. Timing repair adds a few buffers between a unit's flop and the
-first link repeater in the hub.
+channel, on M3 and M5.
+
+The clock reaches the slices on a trunk of BUFx12f buffers, one in the hub
+beside ``u_slice0`` and one in the middle of each channel. Each feeds the
+next and a BUFx8 tap for its slice, with BUFx4 delay cells after the
+tap. The trunk runs on M6 at the height of the slices' clock pins. It feeds
+each slice early by the slice's own mean insertion delay, so that the
+slice's port flops and the top's link flops see the same edge.
 
 A station is an extra flop on a link, and it adds one cycle to every loop
 that passes it. The plan has none. A station on the step link and one on
 its credit return would cost the credit loop two cycles, and that loop has
-three to spare. The paging read has one cycle to spare, so
-it could take a station on the request link or on the response link, but
-not on both.
+three to spare. The paging read has one cycle to spare, so it could take a
+station on the request link or on the response link, but not on both.
+
+Sharing M6 and M7 with the power grid
+-------------------------------------
+
+The top's M8 straps (1.2 um wide, one VDD and one VSS every 17.28 um) run
+east to west over the slices. Wherever an M8 strap crosses a slice M5 strap
+of its own net, a via stack goes down to M5, so along every M8 strap there
+is a stack every 2.976 um. Each stack is kept to three rows of cuts, so on
+M6 it is a pad of about 0.05 by 0.21 um and on M7 one of 0.03 by 0.21 um. An
+M6 track that runs into a pad is lost across the whole slice, because the
+next pad on that track is only 2.976 um further on. The pads of one strap
+take about five M6 tracks (0.21 um of pad plus a wire's half width and
+spacing on either side, 0.30 um, over the 0.064 um pitch), so the 32 straps
+over a slice take 155 of its 4,286 M6 tracks, 3.6%. On M7 each pad takes
+two tracks at each of the 76 M5 strap positions, 152 of 1,768. A wider
+stack would have taken M6 tracks in proportion to its rows, which is why
+the grid keeps three.
+
+M7 carries almost no link wire over the slices (111 um over ``u_slice0``,
+none beyond ``u_slice1``). The links change lanes and reach their pins in
+the channels, where the top has every layer.
+
+The close view below shows M6 over ``u_slice1`` at one M8 strap: the links
+(blue) keep to the tracks beside the row of stack pads (dark).
+
+Keep-out and channels
+---------------------
+
+The keep-out for the process and thermal monitor stands at (93.3, 58.3) to
+(118.3, 83.3) um, in the south half of the hub, 12.2 um west of
+``u_slice0`` and well south of the link pin band. It has a placement
+blockage and routing blockages on M1 to M7. Most links leave the hub north
+of it, since their units and the link band lie there. The few that pass it
+within its width are counted in the tables, and the nearest wire runs
+along its edge on M3, outside it (``flow/check_routed.tcl`` holds the
+routed top to an empty keep-out).
+
+Each channel is 11.664 um wide and 283 um high, about 3,300 um2. It holds
+one repeater column for every link that goes further east, and the clock
+trunk buffers of its slice. The channel west of ``u_slice1`` holds the
+most, one repeater for each of the 1,306 nets to ``u_slice1`` to
+``u_slice3`` (their 1,278 link wires, resets and scan ports), and its cells
+take 6% of its area, so the channels have room for stations or wider
+repeaters should a later floorplan need them.
+
+.. image:: ../runs/img/top_buses.png
+   :width: 700
+
+The routed top with only the link and clock trunk nets drawn: M6 blue, M7
+red, M5 purple, M4 orange, M3 green, M2 light blue, the clock trunk black,
+repeaters dark grey, the slices light grey and the keep-out hatched red.
+The dotted rows over the slices are the stack pads under the M8 straps.
+
+.. image:: ../runs/img/top_buses_detail.png
+   :width: 400
+
+An 8 by 4 um close view over ``u_slice1``, with M6 links beside two rows
+of stack pads.
+
+Both pictures are drawn by ``flow/bus_plan_picture.py`` from the wires that
+``flow/bus_plan.tcl`` writes out of the final database (``make
+bus-plan``).
+
+Derivation of the main numbers
+------------------------------
+
+Wires per slice. Counting the bus table above, a slice takes 61 + 8 + 130 +
+1 + 1 = 201 wires from the hub and returns 1 + 1 + 1 + 164 + 58 = 225, so
+426 link wires in all. With ``clk``, ``rst_n``, ``scan_en`` and four scan
+inputs and outputs, a slice has 437 pins on its west edge, which at three
+M4 tracks (0.144 um) each fill the 63 um pin band.
+
+Wires over each slice. Slice k is crossed by the links of every slice east
+of it: 3 x 426 = 1,278 wires over ``u_slice0``, 852 over ``u_slice1``, 426
+over ``u_slice2`` and none over ``u_slice3``, plus the clock trunk, the
+slices' resets and their scan ports. The table of top tracks counts the
+nets that cross each slice's centre line on M6, as links with the clock
+trunk and others. Over ``u_slice0`` that is four links short of the sum,
+because four step wires pass it on M4 along its south edge, below the
+slice's obstruction and in the die's margin.
+
+Track use. A slice is 274.32 um high, so M6 gives 274.32 / 0.064 = 4,286
+tracks over it, of which 155 lie under the stack pads. Over ``u_slice0``
+the 1,303 nets that cross it on M6 therefore use 1,303 / 4,131 = 32% of
+the free M6 tracks. Had the links stayed in the slices' 63 um pin band, they would have
+had 981 tracks for 1,278 wires, which is why the repeaters stand on lanes
+spread over 270 um (4,219 tracks).
+
+Repeater spacing. The repeater columns stand 124.85 um apart, a slice
+(113.184 um) plus a channel (11.664 um), and the first is at the hub's east
+edge. A hop between columns is longer than that by the turn between lanes,
+and the longest hops in the tables (up to 214 um) run from a unit's flop
+deep in the hub to the first column, or from a slice's pin to its channel
+column and on to the lane of the next. A 125 um run on M6 from a BUFx6f
+keeps the slew within its limit at the slow corner (sign-off, check
+electrical), and the worst link
+(from ``u_slice3`` to the hub, through four repeaters) still leaves 45 ps
+of setup slack at the slow corner.
+
+Latency. The credit loop is the router's launch flop and its credit flop,
+2 cycles counted in the top's netlist, plus the slice's port flop, queue
+and credit flop, 3 cycles, so 5 against 8. A credit loop of L cycles would
+hold a slice to 8 / L steps a cycle once L is over 8, and the testbench's
+one-slice run shows each slice taking 998 steps per 1,000 cycles. The
+paging read is the hub's port and launch flops (2), the slice's 7 cycles
+(port flop, request queue, lookup, bank address flop, macro, read mux
+flop, response flop) and the hub's return buffer and port flop (2), so 11
+against 12, which the testbench's ``paging_idle`` run measures too.
 
 How the figures are counted
 ---------------------------
@@ -89,15 +210,32 @@ every slice:
 * Stages are the launch flop plus the stations on the way out, and the
   stations plus the capturing register on the way back.
 * Repeaters are the buffers and inverters outside the hub unit, that is
-  the link repeaters and the buffers of timing repair. The inverter behind
-  each scan flop's QN output belongs to the unit and is not counted. The
-  table gives the most on any one wire.
-* The longest hop is the longest distance between two cells of one wire,
+  the link repeaters and the buffers of timing and hold repair. The
+  inverter behind each scan flop's QN output belongs to the unit and is not
+  counted. The table gives the most on any one wire, then every repeater
+  of the bus by cell and by column: hub (repair buffers inside the hub),
+  hub edge, and channel k west of slice k, each with its mean x.
+* The longest hop is the longest routed net between two cells of one wire,
   the repeater spacing. The longest wire is the sum of its hops. Both are
   lengths along the routed wires on a routed database and Manhattan
   distances between pins otherwise.
-* Layers give each layer's share of the bus's routed length, leaving out
-  layers under 5%.
+* The layer table gives each layer's routed length summed over all wires
+  of the bus, with its share, leaving out layers under 1%.
+* The clock trunk is walked back from each slice's clock pin to the
+  ``clk`` port. Its path length and layers count whole nets, so the
+  trunk's branches to the other slices are in them too. Its arrival at the
+  slice's clock pin is read with the flat run's SPEF of the top and the
+  functional SDC, midway between early and late, against the mean arrival
+  at the top's registers. The lead is their difference, and the lead error
+  is the lead less the slice's own mean insertion delay, which the top's
+  clock tree stage measured on the slice's views (166.1 ps slow, 98.1 ps
+  fast). A negative error means the slice's clock comes that much later
+  than planned.
+* Tracks are the M6 and M7 tracks of the top's track grid within the
+  slice. A track is blocked where a power shape on that layer lies within
+  a wire's half width and spacing of it anywhere over the slice.
+* The channels count every cell between two slices, fillers and taps
+  aside, and their use is cell area over channel area.
 
 The latency of each loop has two parts. The top's part is counted on the
 database, as the fewest flops on any path through the netlist: from the
@@ -105,334 +243,659 @@ slice's ``step_credit`` pin through the router's credit flop and its launch
 flop to the ``step_valid`` pin, and from the ``pg_req_valid`` port to the
 ``pgreq_valid`` pin and from the ``pgrd_valid`` pin to the ``pg_rd_valid``
 port through the paging hub. Clock gates, scan inputs, macros and the
-slices end a path. The port stages of the paging and event buses in the
-second table are counted the same way, between the bus's valid pin and
-its top port. The slice's part is fixed by its RTL:
+slices end a path. The port stages of the paging and event buses are
+counted the same way, between the bus's valid pin and its top port. The
+slice's part is fixed by its RTL, 3 cycles in the credit loop and 7 in the
+paging read, as derived above.
 
-* 3 cycles in the credit loop: the port flop, the step queue and the
-  credit flop.
-* 7 cycles in a paging read with idle banks: the port flop, the request
-  queue, the lookup stage where the request takes effect, the bank
-  address flop, the macro, the read mux flop and the response flop.
-
-The testbench confirms both. Its ``paging_idle`` run measures 11 cycles
-from the accepted READ to the first row on ``pg_rd_``, which is these 7
-and the hub's 2 + 2 stages in the RTL. Its ``one_slice`` run shows each
-slice taking 998 steps per 1,000 cycles with eight credits, so the credit
-loop is at most 8, and the RTL counts 5.
-
-The worst stage slack comes from flat timing (``make flat-timing``): each
-run, in one mode at one corner, writes the worst setup and hold slack of
-the paths through each slice's pins of each bus, credit wires included.
-The table keeps the worst over all runs and names the run.
+The testbench's figures come from the top's sign-off run, from the bench on
+the RTL and from the gate-level runs on the netlist that sign-off wrote
+from the same database. The script refuses them when that run read another
+database. The worst stage slack comes from flat timing (``make
+flat-timing``): each run, in one mode at one corner, writes the worst setup
+and hold slack of the paths through each slice's pins of each bus, credit
+wires included. The table keeps the worst of the two modes at each corner.
 
 ``make bus-plan`` runs flat timing and then the script on the top's final
-database, and writes the tables below. It fails when a loop exceeds its
-limit (8 cycles for the credit loop, 12 for the paging read), when a wire
-cannot be traced, when the wires of one bus pass different numbers of
-stations, when a bus has more or fewer stations than the plan, and on
-negative or missing stage slack. ``make bus-plan-fails`` puts a station on
-every step wire of ``u_slice3`` in memory (``BREAK=station``) and passes
-only when the script then fails.
+database, writes the tables below and draws the pictures (``make
+bus-plan-tables`` skips flat timing and takes its last runs). It fails when
+a loop exceeds its limit, when a wire cannot be traced, when the wires of
+one bus pass different numbers of stations, when a bus has more or fewer
+stations than the plan, on negative or missing stage slack, and on
+testbench figures of another database. ``make bus-plan-fails`` puts a
+station on every step wire of ``u_slice3`` in memory (``BREAK=station``)
+and then offers the slice's sign-off run for the testbench's figures, and
+passes only when the script fails on each.
 
 Results
 -------
 
-The figures below come from the routed top of commit 65bdbc6 (its
-``final.odb``, after both ECO stages) and from the flat timing of both
-levels' final netlists and SPEF on that database.
+The figures below come from the routed top of the flow of commit 65bdbc6
+(its ``final.odb``, after both ECO stages), the flat timing of both levels'
+final netlists and SPEF on that database, and the top's sign-off run on
+it.
 
-No link has a station, so every slice keeps the RTL's 5 cycles in the
-credit loop and 11 in the paging read, against limits of 8 and 12. The
-links to ``u_slice0`` need no repeater, and a wire to ``u_slice3`` passes
-up to seven. Over the slices the links run mostly on M6, as planned, and
-near the hub they drop to M3 and M4. The tightest stage is the paging
-response from the far slices into the hub, +45.4 ps of setup from
-``u_slice3`` and +72.4 ps from ``u_slice2`` at the slow corner, and the
-tightest hold is on ``u_slice0``'s links, +36 to +64 ps at the fast corner
-after the top's ECO repaired them for flat timing. A station on the
-response link would give that stage a full cycle but bring the paging read
-to 12, the limit.
+No link has a station, so every slice keeps 5 cycles in the credit loop
+and 11 in the paging read, against limits of 8 and 12, and the testbench
+agrees on the RTL and on the final netlist. The links to ``u_slice0`` need
+no repeater, and a wire to ``u_slice3`` passes up to seven. Over the slices
+the links run on M6, as planned, and near the hub they drop to M3 and M4.
+The tightest stage is the paging response from the far slices into the
+hub, +45.4 ps of setup from ``u_slice3`` and +72.4 ps from ``u_slice2`` at
+the slow corner, and the tightest hold is on ``u_slice0``'s links, +36 to
++64 ps at the fast corner after the top's ECO repaired them for flat
+timing. A station on the response link would give that stage a full cycle
+but bring the paging read to 12, the limit.
+
+The clock trunk leads each slice by 10 to 22 ps less than the slice's
+insertion delay at the slow corner, and by 20 to 49 ps less at the fast
+one, the far slices most. The links' hold slack at the far slices is
+large, so this costs them nothing, but a rebuilt tree should trim the
+trunk's delay cells to the routed figures.
 
 .. bus plan tables begin
 
-Written by ``flow/bus_plan.tcl`` from ``build/tsdf_top/final.odb`` of ``tsdf_top`` (routed wires, lengths along the wires) and flat timing runs func fast, func slow, shift fast, shift slow.
+Written by ``flow/bus_plan.tcl`` from ``build/tsdf_top/final.odb`` of ``tsdf_top`` (routed wires, lengths along the wires), flat timing runs func fast, func slow, shift fast, shift slow, and the testbench runs of the sign-off run in ``build/signoff/tsdf_top``.
 
-.. list-table:: Loop latency in cycles: top stages counted on the database plus the slice's own
+.. list-table:: Loop latency in cycles: top stages counted on the database plus the slice's own, with the testbench beside them (final netlist / RTL)
    :header-rows: 1
-   :widths: 14 43 43
+   :widths: 12 20 24 20 24
 
    * - Slice
      - Step credit loop (limit 8)
+     - One-slice run, steps per 1,000 cycles
      - Paging read, first row (limit 12)
+     - ``paging_read_cycles``, worst slice
    * - u_slice0
      - 2 + 3 = **5**
+     - 998 / 998
      - 2 + 7 + 2 = **11**
+     - 11 / 11
    * - u_slice1
      - 2 + 3 = **5**
+     - 998 / 998
      - 2 + 7 + 2 = **11**
+     - 11 / 11
    * - u_slice2
      - 2 + 3 = **5**
+     - 998 / 998
      - 2 + 7 + 2 = **11**
+     - 11 / 11
    * - u_slice3
      - 2 + 3 = **5**
+     - 998 / 998
      - 2 + 7 + 2 = **11**
+     - 11 / 11
 
-.. list-table:: Buses per slice (out / back)
+.. list-table:: Stations and repeaters per bus (out / back)
    :header-rows: 1
-   :widths: 9 7 8 7 12 7 8 7 7 10 9 9
+   :widths: 8 6 8 6 7 12 8 12 17 7 7
 
    * - Slice
      - Bus
      - Wires
+     - Stations
      - Stages
      - Port stages
-     - Stations
-     - Repeaters
+     - Repeaters on a wire
+     - Repeater cells
+     - Repeater columns, x (um)
      - Longest hop (um)
      - Longest wire (um)
-     - Layers
-     - Setup slack (ps)
-     - Hold slack (ps)
    * - u_slice0
      - ``step``
      - 61 / 1
+     - 0
      - 1 / 1
      - no port
-     - 0
      - 0 / 0
+     - none
+     - none
      - 65
      - 65
-     - M6 49%, M4 35%, M3 8%
-     - 553.7 (func slow)
-     - 38.3 (func fast)
    * - u_slice0
      - ``pgreq``
      - 8 / 1
+     - 0
      - 1 / 1
      - 2 (pg_req_valid to pgreq_valid)
-     - 0
      - 0 / 0
+     - none
+     - none
      - 34
      - 37
-     - M4 48%, M6 21%, M3 17%
-     - 579.7 (func slow)
-     - 39.7 (func fast)
    * - u_slice0
      - ``pgwr``
      - 130 / 1
+     - 0
      - 1 / 1
      - 2 (pg_wr_valid to pgwr_valid)
-     - 0
      - 1 / 0
+     - 129 HB4xp67
+     - hub 7, hub edge 122 at 126
      - 21
      - 24
-     - M2 57%, M4 22%, M3 22%
-     - 515.0 (func slow)
-     - 48.1 (func fast)
    * - u_slice0
      - ``pgrd``
      - 1 / 164
+     - 0
      - 1 / 1
      - 2 (pgrd_valid to pg_rd_valid)
-     - 0
      - 0 / 0
+     - none
+     - none
      - 50
      - 50
-     - M4 55%, M6 26%, M3 12%
-     - 440.8 (func slow)
-     - 63.6 (func fast)
    * - u_slice0
      - ``evt``
      - 1 / 58
+     - 0
      - 1 / 1
      - 3 (evt_valid to ev_valid)
-     - 0
      - 0 / 0
+     - none
+     - none
      - 24
      - 24
-     - M4 59%, M3 33%, M5 5%
-     - 479.7 (func slow)
-     - 36.3 (func fast)
    * - u_slice1
      - ``step``
      - 61 / 1
+     - 0
      - 1 / 1
      - no port
-     - 0
      - 4 / 2
+     - 124 BUFx6f, 7 BUFx2, 6 HB1xp67
+     - hub 13, hub edge 62 at 126, channel 1 62 at 249
      - 144
      - 373
-     - M3 40%, M6 37%, M5 12%
-     - 355.9 (func slow)
-     - 77.1 (func fast)
    * - u_slice1
      - ``pgreq``
      - 8 / 1
+     - 0
      - 1 / 1
      - 2 (pg_req_valid to pgreq_valid)
-     - 0
      - 3 / 2
+     - 18 BUFx6f, 7 BUFx2
+     - hub 7, hub edge 9 at 126, channel 1 9 at 249
      - 129
      - 312
-     - M6 57%, M3 18%, M4 14%
-     - 454.8 (func slow)
-     - 81.3 (func fast)
    * - u_slice1
      - ``pgwr``
      - 130 / 1
+     - 0
      - 1 / 1
      - 2 (pg_wr_valid to pgwr_valid)
-     - 0
      - 4 / 2
+     - 268 BUFx6f, 8 BUFx12, 7 BUFx2, 1 HB1xp67
+     - hub 15, hub edge 138 at 126, channel 1 131 at 249
      - 124
      - 405
-     - M6 43%, M3 37%, M5 12%
-     - 361.0 (func slow)
-     - 45.6 (func fast)
    * - u_slice1
      - ``pgrd``
      - 1 / 164
+     - 0
      - 1 / 1
      - 2 (pgrd_valid to pg_rd_valid)
-     - 0
      - 3 / 2
+     - 330 BUFx6f, 1 BUFx2
+     - hub 1, hub edge 165 at 126, channel 1 165 at 249
      - 139
      - 241
-     - M6 71%, M3 20%, M4 6%
-     - 242.8 (func slow)
-     - 95.2 (func fast)
    * - u_slice1
      - ``evt``
      - 1 / 58
+     - 0
      - 1 / 1
      - 3 (evt_valid to ev_valid)
-     - 0
      - 2 / 2
+     - 118 BUFx6f
+     - hub edge 59 at 126, channel 1 59 at 249
      - 123
      - 284
-     - M6 49%, M3 31%, M5 14%
-     - 268.8 (func slow)
-     - 57.7 (func fast)
    * - u_slice2
      - ``step``
      - 61 / 1
+     - 0
      - 1 / 1
      - no port
-     - 0
      - 4 / 3
+     - 186 BUFx6f, 18 BUFx2, 3 BUFx12
+     - hub 20, hub edge 63 at 126, channel 1 62 at 249, channel 2 62 at 374
      - 144
      - 611
-     - M6 54%, M3 28%, M5 9%
-     - 293.5 (func slow)
-     - 101.4 (func fast)
    * - u_slice2
      - ``pgreq``
      - 8 / 1
+     - 0
      - 1 / 1
      - 2 (pg_req_valid to pgreq_valid)
-     - 0
      - 5 / 3
+     - 27 BUFx6f, 7 BUFx2, 7 BUFx3
+     - hub 14, hub edge 9 at 126, channel 1 9 at 249, channel 2 9 at 374
      - 143
      - 443
-     - M6 66%, M4 14%, M3 13%
-     - 286.9 (func slow)
-     - 123.6 (func fast)
    * - u_slice2
      - ``pgwr``
      - 130 / 1
+     - 0
      - 1 / 1
      - 2 (pg_wr_valid to pgwr_valid)
-     - 0
      - 5 / 3
+     - 465 BUFx6f, 21 BUFx12, 2 BUFx2, 2 HB1xp67
+     - hub 97, hub edge 131 at 126, channel 1 131 at 249, channel 2 131 at 374
      - 195
      - 554
-     - M6 65%, M3 17%, M4 11%
-     - 258.6 (func slow)
-     - 74.2 (func fast)
    * - u_slice2
      - ``pgrd``
      - 1 / 164
+     - 0
      - 1 / 1
      - 2 (pgrd_valid to pg_rd_valid)
-     - 0
      - 5 / 3
+     - 495 BUFx6f, 1 BUFx2, 1 BUFx3
+     - hub 2, hub edge 165 at 126, channel 1 165 at 249, channel 2 165 at 374
      - 177
      - 458
-     - M6 75%, M4 14%, M3 8%
-     - 72.4 (func slow)
-     - 154.2 (func fast)
    * - u_slice2
      - ``evt``
      - 1 / 58
+     - 0
      - 1 / 1
      - 3 (evt_valid to ev_valid)
-     - 0
      - 3 / 3
+     - 177 BUFx6f
+     - hub edge 59 at 126, channel 1 59 at 249, channel 2 59 at 374
      - 194
      - 519
-     - M6 67%, M3 14%, M4 8%
-     - 184.4 (func slow)
-     - 85.4 (func fast)
    * - u_slice3
      - ``step``
      - 61 / 1
+     - 0
      - 1 / 1
      - no port
-     - 0
      - 6 / 4
+     - 248 BUFx6f, 60 BUFx2, 60 BUFx3
+     - hub 119, hub edge 63 at 126, channel 1 62 at 249, channel 2 62 at 374, channel 3 62 at 499
      - 193
      - 811
-     - M6 62%, M3 20%, M4 9%
-     - 156.9 (func slow)
-     - 143.9 (func fast)
    * - u_slice3
      - ``pgreq``
      - 8 / 1
+     - 0
      - 1 / 1
      - 2 (pg_req_valid to pgreq_valid)
-     - 0
      - 7 / 4
+     - 36 BUFx6f, 22 BUFx3, 1 BUFx2
+     - hub 23, hub edge 9 at 126, channel 1 9 at 249, channel 2 9 at 374, channel 3 9 at 499
      - 134
      - 576
-     - M6 73%, M4 11%, M3 10%
-     - 233.3 (func slow)
-     - 131.0 (func fast)
    * - u_slice3
      - ``pgwr``
      - 130 / 1
+     - 0
      - 1 / 1
      - 2 (pg_wr_valid to pgwr_valid)
-     - 0
      - 6 / 4
+     - 572 BUFx6f, 12 BUFx12, 5 BUFx2, 1 BUFx3
+     - hub 65, hub edge 132 at 126, channel 1 131 at 249, channel 2 131 at 374, channel 3 131 at 499
      - 177
      - 699
-     - M6 73%, M3 14%, M4 8%
-     - 140.2 (func slow)
-     - 85.2 (func fast)
    * - u_slice3
      - ``pgrd``
      - 1 / 164
+     - 0
      - 1 / 1
      - 2 (pgrd_valid to pg_rd_valid)
-     - 0
      - 7 / 4
+     - 660 BUFx6f, 3 BUFx3
+     - hub 3, hub edge 165 at 126, channel 1 165 at 249, channel 2 165 at 374, channel 3 165 at 499
      - 165
      - 583
-     - M6 85%, M3 7%, M4 5%
-     - 45.4 (func slow)
-     - 160.4 (func fast)
    * - u_slice3
      - ``evt``
      - 1 / 58
+     - 0
      - 1 / 1
      - 3 (evt_valid to ev_valid)
-     - 0
      - 6 / 4
+     - 236 BUFx6f, 1 BUFx2, 1 BUFx3
+     - hub 2, hub edge 59 at 126, channel 1 59 at 249, channel 2 59 at 374, channel 3 59 at 499
      - 214
      - 655
-     - M6 72%, M3 11%, M4 8%
-     - 49.4 (func slow)
-     - 195.9 (func fast)
+
+.. list-table:: Routed length per layer, all wires of the bus (um)
+   :header-rows: 1
+   :widths: 12 10 78
+
+   * - Slice
+     - Bus
+     - Layers
+   * - u_slice0
+     - ``step``
+     - M6 976 (49%), M4 702 (35%), M3 159 (8%), M2 117 (6%), M5 42 (2%)
+   * - u_slice0
+     - ``pgreq``
+     - M4 112 (48%), M6 49 (21%), M3 40 (17%), M5 17 (7%), M2 15 (6%)
+   * - u_slice0
+     - ``pgwr``
+     - M2 940 (57%), M4 360 (22%), M3 357 (22%)
+   * - u_slice0
+     - ``pgrd``
+     - M4 1843 (55%), M6 870 (26%), M3 383 (12%), M5 141 (4%), M2 49 (1%), M7 40 (1%)
+   * - u_slice0
+     - ``evt``
+     - M4 497 (59%), M3 274 (33%), M5 41 (5%), M2 26 (3%)
+   * - u_slice1
+     - ``step``
+     - M3 8265 (40%), M6 7715 (37%), M5 2500 (12%), M4 1741 (8%), M2 214 (1%), M7 179 (1%)
+   * - u_slice1
+     - ``pgreq``
+     - M6 1446 (57%), M3 444 (18%), M4 351 (14%), M5 279 (11%), M2 16 (1%)
+   * - u_slice1
+     - ``pgwr``
+     - M6 16283 (43%), M3 14063 (37%), M5 4477 (12%), M4 2272 (6%), M7 707 (2%)
+   * - u_slice1
+     - ``pgrd``
+     - M6 20642 (71%), M3 5704 (20%), M4 1622 (6%), M5 614 (2%), M7 192 (1%), M2 167 (1%)
+   * - u_slice1
+     - ``evt``
+     - M6 7219 (49%), M3 4630 (31%), M5 2134 (14%), M4 628 (4%), M7 172 (1%)
+   * - u_slice2
+     - ``step``
+     - M6 15637 (54%), M3 8173 (28%), M5 2528 (9%), M4 2241 (8%), M7 464 (2%)
+   * - u_slice2
+     - ``pgreq``
+     - M6 2509 (66%), M4 528 (14%), M3 506 (13%), M5 242 (6%), M2 24 (1%)
+   * - u_slice2
+     - ``pgwr``
+     - M6 38259 (65%), M3 10008 (17%), M4 6432 (11%), M5 3196 (5%), M2 450 (1%), M7 341 (1%)
+   * - u_slice2
+     - ``pgrd``
+     - M6 49945 (75%), M4 9175 (14%), M3 5566 (8%), M5 1425 (2%), M7 347 (1%)
+   * - u_slice2
+     - ``evt``
+     - M6 18848 (67%), M3 3973 (14%), M4 2129 (8%), M5 2038 (7%), M7 1007 (4%)
+   * - u_slice3
+     - ``step``
+     - M6 24596 (62%), M3 7885 (20%), M4 3460 (9%), M5 2727 (7%), M7 830 (2%)
+   * - u_slice3
+     - ``pgreq``
+     - M6 3710 (73%), M4 561 (11%), M3 528 (10%), M5 243 (5%)
+   * - u_slice3
+     - ``pgwr``
+     - M6 53276 (73%), M3 10053 (14%), M4 5607 (8%), M5 3565 (5%), M2 370 (1%)
+   * - u_slice3
+     - ``pgrd``
+     - M6 64320 (85%), M3 5028 (7%), M4 4064 (5%), M5 1531 (2%)
+   * - u_slice3
+     - ``evt``
+     - M6 26210 (72%), M3 3874 (11%), M4 2947 (8%), M5 2402 (7%), M7 765 (2%)
+
+.. list-table:: Worst stage slack from flat timing (ps), functional mode unless named
+   :header-rows: 1
+   :widths: 14 10 19 19 19 19
+
+   * - Slice
+     - Bus
+     - Setup, slow
+     - Setup, fast
+     - Hold, slow
+     - Hold, fast
+   * - u_slice0
+     - ``step``
+     - 553.7
+     - 753.9
+     - 134.4
+     - 38.3
+   * - u_slice0
+     - ``pgreq``
+     - 579.7
+     - 754.7
+     - 141.3
+     - 39.7
+   * - u_slice0
+     - ``pgwr``
+     - 515.0
+     - 759.0
+     - 150.5
+     - 48.1
+   * - u_slice0
+     - ``pgrd``
+     - 440.8
+     - 658.9
+     - 130.6
+     - 63.6
+   * - u_slice0
+     - ``evt``
+     - 479.7
+     - 686.9
+     - 117.2
+     - 36.3
+   * - u_slice1
+     - ``step``
+     - 355.9
+     - 616.4
+     - 188.4
+     - 77.1
+   * - u_slice1
+     - ``pgreq``
+     - 454.8
+     - 655.5
+     - 211.1
+     - 81.3
+   * - u_slice1
+     - ``pgwr``
+     - 361.0
+     - 571.1
+     - 140.4
+     - 45.6
+   * - u_slice1
+     - ``pgrd``
+     - 242.8
+     - 507.4
+     - 223.9
+     - 95.2
+   * - u_slice1
+     - ``evt``
+     - 268.8
+     - 530.0
+     - 164.4
+     - 57.7
+   * - u_slice2
+     - ``step``
+     - 293.5
+     - 535.7
+     - 233.4
+     - 101.4
+   * - u_slice2
+     - ``pgreq``
+     - 286.9
+     - 530.2
+     - 284.1
+     - 123.6
+   * - u_slice2
+     - ``pgwr``
+     - 258.6
+     - 503.6
+     - 196.0
+     - 74.2
+   * - u_slice2
+     - ``pgrd``
+     - 72.4
+     - 391.4
+     - 332.5
+     - 154.2
+   * - u_slice2
+     - ``evt``
+     - 184.4
+     - 451.7
+     - 220.3
+     - 85.4
+   * - u_slice3
+     - ``step``
+     - 156.9
+     - 429.9
+     - 316.8
+     - 143.9
+   * - u_slice3
+     - ``pgreq``
+     - 233.3
+     - 506.3
+     - 305.0
+     - 131.0
+   * - u_slice3
+     - ``pgwr``
+     - 140.2
+     - 418.3
+     - 226.8
+     - 85.2
+   * - u_slice3
+     - ``pgrd``
+     - 45.4
+     - 373.5
+     - 350.0
+     - 160.4
+   * - u_slice3
+     - ``evt``
+     - 49.4
+     - 364.0
+     - 414.0
+     - 195.9
+
+.. list-table:: Clock trunk to each slice: cells on the path, and arrival at the slice's clock pin / mean of the top's registers / lead (ps), with the lead less the slice's own insertion delay
+   :header-rows: 1
+   :widths: 9 13 17 7 18 12 6 12 6
+
+   * - Slice
+     - Cells
+     - Columns, x (um)
+     - Path (um)
+     - Layers (um)
+     - Slow
+     - Lead error
+     - Fast
+     - Lead error
+   * - u_slice0
+     - 6 BUFx4, 2 BUFx12f, 1 BUFx8
+     - hub 1, hub edge 8 at 127
+     - 289
+     - M6 247 (86%), M7 31 (11%), M4 4 (1%), M2 3 (1%), M3 2 (1%), M5 2 (1%)
+     - 284.5 / 441.1 / 156.6
+     - -9.5
+     - 169.1 / 246.8 / 77.7
+     - -20.4
+   * - u_slice1
+     - 4 BUFx4, 3 BUFx12f, 1 BUFx8
+     - hub 1, hub edge 1 at 127, channel 1 6 at 250
+     - 416
+     - M6 370 (89%), M7 31 (7%), M4 8 (2%), M3 3 (1%), M2 2 (1%), M5 2 (1%)
+     - 295.3 / 441.1 / 145.8
+     - -20.3
+     - 185.5 / 246.8 / 61.2
+     - -36.9
+   * - u_slice2
+     - 4 BUFx12f, 2 BUFx4, 1 BUFx8
+     - hub 1, hub edge 1 at 127, channel 1 1 at 250, channel 2 4 at 375
+     - 539
+     - M6 494 (92%), M7 31 (6%), M4 6 (1%), M3 4 (1%)
+     - 288.6 / 441.1 / 152.5
+     - -13.6
+     - 186.0 / 246.8 / 60.8
+     - -37.3
+   * - u_slice3
+     - 5 BUFx12f, 1 BUFx4, 1 BUFx8
+     - hub 1, hub edge 1 at 127, channel 1 1 at 250, channel 2 1 at 375, channel 3 3 at 499
+     - 540
+     - M6 494 (91%), M7 31 (6%), M4 7 (1%), M3 5 (1%)
+     - 296.5 / 441.1 / 144.6
+     - -21.5
+     - 197.2 / 246.8 / 49.5
+     - -48.6
+
+.. list-table:: Top tracks over each slice: M6 across the slice's height, M7 across its width
+   :header-rows: 1
+   :widths: 10 9 9 10 8 9 9 10 8 10
+
+   * - Slice
+     - M6 tracks
+     - Blocked by via stacks
+     - Nets crossing the centre line, links and clock + others
+     - M6 use
+     - M7 tracks
+     - Blocked by via stacks
+     - M7 wire (um)
+     - M7 use
+     - M1 to M5 wire at the pins (um)
+   * - u_slice0
+     - 4286
+     - 155
+     - 1275 + 28
+     - 32%
+     - 1768
+     - 152
+     - 111
+     - 0.03%
+     - 242
+   * - u_slice1
+     - 4286
+     - 155
+     - 853 + 19
+     - 21%
+     - 1769
+     - 152
+     - 9
+     - 0.00%
+     - 10
+   * - u_slice2
+     - 4286
+     - 155
+     - 427 + 10
+     - 11%
+     - 1769
+     - 152
+     - 0
+     - 0.00%
+     - 10
+   * - u_slice3
+     - 4286
+     - 155
+     - 0 + 0
+     - 0%
+     - 1769
+     - 152
+     - 0
+     - 0.00%
+     - 10
+
+.. list-table:: Channels: cells by kind and placement use, fillers and taps aside
+   :header-rows: 1
+   :widths: 14 18 14 14 14 14
+
+   * - Channel
+     - x (um)
+     - Link repeaters
+     - Clock trunk cells
+     - Other cells
+     - Use
+   * - channel 1
+     - 243.6 to 255.3
+     - 1306
+     - 6
+     - 0
+     - 6%
+   * - channel 2
+     - 368.5 to 380.2
+     - 871
+     - 4
+     - 0
+     - 4%
+   * - channel 3
+     - 493.3 to 505.0
+     - 436
+     - 3
+     - 0
+     - 2%
+
+The keep-out stands at (93.3, 58.3) to (118.3, 83.3) um. Of the link and clock trunk nets, 1458 pass it on the north and 111 on the south within its width, and the nearest wire keeps 0.018 um from it. The top grid has 6544 via stacks from M7 to M8.
 
 .. bus plan tables end

@@ -1,0 +1,175 @@
+"""Manifest of the hand-off folder: each view, its source and the sign-off check that judged it."""
+
+import argparse
+import hashlib
+import json
+import os
+import re
+import subprocess
+import sys
+
+CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
+MODES = {"func": "functional", "shift": "scan shift"}
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as file:
+        for block in iter(lambda: file.read(1 << 24), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def verdict(report, check, pattern=None):
+    """The status of a check's items in one sign-off run, of those whose names match where a pattern is given.
+
+    Items named pending/* say that a row of signoff/pending no longer fails, which is no finding on the view.
+    """
+    entry = report["checks"].get(check)
+    if entry is None:
+        return f"{check} (not in the run)"
+    items = [item for item in entry["items"]
+             if not item["name"].startswith("pending/") and (pattern is None or re.fullmatch(pattern, item["name"]))]
+    states = {"open" if item["status"] == "fail" and item.get("pending") else item["status"] for item in items}
+    if not states:
+        status = entry["status"] if pattern is None else "no item"
+    else:
+        status = "fail" if "fail" in states else "open" if "open" in states else "pass"
+    label = check if pattern is None else f"{check} {pattern.replace('.*', '*')}"
+    return f"{label} ({status})"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--handoff", required=True)
+    parser.add_argument("--build", required=True)
+    parser.add_argument("--signoff", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--break", dest="broken", choices=["source"])
+    args = parser.parse_args()
+
+    reports = {}
+    for level in ("tsdf_slice", "tsdf_top"):
+        path = os.path.join(args.signoff, level, "report.json")
+        try:
+            with open(path) as file:
+                reports[level] = json.load(file)
+        except (OSError, ValueError) as error:
+            sys.exit(f"HANDOFF MANIFEST FAILED: cannot read the sign-off run {path}: {error}")
+
+    failures = []
+    hashes = {}
+
+    def digest(path):
+        if path not in hashes:
+            hashes[path] = sha256(path)
+        return hashes[path]
+
+    def judged_source(source, level):
+        """The source must be the very file that this level's sign-off run read."""
+        read = reports[level]["inputs"].get(source)
+        if read is None:
+            failures.append(f"{source} is not among the inputs of the {level} sign-off run")
+        elif digest(source) != read:
+            failures.append(f"{source} differs from the file that the {level} sign-off run read")
+
+    # Sources
+    slice_dir = os.path.join(args.build, "tsdf_slice")
+    top_dir = os.path.join(args.build, "tsdf_top")
+    for level, directory in (("tsdf_slice", slice_dir), ("tsdf_top", top_dir)):
+        judged_source(os.path.join(directory, "final.odb"), level)
+        judged_source(os.path.join(directory, "final.gds"), level)
+    for name in ["tsdf_slice.lef"] + [f"tsdf_slice_{corner}.lib" for corner in CORNERS]:
+        judged_source(os.path.join(slice_dir, name), "tsdf_top")
+    if args.broken == "source":
+        hashes[os.path.join(slice_dir, "final.gds")] = "0" * 64
+        failures.clear()
+        judged_source(os.path.join(slice_dir, "final.gds"), "tsdf_slice")
+
+    # Views: name, source, how it was made, what judged it
+    views = []
+    slice_run = reports["tsdf_slice"]
+    top_run = reports["tsdf_top"]
+    for level, directory, run in (("tsdf_slice", slice_dir, slice_run), ("tsdf_top", top_dir, top_run)):
+        judged = [f"{level} {verdict(run, 'drc')}", f"{level} {verdict(run, 'lvs')}"]
+        if level == "tsdf_slice":
+            judged.append(f"tsdf_top {verdict(top_run, 'levels')}")
+        views.append((f"{level}.gds", os.path.join(directory, "final.gds"), "copy", judged))
+    views.append(("tsdf_slice.lef", os.path.join(slice_dir, "tsdf_slice.lef"), "copy",
+                  [f"tsdf_top {verdict(top_run, 'macros', '(lef|liberty|model)/tsdf_slice')}",
+                   f"tsdf_top {verdict(top_run, 'routing')}, routed against it"]))
+    views.append(("tsdf_top.lef", os.path.join(top_dir, "final.odb"),
+                  "written by flow/handoff_abstract.tcl, keep-out cut out of the obstructions",
+                  ["no sign-off check"]))
+    for corner, short in CORNERS.items():
+        views.append((f"tsdf_slice_{corner}.lib", os.path.join(slice_dir, f"tsdf_slice_{corner}.lib"), "copy",
+                      [f"tsdf_top {verdict(top_run, 'slack', f'.*/{short}')} reads it as the slice",
+                       f"tsdf_top {verdict(top_run, 'macros', 'liberty/tsdf_slice')}",
+                       "not judged against the slice's layout by sign-off; flat timing covers those paths"]))
+        views.append((f"tsdf_top_{corner}.lib", os.path.join(top_dir, "final.odb"),
+                      f"written by flow/handoff_abstract.tcl at {corner} with tsdf_top_{corner}.spef",
+                      ["no sign-off check"]))
+    for level, directory, run in (("tsdf_slice", slice_dir, slice_run), ("tsdf_top", top_dir, top_run)):
+        netlist = os.path.join(directory, "final.v")
+        exported = os.path.join(args.signoff, level, "layout", "final.v")
+        if not os.path.exists(exported) or digest(netlist) != digest(exported):
+            failures.append(f"{netlist} differs from the netlist that the {level} sign-off run wrote from final.odb")
+        views.append((f"{level}.v", netlist, "copy, equal to the netlist that sign-off wrote from final.odb",
+                      [f"{level} {verdict(run, 'equiv')}", f"{level} {verdict(run, 'rtl')}",
+                       f"{level} {verdict(run, 'gatesim')}"]))
+        for corner, short in CORNERS.items():
+            views.append((f"{level}_{corner}.spef", os.path.join(args.signoff, level, "parasitics", f"{short}.spef"),
+                          f"copy of sign-off's extraction of final.odb at {short}",
+                          [f"{level} {verdict(run, 'parasitics', short)}",
+                           f"{level} {verdict(run, 'slack', f'.*/{short}')}",
+                           f"{level} {verdict(run, 'electrical', f'.*/{short}')}"]))
+        for mode, title in MODES.items():
+            source = os.path.join("constraints", f"{level}.{mode}.sdc")
+            views.append((f"{level}.{mode}.sdc", source,
+                          f"{title} mode written by OpenSTA (flow/handoff_sdc.tcl), read back with the same "
+                          "timing checks in a fresh sta session",
+                          [f"the source: {level} {verdict(run, 'sdc', f'.*/{mode}')}",
+                           f"{level} {verdict(run, 'constrained')}", f"{level} {verdict(run, 'exceptions')}",
+                           "the stand-alone file: no sign-off check"]))
+
+    # Each copy must equal its source
+    lines = []
+    for name, source, made, judged in views:
+        path = os.path.join(args.handoff, name)
+        if not os.path.exists(path):
+            failures.append(f"{path} is missing")
+            continue
+        if made.startswith("copy") and digest(path) != digest(source):
+            failures.append(f"{path} differs from its source {source}")
+        lines += [name,
+                  f"  bytes   {os.path.getsize(path)}",
+                  f"  sha256  {digest(path)}",
+                  f"  source  {source}",
+                  f"  made    {made}",
+                  f"  judged  {judged[0]}"]
+        lines += [f"          {entry}" for entry in judged[1:]]
+        lines.append("")
+
+    if failures:
+        for failure in failures:
+            print(f"handoff manifest: {failure}")
+        sys.exit(f"HANDOFF MANIFEST FAILED: {failures[0]}")
+
+    commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
+    header = [
+        "Hand-off views of Mesarthim-TSDF",
+        f"Written by flow/handoff_manifest.py (make handoff) at commit {commit or 'unknown'}.",
+        "Sources are the final databases of both levels and the sign-off runs that read them:",
+        f"  tsdf_slice  {os.path.join(args.signoff, 'tsdf_slice', 'report.json')}, verdict {slice_run['verdict']}",
+        f"  tsdf_top    {os.path.join(args.signoff, 'tsdf_top', 'report.json')}, verdict {top_run['verdict']}",
+        "A check's status is that of its items for the view: pass, fail, or open (failing and listed in",
+        "signoff/pending).",
+        "",
+    ]
+    with open(args.out, "w") as file:
+        file.write("\n".join(header + lines))
+    print(f"handoff manifest: {len(views)} views in {args.out}")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,130 @@
+# Stand-alone SDC of one level and mode: written in OpenROAD, read back in sta
+set level $::env(LEVEL)
+set mode $::env(MODE)
+set corner $::env(CORNER)
+
+# Timing checks of the session: endpoints and worst slack, setup and hold
+proc timing_checks {} {
+  set counts {}
+  foreach side {max min} {
+    set ends [find_timing_paths -path_delay $side -group_path_count 100000000 -endpoint_path_count 1 \
+      -unique_paths_to_endpoint -sort_by_slack]
+    set worst [expr {[llength $ends] ? [format %.2f [get_property [lindex $ends 0] slack]] : "none"}]
+    lappend counts $side [llength $ends] $worst
+  }
+  return $counts
+}
+
+if {$::env(STEP) eq "write"} {
+  # Mode as sign-off reads it: routed database, sign-off's SPEF, tree built
+  set input_db $::env(DB)
+  source $::env(FLOW_DIR)/setup.tcl
+  # Escaped slashes from the clock tree builder, named plainly in the SPEF
+  foreach object [concat [[ord::get_db_block] getInsts] [[ord::get_db_block] getNets]] {
+    if {[regsub -all {\\/} [$object getName] / plain]} {
+      $object rename $plain
+    }
+  }
+  # Sign-off's SPEF marks its divider as |, which OpenSTA takes on a
+  # database only when it is set before reading.
+  sta::set_path_divider |
+  read_spef $::env(SPEF)
+  sta::set_path_divider /
+  set ::clock_tree_built 1
+  if {[read_constraints $::env(SDC)]} {
+    puts "HANDOFF SDC FAILED: $::sdc_misses names in $::env(SDC) match nothing"
+    exit 1
+  }
+  set checks [timing_checks]
+
+  # write_sdc expands the port budgets' arrival procedures into plain
+  # -reference_pin options, so the file sources nothing.
+  set body $::env(WORK_DIR)/${level}.${mode}.body.sdc
+  write_sdc -no_timestamp -digits 4 $body
+  set file [open $body]
+  set text [read $file]
+  close $file
+  set file [open $::env(OUT) w]
+  puts $file "# $level, [dict get {func functional shift {scan shift}} $mode] mode (ps, fF), stand-alone"
+  puts $file "# Written by OpenSTA (flow/handoff_sdc.tcl) from $::env(SDC) on $::env(DB) at the $corner corner."
+  puts $file "# The port budgets count from the register nearest the mean clock arrival, named in -reference_pin."
+  if {[string match *set_false_path* $text]} {
+    puts $file "# The false paths drop the setup checks of the scan ports in functional mode: with scan_en low no scan"
+    puts $file "# flop selects its scan input and scan_out carries no function. Their hold checks stay, and the shift"
+    puts $file "# mode times them."
+  }
+  puts -nonewline $file $text
+  close $file
+  file delete $body
+
+  set file [open $::env(WORK_DIR)/${level}.${mode}.checks w]
+  puts $file $checks
+  close $file
+  puts "handoff sdc $level $mode: $checks"
+  exit 0
+}
+
+# Fresh sta session: kit views, final netlist, the same SPEF
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set process [dict get {slow SS typical TT fast FF} $corner]
+foreach flavor {LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${flavor}_${process}_nldm_*]] 0]
+  }
+}
+foreach group {INVBUF SEQ} {
+  read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_RVT_${process}_nldm_*]] 0]
+}
+read_liberty $lib_dir/fakeram_256x128.lib
+read_liberty $lib_dir/fakeram7_128x64.lib
+if {$level eq "tsdf_top"} {
+  read_liberty $::env(SLICE_LIB)
+}
+read_verilog $::env(NETLIST)
+link_design $level
+read_spef $::env(SPEF)
+
+# Bad input on request
+# BREAK=drop leaves the first set_output_delay out of the file read back.
+set sdc $::env(OUT)
+if {[info exists ::env(BREAK)] && $::env(BREAK) eq "drop"} {
+  set file [open $sdc]
+  set text [read $file]
+  close $file
+  regsub -line {^set_output_delay .*$} $text {} text
+  set sdc $::env(WORK_DIR)/${level}.${mode}.broken.sdc
+  set file [open $sdc w]
+  puts -nonewline $file $text
+  close $file
+  puts "handoff sdc: BREAK=drop read back without one set_output_delay"
+}
+
+# Read back, counting names that match nothing
+set misses 0
+rename ::sta::sta_warn ::sta::sta_warn_plain
+proc ::sta::sta_warn {id message} {
+  if {[string match "*not found*" $message]} {
+    incr ::misses
+  }
+  ::sta::sta_warn_plain $id $message
+}
+if {[catch {read_sdc $sdc} message]} {
+  puts "HANDOFF SDC FAILED: $sdc does not read back: $message"
+  exit 1
+}
+if {$misses} {
+  puts "HANDOFF SDC FAILED: $misses names in $sdc match nothing"
+  exit 1
+}
+
+set file [open $::env(WORK_DIR)/${level}.${mode}.checks]
+set written [string trim [read $file]]
+close $file
+set read_back [timing_checks]
+puts "handoff sdc $level $mode: written $written"
+puts "handoff sdc $level $mode: read back $read_back"
+if {$read_back ne $written} {
+  puts "HANDOFF SDC FAILED: $sdc reads back with other timing checks than the session that wrote it"
+  exit 1
+}
+puts "handoff sdc $level $mode passed"

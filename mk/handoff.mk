@@ -1,0 +1,123 @@
+# Hand-off views for chip integration
+# Everything comes from the final databases of both levels and from the
+# sign-off runs that judged them (signoff run ... writes build/signoff/NAME).
+# Files that sign-off judged are copied as they are: the GDS, the slice's LEF
+# and Liberty, and the SPEF that sign-off extracted itself. The top's own LEF
+# and Liberty and the stand-alone SDC are written here.
+# The databases are named by absolute path, so that make only compares their
+# times and never rebuilds one: the hand-off takes what sign-off judged, and
+# the manifest fails where a source differs from it.
+HANDOFF ?= $(BUILD)/handoff
+FINAL := $(abspath $(BUILD))
+HANDOFF_WORK := $(HANDOFF)/work
+SIGNOFF_RUNS ?= $(BUILD)/signoff
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift
+LEVELS := tsdf_slice tsdf_top
+
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/, \
+  $(foreach level,$(LEVELS),$(level).gds $(level).lef $(level).v \
+    $(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).lib $(level)_$(corner).spef) \
+    $(foreach mode,$(HANDOFF_MODES),$(level).$(mode).sdc)))
+
+.PHONY: handoff handoff-fails
+handoff: $(HANDOFF)/manifest.txt
+
+# Copies of what sign-off judged
+$(HANDOFF)/%.gds: $(FINAL)/%/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/%.v: $(FINAL)/%/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/tsdf_slice.lef: $(FINAL)/tsdf_slice/tsdf_slice.lef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/tsdf_slice_%.lib: $(FINAL)/tsdf_slice/tsdf_slice_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Sign-off extracts each corner itself, and its timing read these files.
+# The kit has one set of extraction rules, so the three corners hold the
+# same parasitics.
+define spef_copy
+$(HANDOFF)/$(1)_$(2).spef: $(SIGNOFF_RUNS)/$(1)/parasitics/$(3).spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call spef_copy,$(level),slow,SS)) \
+  $(eval $(call spef_copy,$(level),typical,TT)) $(eval $(call spef_copy,$(level),fast,FF)))
+
+$(SIGNOFF_RUNS)/%.spef $(SIGNOFF_RUNS)/%/report.json:
+	@echo "$@ is missing: the hand-off takes the sign-off runs of the final databases"; exit 1
+
+# Top views for the SoC
+# One corner a session, from the functional SDC without set_driving_cell, as
+# for the slice's views. The LEF comes with the slow Liberty.
+HANDOFF_TOP_ENV = LEVEL=tsdf_top SLICE_DIR=$(HANDOFF) DB=$(TOP)/final.odb SDC=constraints/tsdf_top.func.sdc \
+  WORK_DIR=$(HANDOFF_WORK) TOP_KEEPOUT=$(TOP_KEEPOUT)
+
+$(HANDOFF)/tsdf_top_%.lib: $(FINAL)/tsdf_top/final.odb $(HANDOFF)/tsdf_top_%.spef $(HANDOFF)/tsdf_slice_%.lib flow/setup.tcl \
+  flow/handoff_abstract.tcl constraints/tsdf_top.func.sdc
+	@mkdir -p $(HANDOFF_WORK)
+	$(call stage,$(HANDOFF_WORK),abstract_$*,$(HANDOFF_TOP_ENV) CORNER=$* SPEF=$(HANDOFF)/tsdf_top_$*.spef LIB=$@ \
+	  $(if $(filter slow,$*),LEF=$(HANDOFF)/tsdf_top.lef) $(OPENROAD) flow/handoff_abstract.tcl)
+
+$(HANDOFF)/tsdf_top.lef: $(HANDOFF)/tsdf_top_slow.lib ;
+
+# Stand-alone SDC per mode
+# OpenSTA writes each mode as sign-off reads it at the slow corner, with the
+# port budgets' arrival procedures expanded, and a fresh sta session must
+# read the file back with the same timing checks and worst slacks.
+HANDOFF_SDC_ENV = CORNER=slow WORK_DIR=$(HANDOFF_WORK) OUT=$@ MODE=$*
+
+$(HANDOFF)/tsdf_slice.%.sdc: constraints/tsdf_slice.%.sdc $(FINAL)/tsdf_slice/final.odb $(HANDOFF)/tsdf_slice.v \
+  $(HANDOFF)/tsdf_slice_slow.spef \
+  flow/setup.tcl flow/handoff_sdc.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	$(call stage,$(HANDOFF_WORK),sdc_tsdf_slice_$*,STEP=write LEVEL=tsdf_slice DB=$(SLICE)/final.odb SDC=$< \
+	  SPEF=$(HANDOFF)/tsdf_slice_slow.spef $(HANDOFF_SDC_ENV) $(OPENROAD) flow/handoff_sdc.tcl)
+	$(call stage,$(HANDOFF_WORK),sdc_check_tsdf_slice_$*,STEP=check LEVEL=tsdf_slice NETLIST=$(HANDOFF)/tsdf_slice.v \
+	  SPEF=$(HANDOFF)/tsdf_slice_slow.spef $(HANDOFF_SDC_ENV) sta -no_splash -exit flow/handoff_sdc.tcl)
+
+$(HANDOFF)/tsdf_top.%.sdc: constraints/tsdf_top.%.sdc $(FINAL)/tsdf_top/final.odb $(HANDOFF)/tsdf_top.v \
+  $(HANDOFF)/tsdf_top_slow.spef $(HANDOFF)/tsdf_slice_slow.lib flow/setup.tcl flow/handoff_sdc.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	$(call stage,$(HANDOFF_WORK),sdc_tsdf_top_$*,STEP=write LEVEL=tsdf_top SLICE_DIR=$(HANDOFF) DB=$(TOP)/final.odb SDC=$< \
+	  SPEF=$(HANDOFF)/tsdf_top_slow.spef $(HANDOFF_SDC_ENV) $(OPENROAD) flow/handoff_sdc.tcl)
+	$(call stage,$(HANDOFF_WORK),sdc_check_tsdf_top_$*,STEP=check LEVEL=tsdf_top NETLIST=$(HANDOFF)/tsdf_top.v \
+	  SLICE_LIB=$(HANDOFF)/tsdf_slice_slow.lib SPEF=$(HANDOFF)/tsdf_top_slow.spef $(HANDOFF_SDC_ENV) \
+	  sta -no_splash -exit flow/handoff_sdc.tcl)
+
+# Manifest: every view with its source and the sign-off check that judged it
+HANDOFF_MANIFEST = python3 flow/handoff_manifest.py --handoff $(HANDOFF) --build $(BUILD) --signoff $(SIGNOFF_RUNS)
+
+$(HANDOFF)/manifest.txt: $(HANDOFF_VIEWS) flow/handoff_manifest.py $(foreach level,$(LEVELS),$(SIGNOFF_RUNS)/$(level)/report.json)
+	$(HANDOFF_MANIFEST) --out $@
+	@cat $@
+
+# Own checks on bad input
+# The SDC read back without one output delay, and a manifest whose slice
+# GDS is taken for another file than sign-off read, must both fail.
+handoff-fails: $(HANDOFF)/tsdf_slice.func.sdc $(HANDOFF)/manifest.txt
+	@mkdir -p $(HANDOFF_WORK)/fails
+	@log=$(HANDOFF_WORK)/fails/sdc_drop.log; \
+	if STEP=check LEVEL=tsdf_slice NETLIST=$(HANDOFF)/tsdf_slice.v SPEF=$(HANDOFF)/tsdf_slice_slow.spef CORNER=slow MODE=func \
+	  WORK_DIR=$(HANDOFF_WORK) OUT=$(HANDOFF)/tsdf_slice.func.sdc BREAK=drop sta -no_splash -exit flow/handoff_sdc.tcl > $$log 2>&1; then \
+	  echo "handoff_sdc.tcl passed an SDC broken by BREAK=drop"; exit 1; \
+	elif grep "^HANDOFF SDC FAILED: .* reads back with other timing checks" $$log; then \
+	  echo "handoff_sdc.tcl fails with BREAK=drop, as it should"; \
+	else \
+	  tail -n 20 $$log; echo "handoff_sdc.tcl failed with BREAK=drop, but not on the timing checks"; exit 1; \
+	fi
+	@log=$(HANDOFF_WORK)/fails/manifest_source.log; \
+	if $(HANDOFF_MANIFEST) --out $(HANDOFF_WORK)/fails/manifest.txt --break source > $$log 2>&1; then \
+	  echo "handoff_manifest.py passed a GDS broken by --break source"; exit 1; \
+	elif grep "^HANDOFF MANIFEST FAILED: .*tsdf_slice/final.gds" $$log; then \
+	  echo "handoff_manifest.py fails with --break source, as it should"; \
+	else \
+	  tail -n 20 $$log; echo "handoff_manifest.py failed with --break source, but not on the GDS"; exit 1; \
+	fi
