@@ -1,7 +1,9 @@
 // Point port of the fusion engine. Each accepted pt_ beat is registered, parsed into an item and queued for the
-// staging buffer; a CONFIG first has its voxel size turned into inv = floor(65536 / size) by a restoring divider,
-// one quotient bit per cycle, while pt_ready is held low. pt_ready comes from a flop and is decided one beat ahead,
-// so while a FRAME_END could not be taken it only rises for a beat that is already on the port and is not a FRAME_END.
+// normalizer; a CONFIG first has its voxel size turned into inv = floor(65536 / size) by a restoring divider,
+// one quotient bit per cycle, while pt_ready is held low. Every accepted packet of a known type takes a place in the
+// point ring at once, so nothing behind the port waits for one. pt_ready comes from a flop and is decided one beat
+// ahead: it falls while the ring is full, and while a FRAME_END could not be taken it only rises for a beat that is
+// already on the port and is not a FRAME_END.
 module ingress (
   input  logic         clk,
   input  logic         rst_n,
@@ -13,6 +15,7 @@ module ingress (
   input  logic [127:0] pt_data,
   input  logic         frames_full,
   output logic         frame_end_accepted,
+  input  logic [3:0][9:0] passed,
   output logic         item_valid,
   input  logic         item_ready,
   output logic [77:0]  item_data
@@ -58,6 +61,12 @@ module ingress (
   logic         room;
   logic         config_hold;
   logic         ready_next;
+  logic         known_type;
+  logic         reserve;
+  logic [9:0]   reserved;
+  logic [3:0]   place_free;
+  logic [3:0]   place_free_after;
+  logic         ring_room;
   logic         divide_load;
   logic         beat_clk;
   logic         config_clk;
@@ -238,11 +247,35 @@ module ingress (
     end
   end
 
+  // ring places
+  // A place is taken at acceptance and freed once all four slices have passed it, so the ring has one free for the
+  // next beat while the newest taken place lies less than 512 ahead of every slice's position.
+  assign known_type = (offered_type == TYPE_POINT) || (offered_type == TYPE_FRAME_START) || (offered_type == TYPE_CONFIG) || (offered_type == TYPE_FRAME_END);
+  assign reserve = accept && known_type;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reserved <= '0;
+    end else if (reserve) begin
+      reserved <= reserved + 10'd1;
+    end
+  end
+
+  for (genvar slice = 0; slice < 4; slice++) begin : g_place
+    logic [9:0] in_use;
+
+    assign in_use = reserved - passed[slice];
+    assign place_free[slice] = !in_use[9];
+    assign place_free_after[slice] = !in_use[9] && (in_use[8:0] != 9'h1ff);
+  end
+
+  assign ring_room = reserve ? (place_free_after == 4'b1111) : (place_free == 4'b1111);
+
   // The beat in the port register and a CONFIG in the divider each still owe the queue a push, so both count
   // against its room.
   assign room = (count + 3'(beat_valid || divide_busy) + 3'(accept)) <= 3'(DEPTH - 1);
   assign config_hold = (accept && (offered_type == TYPE_CONFIG)) || (beat_valid && (beat_type == TYPE_CONFIG)) || (divide_busy && !divide_last);
-  assign ready_next = rst_n && ports_open && room && !config_hold && frame_end_ok;
+  assign ready_next = rst_n && ports_open && room && !config_hold && frame_end_ok && ring_room;
 
   always_ff @(posedge clk) begin
     if (!port_rst_n) begin

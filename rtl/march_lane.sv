@@ -1,28 +1,23 @@
-// One march lane. The walk stage runs the backward walk (four steps toward the sensor) and the forward walk (three
-// steps behind the surface) interleaved on one comparator set and one adder: in each cycle one walk picks its axis
-// with the smallest T while the other adds D to the T it picked before, so both finish seven cycles after a load.
-// The emit stage meanwhile sends the previous point's eight steps, one per cycle, each with its slice and a flag on
-// the last step of the point for that slice, and reports once per point the exact set of slices that it reaches.
-// A step carries its block key as one bit per axis above the point's lowest block key, which the lane holds for its
-// current and its previous point, because the eight voxels span at most two blocks on every axis.
+// One march lane. The lane runs the backward walk (four steps toward the sensor) and the forward walk (three steps
+// behind the surface) interleaved on one comparator set and one adder: in each cycle one walk picks its axis with
+// the smallest T while the other adds D to the T it picked before, so both finish seven cycles after a load. In the
+// eighth cycle the lane offers the point record (start voxel, axis of each move, what the distances need and the
+// slice of each step) to the ring, straight from its walk registers, and may take its next item in the same cycle.
+// A control item rides the same schedule, so records leave the four lanes in arrival order.
 module march_lane (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
-  output logic         idle,
   input  logic         load,
+  input  logic         ray_control,
+  input  logic [17:0]  ray_step,
   input  logic [338:0] ray_data,
-  output logic         out_valid,
-  input  logic         out_ready,
-  output logic [1:0]   out_slice,
-  output logic         out_end,
-  output logic [21:0]  out_data,
-  output logic [38:0]  point_key,
-  output logic [38:0]  previous_key,
-  output logic         mask_valid,
-  output logic [3:0]   mask,
-  input  logic         mask_ready
+  output logic         record_write,
+  output logic [127:0] record,
+  output logic [3:0]   record_slices
 );
+
+  localparam logic [1:0] KIND_UPDATE = 2'd0;
 
   // ray fields
   logic [8:0]        ray_band;
@@ -48,6 +43,8 @@ module march_lane (
   logic [2:0]        negative;
   logic [2:0]        active;
   logic [8:0]        band;
+  logic              control;
+  logic [17:0]       control_step;
   logic [1:0]        back_select;
   logic [1:0]        front_select;
   logic [3:0][1:0]   back_choice;
@@ -73,46 +70,19 @@ module march_lane (
   logic [2:0][1:0]   front_slice_next;
   logic [2:0][3:0]   moved_offset;
   logic [1:0]        moved_slice;
-  logic [1:0]        surface_slice;
-  logic              walk_done;
-  logic [2:0]        below;
-  logic [2:0][12:0]  lowest_block;
-  logic              transfer;
   logic [2:0]        back_write;
   logic [2:0]        front_write;
   logic              ray_clk;
 
-  // emit stage
-  logic              emit_busy;
-  logic              emit_first;
-  logic [2:0]        emit_index;
-  logic [2:0][2:0]   emit_low;
-  logic [2:0]        emit_below;
-  logic [2:0][12:0]  emit_block;
-  logic [2:0][12:0]  emit_previous_block;
-  logic [7:0]        emit_surface;
-  logic [1:0]        emit_dominant;
-  logic [2:0]        emit_negative;
-  logic [8:0]        emit_band;
-  logic [3:0][1:0]   emit_back_choice;
-  logic [2:0][1:0]   emit_front_choice;
-  logic [7:0][1:0]   emit_slice;
-  logic [2:0][3:0]   emit_offset;
-  logic              emit_go;
-  logic              emit_free;
-  logic              point_clk;
-  logic [7:0]        last_of_slice;
-  logic [2:0][4:0]   step_low;
-  logic [2:0]        step_above;
-  logic [3:0]        toward;
-  logic signed [10:0] half_distance;
-  logic [9:0]        distance;
-  logic [1:0]        next_choice;
-  logic              next_forward;
-  logic [2:0][3:0]   offset_next;
+  // record
+  logic              record_due;
+  logic [1:0]        surface_slice;
+  logic [7:0][1:0]   step_slice;
+  logic [3:0]        point_slices;
 
-  function automatic logic [1:0] slice_of(input logic [1:0] kx, input logic [1:0] ky, input logic [1:0] kz);
-    slice_of = kx ^ (2'd0 - ky) ^ (2'd0 - kz);
+  // The slice takes bit 3 of each voxel coordinate, the lowest bit of each key part.
+  function automatic logic [1:0] slice_of(input logic x3, input logic y3, input logic z3);
+    slice_of = {y3 ^ z3, x3 ^ z3};
   endfunction
 
   // lowest T among the active axes, x before y before z on a tie
@@ -127,12 +97,19 @@ module march_lane (
   assign {ray_band, ray_first, ray_active, ray_negative, ray_dominant, ray_surface, ray_product, ray_front, ray_back, ray_voxel} = ray_data;
 
   // walk control
-  assign idle = !walk_busy;
   assign walking = walk_busy && (walk_cycle != 3'd7);
   assign odd_cycle = walk_cycle[0];
   assign walk_index = walk_cycle[2:1];
-  assign walk_done = walk_busy && (walk_cycle[2:1] == 2'd3);
-  assign transfer = walk_done && emit_free && mask_ready;
+
+  // The write of the record has a flop of its own, because walk_cycle fans out to every walk mux and the write
+  // starts the ring's search paths.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      record_due <= 1'b0;
+    end else begin
+      record_due <= walking && (walk_cycle == 3'd6);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -141,7 +118,7 @@ module march_lane (
     end else if (load) begin
       walk_busy <= 1'b1;
       walk_cycle <= 3'd0;
-    end else if (transfer) begin
+    end else if (record_due) begin
       walk_busy <= 1'b0;
     end else if (walking) begin
       walk_cycle <= walk_cycle + 3'd1;
@@ -169,14 +146,15 @@ module march_lane (
     end
   end
 
+  // bit 3 of the moved voxel on each axis
   always_comb begin
-    logic [4:0] low_x;
-    logic [4:0] low_y;
-    logic [4:0] low_z;
-    low_x = voxel[0][4:0] + 5'($signed(moved_offset[0]));
-    low_y = voxel[1][4:0] + 5'($signed(moved_offset[1]));
-    low_z = voxel[2][4:0] + 5'($signed(moved_offset[2]));
-    moved_slice = slice_of(low_x[4:3], low_y[4:3], low_z[4:3]);
+    logic [3:0] low_x;
+    logic [3:0] low_y;
+    logic [3:0] low_z;
+    low_x = voxel[0][3:0] + moved_offset[0];
+    low_y = voxel[1][3:0] + moved_offset[1];
+    low_z = voxel[2][3:0] + moved_offset[2];
+    moved_slice = slice_of(low_x[3], low_y[3], low_z[3]);
   end
 
   always_comb begin
@@ -197,17 +175,6 @@ module march_lane (
         back_slice_next[walk_index] = moved_slice;
       end
     end
-  end
-
-  // lowest block of the point on each axis
-  for (genvar axis = 0; axis < 3; axis++) begin : g_lowest
-    logic [4:0] back_low;
-    logic [4:0] front_low;
-
-    assign back_low = {2'd0, voxel[axis][2:0]} + 5'($signed(back_offset_next[axis]));
-    assign front_low = {2'd0, voxel[axis][2:0]} + 5'($signed(front_offset_next[axis]));
-    assign below[axis] = back_low[4] || front_low[4];
-    assign lowest_block[axis] = voxel[axis][15:3] - 13'(below[axis]);
   end
 
   // The last add of each walk is not written, because its T is never compared again, so T fits 34 bits.
@@ -266,6 +233,8 @@ module march_lane (
     negative <= ray_negative;
     active <= ray_active;
     band <= ray_band;
+    control <= ray_control;
+    control_step <= ray_step;
   end
 
   always_ff @(posedge clk) begin
@@ -292,121 +261,28 @@ module march_lane (
     front_slice <= front_slice_next;
   end
 
-  // emit control
-  assign emit_go = emit_busy && out_ready;
-  assign emit_free = !emit_busy || ((emit_index == 3'd7) && emit_go);
-  assign surface_slice = slice_of(voxel[0][4:3], voxel[1][4:3], voxel[2][4:3]);
+  // record and slice set
+  assign surface_slice = slice_of(voxel[0][3], voxel[1][3], voxel[2][3]);
+  assign step_slice = {front_slice, back_slice, surface_slice};
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      emit_busy <= 1'b0;
-      emit_first <= 1'b0;
-      emit_index <= 3'd0;
-    end else begin
-      emit_first <= transfer;
-      if (transfer) begin
-        emit_busy <= 1'b1;
-        emit_index <= 3'd0;
-      end else if (emit_go) begin
-        emit_index <= emit_index + 3'd1;
-        if (emit_index == 3'd7) begin
-          emit_busy <= 1'b0;
-        end
-      end
-    end
-  end
-
-  clock_gate u_point_gate (
-    .clk         (clk),
-    .enable      (transfer),
-    .test_enable (scan_en),
-    .gated_clk   (point_clk)
-  );
-
-  always_ff @(posedge point_clk) begin
-    emit_low <= {voxel[2][2:0], voxel[1][2:0], voxel[0][2:0]};
-    emit_below <= below;
-    emit_block <= lowest_block;
-    emit_previous_block <= emit_block;
-    emit_surface <= surface;
-    emit_dominant <= dominant;
-    emit_negative <= negative;
-    emit_band <= band;
-    emit_back_choice <= back_choice_next;
-    emit_front_choice <= front_choice_next;
-    emit_slice <= {front_slice_next, back_slice_next, surface_slice};
-  end
-
-  always_ff @(posedge clk) begin
-    if (transfer) begin
-      emit_offset <= '0;
-    end else if (emit_go) begin
-      emit_offset <= offset_next;
-    end
-  end
-
-  // slices reached and the last step for each
   always_comb begin
-    mask = 4'd0;
+    point_slices = 4'd0;
     for (int step = 0; step < 8; step++) begin
-      mask[emit_slice[step]] = 1'b1;
-      last_of_slice[step] = 1'b1;
-      for (int later = 0; later < 8; later++) begin
-        if ((later > step) && (emit_slice[later] == emit_slice[step])) begin
-          last_of_slice[step] = 1'b0;
-        end
-      end
+      point_slices[step_slice[step]] = 1'b1;
     end
   end
 
-  assign mask_valid = emit_first;
-
-  // displacement of the next step
+  // A point with d = 0 takes its place but sends nothing, so its slice set is empty.
   always_comb begin
-    next_forward = (emit_index >= 3'd4);
-    if (emit_index < 3'd4) begin
-      next_choice = emit_back_choice[emit_index[1:0]];
+    if (control) begin
+      record = {control_step[17:16], 110'd0, control_step[15:0]};
+      record_slices = 4'b1111;
     end else begin
-      next_choice = emit_front_choice[2'(emit_index - 3'd4)];
-    end
-    offset_next = (emit_index == 3'd4) ? '0 : emit_offset;
-    for (int axis = 0; axis < 3; axis++) begin
-      if (next_choice == 2'(axis)) begin
-        if (emit_negative[axis] != next_forward) begin
-          offset_next[axis] = offset_next[axis] + 4'd1;
-        end else begin
-          offset_next[axis] = offset_next[axis] - 4'd1;
-        end
-      end
+      record = {KIND_UPDATE, 26'd0, step_slice, band, surface, dominant, negative, front_choice, back_choice, voxel[2], voxel[1], voxel[0]};
+      record_slices = (active == 3'b000) ? 4'b0000 : point_slices;
     end
   end
 
-  // step fields
-  for (genvar axis = 0; axis < 3; axis++) begin : g_step
-    assign step_low[axis] = {2'd0, emit_low[axis]} + 5'($signed(emit_offset[axis]));
-    assign step_above[axis] = emit_below[axis] ? !step_low[axis][4] : (step_low[axis][4:3] == 2'b01);
-  end
-
-  // The distance along the dominant axis k is e0 / 2 - 128 * (u_k - v_k) * sg_k, where u_k - v_k is the offset.
-  assign toward = emit_negative[emit_dominant] ? (4'd0 - emit_offset[emit_dominant]) : emit_offset[emit_dominant];
-  assign half_distance = $signed({{3{emit_surface[7]}}, emit_surface}) - $signed({toward, 7'd0});
-
-  always_comb begin
-    if (half_distance > $signed({2'd0, emit_band})) begin
-      distance = {1'b0, emit_band};
-    end else if (half_distance < -$signed({2'd0, emit_band})) begin
-      distance = 10'd0 - {1'b0, emit_band};
-    end else begin
-      distance = half_distance[9:0];
-    end
-  end
-
-  // step offered to the router
-  assign out_valid = emit_busy;
-  assign out_slice = emit_slice[emit_index];
-  assign out_end = last_of_slice[emit_index];
-  assign out_data = {step_above, step_low[2][2:0], step_low[1][2:0], step_low[0][2:0], distance};
-  assign point_key = {emit_block[2], emit_block[1], emit_block[0]};
-  assign previous_key = {emit_previous_block[2], emit_previous_block[1], emit_previous_block[0]};
+  assign record_write = record_due;
 
 endmodule

@@ -1,9 +1,10 @@
 // Ray set-up for each point: voxel position p8, direction magnitudes a, dominant axis and sign, the products P of
 // the other active axes, and the starting boundary distances T of the backward and forward walks. The pipeline
 // moves every second cycle, and each multiplier works on one half of its second operand per cycle, so a point uses
-// every multiplier twice. A lane loads the finished ray straight from the last stage in the cycle the router takes it.
-// Control items travel in order beside the points; FRAME_START and CONFIG load the origin and inverse voxel size as
-// they enter, and CONFIG loads the band as it leaves.
+// every multiplier twice. The lanes take the finished rays in turn from the last stage in the second cycle of its
+// beat, so the pipeline never waits for them. Control items travel in order beside the points and take their
+// lane turn too. FRAME_START and CONFIG load the origin and inverse voxel size as they enter, and CONFIG loads the
+// band as it leaves.
 module normalizer (
   input  logic         clk,
   input  logic         rst_n,
@@ -11,10 +12,8 @@ module normalizer (
   input  logic         in_valid,
   output logic         in_ready,
   input  logic [77:0]  in_data,
-  output logic         ray_valid,
-  input  logic         ray_take,
+  output logic [3:0]   ray_load,
   output logic         ray_control,
-  output logic         ray_empty,
   output logic [17:0]  ray_step,
   output logic [338:0] ray_data
 );
@@ -26,7 +25,8 @@ module normalizer (
 
   logic phase;
   logic advance;
-  logic taken;
+  logic ray_valid;
+  logic [1:0] lane_turn;
   logic stage_clk;
   logic early_clk;
   logic entry;
@@ -83,6 +83,7 @@ module normalizer (
   logic [2:0][31:0] front6;
   logic [2:0][23:0] product6;
   logic [2:0][15:0] voxel6;
+  logic [1:0]   first_pick;
   logic [1:0]   first6;
 
   // beat control
@@ -94,18 +95,22 @@ module normalizer (
     end
   end
 
-  // The last stage is offered in both cycles of a beat; once taken it only waits for the moving cycle.
-  assign ray_valid = valid6 && !taken;
-  assign advance = phase && (!valid6 || taken || ray_take);
+  // A lane is always free for its turn, because it takes an item every eight cycles at most and marches it in eight.
+  // It loads in the second cycle of the beat, once the forward T and the first pick are registered.
+  assign advance = phase;
+  assign ray_valid = valid6 && phase;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      taken <= 1'b0;
-    end else if (advance) begin
-      taken <= 1'b0;
-    end else if (ray_take) begin
-      taken <= 1'b1;
+      lane_turn <= 2'd0;
+    end else if (ray_valid) begin
+      lane_turn <= lane_turn + 2'd1;
     end
+  end
+
+  always_comb begin
+    ray_load = 4'd0;
+    ray_load[lane_turn] = ray_valid;
   end
 
   clock_gate u_stage_gate (
@@ -127,7 +132,7 @@ module normalizer (
   assign entry = in_valid && in_ready;
   assign in_kind = in_data[77:76];
   assign side_push = entry && (in_kind != KIND_POINT);
-  assign side_pop = ray_valid && ray_take && ray_control;
+  assign side_pop = ray_valid && ray_control;
   assign side_head = side[side_read];
 
   always_comb begin
@@ -398,9 +403,12 @@ module normalizer (
       active <= active5;
     end
 
-    // stage 6: forward T
+    // stage 6: forward T, registered in the first cycle of the beat
+    always_ff @(posedge early_clk) begin
+      front6[axis] <= {product, 8'd0} - back;
+    end
+
     assign back6[axis] = back;
-    assign front6[axis] = {product, 8'd0} - back;
     assign product6[axis] = product;
     assign voxel6[axis] = voxel;
     assign negative6[axis] = negative;
@@ -413,11 +421,14 @@ module normalizer (
     logic pick_y;
     pick_x = active6[0] && (!active6[1] || (back6[0] <= back6[1])) && (!active6[2] || (back6[0] <= back6[2]));
     pick_y = active6[1] && !pick_x && (!active6[2] || (back6[1] <= back6[2]));
-    first6 = pick_x ? 2'd0 : (pick_y ? 2'd1 : 2'd2);
+    first_pick = pick_x ? 2'd0 : (pick_y ? 2'd1 : 2'd2);
+  end
+
+  always_ff @(posedge early_clk) begin
+    first6 <= first_pick;
   end
 
   assign ray_control = control6;
-  assign ray_empty = (active6 == 3'b000);
   assign ray_step = side_head[17:0];
   assign ray_data = {band, first6, active6, negative6, dominant6, surface6, product6, front6, back6, voxel6};
 

@@ -1,7 +1,8 @@
 // Mesarthim-TSDF fusion engine. Points enter on pt_ and pass the ingress,
-// the staging windows, the normalizer and four march lanes, and the step
-// router sends every step over a credit link to the slice that owns its
-// block. The paging hub serves the north paging port, the event merge feeds
+// the normalizer and four march lanes, which write one record per point into
+// the point ring. Each slice's expander in the step router reads the records
+// that hold steps for it and sends those steps over a credit link to the
+// slice. The paging hub serves the north paging port, the event merge feeds
 // ev_, and every slice link runs flop to flop from this west hub.
 module tsdf_top (
   input  logic         clk,
@@ -59,15 +60,13 @@ module tsdf_top (
     .ports_open  (ports_open)
   );
 
-  // point ingress and staging windows
-  logic        frames_full;
-  logic        frame_end_accepted;
-  logic        item_valid;
-  logic        item_ready;
-  logic [77:0] item_data;
-  logic        staged_valid;
-  logic        staged_ready;
-  logic [77:0] staged_data;
+  // point ingress
+  logic             frames_full;
+  logic             frame_end_accepted;
+  logic [3:0][9:0]  passed;
+  logic             item_valid;
+  logic             item_ready;
+  logic [77:0]      item_data;
 
   ingress u_ingress (
     .clk                (clk),
@@ -80,134 +79,74 @@ module tsdf_top (
     .pt_data            (pt_data),
     .frames_full        (frames_full),
     .frame_end_accepted (frame_end_accepted),
+    .passed             (passed),
     .item_valid         (item_valid),
     .item_ready         (item_ready),
     .item_data          (item_data)
   );
 
-  stage_buffer u_stage_buffer (
-    .clk       (clk),
-    .rst_n     (unit_rst_n[STAGE]),
-    .scan_en   (scan_en),
-    .in_valid  (item_valid),
-    .in_ready  (item_ready),
-    .in_data   (item_data),
-    .out_valid (staged_valid),
-    .out_ready (staged_ready),
-    .out_data  (staged_data)
-  );
-
   // rays
-  logic         ray_valid;
-  logic         ray_take;
-  logic         ray_control;
-  logic         ray_empty;
-  logic [17:0]  ray_step;
-  logic [338:0] ray_data;
+  logic [3:0]       ray_load;
+  logic             ray_control;
+  logic [17:0]      ray_step;
+  logic [338:0]     ray_data;
 
   normalizer u_normalizer (
     .clk         (clk),
     .rst_n       (unit_rst_n[NORMALIZER]),
     .scan_en     (scan_en),
-    .in_valid    (staged_valid),
-    .in_ready    (staged_ready),
-    .in_data     (staged_data),
-    .ray_valid   (ray_valid),
-    .ray_take    (ray_take),
+    .in_valid    (item_valid),
+    .in_ready    (item_ready),
+    .in_data     (item_data),
+    .ray_load    (ray_load),
     .ray_control (ray_control),
-    .ray_empty   (ray_empty),
     .ray_step    (ray_step),
     .ray_data    (ray_data)
   );
 
   // march lanes
-  logic [3:0]       lane_idle;
-  logic [3:0]       lane_load;
-  logic [3:0]       lane_valid;
-  logic [3:0]       lane_ready;
-  logic [3:0][1:0]  lane_slice;
-  logic [3:0]       lane_end;
-  logic [3:0][21:0] lane_data;
-  logic [3:0][38:0] lane_key;
-  logic [3:0][38:0] lane_previous_key;
-  logic [3:0]       mask_valid;
-  logic [3:0][3:0]  mask_data;
-  logic [3:0]       mask_ready;
+  logic [3:0]        lane_write;
+  logic [3:0][127:0] lane_record;
+  logic [3:0][3:0]   lane_slices;
 
-  march_lane u_lane0 (
-    .clk          (clk),
-    .rst_n        (unit_rst_n[LANE + 0]),
-    .scan_en      (scan_en),
-    .idle         (lane_idle[0]),
-    .load         (lane_load[0]),
-    .ray_data     (ray_data),
-    .out_valid    (lane_valid[0]),
-    .out_ready    (lane_ready[0]),
-    .out_slice    (lane_slice[0]),
-    .out_end      (lane_end[0]),
-    .out_data     (lane_data[0]),
-    .point_key    (lane_key[0]),
-    .previous_key (lane_previous_key[0]),
-    .mask_valid   (mask_valid[0]),
-    .mask         (mask_data[0]),
-    .mask_ready   (mask_ready[0])
-  );
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    march_lane u_lane (
+      .clk           (clk),
+      .rst_n         (unit_rst_n[LANE + lane]),
+      .scan_en       (scan_en),
+      .load          (ray_load[lane]),
+      .ray_control   (ray_control),
+      .ray_step      (ray_step),
+      .ray_data      (ray_data),
+      .record_write  (lane_write[lane]),
+      .record        (lane_record[lane]),
+      .record_slices (lane_slices[lane])
+    );
+  end
 
-  march_lane u_lane1 (
-    .clk          (clk),
-    .rst_n        (unit_rst_n[LANE + 1]),
-    .scan_en      (scan_en),
-    .idle         (lane_idle[1]),
-    .load         (lane_load[1]),
-    .ray_data     (ray_data),
-    .out_valid    (lane_valid[1]),
-    .out_ready    (lane_ready[1]),
-    .out_slice    (lane_slice[1]),
-    .out_end      (lane_end[1]),
-    .out_data     (lane_data[1]),
-    .point_key    (lane_key[1]),
-    .previous_key (lane_previous_key[1]),
-    .mask_valid   (mask_valid[1]),
-    .mask         (mask_data[1]),
-    .mask_ready   (mask_ready[1])
-  );
+  // point ring
+  // An expander holds three records: the one it sends from and two read or waiting.
+  localparam int HELD_RECORDS = 3;
 
-  march_lane u_lane2 (
-    .clk          (clk),
-    .rst_n        (unit_rst_n[LANE + 2]),
-    .scan_en      (scan_en),
-    .idle         (lane_idle[2]),
-    .load         (lane_load[2]),
-    .ray_data     (ray_data),
-    .out_valid    (lane_valid[2]),
-    .out_ready    (lane_ready[2]),
-    .out_slice    (lane_slice[2]),
-    .out_end      (lane_end[2]),
-    .out_data     (lane_data[2]),
-    .point_key    (lane_key[2]),
-    .previous_key (lane_previous_key[2]),
-    .mask_valid   (mask_valid[2]),
-    .mask         (mask_data[2]),
-    .mask_ready   (mask_ready[2])
-  );
+  logic [3:0]        record_valid;
+  logic [3:0]        record_macro;
+  logic [1:0][127:0] read_data;
+  logic [3:0]        record_release;
 
-  march_lane u_lane3 (
-    .clk          (clk),
-    .rst_n        (unit_rst_n[LANE + 3]),
-    .scan_en      (scan_en),
-    .idle         (lane_idle[3]),
-    .load         (lane_load[3]),
-    .ray_data     (ray_data),
-    .out_valid    (lane_valid[3]),
-    .out_ready    (lane_ready[3]),
-    .out_slice    (lane_slice[3]),
-    .out_end      (lane_end[3]),
-    .out_data     (lane_data[3]),
-    .point_key    (lane_key[3]),
-    .previous_key (lane_previous_key[3]),
-    .mask_valid   (mask_valid[3]),
-    .mask         (mask_data[3]),
-    .mask_ready   (mask_ready[3])
+  stage_buffer #(
+    .HELD (HELD_RECORDS)
+  ) u_stage_buffer (
+    .clk            (clk),
+    .rst_n          (unit_rst_n[STAGE]),
+    .scan_en        (scan_en),
+    .lane_write     (lane_write),
+    .lane_record    (lane_record),
+    .lane_slices    (lane_slices),
+    .passed         (passed),
+    .record_valid   (record_valid),
+    .record_macro   (record_macro),
+    .read_data      (read_data),
+    .record_release (record_release)
   );
 
   // slice links
@@ -231,30 +170,19 @@ module tsdf_top (
   logic [3:0][56:0]  evt_data;
   logic [3:0]        evt_credit;
 
-  step_router u_step_router (
-    .clk               (clk),
-    .rst_n             (unit_rst_n[ROUTER]),
-    .scan_en           (scan_en),
-    .ray_valid         (ray_valid),
-    .ray_control       (ray_control),
-    .ray_empty         (ray_empty),
-    .ray_step          (ray_step),
-    .ray_take          (ray_take),
-    .lane_idle         (lane_idle),
-    .lane_load         (lane_load),
-    .lane_valid        (lane_valid),
-    .lane_ready        (lane_ready),
-    .lane_slice        (lane_slice),
-    .lane_end          (lane_end),
-    .lane_data         (lane_data),
-    .lane_key          (lane_key),
-    .lane_previous_key (lane_previous_key),
-    .mask_valid        (mask_valid),
-    .mask_data         (mask_data),
-    .mask_ready        (mask_ready),
-    .step_valid        (step_valid),
-    .step_data         (step_data),
-    .step_credit       (step_credit)
+  step_router #(
+    .QUEUE (HELD_RECORDS - 1)
+  ) u_step_router (
+    .clk            (clk),
+    .rst_n          (unit_rst_n[ROUTER]),
+    .scan_en        (scan_en),
+    .record_valid   (record_valid),
+    .record_macro   (record_macro),
+    .read_data      (read_data),
+    .record_release (record_release),
+    .step_valid     (step_valid),
+    .step_data      (step_data),
+    .step_credit    (step_credit)
   );
 
   // paging and events

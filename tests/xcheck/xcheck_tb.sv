@@ -15,8 +15,9 @@ module xcheck_tb;
   localparam logic [1:0] OP_QUERY = 2'd0;
   localparam logic [1:0] STATUS_OK = 2'd0;
 
-  // Point (1000, 200, 300) mm with the reset voxel size lies in block (2, 0, 0), whose hash is 186: slice 2, index 46.
-  localparam logic [1:0] QUERY_SLICE = 2'd2;
+  // Point (1000, 200, 300) mm with the reset voxel size lies in block (2, 0, 0): slice 0 by the block parities, and
+  // table index 46 from the hash 186.
+  localparam logic [1:0] QUERY_SLICE = 2'd0;
   localparam logic [38:0] QUERY_KEY = 39'd2;
   localparam logic [6:0] QUERY_INDEX = 7'd46;
   localparam logic [15:0] FRAME = 16'd1;
