@@ -176,3 +176,49 @@ Second review
      - A filter of the four most recently reported keys, cleared by each
        FENCE, suppresses an event only on a full key match.
      - ``overflow``
+
+Review of the revised step path
+-------------------------------
+
+After the first full pass the workload measured 2,176 updates per 1,000
+cycles, and the step path was changed so that every point is marched once
+into a ring of point records that each slice reads on its own (Data flow
+in the specification). The change was reviewed in the same way, by a
+reader with no part in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The first design's RTL measured 12% below its cycle model, so a
+       revised path modelled at 3,500 would land near 3,080, under 3,200.
+     - high
+     - The load study models the slices as built (eight-entry cache, the
+       stated stalls) and had to show at least 3,350 before the RTL was
+       written. It gave 3,535 with a ring of 512 and the parity slice
+       function, and the RTL measures 3,508.
+     - load study; ``workload``
+   * - T2
+     - One point has four steps in new block X and four in new block Y of
+       one slice, with slots 5 and 9 free. In march order X takes slot 5,
+       in reverse order slot 9, so a later QUERY differs, and with one slot
+       left the order decides which key is dropped.
+     - medium
+     - A point's steps travel in march order on every link, as the
+       reference model lists them.
+     - ``order``
+   * - T3
+     - With 255 of 256 places written and points in the lanes and the
+       normalizer, a ring-full check at the write side sees a free place
+       and accepts another point, whose record then overwrites a place that
+       a stalled slice has not read.
+     - medium
+     - The ingress reserves a place when it accepts a packet and holds
+       ``pt_ready`` low when none is free.
+     - ``ring``

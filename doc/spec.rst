@@ -25,27 +25,74 @@ hub at the west end of the die:
 ``ingress``
    Registers the packet, parses it, and for a CONFIG computes the inverse
    voxel size with a 17-cycle divider. It holds a FRAME_END while four
-   frames are outstanding.
-``stage_buffer``
-   Two windows of 256 points, one ``sram_256x128`` each. One window fills
-   while the other is read out in the processing order: stride 77 for a
-   full window, arrival order for a short one, then the trailer.
+   frames are outstanding. Every accepted packet of a known type takes a
+   place in the point ring at once, so ``pt_ready`` falls when 512 places
+   are in use and nothing behind the port ever waits for a place.
 ``normalizer``
-   Turns a point into a ray record: the point in voxel units, the direction
+   Turns a point into a ray: the point in voxel units, the direction
    scaled to 12 bits, the products P and the starting T of both walks, the
-   dominant axis and the band. Control packets pass through in order.
+   dominant axis and the band. It finishes an item every second cycle and
+   hands items to the four lanes in turn. CONFIG and FRAME_START take
+   effect here, for the points after them.
 ``march_lane`` (four)
-   A free lane takes the next ray and walks its eight voxels, one step per
-   cycle, with key, offset, distance and slice.
+   Each lane walks the eight voxels of its point in seven cycles (the
+   backward and forward walks interleaved on one comparator set) and in
+   the eighth writes one point record into the ring and takes its next
+   item. Item n goes to lane n mod 4, so records are written in arrival
+   order. A control packet becomes a control record.
+``stage_buffer``
+   The point ring: 512 records in the two ``sram_256x128``, place p in
+   macro p mod 2 at address p / 2. The slice set of every place sits in
+   flops. Each slice has its own search position, looks at up to eight
+   places a cycle, skips those without its slice and asks for the read of
+   the next that has it. A lane write always gets its macro, and reads
+   share the rest round robin. A place is free once all four slices have
+   passed it.
 ``step_router``
-   A queue of four steps per lane and slice, a dispatch record per point,
-   and one merge per slice that takes points in number order and skips a
-   point whose slice mask leaves that slice out. All eight steps of a point
-   lie within one block of its surface voxel on every axis, so the slice's
-   order record keeps the point's lowest block key once and each queue
-   entry only a one-bit step per axis, 22 bits in place of 59. The merge
-   rebuilds the key before the link launch flop. One credit counter per
+   One expander per slice. It holds up to three records (two queued, one
+   current), decodes the next record in the cycle in which the current
+   one sends its last step, and sends the steps of its slice one a cycle
+   in march order while it holds a credit. Each step's key, offset and
+   distance are rebuilt from the record's start voxel, move axes and
+   distance terms just ahead of the link flop. One credit counter per
    slice.
+
+The record format is in the table below. A point's eight voxels lie within
+four voxels of its start voxel v on every axis, so the record keeps v and
+the axis of each of the seven moves, and the expander rebuilds each voxel
+by counting moves. The distance of a step is ``clamp(c + 128 m, band)``,
+where m is the step's signed move count along the dominant axis.
+
+.. list-table:: Point record (one 128-bit word)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 47:0
+     - start voxel v (the surface voxel), 16 bits per axis, x lowest
+   * - 61:48
+     - axis of moves 0 to 6 (0 x, 1 y, 2 z): moves 0 to 3 lead toward the
+       sensor (steps 1 to 4), moves 4 to 6 away from it (steps 5 to 7)
+   * - 64:62
+     - sign of the ray per axis, set where the point lies on the negative
+       side of the origin
+   * - 66:65
+     - dominant axis k
+   * - 74:67
+     - c, the halved distance of the surface voxel's centre along k
+       (signed, -64 to 64)
+   * - 83:75
+     - band of the CONFIG in force at the normalizer
+   * - 99:84
+     - slice of each step, two bits a step
+   * - 127:126
+     - kind, 0 for a point
+
+A control record carries the step kind in bits 127:126 (1 CONFIG, 2 FENCE,
+3 FRAME) and its value in bits 15:0, and every expander sends it as the
+step ``{kind, 42'd0, value}``. Where the dominant coordinate of a step
+wraps past the 16-bit range, its distance is the band, negative in front
+of the surface and positive behind it, as the reference model gives it.
 
 Each slice has its own step link, paging links and event link, all flop to
 flop with credits. Inside a slice a step waits in the eight-entry
