@@ -457,10 +457,10 @@ $(TOP)/route.odb: $(TOP)/route.inputs
 
 # ECO on the routed top, as on the slice
 TOP_ECO_SETTINGS = CORNERS="$(BACKEND_CORNERS)" SETUP_MARGIN_PS=10 HOLD_MARGIN_PS=10 SLEW_MARGIN_PCT=10 \
-  TOP_LAYER=$(TOP_ROUTE_LAYER) SDC=constraints/tsdf_top.eco.sdc
+  TOP_LAYER=$(TOP_ROUTE_LAYER) SDC=constraints/tsdf_top.func.sdc
 
 $(TOP)/eco.inputs: $(TOP)/route.odb FORCE
-	$(call inputs,flow/setup.tcl flow/report.tcl flow/eco.tcl constraints/tsdf_top.func.sdc constraints/tsdf_top.eco.sdc $<,$(TOP_ECO_SETTINGS))
+	$(call inputs,flow/setup.tcl flow/report.tcl flow/eco.tcl constraints/tsdf_top.func.sdc $<,$(TOP_ECO_SETTINGS))
 
 $(TOP)/eco.odb: $(TOP)/eco.inputs
 	$(call stage,$(TOP),eco,$(TOP_ENV) $(TOP_ECO_SETTINGS) $(OPENROAD) flow/eco.tcl)

@@ -40,10 +40,8 @@ set_input_delay {*}$outside -min 0 $north_inputs
 set_output_delay {*}$outside -max 550 $north_outputs
 set_output_delay {*}$outside -min 0 $north_outputs
 
-# Scan ports
-# With scan_en held at 0, scan_in reaches only SI pins that the scan mux
-# does not select, and scan_out carries no function, so their setup checks
-# at 1 GHz are false. The shift mode times both at 100 MHz, and hold stays
-# checked in both modes.
-set_false_path -setup -from [get_ports {scan_in[*]}]
+# Scan outputs
+# scan_out has no meaning in functional mode, and the tester samples it only
+# while shifting at 100 MHz, where the shift mode times the same 20 paths.
+# Its setup check at 1 GHz is therefore false. Hold stays checked.
 set_false_path -setup -to [get_ports {scan_out[*]}]

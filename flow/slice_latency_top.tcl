@@ -9,6 +9,11 @@ source $::env(FLOW_DIR)/setup.tcl
 if {[file rootname [file tail $input_db]] eq "final"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  # extract_parasitics does not annotate the timer by itself, so the
+  # insertion read 67 ps short at the slow corner until the SPEF was read
+  set spef $::env(OUT_DIR)/slice_latency_$corner.spef
+  write_spef $spef
+  read_spef $spef
 } else {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
