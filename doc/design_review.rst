@@ -177,6 +177,63 @@ Second review
        FENCE, suppresses an event only on a full key match.
      - ``overflow``
 
+North ports (S3)
+~~~~~~~~~~~~~~~~
+
+With the top's tree built, flat timing of the routed top of commit 65bdbc6
+(both netlists and SPEF, 5% OCV) puts the hub's north port registers at
+these clock arrivals. Every port budget counts from the mean arrival over
+the top's registers, 441.1 ps at the slow corner and 254.6 ps at the fast
+one, and every north register lies within 26 ps of it, so the outputs keep
+94 to 158 ps of setup at the slow corner, not the 30 ps of the failing
+case. The -0.1 ps hold on ``pg_wr_data[121]`` was that top's open item.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Registers
+     - Clock arrival, slow (ps)
+     - Setup / hold, slow (ps)
+     - Clock arrival, fast (ps)
+     - Setup / hold, fast (ps)
+   * - ``pg_req_valid``, ``pg_req_op``, ``pg_req_slice``, ``pg_req_slot`` (in)
+     - 11
+     - 441.1 to 463.7
+     - +139.4 / +16.5
+     - 252.6 to 266.2
+     - +257.6 / +16.5
+   * - ``pg_wr_valid``, ``pg_wr_data``, ``pg_wr_last`` (in)
+     - 261
+     - 429.6 to 449.8
+     - +10.3 / -0.1
+     - 248.0 to 258.2
+     - +167.3 / +0.1
+   * - ``pg_rd_ready`` (in)
+     - 2
+     - 444.9 to 448.9
+     - +46.7 / +28.7
+     - 255.0 to 256.6
+     - +204.6 / +16.1
+   * - ``pg_req_ready`` (out)
+     - 1
+     - 449.1
+     - +94.3 / +277.3
+     - 256.8
+     - +246.6 / +143.4
+   * - ``pg_wr_ready`` (out)
+     - 1
+     - 444.8
+     - +158.2 / +212.7
+     - 254.9
+     - +285.6 / +108.8
+   * - ``pg_rd_valid``, ``pg_rd_data``, ``pg_rd_last``, ``pg_rd_status``, ``pg_rd_retired`` (out)
+     - 163
+     - 415.9 to 444.9
+     - +116.3 / +141.8
+     - 234.5 to 255.0
+     - +256.0 / +67.2
+
 Review of the revised step path
 -------------------------------
 
