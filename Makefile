@@ -242,13 +242,13 @@ slice-eco: $(SLICE)/eco.odb
 slice-final: $(SLICE)/final.odb $(SLICE)/final.gds $(SLICE)/final.png slice-abstract
 
 $(SLICE)/cts.inputs: $(SLICE)/place.odb FORCE
-	$(call inputs,flow/setup.tcl flow/cts.tcl constraints/tsdf_slice.func.sdc $<,$(CTS_SETTINGS))
+	$(call inputs,flow/setup.tcl flow/report.tcl flow/clock_tree.tcl flow/cts.tcl constraints/tsdf_slice.func.sdc $<,$(CTS_SETTINGS))
 
 $(SLICE)/cts.odb: $(SLICE)/cts.inputs
 	$(call stage,$(SLICE),cts,$(SLICE_ENV) $(CTS_SETTINGS) $(OPENROAD) flow/cts.tcl)
 
 $(SLICE)/route_global.inputs: $(SLICE)/cts.odb FORCE
-	$(call inputs,flow/setup.tcl flow/route_global.tcl constraints/tsdf_slice.func.sdc $<,$(ROUTE_SETTINGS))
+	$(call inputs,flow/setup.tcl flow/report.tcl flow/route_global.tcl constraints/tsdf_slice.func.sdc $<,$(ROUTE_SETTINGS))
 
 $(SLICE)/route_global.odb: $(SLICE)/route_global.inputs
 	$(call stage,$(SLICE),route_global,$(SLICE_ENV) $(ROUTE_SETTINGS) $(OPENROAD) flow/route_global.tcl)
@@ -284,15 +284,20 @@ $(SLICE)/final.def $(SLICE)/final.v $(SLICE)/final.spef: $(SLICE)/final.odb ;
 
 # GDS, streamed by KLayout with the platform's layer map, every cell kept as
 # an instance of the kit's layout. The macros have no layout and stay empty.
-# The DEF is streamed without the router's few-nm end stubs, which KLayout
-# joins so that the segment's end loses its extension (def_stubs.py).
+# Each wire is streamed as the database holds it. Where KLayout joins
+# segments of a DEF path (a few-nm stub at a path's end) the GDS loses
+# metal, so the stream fails on its warning.
+STREAM_JOINS = test -f $(1)/stream.log || { echo "$(1)/stream.log is missing"; exit 1; }; \
+	if grep "Joining path" $(1)/stream.log; then \
+	  echo "KLayout joined wire segments of $(1)/final.def, so the GDS lacks metal of the database"; exit 1; fi
+
 $(SLICE)/final.gds: $(SLICE)/final.def
 	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
 	  --output $(SLICE)/klayout.lyt --reference-dir $(SLICE) --lef-files $(SLICE_LEFS)
-	python3 flow/def_stubs.py $< $(SLICE)/final_stream.def
-	$(call stage,$(SLICE),stream,GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=tsdf_slice -rd in_def=$(SLICE)/final_stream.def \
+	$(call stage,$(SLICE),stream,GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=tsdf_slice -rd in_def=$< \
 	  -rd in_files="$(SLICE_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$@ -rd tech_file=$(SLICE)/klayout.lyt \
 	  -r $(FLOW_HOME)/util/def2stream.py)
+	@$(call STREAM_JOINS,$(SLICE))
 
 # Supply feed points of the slice's IR run, at the top's via stacks. They
 # are read from whatever top grid has been built, which never runs the top.
@@ -414,7 +419,7 @@ $(TOP)/slice_latency_%.txt: $(TOP)/slice_latency.inputs
 	  OUT_DIR=$(TOP) $(OPENROAD) flow/slice_latency_top.tcl)
 
 $(TOP)/cts.inputs: $(TOP)/place.odb $(TOP)/slice_latency_slow.txt $(TOP)/slice_latency_fast.txt FORCE
-	$(call inputs,flow/setup.tcl flow/cts_top.tcl constraints/tsdf_top.func.sdc $(TOP)/slice_latency_slow.txt \
+	$(call inputs,flow/setup.tcl flow/report.tcl flow/clock_tree.tcl flow/cts_top.tcl constraints/tsdf_top.func.sdc $(TOP)/slice_latency_slow.txt \
 	  $(TOP)/slice_latency_fast.txt $<,$(TOP_CTS_SETTINGS))
 
 $(TOP)/cts.odb: $(TOP)/cts.inputs
@@ -444,7 +449,7 @@ top-swap: $(TOP)/swap.odb
 top-final: $(TOP)/final.odb $(TOP)/final.gds $(TOP)/final.png
 
 $(TOP)/route_global.inputs: $(TOP)/cts.odb FORCE
-	$(call inputs,flow/setup.tcl flow/route_global_top.tcl constraints/tsdf_top.func.sdc $<,$(TOP_ROUTE_SETTINGS))
+	$(call inputs,flow/setup.tcl flow/report.tcl flow/route_global_top.tcl constraints/tsdf_top.func.sdc $<,$(TOP_ROUTE_SETTINGS))
 
 $(TOP)/route_global.odb: $(TOP)/route_global.inputs
 	$(call stage,$(TOP),route_global,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(OPENROAD) flow/route_global_top.tcl)
@@ -467,9 +472,10 @@ $(TOP)/eco.odb: $(TOP)/eco.inputs
 
 # Metal-free ECO on the top
 # After the ECO's second route the normalizer's scaling multiply missed
-# setup by 16 ps and one link repeater the slew limit by 1.4 ps. Vt swaps
-# keep every footprint, so they need no new routing.
-TOP_SWAP_SETTINGS = CORNERS="$(BACKEND_CORNERS)" SETUP_MARGIN_PS=10
+# setup by 16 ps and one link repeater the slew limit by 1.4 ps, and
+# sign-off read hold 0.05 ps short at pg_wr_data[121]. Vt swaps keep every
+# footprint, so they need no new routing.
+TOP_SWAP_SETTINGS = CORNERS="$(BACKEND_CORNERS)" SETUP_MARGIN_PS=10 HOLD_MARGIN_PS=5
 
 $(TOP)/swap.inputs: $(TOP)/eco.odb FORCE
 	$(call inputs,flow/setup.tcl flow/report.tcl flow/spef_top.tcl flow/eco_swap.tcl constraints/tsdf_top.func.sdc $<,$(TOP_SWAP_SETTINGS))
@@ -489,10 +495,10 @@ $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb ;
 $(TOP)/final.gds: $(TOP)/final.def $(SLICE)/final.gds
 	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
 	  --output $(TOP)/klayout.lyt --reference-dir $(TOP) --lef-files $(TOP_LEFS)
-	python3 flow/def_stubs.py $< $(TOP)/final_stream.def
-	$(call stage,$(TOP),stream,GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=tsdf_top -rd in_def=$(TOP)/final_stream.def \
+	$(call stage,$(TOP),stream,GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=tsdf_top -rd in_def=$< \
 	  -rd in_files="$(SLICE_GDS) $(SLICE)/final.gds" -rd seal_file= -rd layer_map= -rd out_file=$@ \
 	  -rd tech_file=$(TOP)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py)
+	@$(call STREAM_JOINS,$(TOP))
 
 # Flat timing
 # Both levels' final netlists, each copy of the slice with the slice's own

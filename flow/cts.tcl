@@ -1,6 +1,8 @@
 # Clock tree, setup and hold repair at the slow and fast corners
 set input_db $::env(OUT_DIR)/place.odb
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/report.tcl
+source $::env(FLOW_DIR)/clock_tree.tcl
 
 if {"fast" ni $corners || "slow" ni $corners} {
   error "the tree stage repairs at the slow and the fast corner: set CORNERS"
@@ -54,33 +56,7 @@ estimate_parasitics -placement
 # path the same time. The north banks' pins lie 70 to 100 um from the
 # nearest free leaf, and an unbuffered run that long clocked them 80 ps
 # behind the registers. Gated branches are never tapped.
-set free_buffers {}
-set leaf_buffers {}
-set nets [list $clock_net]
-while {[llength $nets]} {
-  set net [lindex $nets 0]
-  set nets [lrange $nets 1 end]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    if {[string match BUF* [$master getName]]} {
-      lappend free_buffers $inst
-      lappend nets [[$inst findITerm Y] getNet]
-    } elseif {[regexp {^(SDF|DFF)} [$master getName]] && [$net getFirstOutput] ne "NULL"} {
-      lappend leaf_buffers [[$net getFirstOutput] getInst]
-    }
-  }
-}
-set leaf_buffers [lsort -unique $leaf_buffers]
-if {![llength $leaf_buffers]} {
-  error "the free register tree has no leaf buffers"
-}
-
-proc pin_center {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
+lassign [register_tree_buffers $clock_net] free_buffers leaf_buffers
 
 proc build_chain {index iterm tap} {
   set master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
@@ -115,25 +91,10 @@ proc remove_chain {iterm chain} {
   }
 }
 
-proc fast_arrival_ps {iterm} {
-  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  return [expr {[dict get $arrivals clk fast] * 1e12}]
-}
-
 set taps {}
 set chains {}
 foreach iterm $macro_pins index [lsearch -all $macro_pins *] {
-  lassign [pin_center $iterm] x y
-  set nearest ""
-  foreach buffer $leaf_buffers {
-    lassign [$buffer getLocation] bx by
-    set distance [expr {abs($bx - $x) + abs($by - $y)}]
-    if {$nearest eq "" || $distance < $best} {
-      set nearest $buffer
-      set best $distance
-    }
-  }
+  set nearest [nearest_instance $leaf_buffers {*}[pin_center $iterm]]
   lappend taps $nearest
   lappend chains [build_chain $index $iterm $nearest]
 }
@@ -145,7 +106,7 @@ for {set round 0} {$round < 12} {incr round} {
   set target [expr {[mean_clock_arrival clk fast] - $::env(MACRO_CLOCK_LEAD_PS)}]
   set moved 0
   foreach iterm $macro_pins index [lsearch -all $macro_pins *] {
-    if {[fast_arrival_ps $iterm] <= $target} continue
+    if {[clock_arrival_ps $iterm fast] <= $target} continue
     set driver [[[[lindex $taps $index] findITerm A] getNet] getFirstOutput]
     if {$driver eq "NULL" || [lsearch -exact $free_buffers [$driver getInst]] < 0} continue
     remove_chain $iterm [lindex $chains $index]
@@ -159,7 +120,7 @@ estimate_parasitics -placement
 sta::worst_slack -max
 foreach iterm $macro_pins index [lsearch -all $macro_pins *] {
   puts [format "macro clock: %s at %.1f ps (fast), mean %.1f, through %d buffers from %s" \
-    [[$iterm getInst] getName] [fast_arrival_ps $iterm] [mean_clock_arrival clk fast] \
+    [[$iterm getInst] getName] [clock_arrival_ps $iterm fast] [mean_clock_arrival clk fast] \
     [llength [lindex $chains $index]] [[lindex $taps $index] getName]]
 }
 global_connect
@@ -170,26 +131,10 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC)
 release_scan_enable
 estimate_parasitics -placement
-
-proc report_corners {label} {
-  foreach view_corner $::corners {
-    puts [format "%s %s: setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f ps" $label $view_corner \
-      [sta::worst_slack -max -corner $view_corner] [sta::total_negative_slack -max -corner $view_corner] \
-      [sta::worst_slack -min -corner $view_corner] [sta::total_negative_slack -min -corner $view_corner]]
-  }
-}
 report_corners "after the tree"
 
-# Repair
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 30
-global_connect
-
-# Legalization
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-global_connect
+# Repair and legalization
+repair_and_legalize
 
 write_db $::env(OUT_DIR)/cts.odb
 
@@ -210,10 +155,8 @@ foreach view_corner $::corners {
     [llength $values] [lindex $values 0] [mean_clock_arrival clk $view_corner] [lindex $values end]]
 }
 foreach iterm $macro_pins {
-  set pin [get_pins [[$iterm getInst] getName]/clk]
-  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
   lappend lines [format "macro clock %s: slow %.1f fast %.1f ps" [[$iterm getInst] getName] \
-    [expr {[dict get $arrivals clk slow] * 1e12}] [expr {[dict get $arrivals clk fast] * 1e12}]]
+    [clock_arrival_ps $iterm slow] [clock_arrival_ps $iterm fast]]
 }
 set file [open $report a]
 foreach line $lines {
@@ -223,10 +166,6 @@ foreach line $lines {
 close $file
 tee -file $report -append {report_clock_skew -setup}
 tee -file $report -append {report_clock_skew -hold}
-foreach view_corner $::corners {
-  report_checks -corner $view_corner -path_delay max -group_path_count 3 -format full_clock_expanded >> $report
-  report_checks -corner $view_corner -path_delay min -group_path_count 3 -format full_clock_expanded >> $report
-}
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_paths $report
 report_cell_usage -file $::env(OUT_DIR)/cts_cells.rpt
 report_design_area

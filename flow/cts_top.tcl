@@ -2,6 +2,7 @@
 set input_db $::env(OUT_DIR)/place.odb
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/report.tcl
+source $::env(FLOW_DIR)/clock_tree.tcl
 
 read_constraints $::env(SDC)
 release_scan_enable
@@ -54,12 +55,6 @@ repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Cell helpers
-proc center {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 # A buffer of the given master between net and the given loads, placed at
 # x y (dbu) for legalization later. Returns the buffer.
 proc buffer_loads {name master net loads x y} {
@@ -82,12 +77,6 @@ proc buffer_loads {name master net loads x y} {
 proc refresh {} {
   estimate_parasitics -placement
   sta::worst_slack -max
-}
-
-proc arrival_ps {iterm corner} {
-  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  return [expr {[dict get $arrivals clk $corner] * 1e12}]
 }
 
 # Clock root
@@ -117,7 +106,7 @@ set index 0
 set previous_east ""
 foreach iterm $slice_pins {
   set box [[$iterm getInst] getBBox]
-  lassign [center $iterm] pin_x pin_y
+  lassign [pin_center $iterm] pin_x pin_y
   if {$previous_east eq ""} {
     set x [expr {[$box xMin] - 4 * $dbu}]
   } else {
@@ -315,7 +304,7 @@ set insertion [dict get $slice_latency slow]
 refresh
 set latest 0.0
 foreach tap $taps {
-  set latest [expr {max($latest, [arrival_ps [lindex $tap 0] slow])}]
+  set latest [expr {max($latest, [clock_arrival_ps [lindex $tap 0] slow])}]
 }
 set target [expr {$latest + $insertion}]
 set mean [mean_clock_arrival clk slow]
@@ -343,7 +332,7 @@ set goal [expr {$mean - $insertion}]
 set feeds {}
 foreach tap $taps {
   lassign $tap iterm x y
-  dict set feeds $iterm [dict create arrival [arrival_ps $iterm slow] delays 0 step $::env(CLOCK_DELAY_STEP_PS) x $x y $y]
+  dict set feeds $iterm [dict create arrival [clock_arrival_ps $iterm slow] delays 0 step $::env(CLOCK_DELAY_STEP_PS) x $x y $y]
 }
 for {set round 0} {$round < 4} {incr round} {
   set counts {}
@@ -356,7 +345,7 @@ for {set round 0} {$round < 4} {incr round} {
   if {![dict size $counts]} break
   refresh
   dict for {iterm feed} $feeds {
-    set arrival [arrival_ps $iterm slow]
+    set arrival [clock_arrival_ps $iterm slow]
     if {[dict exists $counts $iterm]} {
       set count [dict get $counts $iterm]
       set step [expr {($arrival - [dict get $feed arrival]) / $count}]
@@ -376,42 +365,14 @@ for {set round 0} {$round < 4} {incr round} {
 # buffer up at a time until it is clocked MACRO_CLOCK_LEAD_PS ahead of the
 # registers' mean. That buys hold at the macro inputs and gives the read
 # path the same time.
-set free_buffers {}
-set leaf_buffers {}
-set nets [list [[lindex $register_loads 0] getNet]]
-while {[llength $nets]} {
-  set net [lindex $nets 0]
-  set nets [lrange $nets 1 end]
-  foreach iterm [input_loads $net] {
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match BUF* $master]} {
-      lappend free_buffers $inst
-      lappend nets [[$inst findITerm Y] getNet]
-    } elseif {[string match SDFH* $master] && [$net getFirstOutput] ne "NULL"} {
-      lappend leaf_buffers [[$net getFirstOutput] getInst]
-    }
-  }
-}
-set leaf_buffers [lsort -unique $leaf_buffers]
-if {![llength $leaf_buffers]} {
-  error "the free register tree has no leaf buffers"
-}
+lassign [register_tree_buffers [[lindex $register_loads 0] getNet]] free_buffers leaf_buffers
 
 set macro_target [expr {$mean - $::env(MACRO_CLOCK_LEAD_PS)}]
 set index 0
 foreach iterm $staging_pins {
   set inst [$iterm getInst]
-  lassign [center $iterm] x y
-  set nearest ""
-  foreach buffer $leaf_buffers {
-    lassign [$buffer getLocation] bx by
-    set distance [expr {abs($bx - $x) + abs($by - $y)}]
-    if {$nearest eq "" || $distance < $best} {
-      set nearest $buffer
-      set best $distance
-    }
-  }
+  lassign [pin_center $iterm] x y
+  set nearest [nearest_instance $leaf_buffers $x $y]
   set macro_box [$inst getBBox]
   set side [expr {$x - [$macro_box xMin] < [$macro_box xMax] - $x ? -3 * $dbu : $dbu}]
   set edge [expr {$side < 0 ? [$macro_box xMin] : [$macro_box xMax]}]
@@ -420,7 +381,7 @@ foreach iterm $staging_pins {
   $iterm connect [[$buffer findITerm Y] getNet]
   set buffer_input [$buffer findITerm A]
   refresh
-  set arrival [arrival_ps $iterm slow]
+  set arrival [clock_arrival_ps $iterm slow]
   while {$arrival > $macro_target} {
     set driver [$feed getFirstOutput]
     if {$driver eq "NULL" || [lsearch -exact $free_buffers [$driver getInst]] < 0} break
@@ -428,7 +389,7 @@ foreach iterm $staging_pins {
     $buffer_input disconnect
     $buffer_input connect $feed
     refresh
-    set arrival [arrival_ps $iterm slow]
+    set arrival [clock_arrival_ps $iterm slow]
   }
   puts [format "clock: %s from %s, %.1f ps against a register mean of %.1f" [$inst getName] [$feed getName] $arrival $mean]
   incr index
@@ -446,7 +407,7 @@ proc report_feeds {} {
   foreach view_corner $::corners {
     set mean [mean_clock_arrival clk $view_corner]
     dict for {iterm feed} $::feeds {
-      set arrival [arrival_ps $iterm $view_corner]
+      set arrival [clock_arrival_ps $iterm $view_corner]
       puts [format "slice clock %s %s: pin %.1f ps, register mean %.1f ps, fed %.1f ps early for %.1f, %d delay buffers" \
         [[$iterm getInst] getName] $view_corner $arrival $mean [expr {$mean - $arrival}] \
         [dict get $::slice_latency $view_corner] [dict get $feed delays]]
@@ -533,16 +494,8 @@ report_corners "after the tree"
 report_feeds
 report_registers
 
-# Repair
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 30
-global_connect
-
-# Legalization
-detailed_placement -max_displacement {200 40}
-optimize_mirroring
-check_placement -verbose
-global_connect
+# Repair and legalization
+repair_and_legalize -max_displacement {200 40}
 
 write_db $::env(OUT_DIR)/cts.odb
 
@@ -559,10 +512,6 @@ tee -file $report -append {report_registers}
 tee -file $report -append {report_clock_skew -setup}
 tee -file $report -append {report_clock_skew -hold}
 tee -file $report -append {report_clock_latency}
-foreach view_corner $::corners {
-  report_checks -corner $view_corner -path_delay max -group_path_count 3 -format full_clock_expanded >> $report
-  report_checks -corner $view_corner -path_delay min -group_path_count 3 -format full_clock_expanded >> $report
-}
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_paths $report
 report_cell_usage -file $::env(OUT_DIR)/cts_cells.rpt
 report_design_area

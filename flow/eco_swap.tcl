@@ -1,4 +1,4 @@
-# Metal-free ECO: setup and slew repair by Vt swap alone on the routed database
+# Metal-free ECO: setup, slew and hold repair by Vt swap alone on the routed database
 # The flavors of a cell share its footprint and pins, so every wire stays
 # as routed and only the GDS changes.
 set input_db $::env(OUT_DIR)/eco.odb
@@ -74,6 +74,74 @@ for {set round 1} {$round <= 20} {incr round} {
     }
   }
   puts "swap round $round: [llength $ends] endpoints under the margin, $changed cells to SLVT"
+  if {!$changed} break
+}
+
+# Hold
+# A path under HOLD_MARGIN_PS slows one gate to the next flavor (SLVT to
+# LVT, LVT to RVT), the gate nearest the endpoint first. A swap is taken
+# back if a setup path through the gate falls under SETUP_MARGIN_PS or a
+# pin breaks the slew or capacitance limit. Sign-off read the worst north
+# input path 0.2 ps worse than this session, hence the margin.
+proc slower_twin {master} {
+  if {[regsub {_ASAP7_75t_SL$} $master {_ASAP7_75t_L} twin]} {
+    return $twin
+  }
+  regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} twin
+  return $twin
+}
+
+proc setup_slack_through {pin} {
+  set paths [find_timing_paths -path_delay max -through $pin -group_path_count 1]
+  if {![llength $paths]} {
+    return 1e9
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+proc limit_violations {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
+# The paths are read out first, because each trial swap updates timing
+# and so invalidates the path objects of the round.
+for {set round 1} {$round <= 10} {incr round} {
+  set paths {}
+  foreach end [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 \
+    -slack_max $::env(HOLD_MARGIN_PS)] {
+    set pins {}
+    foreach point [lreverse [get_property $end points]] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output"} {
+        lappend pins $pin
+      }
+    }
+    lappend paths [list [get_full_name [get_property $end endpoint]] $pins]
+  }
+  set changed 0
+  foreach path $paths {
+    lassign $path endpoint pins
+    foreach pin $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL"} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(SDF|DFF|DLL|ICG)} $master]} continue
+      set twin [slower_twin $master]
+      if {$twin eq $master || ![llength [get_lib_cells -quiet $twin]]} continue
+      set violations [limit_violations]
+      $inst swapMaster [[ord::get_db] findMaster $twin]
+      set setup [setup_slack_through $pin]
+      if {$setup < $::env(SETUP_MARGIN_PS) || [limit_violations] > $violations} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        continue
+      }
+      puts [format "hold: %s to %s for %s, setup through it %.1f ps" [$inst getName] $twin $endpoint $setup]
+      incr changed
+      break
+    }
+  }
+  puts "hold round $round: [llength $paths] endpoints under the margin, $changed cells slowed"
   if {!$changed} break
 }
 report_corners "after the swap"

@@ -16,7 +16,10 @@ check_placement -verbose
 write_db $::env(OUT_DIR)/final.odb
 
 # Hand-off netlist and DEF
-# The netlist leaves out taps and fillers, which have no logic.
+# The netlist leaves out taps and fillers, which have no logic. The DEF,
+# which the GDS is streamed from, is written before extraction, because
+# extraction rewrites the wires as long paths. In those KLayout merges a
+# few-nm end stub into its segment and drops the segment's end extension.
 write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_L $fillers] $::env(OUT_DIR)/final.v
 write_def $::env(OUT_DIR)/final.def
 

@@ -7,10 +7,20 @@ proc report_corners {label} {
   }
 }
 
+# Worst setup or hold slack over the corners
 proc worst_slack_ps {} {
   set worst 1e9
   foreach view_corner $::corners {
     set worst [expr {min($worst, [sta::worst_slack -max -corner $view_corner], [sta::worst_slack -min -corner $view_corner])}]
   }
   return $worst
+}
+
+# Worst paths at each corner and the limit checks, appended to a report
+proc report_paths {report} {
+  foreach view_corner $::corners {
+    report_checks -corner $view_corner -path_delay max -group_path_count 3 -format full_clock_expanded >> $report
+    report_checks -corner $view_corner -path_delay min -group_path_count 3 -format full_clock_expanded >> $report
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 }

@@ -1,6 +1,7 @@
 # Global route, then repair with its parasitics at the slow and fast corners
 set input_db $::env(OUT_DIR)/cts.odb
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/report.tcl
 
 set ::clock_tree_built 1
 unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
@@ -13,14 +14,6 @@ set top_index [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
 set clock_bottom [[[ord::get_db_tech] findRoutingLayer [expr {$top_index - 1}]] getName]
 set_routing_layers -signal M2-$top_layer -clock $clock_bottom-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer $::env(ROUTE_ADJUSTMENT)
-
-proc report_corners {label} {
-  foreach view_corner $::corners {
-    puts [format "%s %s: setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f ps" $label $view_corner \
-      [sta::worst_slack -max -corner $view_corner] [sta::total_negative_slack -max -corner $view_corner] \
-      [sta::worst_slack -min -corner $view_corner] [sta::total_negative_slack -min -corner $view_corner]]
-  }
-}
 
 # Route
 global_route -congestion_report_file $::env(OUT_DIR)/congestion.rpt -verbose
@@ -44,14 +37,6 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(OUT_DIR)/congestion_design.rpt
 estimate_parasitics -global_routing
 
-proc worst_slack_ps {} {
-  set worst 1e9
-  foreach view_corner $::corners {
-    set worst [expr {min($worst, [sta::worst_slack -max -corner $view_corner], [sta::worst_slack -min -corner $view_corner])}]
-  }
-  return $worst
-}
-
 for {set round 1} {$round <= 3} {incr round} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 30
@@ -72,9 +57,5 @@ estimate_parasitics -global_routing
 set report $::env(OUT_DIR)/route_global_timing.rpt
 file delete $report
 tee -file $report -append {report_corners "after repair"}
-foreach view_corner $::corners {
-  report_checks -corner $view_corner -path_delay max -group_path_count 3 -format full_clock_expanded >> $report
-  report_checks -corner $view_corner -path_delay min -group_path_count 3 -format full_clock_expanded >> $report
-}
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_paths $report
 report_design_area

@@ -41,9 +41,5 @@ write_db $::env(OUT_DIR)/route_global.odb
 set report $::env(OUT_DIR)/route_global_timing.rpt
 file delete $report
 tee -file $report -append {report_corners "global route"}
-foreach view_corner $::corners {
-  report_checks -corner $view_corner -path_delay max -group_path_count 3 -format full_clock_expanded >> $report
-  report_checks -corner $view_corner -path_delay min -group_path_count 3 -format full_clock_expanded >> $report
-}
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_paths $report
 report_design_area
