@@ -63,6 +63,7 @@ module ingress (
   logic         ready_next;
   logic         known_type;
   logic         reserve;
+  logic         beat_reserve;
   logic [9:0]   reserved;
   logic [3:0]   place_free;
   logic [3:0]   place_free_after;
@@ -79,8 +80,10 @@ module ingress (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;
+      beat_reserve <= 1'b0;
     end else begin
       beat_valid <= accept;
+      beat_reserve <= reserve;
     end
   end
 
@@ -253,20 +256,28 @@ module ingress (
   assign known_type = (offered_type == TYPE_POINT) || (offered_type == TYPE_FRAME_START) || (offered_type == TYPE_CONFIG) || (offered_type == TYPE_FRAME_END);
   assign reserve = accept && known_type;
 
+  // The count advances from the port register, one cycle behind acceptance, to keep the input port out of its
+  // adder. The place of the beat in that register is added back below, so pt_ready sees the same count as before.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reserved <= '0;
-    end else if (reserve) begin
+    end else if (beat_reserve) begin
       reserved <= reserved + 10'd1;
     end
   end
 
   for (genvar slice = 0; slice < 4; slice++) begin : g_place
     logic [9:0] in_use;
+    logic       below_512;
+    logic       below_511;
+    logic       below_510;
 
     assign in_use = reserved - passed[slice];
-    assign place_free[slice] = !in_use[9];
-    assign place_free_after[slice] = !in_use[9] && (in_use[8:0] != 9'h1ff);
+    assign below_512 = !in_use[9];
+    assign below_511 = below_512 && (in_use[8:0] != 9'h1ff);
+    assign below_510 = below_512 && (in_use[8:1] != 8'hff);
+    assign place_free[slice] = beat_reserve ? below_511 : below_512;
+    assign place_free_after[slice] = beat_reserve ? below_510 : below_511;
   end
 
   assign ring_room = reserve ? (place_free_after == 4'b1111) : (place_free == 4'b1111);

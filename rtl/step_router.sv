@@ -62,17 +62,26 @@ module step_router #(
     logic [7:1][2:0][3:0]  current_offset;
     logic [7:1][3:0]       current_along;
     logic [2:0]            current_dominant;
+    logic                  current_top;
+    logic                  current_bottom;
+    logic [12:0]           head_along_group;
     logic [7:0]            current_surface;
     logic [8:0]            current_band;
     logic [7:0]            remaining;
     logic [7:0]            select;
     logic                  final_step;
     logic                  current_clk;
+    logic [7:0]            head_first;
+    logic [2:0][3:0]       first_offset;
+    logic [3:0]            first_along;
+    logic [2:0][3:0]       rest_offset;
+    logic [3:0]            rest_along;
 
     // step build and link
     logic [2:0][3:0]       step_offset;
     logic [3:0]            step_along;
-    logic [2:0][16:0]      step_voxel;
+    logic [2:0][15:0]      step_voxel;
+    logic [2:0][4:0]       step_low;
     logic [2:0]            wrapped;
     logic                  step_toward;
     logic signed [10:0]    near_distance;
@@ -173,6 +182,7 @@ module step_router #(
     end
 
     // current record
+    assign head_along_group = (head_dominant == 2'd2) ? head_voxel[2][15:3] : (head_dominant == 2'd1) ? head_voxel[1][15:3] : head_voxel[0][15:3];
     assign queue_pop = (queue_count != '0) && (!current_valid || finish);
 
     always_ff @(posedge clk) begin
@@ -199,41 +209,59 @@ module step_router #(
       current_offset <= head_offset;
       current_along <= head_along;
       current_dominant <= 3'b001 << head_dominant;
+      current_top <= (head_along_group == 13'h0fff);
+      current_bottom <= (head_along_group == 13'h1000);
       current_surface <= head_surface;
       current_band <= head_band;
     end
 
-    // The step to send is held one-hot, with a flag for the last one of the record.
+    // The step to send is held one-hot, with a flag for the last one of the record. Its offset and dominant move
+    // count are picked into flops along with it, so the launch cycle only adds and clamps.
     assign rest = remaining & ~select;
     assign rest_lowest = lowest_bit(rest);
+    assign head_first = lowest_bit(head_steps);
 
-    always_ff @(posedge clk) begin
-      if (queue_pop) begin
-        remaining <= head_steps;
-        select <= lowest_bit(head_steps);
-        final_step <= (head_steps & ~lowest_bit(head_steps)) == 8'd0;
-      end else if (send) begin
-        remaining <= rest;
-        select <= rest_lowest;
-        final_step <= (rest & ~rest_lowest) == 8'd0;
-      end
-    end
-
-    // step build
     always_comb begin
-      step_offset = '0;
-      step_along = '0;
+      first_offset = '0;
+      first_along = '0;
+      rest_offset = '0;
+      rest_along = '0;
       for (int step = 1; step < 8; step++) begin
-        if (select[step]) begin
-          step_offset = step_offset | current_offset[step];
-          step_along = step_along | current_along[step];
+        if (head_first[step]) begin
+          first_offset = first_offset | head_offset[step];
+          first_along = first_along | head_along[step];
+        end
+        if (rest_lowest[step]) begin
+          rest_offset = rest_offset | current_offset[step];
+          rest_along = rest_along | current_along[step];
         end
       end
     end
 
+    always_ff @(posedge clk) begin
+      if (queue_pop) begin
+        remaining <= head_steps;
+        select <= head_first;
+        final_step <= (head_steps & ~head_first) == 8'd0;
+        step_offset <= first_offset;
+        step_along <= first_along;
+      end else if (send) begin
+        remaining <= rest;
+        select <= rest_lowest;
+        final_step <= (rest & ~rest_lowest) == 8'd0;
+        step_offset <= rest_offset;
+        step_along <= rest_along;
+      end
+    end
+
+    // step build
+
+    // An offset of at most 7 can only wrap the dominant coordinate from its top or bottom group of eight, so the
+    // wrap is found from flags set at decode and the carry of the low three bits, not from the full adder.
     for (genvar axis = 0; axis < 3; axis++) begin : g_axis
-      assign step_voxel[axis] = {current_voxel[axis][15], current_voxel[axis]} + {{13{step_offset[axis][3]}}, step_offset[axis]};
-      assign wrapped[axis] = current_dominant[axis] && (step_voxel[axis][16] != step_voxel[axis][15]);
+      assign step_voxel[axis] = current_voxel[axis] + {{12{step_offset[axis][3]}}, step_offset[axis]};
+      assign step_low[axis] = {2'd0, current_voxel[axis][2:0]} + {step_offset[axis][3], step_offset[axis]};
+      assign wrapped[axis] = current_dominant[axis] && ((current_top && (step_low[axis][4:3] == 2'b01)) || (current_bottom && step_low[axis][4]));
     end
 
     assign step_key = {step_voxel[2][15:3], step_voxel[1][15:3], step_voxel[0][15:3]};
