@@ -8,6 +8,7 @@ module tsdf_tb;
   localparam int MAX_FAILS = 16384;
   localparam int MAX_DONES = 256;
   localparam int RATE_GROUPS = 8;
+  localparam int LANDING_GROUPS = 64;
   localparam int ERROR_LIMIT = 20;
 
   localparam logic [1:0] OP_QUERY = 2'd0;
@@ -38,6 +39,7 @@ module tsdf_tb;
   localparam int H_RESET_BRANCH = 19;
   localparam int H_RATE = 20;
   localparam int H_READ_LIMIT = 21;
+  localparam int H_RING = 22;
 
   // run flags
   localparam int F_WORKLOAD = 0;
@@ -168,6 +170,11 @@ module tsdf_tb;
   int branch_after_reset [4];
   int rate_floor;
   int read_limit;
+  bit ring_check;
+  int ring_marker;
+  int ring_fill_low;
+  int ring_fill_high;
+  int ring_run;
 
   function automatic int field_base(int line);
     return int'(mem[line][63:32]);
@@ -293,6 +300,14 @@ module tsdf_tb;
   longint      rate_cycle [RATE_GROUPS][2];
   bit          rate_seen [RATE_GROUPS][2];
   bit          rate_used [RATE_GROUPS];
+  int          landing_hits [LANDING_GROUPS];
+  int          landing_seen [LANDING_GROUPS];
+  bit          landing_used [LANDING_GROUPS];
+
+  // ring fill: packets accepted from the marker until pt_ready first stays low for ring_run cycles
+  bit          ring_measured = 0;
+  int          ring_low_cycles = 0;
+  int          ring_low_start = 0;
 
   // events
   logic [63:0] fail_seen [4][MAX_FAILS];
@@ -369,10 +384,14 @@ module tsdf_tb;
   // load case file
   initial begin
     string path;
+    string folder;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
-    path = {"tests/cases/", test_name, ".hex"};
+    if (!$value$plusargs("cases=%s", folder)) begin
+      folder = "tests/cases";
+    end
+    path = {folder, "/", test_name, ".hex"};
     for (int i = 0; i < MEM_LINES; i++) begin
       mem[i] = '0;
     end
@@ -421,6 +440,11 @@ module tsdf_tb;
     end
     rate_floor = int'(mem[H_RATE][31:0]);
     read_limit = int'(mem[H_READ_LIMIT][31:0]);
+    ring_marker = int'(mem[H_RING][31:0]);
+    ring_fill_low = int'(mem[H_RING][63:32]);
+    ring_fill_high = int'(mem[H_RING][95:64]);
+    ring_run = int'(mem[H_RING][127:96]);
+    ring_check = ring_run > 0;
     for (int p = 0; p < 5; p++) begin
       port_mode[p] = mem[H_MODES][p * 24 +: 24];
       port_burst_left[p] = 0;
@@ -453,6 +477,18 @@ module tsdf_tb;
     for (int j = 0; j < req_count; j++) begin
       if (mem[req_base + j][11] || mem[req_base + j][12]) begin
         rate_used[int'(mem[req_base + j][15:13])] = 1;
+      end
+    end
+
+    // a landing group passes when one of its requests takes effect inside its own range of counts
+    for (int g = 0; g < LANDING_GROUPS; g++) begin
+      landing_used[g] = 0;
+      landing_hits[g] = 0;
+      landing_seen[g] = 0;
+    end
+    for (int j = 0; j < req_count; j++) begin
+      if (mem[req_base + j][16]) begin
+        landing_used[int'(mem[req_base + j][22:17])] = 1;
       end
     end
     $display("test %s: %0d packets, %0d requests, %0d LOAD beats, %0d response rows, %0d branches",
@@ -516,6 +552,20 @@ module tsdf_tb;
       end
       slice_count_known[slice] = 1;
       slice_last_count[slice] = longint'(pg_rd_retired);
+      if (item[16]) begin
+        int group;
+        bit landed;
+        group = int'(item[22:17]);
+        landed = longint'(pg_rd_retired) >= longint'(item[127:96])
+              && longint'(pg_rd_retired) <= longint'(item[255:224]);
+        landing_seen[group]++;
+        if (landed) begin
+          landing_hits[group]++;
+        end
+        $display("landing group %0d: %s took effect at count %0d, %0s %0d to %0d", group,
+                 request_text(resp_request), pg_rd_retired, landed ? "inside" : "outside", item[127:96],
+                 item[255:224]);
+      end
       if (resp_checked) begin
         resp_expect = find_row(resp_request, int'(pg_rd_retired), next_branch);
         if (resp_expect < 0) begin
@@ -740,6 +790,16 @@ module tsdf_tb;
     if (run_flags[F_EXPECT_RESET] && resets_checked == 0) begin
       fail("the reset in mid-traffic was not exercised");
     end
+    for (int g = 0; g < LANDING_GROUPS; g++) begin
+      if (landing_used[g] && landing_hits[g] == 0) begin
+        fail($sformatf("landing group %0d: none of its %0d answered requests took effect where its sequence needs",
+                       g, landing_seen[g]));
+      end
+    end
+    if (ring_check && !ring_measured) begin
+      fail($sformatf("pt_ready never stayed low for %0d cycles after packet %0d, so the ring did not fill", ring_run,
+                     ring_marker));
+    end
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -881,6 +941,27 @@ module tsdf_tb;
     if (pt_valid && !pt_ready && !reset_sampled_low && !reset_window && pt_data[127:124] == 4'd4
         && frame_ends_accepted - dones_seen >= 4) begin
       hold_cycles++;
+    end
+
+    // ring fill, measured at the start of the first long refusal after the marker
+    if (ring_check && !ring_measured && !reset_sampled_low && !reset_window && packets_accepted >= ring_marker) begin
+      if (pt_valid && !pt_ready) begin
+        if (ring_low_cycles == 0) begin
+          ring_low_start = packets_accepted;
+        end
+        ring_low_cycles++;
+        if (ring_low_cycles >= ring_run) begin
+          ring_measured = 1;
+          $display("ring: pt_ready low for %0d cycles after %0d packets from packet %0d", ring_run,
+                   ring_low_start - ring_marker, ring_marker);
+          if (ring_low_start - ring_marker < ring_fill_low || ring_low_start - ring_marker > ring_fill_high) begin
+            fail($sformatf("ring: pt_ready fell for good after %0d packets from packet %0d, expected %0d to %0d",
+                           ring_low_start - ring_marker, ring_marker, ring_fill_low, ring_fill_high));
+          end
+        end
+      end else begin
+        ring_low_cycles = 0;
+      end
     end
     if (req_fire) begin
       if (verbose) begin

@@ -11,8 +11,9 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, ROOT)
 
-from model.tsdf_model import (STEP_FENCE, Tsdf, config, frame_end, frame_start, hash_key,  # noqa: E402
-                              point)
+from model.tsdf_model import (STEP_FENCE, STEP_UPDATE, Tsdf, block_key, config, frame_end, frame_start,  # noqa: E402
+                              field, hash_key, inverse_voxel_size, march, point, signed)
+from model.tsdf_model import slice_of as slice_key  # noqa: E402
 from model.scene import room_scene  # noqa: E402
 
 # paging operations and the OK status, as the interface numbers them
@@ -23,6 +24,7 @@ LOAD = 3
 OK = 0
 EMPTY = 1
 PRESENT = 2
+FULL = 3
 
 CASES_DIR = os.path.join(ROOT, "tests", "cases")
 GENERATOR = "tests/gen_cases.py"
@@ -32,6 +34,7 @@ MEM_LINES = 1 << 18
 MAX_REQUESTS = 4096
 SLICES = 4
 SLOTS = 32
+RING_DEPTH = 512
 
 # port modes: kind, percent, longest run
 ALWAYS = (0, 100, 1)
@@ -91,6 +94,8 @@ class Case:
         self.rate_floor = 0
         self.read_limit = 0
         self.measured_updates = 0
+        self.ring = None
+        self.landing_groups = 0
         self.notes = []
 
     def packet(self, word, reset_cycles=0, **gate):
@@ -106,13 +111,25 @@ class Case:
         return first
 
     def request(self, op, s, slot=0, wr=None, unchecked=False, measure=False, rate=None, group=0, exact=False,
-                **gate):
+                landing=None, landing_group=None, before=None, **gate):
+        """One paging request. `landing` is the range of retired counts that its sequence needs, and a group
+        passes when one of its requests lands there. `before` is a packet whose steps the request must precede,
+        because timing alone orders them; the bench then fails a later landing."""
         if op == LOAD and (wr is None or len(wr) != 65):
             raise ValueError("LOAD needs a key beat and 64 rows")
+        if landing is not None and landing_group is None:
+            landing_group = self.landing_group()
         self.requests.append({"op": op, "s": s, "slot": slot, "wr": wr, "gate": gate, "unchecked": unchecked,
                               "measure": measure, "rate": rate, "group": group, "wr_gate": {}, "rows_gate": {},
-                              "exact": exact})
+                              "exact": exact, "landing": landing, "landing_group": landing_group,
+                              "before": before})
         return len(self.requests) - 1
+
+    def landing_group(self):
+        self.landing_groups += 1
+        if self.landing_groups > 64:
+            raise ValueError("the bench holds 64 landing groups")
+        return self.landing_groups - 1
 
     def control(self, modes, **gate):
         self.controls.append({"modes": modes, "gate": gate})
@@ -159,6 +176,21 @@ def fingerprint(model):
     return pickle.dumps(model, protocol=4)
 
 
+def branch_state(holder, s, count):
+    """What a branch's future depends on in slice s: the slice with the rows of held slots, its events and the
+    top's state. Rows of a free slot are never read again, because allocation clears them and LOAD writes all."""
+    model = holder.model
+    if not holder.exact and model.retired(s) < count:
+        model = copy.deepcopy(model)
+        model.retire(s, count)
+    item = model.slices[s]
+    fields = {name: value for name, value in vars(item).items() if name not in ("model", "banks")}
+    banks = [rows if item.slots[n] is not None else None for n, rows in enumerate(item.banks)]
+    events = [data for owner, data in model.event_list if owner == s]
+    top = (model.voxel_mm, model.inv, model.band, model.origin, model.frame, model.sequence)
+    return pickle.dumps((holder.fed, holder.exact, fields, banks, events, top), protocol=4)
+
+
 def merged_outcomes(rows):
     return {(row[1], row[4]) for row in rows}
 
@@ -192,6 +224,7 @@ class Expectations:
         self.branch_events = {}
         self.branch_count = 0
         self.forks = 0
+        self.merges = 0
         self.raced = []
         self.statuses = set()
 
@@ -242,6 +275,8 @@ class Expectations:
                 if item["gate"].get("r", 0) >= j + 1:
                     bound = k
                     break
+            if case.requests[j]["before"] is not None:
+                bound = min(bound, case.requests[j]["before"])
             limit.append(bound)
 
         # steps of the segment after the reset, never retired, for fence positions
@@ -329,6 +364,21 @@ class Expectations:
                 for outcome in classes.values():
                     if outcome not in next_live:
                         next_live.append(outcome)
+            # branches that reach one state follow one history from here
+            if len(next_live) > 1:
+                survivor = {}
+                kept = []
+                for branch in next_live:
+                    state = branch_state(branch.holder, s, high)
+                    if state in survivor:
+                        for row in rows:
+                            if row[1] == branch.number:
+                                row[1] = survivor[state].number
+                    else:
+                        survivor[state] = branch
+                        kept.append(branch)
+                self.merges += len(next_live) - len(kept)
+                next_live = kept
             live[s] = next_live
             if high > low:
                 self.raced.append((j, low, high, len(merged_outcomes(rows)), len(next_live)))
@@ -363,7 +413,7 @@ class Expectations:
 
 # Encoding
 
-def write_case(case, expectations):
+def write_case(case, expectations, folder=CASES_DIR):
     lines = [0] * HEADER_LINES
     sections = {}
 
@@ -382,6 +432,11 @@ def write_case(case, expectations):
         word |= (int(request["unchecked"]) << 9) | (int(request["measure"]) << 10)
         if request["rate"] is not None:
             word |= (1 << (11 + request["rate"])) | (request["group"] << 13)
+        if request["landing"] is not None:
+            low, high = request["landing"]
+            if not 0 <= low <= high < (1 << 32):
+                raise ValueError(f"request {j}: landing range {low} to {high}")
+            word |= (1 << 16) | (request["landing_group"] << 17) | (low << 96) | (high << 224)
         word |= (len(rows) << 32) | (len(own) << 64) | (encode_gate(request["gate"]) << 128)
         requests.append(word)
         for branch_in, branch_out, low, high, expect in own:
@@ -439,12 +494,15 @@ def write_case(case, expectations):
     lines[19] = sum(number << (16 * s) for s, number in enumerate(expectations.reset_branch))
     lines[20] = case.rate_floor
     lines[21] = case.read_limit
+    if case.ring is not None:
+        ring = case.ring
+        lines[22] = ring["marker"] | (ring["low"] << 32) | (ring["high"] << 64) | (ring["run"] << 96)
     if len(lines) > MEM_LINES:
         raise ValueError(f"{case.name}: {len(lines)} lines, the bench holds {MEM_LINES}")
     if len(case.requests) > MAX_REQUESTS:
         raise ValueError(f"{case.name}: {len(case.requests)} requests, the bench holds {MAX_REQUESTS}")
 
-    path = os.path.join(CASES_DIR, case.name + ".hex")
+    path = os.path.join(folder, case.name + ".hex")
     with open(path, "w") as out:
         out.write(f"// {GENERATOR} {case.name}\n")
         for value in lines:
@@ -517,14 +575,132 @@ class RayGrid:
         raise ValueError(f"only {len(found)} blocks found for slice {s}")
 
 
-def window_order(points):
-    """Arrival order that makes a full window of 256 points come out in the given processing order."""
-    if len(points) != 256:
-        raise ValueError("a full window has 256 points")
-    arrival = [None] * 256
-    for j, item in enumerate(points):
-        arrival[(77 * j) % 256] = item
-    return arrival
+def step_counts(packets, s):
+    """Steps of slice s produced by the first k packets, for k = 0 to len(packets)."""
+    model = Tsdf()
+    model.reset()
+    counts = [0]
+    for word in packets:
+        model.packet(word)
+        counts.append(len(model.pending_steps(s)))
+    return counts
+
+
+def words(case):
+    return [item["word"] for item in case.packets]
+
+
+# Hazards of the slice pipeline as the specification describes it: four open words replaced least recently
+# used, every update leaves its word dirty, a FENCE writes the dirty words back, row (oy, oz) is in bank
+# (oy + 3 oz) mod 8.
+OPEN_WORDS = 4
+HAZARDS = ("A B A", "same voxel 1 apart", "same voxel 2 apart", "two words of one block", "evicted 1 ahead",
+           "evicted 2 ahead", "evicted 3 ahead", "write-back meets read", "two blocks share a bank")
+
+
+def pipeline_hazards(steps):
+    counts = dict.fromkeys(HAZARDS, 0)
+    open_words = []
+    dirty = set()
+    evicted_at = {}
+    recent = [None, None]
+    for n, step in enumerate(steps):
+        kind = step >> 58
+        if kind != STEP_UPDATE:
+            if kind == STEP_FENCE:
+                dirty.clear()
+            recent = [recent[1], None]
+            continue
+        key = (step >> 19) & ((1 << 39) - 1)
+        offset = (step >> 10) & 0x1FF
+        word = (key, offset >> 3)
+        bank = row_bank(offset >> 3)
+        here = {"key": key, "word": word, "voxel": (key, offset), "bank": bank}
+        one, two = recent[1], recent[0]
+        if one and one["voxel"] == here["voxel"]:
+            counts["same voxel 1 apart"] += 1
+        if two and two["voxel"] == here["voxel"]:
+            counts["same voxel 2 apart"] += 1
+        if one and two and two["word"] == word != one["word"]:
+            counts["A B A"] += 1
+        if one and one["key"] == key and one["word"] != word:
+            counts["two words of one block"] += 1
+        if one and one["key"] != key and one["bank"] == bank:
+            counts["two blocks share a bank"] += 1
+        if word in open_words:
+            open_words.remove(word)
+        else:
+            if word in evicted_at and 1 <= n - evicted_at[word] <= 3:
+                counts[f"evicted {n - evicted_at[word]} ahead"] += 1
+            if len(open_words) == OPEN_WORDS:
+                victim = open_words.pop(0)
+                evicted_at[victim] = n
+                if victim in dirty and row_bank(victim[1]) == bank:
+                    counts["write-back meets read"] += 1
+                dirty.discard(victim)
+        open_words.append(word)
+        dirty.add(word)
+        recent = [one, here]
+    return counts
+
+
+def row_bank(row):
+    return ((row & 7) + 3 * (row >> 3)) % 8
+
+
+def bank_rows(bank):
+    """The eight rows of a block that lie in one bank."""
+    return [8 * oz + (bank - 3 * oz) % 8 for oz in range(8)]
+
+
+class Diagonal:
+    """A point whose steps in one slice fall in two blocks at opposite corners of a 2 x 2 x 2 group, with 32 mm
+    voxels, so that march order decides which new block comes first. A copy moved by two blocks along every
+    axis keeps the slices and the walk."""
+
+    VOXEL = 32
+
+    def __init__(self, point_mm, origin_mm, s, first):
+        self.point_mm = point_mm
+        self.origin_mm = origin_mm
+        self.s = s
+        self.first = first
+
+    def moved(self, copy_number, s):
+        shift = [25600 + 512 * ((copy_number >> (2 * axis)) & 3) for axis in range(3)]
+        flip = self.s ^ s
+        # one block along x flips slice bit 0, along y bit 1, along z both
+        if flip == 1:
+            shift[0] += 256
+        elif flip == 2:
+            shift[1] += 256
+        elif flip == 3:
+            shift[2] += 256
+        place = tuple(p + d for p, d in zip(self.point_mm, shift))
+        origin = tuple(o + d for o, d in zip(self.origin_mm, shift))
+        return place, origin
+
+    def splits(self, mine, spatial):
+        """Whether the block first in march order comes later in the other order that the walk is chosen for."""
+        other = mine[::-1] if self.first == "reverse" else spatial
+        return len(set(mine)) == 2 and other[0] != mine[0]
+
+    def keys(self, copy_number, s):
+        """Keys of the point's steps in slice s, in march order, and the walk's own order of blocks."""
+        place, origin = self.moved(copy_number, s)
+        steps = march(place, origin, inverse_voxel_size(self.VOXEL), 384)
+        keys = [block_key(voxel) for voxel, _ in steps]
+        mine = [key for key in keys if slice_key(key) == s]
+        spatial = [keys[n] for n in (4, 3, 2, 1, 0, 5, 6, 7) if slice_key(keys[n]) == s]
+        return mine, spatial, keys
+
+
+# Two walks found by a search over points near a block corner: in the first the block that comes first in march
+# order comes last in reverse order, in the second it comes last along the ray from the sensor.
+DIAGONALS = {
+    "reverse": Diagonal((2038, 2060, 2039), (-716, 82, 3554), 3, "reverse"),
+    "spatial": Diagonal((2058, 2040, 2056), (-899, 4896, -905), 2, "spatial"),
+}
 
 
 def plain_model(packets):
@@ -770,8 +946,17 @@ def case_overflow():
         frame_end_index[frame] = len(words) - 1
     case.packets_of(words)
     case.control({"ev": NEVER}, d=2)
-    case.control({"ev": ALWAYS}, p=frame_end_index[7], delay=400)
-    case.readout(d=8, delay=20)
+    # ev_ready rises only once the slices, which run ahead of the held FRAME_END, have reached their failures
+    case.control({"ev": ALWAYS}, p=frame_end_index[7], delay=3000)
+
+    # a LOAD in every slice that finds no slot or no insertion position, then one that finds its key
+    gate = {"d": 8, "delay": 20}
+    for s, missing, present in ((0, chain[12], chain[0]), (1, full[40], full[0]), (2, others[0][12], others[0][0]),
+                                (3, others[1][12], others[1][0])):
+        case.request(LOAD, s, 0, wr=[key_of(*missing)] + load_rows(70 + s), **gate)
+        case.request(LOAD, s, 0, wr=[key_of(*present)] + load_rows(80 + s))
+        gate = {}
+    case.readout(r=len(case.requests), d=8, delay=20)
     case.flags = FLAG_EXPECT_HOLD | FLAG_EXPECT_DROPS
 
     model = plain_model(words)
@@ -785,7 +970,7 @@ def case_overflow():
 
 
 class Traffic:
-    """Rays over resident blocks, windows closed every few points by a CONFIG, so steps flow at once."""
+    """Rays over resident blocks, with a CONFIG in line every few points."""
 
     def __init__(self, grid, blocks, seed):
         self.grid = grid
@@ -899,6 +1084,44 @@ def case_paging_traffic():
     return case
 
 
+class Tracker:
+    """The model of a case as it is built, with requests applied where their gates put them. It serves only
+    requests that the gates place at one count: after a FRAME_DONE, with later packets held until they are
+    answered."""
+
+    def __init__(self, case, model=None):
+        self.case = case
+        if model is None:
+            self.model = Tsdf()
+            self.model.reset()
+            self.fed = 0
+        else:
+            self.model = model
+            self.fed = len(case.packets)
+        self.status = None
+
+    def settle(self):
+        while self.fed < len(self.case.packets):
+            self.model.packet(self.case.packets[self.fed]["word"])
+            self.fed += 1
+        self.model.retire_all()
+        return self.model
+
+    def request(self, op, s, slot=0, wr=None, **options):
+        self.settle()
+        self.status = self.model.page(op, s, slot, wr)[0][2]
+        return self.case.request(op, s, slot, wr=wr, **options)
+
+    def apply(self, op, s, slot, wr=None, at=None):
+        """A request made elsewhere, applied at retired count `at` of slice s."""
+        while self.fed < len(self.case.packets):
+            self.model.packet(self.case.packets[self.fed]["word"])
+            self.fed += 1
+        self.model.retire(s, at)
+        self.status = self.model.page(op, s, slot, wr)[0][2]
+        self.model.retire_all()
+
+
 def load_rows(seed):
     local = random.Random(seed)
     rows = []
@@ -1000,107 +1223,141 @@ def case_evict_load():
 
 
 def model_counterexamples(case, frame, done):
-    """Sequences that the protocol models found, each in its own frame and at a known retired count."""
+    """Sequences that the protocol models found, each in frames of its own on an idle slice. Where timing decides
+    the count at which a request lands, a sweep of copies with growing delays is sent, and the bench requires
+    one copy to land at the counts that the sequence needs. The shadow models apply each request there."""
     grid = RayGrid()
+    models = settled_models(case)
+    shadow = {s: Tracker(case, settled_model(models, s)) for s in (0, 1)}
     resident = {item["wr"][0] for item in case.requests if item["wr"]}
-    model = plain_model([item["word"] for item in case.packets])
-    resident |= {model.slot(s, n)[1] for s in range(SLICES) for n in range(SLOTS) if model.slot(s, n)[0]}
-    pool = {s: [block for block in grid.blocks(s, 40) if key_of(*block) not in resident] for s in (0, 1)}
+    resident |= slice_keys(case, 0) | slice_keys(case, 1)
+    pool = {s: [block for block in grid.blocks(s, 80) if key_of(*block) not in resident] for s in (0, 1)}
 
     def fresh(s):
         return pool[s].pop(0)
 
     def lowest_free(s):
-        branch = Expectations(case).run()
-        models = {id(item.holder.model): item.holder.model for item in branch.live[s]}
-        free = set()
-        for item in models.values():
-            item.retire_all()
-            free.add(next(n for n in range(SLOTS) if not item.slot(s, n)[0]))
-        require(len(free) == 1, f"slice {s}: the lowest free slot depends on the branch")
-        return free.pop()
+        model = shadow[s].settle()
+        return next(n for n in range(SLOTS) if not model.slot(s, n)[0])
 
-    # Steps of a window reach the slice about 45 cycles after the CONFIG that closes it. A request
-    # accepted then lands right behind the first step, because a step to a new block waits for its
-    # clear. From about 60 cycles on the steps pass one per cycle.
-    behind_first = 45
-    behind_eighth = 65
-    behind_eighth_loaded = 58
+    def slot_of_key(s, key):
+        model = shadow[s].settle()
+        return next((n for n in range(SLOTS) if model.slot(s, n)[0] and model.slot(s, n)[1] == key), None)
 
-    def window(s, points, op, slot, delay):
+    def begin_frame():
+        return case.packet(grid.origin(frame), d=done, r=len(case.requests))
+
+    def end_frame(**gate):
         nonlocal frame, done
-        case.packet(grid.origin(frame), d=done, r=len(case.requests))
-        case.packets_of(points)
-        closing = case.packet(grid.config())
-        j = case.request(op, s, slot, d=done, p=closing + 1, delay=delay)
-        case.packet(frame_end(frame), r=j + 1)
+        case.packet(frame_end(frame), **gate)
         frame += 1
         done += 1
-        return j
 
-    def empty_frame(**gate):
-        nonlocal frame, done
-        case.packet(grid.origin(frame), **gate)
-        case.packet(frame_end(frame))
-        frame += 1
-        done += 1
+    def free_slots(s):
+        model = shadow[s].settle()
+        return [n for n in range(SLOTS) if not model.slot(s, n)[0]]
+
+    def cleanup(s, slots):
+        """EVICT of every slot that a copy can have taken, whatever count its request landed at, so that
+        every outcome leaves the same map and the branches merge again."""
+        for slot in slots:
+            shadow[s].request(EVICT, s, slot, d=done, delay=20)
+
+    def sweep(s, op, blocks, delays, landing, gap=0, slot_block=None):
+        """Per delay, one frame with a point in each block, the later ones `gap` cycles after the first, and
+        the request `delay` cycles after the first point, then EVICTs that free the blocks' slots again."""
+        group = case.landing_group()
+        for delay in delays:
+            spare = free_slots(s)[:len(set(blocks))]
+            if slot_block is None:
+                slot = lowest_free(s)
+            else:
+                slot = slot_of_key(s, key_of(*slot_block))
+            begin_frame()
+            first = case.packet(grid.point(blocks[0], 0))
+            for n, block in enumerate(blocks[1:], start=1):
+                case.packet(grid.point(block, n), p=first + 1, delay=gap)
+            counts = step_counts(words(case), s)
+            low, high = counts[first] + landing[0], counts[first] + landing[1]
+            j = case.request(op, s, slot, d=done, p=first + 1, delay=delay, landing=(low, high),
+                             landing_group=group)
+            shadow[s].apply(op, s, slot, at=low)
+            end_frame(r=j + 1)
+            cleanup(s, spare)
 
     case.control({"rd": ALWAYS, "ev": ALWAYS}, r=len(case.requests))
 
-    # Slice 1. Where a race lands elsewhere, the slots below hold other blocks and the requests are
-    # still checked against the model; only the intended order is lost.
-    slot = lowest_free(1)
-
-    # step to a new block, EVICT of its slot, the next step to the same key
-    window(1, [grid.point(fresh(1), 0)], EVICT, slot, behind_first)
-    slot += 1
-
-    # step to a new block and a READ of its slot right behind it
-    window(1, [grid.point(fresh(1), 0)], READ, slot, behind_first)
-    slot += 1
-
-    # READ between the last step to row 0 and the first to row 1 of the same block
+    # 1. A step to a new block, EVICT of its slot, and the next step to the key allocates it afresh
     block = fresh(1)
-    window(1, [grid.point(block, 0), grid.point(block, 1)], READ, slot, behind_eighth + 1)
-    slot += 1
+    sweep(1, EVICT, [block], range(24, 60, 6), (1, 7))
 
-    # READ right behind the last step to its slot, with no step to that slot after it
-    window(1, [grid.point(fresh(1), 0)], READ, slot, behind_eighth)
+    # 2. A READ right behind the first step to a new block
+    sweep(1, READ, [fresh(1)], range(24, 60, 6), (1, 1))
 
-    # LOAD whose rows are held until a step to its key waits at lookup, then a second LOAD behind
-    # that step, whose rows are held until the first status has left; pg_rd_ready stays high
+    # 5. A READ between the last step to row 0 and the first to row 1 of one block, while the word of row 0 is
+    # still open: the second point comes after a gap shorter than the idle write-back
+    block = fresh(1)
+    sweep(1, READ, [block, block], range(46, 60, 2), (8, 8), gap=30)
+
+    # 13. A READ right behind the last step to its slot, with no further step to it
+    sweep(1, READ, [fresh(1)], range(46, 58, 2), (8, 8))
+
+    # 3. A LOAD whose rows are held until a step to its key waits at lookup, and whose status pg_rd_ready then
+    # holds. A second LOAD lands behind that step, since its key beat follows the first LOAD's rows, and its
+    # rows go only once the first status has left.
     loaded = fresh(1)
-    case.packet(grid.origin(frame), d=done, r=len(case.requests))
-    first = case.request(LOAD, 1, 0, wr=[key_of(*loaded)] + load_rows(40), exact=True, d=done,
-                         p=len(case.packets))
-    case.packet(grid.point(loaded, 5), q=first + 1, delay=2)
-    closing = case.packet(grid.config())
-    case.requests[first]["rows_gate"] = {"p": closing + 1, "delay": 60}
-    following = case.request(LOAD, 1, 0, wr=[key_of(*fresh(1))] + load_rows(41), p=closing + 1, delay=50)
-    case.requests[following]["rows_gate"] = {"r": first + 1, "delay": 200}
-    case.packet(frame_end(frame), r=following + 1)
-    frame += 1
-    done += 1
+    start = begin_frame()
+    counts = step_counts(words(case), 1)
+    first = shadow[1].request(LOAD, 1, 0, wr=[key_of(*loaded)] + load_rows(40), d=done, p=start + 1, delay=50,
+                              exact=True, before=start + 1, landing=(counts[start + 1], counts[start + 1]))
+    case.control({"rd": NEVER}, q=first + 1)
+    waiting = case.packet(grid.point(loaded, 5), q=first + 1, delay=100)
+    counts = step_counts(words(case), 1)
+    case.requests[first]["rows_gate"] = {"p": waiting + 1, "delay": 150}
+    second = case.request(LOAD, 1, 0, wr=[key_of(*fresh(1))] + load_rows(41), p=waiting + 1, delay=60,
+                          landing=(counts[waiting] + 1, counts[waiting + 1]))
+    shadow[1].apply(LOAD, 1, 0, case.requests[second]["wr"], at=counts[waiting + 1])
+    case.requests[second]["rows_gate"] = {"r": first + 1, "delay": 20}
+    case.control({"rd": ALWAYS}, p=waiting + 1, delay=500)
+    end_frame(r=second + 1)
+    require(shadow[1].status == OK, "the second LOAD of case 3 finds no slot")
 
-    # Slice 0: EVICT of slot 0, then at once a LOAD that needs the slot still being read out
-    slot = 0
-    case.request(EVICT, 0, slot, d=done, r=len(case.requests))
-    case.request(LOAD, 0, 0, wr=[key_of(*fresh(0))] + load_rows(43))
-    case.request(READ, 0, slot)
+    # 7. EVICT of slot 0 with its readout held by pg_rd_ready, and at once a LOAD that needs that slot
+    case.control({"rd": NEVER}, d=done, r=len(case.requests))
+    evict = shadow[0].request(EVICT, 0, 0, d=done, r=len(case.requests), delay=20)
+    shadow[0].request(LOAD, 0, 0, wr=[key_of(*fresh(0))] + load_rows(43))
+    require(shadow[0].status == OK and shadow[0].model.slot(0, 0)[0], "the LOAD does not take the slot read out")
+    case.control({"rd": ALWAYS}, q=evict + 1, delay=500)
+    shadow[0].request(READ, 0, 0)
 
-    # EVICT of a loaded slot while that LOAD's rows are still held back
+    # 4. EVICT of a loaded slot while that LOAD's rows are still held back
     slot = lowest_free(0)
-    j = case.request(LOAD, 0, 0, wr=[key_of(*fresh(0))] + load_rows(44), r=len(case.requests))
-    case.request(EVICT, 0, slot)
+    j = shadow[0].request(LOAD, 0, 0, wr=[key_of(*fresh(0))] + load_rows(44), r=len(case.requests))
+    shadow[0].request(EVICT, 0, slot)
     case.requests[j]["rows_gate"] = {"q": j + 2, "delay": 30}
-    case.request(QUERY, 0, slot)
+    shadow[0].request(QUERY, 0, slot)
 
-    # LOAD, a frame end, a step to the loaded key, EVICT right behind its last step, then a new key
-    loaded = fresh(0)
-    slot = lowest_free(0)
-    j = case.request(LOAD, 0, 0, wr=[key_of(*loaded)] + load_rows(42), r=len(case.requests))
-    empty_frame(r=j + 1)
-    window(0, [grid.point(loaded, 9), grid.point(fresh(0), 9)], EVICT, slot, behind_eighth_loaded)
+    # 15. A LOAD, a frame end, a step to the loaded key, EVICT right behind its last step, then a new key that
+    # takes the slot
+    group = case.landing_group()
+    for delay in range(40, 54, 2):
+        spare = free_slots(0)[:2]
+        loaded = fresh(0)
+        j = shadow[0].request(LOAD, 0, 0, wr=[key_of(*loaded)] + load_rows(42), r=len(case.requests))
+        slot = slot_of_key(0, key_of(*loaded))
+        case.packet(grid.origin(frame), r=j + 1)
+        end_frame()
+        follower = fresh(0)
+        begin_frame()
+        first = case.packet(grid.point(loaded, 9))
+        case.packet(grid.point(follower, 9), p=first + 1, delay=24)
+        counts = step_counts(words(case), 0)
+        j = case.request(EVICT, 0, slot, d=done, p=first + 1, delay=delay, landing_group=group,
+                         landing=(counts[first + 1], counts[first + 1]))
+        shadow[0].apply(EVICT, 0, slot, at=counts[first + 1])
+        end_frame(r=j + 1)
+        require(slot_of_key(0, key_of(*follower)) == slot, "the new key of case 15 does not take the freed slot")
+        cleanup(0, spare)
     return frame, done
 
 
@@ -1228,21 +1485,349 @@ def slot_sequences(case, s, frame, done):
     frame += 2
     done += 2
 
-    # Sixteen new blocks cleared while the loaded block is read out, so that clears meet row reads in
-    # every bank
-    j, _ = page(READ, loaded_slot, r=len(case.requests), d=done, delay=20)
-    cleared = []
-    while len(cleared) < 16:
-        block = take()
-        index = index_of(*block)
-        if item.table[index] is None and all(index_of(*taken) != index for taken in cleared):
-            cleared.append(block)
-    feed([grid.origin(frame)] + [grid.point(block, (5 * n + 4) % 64) for n, block in enumerate(cleared)]
-         + [frame_end(frame)], q=j + 1, delay=5)
-    require(all(item.lookup(key_of(*block))[0] is not None for block in cleared), "a new block finds no slot")
+    # A probe run of one home index with a tombstone ahead of an empty entry: five keys, the second
+    # evicted, then new keys of that index. The first must take the tombstone and the fifth must find the
+    # run full, with LOAD and with a step alike.
+    home = next(index for index in range(128) if all(item.table[(index + i) % 128] is None for i in range(10)))
+    run = [take(home) for _ in range(10)]
+    for n, block in enumerate(run[:5]):
+        gate = {"r": len(case.requests), "d": done, "delay": 20} if n == 0 else {}
+        _, status = page(LOAD, 0, wr=[key_of(*block)] + load_rows(110 + n), **gate)
+        require(status == OK, "a key of the probe run is not loaded")
+    def slot_of(block):
+        return item.table[item.lookup(key_of(*block))[0]][1]
+
+    page(EVICT, slot_of(run[1]))
+    require(item.table[(home + 1) % 128] == "tombstone", "the probe run has no tombstone at its second entry")
+    _, status = page(LOAD, 0, wr=[key_of(*run[5])] + load_rows(115))
+    require(status == OK and item.table[(home + 1) % 128][0] == key_of(*run[5]), "the tombstone is not taken")
+    for n, block in enumerate(run[6:9]):
+        _, status = page(LOAD, 0, wr=[key_of(*block)] + load_rows(116 + n))
+    _, status = page(LOAD, 0, wr=[key_of(*run[9])] + load_rows(119))
+    require(status == FULL, "the full probe run takes another key")
+    feed([grid.origin(frame), grid.point(run[9], 7), frame_end(frame)], r=len(case.requests))
     frame += 1
     done += 1
+    fails = [data for owner, data in model.events() if owner == s and data & ((1 << 39) - 1) == key_of(*run[9])]
+    require(len(fails) == 1 and (fails[0] >> 59) & 1, "the step to the full probe run is not dropped by the limit")
+    for n, block in enumerate(run[:1] + run[2:9]):
+        page(EVICT, slot_of(block), **({"d": done, "delay": 20} if n == 0 else {}))
+
+    # Sixteen new blocks cleared while the loaded block is read out, so that clears meet row reads in
+    # every bank. The slots they take first hold loaded rows, so a clear that misses a row shows.
+    stale = []
+    for n in range(16):
+        gate = {"r": len(case.requests), "d": done, "delay": 20} if n == 0 else {}
+        _, status = page(LOAD, 0, wr=[key_of(*take())] + load_rows(90 + n), **gate)
+        require(status == OK, "a LOAD that should fill a free slot is answered otherwise")
+        stale.append(item.slots.index(next(entry for entry in item.slots if entry
+                                           and entry["key"] == case.requests[-1]["wr"][0])))
+    for slot in stale:
+        page(EVICT, slot)
+
+    # twice, with the blocks offered at two offsets from the readout
+    for offset in (5, 9):
+        j, _ = page(READ, loaded_slot, **({} if offset == 5 else {"r": len(case.requests), "d": done, "delay": 20}))
+        cleared = []
+        while len(cleared) < 16:
+            block = take()
+            index = index_of(*block)
+            if item.table[index] is None and all(index_of(*taken) != index for taken in cleared):
+                cleared.append(block)
+        feed([grid.origin(frame)] + [grid.point(block, (5 * n + 4) % 64) for n, block in enumerate(cleared)]
+             + [frame_end(frame)], q=j + 1, r=j, delay=offset)
+        require(all(item.lookup(key_of(*block))[0] is not None for block in cleared), "a new block finds no slot")
+        require({slot_of(block) for block in cleared} == set(stale), "the new blocks do not take the freed slots")
+        frame += 1
+        done += 1
+        if offset == 5:
+            for n, block in enumerate(cleared):
+                page(EVICT, slot_of(block), **({"d": done, "delay": 20} if n == 0 else {}))
+
+    # An allocation that waits for a readout, with empty entries after the one where its search stopped: the
+    # key must be inserted there, where a later lookup stops, and be found again afterwards
+    second = next(index for index in range(128) if all(item.table[(index + i) % 128] is None for i in range(3))
+                  and all(item.table[(index + i) % 128] in (None, "tombstone") for i in range(3, 8)))
+    chain = [take(second) for _ in range(3)]
+    for n, block in enumerate(chain[:2]):
+        gate = {"r": len(case.requests), "d": done, "delay": 20} if n == 0 else {}
+        page(LOAD, 0, wr=[key_of(*block)] + load_rows(120 + n), **gate)
+    lowest_held = min(n for n in range(SLOTS) if item.slots[n] is not None)
+    require(lowest_held < item.free_slot(), "no held slot lies below the lowest free one")
+    case.control({"rd": NEVER}, r=len(case.requests))
+    j, _ = page(EVICT, lowest_held)
+    require(item.lookup(key_of(*chain[2])) == (None, (second + 2) % 128), "the waiting key does not stop at its "
+            "third entry")
+    feed([grid.origin(frame), grid.point(chain[2], 21), frame_end(frame)], q=j + 1, r=j, delay=30)
+    require(item.slots[lowest_held]["key"] == key_of(*chain[2]), "the waiting key takes another slot")
+    case.control({"rd": ALWAYS}, q=j + 1, delay=400)
+    frame += 1
+    done += 1
+    for n, block in enumerate(chain):
+        _, status = page(LOAD, 0, wr=[key_of(*block)] + load_rows(125 + n), **({"r": j + 1, "d": done}
+                                                                               if n == 0 else {}))
+        require(status == PRESENT, "a key of the waiting allocation's run is lost")
+    feed([grid.origin(frame), grid.point(chain[2], 22), frame_end(frame)], r=len(case.requests))
+    frame += 1
+    done += 1
+    for n, block in enumerate(chain):
+        page(EVICT, slot_of(block), **({"d": done, "delay": 20} if n == 0 else {}))
     return frame, done
+
+
+def origin_of(word):
+    """Origin in mm of a FRAME_START."""
+    return tuple(signed(field(word, 20 * axis, 20), 20) for axis in range(3))
+
+
+def held_slot(model, s, key):
+    return next(n for n in range(SLOTS) if model.slot(s, n)[0] and model.slot(s, n)[1] == key)
+
+
+def case_order():
+    case = Case("order", seed=21)
+    done = 0
+    track = Tracker(case)
+
+    # Points at the edges of the coordinate range: the voxel wraps at 16 bits on the dominant axis and on
+    # another, the Q16.8 position wraps at 24 bits with the voxel size 0 read as 1 mm, and band 0
+    edge = 524287
+    corner = [config(16, 384, 63), frame_start(0, 0, 0, 1)]
+    for axis in range(3):
+        for far in (edge - 7, -edge - 1):
+            place = [3 + axis, 5 - axis, 2 * axis + 1]
+            place[axis] = far
+            corner.append(point(*place))
+    corner += [point(edge, edge - 7, 40), point(-edge - 1, 900, -edge), point(edge - 300, -edge, edge - 3)]
+
+    # the walk toward the sensor wraps too, from an origin at the low end of the range
+    for axis in range(3):
+        origin = [0, 0, 0]
+        origin[axis] = -edge - 1
+        place = [3, 1, 2]
+        place[axis] = -edge + 7
+        corner += [frame_start(*origin, 1), point(*place)]
+    corner += [config(0, 384, 63), point(100000, 2000, -3000), point(-70000, 40000, 123456),
+               point(40000, -edge, 7), config(16, 0, 63), point(50000, 1000, 1000), point(edge, 0, 0)]
+    corner.append(frame_end(1))
+    case.packets_of(corner)
+    done += 1
+    model = track.settle()
+    require(not fail_events(model), "the edge points overflow a shard")
+
+    # Their blocks are compared in the EVICT responses, which leave the shards empty again
+    held = [(s, n) for n in range(SLOTS) for s in range(SLICES) if model.slot(s, n)[0]]
+    for s, n in held:
+        track.request(EVICT, s, n, **({"d": done, "delay": 20} if (s, n) == held[0] else {}))
+
+    # CONFIG and FRAME_START between two points of one raster row, alone, back to back and in both orders
+    scene = room_scene(1, 64, 6, seed=4)
+    start, points = scene[1], scene[2:-1]
+    ox, oy, oz = origin_of(start)
+    inserted = {
+        1: [config(81, 300, 40)],
+        2: [frame_start(ox + 40, oy - 30, oz + 20, 3), config(80, 384, 63)],
+        3: [config(79, 320, 50), frame_start(ox, oy, oz, 4)],
+        4: [unknown_packet(7), config(80, 384, 20)],
+        5: [config(80, 384, 63), frame_start(ox - 25, oy + 15, oz, 5), config(82, 384, 63), config(80, 384, 63)],
+    }
+    words_in = [scene[0], frame_start(ox, oy, oz, 2)]
+    for row in range(6):
+        column = 17 + 5 * row
+        for n in range(64):
+            words_in.append(points[64 * row + n])
+            if n == column and row in inserted:
+                words_in += inserted[row]
+    words_in.append(frame_end(5))
+    case.packet(words_in[0], d=done, r=len(case.requests))
+    case.packets_of(words_in[1:])
+    done += 1
+    require(not fail_events(track.settle()), "the raster rows overflow a shard")
+
+    # Pipeline sequences in slice 2, all blocks resident and cached, so that successive steps meet in
+    # successive cycles. F is a point with its eight steps in one word, F7 one that starts at the word's last
+    # voxel, and S, D and T points with one, two and three steps at the start of the word (the rest in the
+    # block to the west, in another slice).
+    grid = RayGrid()
+    block, other = grid.blocks(2, 2, kx_range=range(20, 38))
+
+    def ray(target, row, ox, n=0):
+        return grid.point(target, row, ox=ox, fraction=n % 4)
+
+    full, last, one, two, three = 4, 7, -3, -2, -1
+    stream = []
+    for n in range(4):
+        stream += [ray(block, 12, full, n), ray(block, 20, one, n), ray(block, 12, full, n + 1)]
+    for n in range(4):
+        stream += [ray(block, 30, full, n), ray(block, 30, last, n)]
+    for n in range(6):
+        stream += [ray(block, 40, full, n), ray(block, 41, full, n)]
+    for n in range(3):
+        for tail in (one, two, three):
+            stream += [ray(block, row, full, n) for row in (1, 2, 3, 4)]
+            stream += [ray(block, 5, tail, n), ray(block, 1, full, n + 1)]
+    shared = bank_rows(5)
+    for n in range(3):
+        for m, row in enumerate(shared):
+            stream.append(ray((block, other)[m % 2], row, full, n + m))
+    frame_words = [grid.config(), grid.origin(7)] + stream + [frame_end(7)]
+    case.packet(frame_words[0], d=done)
+    case.packets_of(frame_words[1:])
+    done += 1
+    probe = Tsdf()
+    probe.reset()
+    for word in frame_words:
+        probe.packet(word)
+    hazards = pipeline_hazards(probe.pending_steps(2))
+    for name, count in hazards.items():
+        require(count >= 3, f"pipeline stream: {name} only {count} times")
+    case.notes.append("pipeline stream " + ", ".join(f"{name} {count}" for name, count in hazards.items()))
+
+    # A READ of another slot between two steps to one word: 960 steps to one word, all to an open word
+    other_slot = held_slot(track.settle(), 2, key_of(*other))
+    case.packet(grid.origin(8), d=done)
+    body = [ray(block, 50, full, n) for n in range(120)]
+    begin = case.packets_of(body)
+    counts = step_counts(words(case), 2)
+    j = case.request(READ, 2, other_slot, d=done, p=begin + 40, delay=60,
+                     landing=(counts[begin] + 1, counts[begin + len(body)] - 1))
+    case.packet(frame_end(8), r=j + 1)
+    done += 1
+    frame = 9
+
+    # T2. Two free slots below the lowest free one: the block that comes first in march order takes the lower.
+    t2 = 0
+    copies = {"reverse": 0, "spatial": 32}
+    for name in ("reverse", "spatial"):
+        geometry = DIAGONALS[name]
+        model = track.settle()
+        held = [n for n in range(SLOTS) if model.slot(t2, n)[0]]
+        require(len(held) >= 4, "slice 0 holds too few blocks to free two")
+        low_slot, high_slot = held[1], held[3]
+        track.request(EVICT, t2, low_slot, d=done, delay=20)
+        j = track.request(EVICT, t2, high_slot)
+        place, origin = geometry.moved(copies[name], t2)
+        mine, spatial, _ = geometry.keys(copies[name], t2)
+        require(geometry.splits(mine, spatial), f"{name} walk: the block first in march order is also first "
+                f"in {name} order")
+        case.packet(config(Diagonal.VOXEL, 384, 63), r=j + 1)
+        case.packets_of([frame_start(*origin, frame), point(*place), frame_end(frame)])
+        copies[name] += 1
+        model = track.settle()
+        second = next(key for key in mine if key != mine[0])
+        require(model.slot(t2, low_slot)[1] == mine[0] and model.slot(t2, high_slot)[1] == second,
+                f"{name} walk: the first block in march order does not take the lower slot")
+        frame += 1
+        done += 1
+
+    # Slice 0 filled to one free slot with blocks on the x-aligned grid
+    model = track.settle()
+    free = [n for n in range(SLOTS) if not model.slot(t2, n)[0]]
+    fill = grid.blocks(t2, len(free) - 1, kx_range=range(20, 38))
+    case.packet(grid.config(), d=done)
+    case.packets_of([grid.origin(frame)] + [grid.point(target, n % 64) for n, target in enumerate(fill)]
+                    + [frame_end(frame)])
+    frame += 1
+    done += 1
+
+    # One slot left: the first new block in march order takes it, the other is dropped, and a READ of the slot
+    # lands inside the point in at least one copy of each walk
+    model = track.settle()
+    free = [n for n in range(SLOTS) if not model.slot(t2, n)[0]]
+    require(len(free) == 1, "slice 0 does not have exactly one free slot")
+    spare = free[0]
+    groups = {name: case.landing_group() for name in DIAGONALS}
+    cleanup = None
+    for n in range(12):
+        name = ("reverse", "spatial")[n % 2]
+        geometry = DIAGONALS[name]
+        place, origin = geometry.moved(copies[name], t2)
+        mine, spatial, _ = geometry.keys(copies[name], t2)
+        require(geometry.splits(mine, spatial), f"{name} walk: the block first in march order is also first "
+                f"in {name} order")
+        copies[name] += 1
+        gate = {"d": done} if cleanup is None else {"d": done, "r": cleanup + 1}
+        case.packet(config(Diagonal.VOXEL, 384, 63), **gate)
+        case.packet(frame_start(*origin, frame))
+        index = case.packet(point(*place))
+        counts = step_counts(words(case), t2)
+        j = case.request(READ, t2, spare, d=done, p=index + 1, delay=24 + 4 * (n // 2), landing=(counts[index] + 1,
+                         counts[index + 1] - 1), landing_group=groups[name])
+        case.packet(frame_end(frame), r=j + 1)
+        model = track.settle()
+        dropped = [data & ((1 << 39) - 1) for data in fail_events(model) if (data >> 43) & 0xFFFF == frame
+                   and (data >> 60) & 3 == t2]
+        second = next(key for key in mine if key != mine[0])
+        require(model.slot(t2, spare)[1] == mine[0] and dropped == [second],
+                f"{name} walk: the first new block in march order does not take the last slot")
+        cleanup = track.request(EVICT, t2, spare, d=done + 1, delay=20)
+        frame += 1
+        done += 1
+    case.readout(d=done, r=cleanup + 1, delay=20)
+    return case
+
+
+def case_ring():
+    case = Case("ring", seed=22)
+    track = Tracker(case)
+    held_slice = 1
+    packets = room_scene(2, 40, 30, seed=2)
+    second = next(n for n, w in enumerate(packets) if w >> 124 == 2 and (w >> 60) & 0xFFFF == 2)
+    case.packets_of(packets[:second])
+
+    # Slot 0 of one slice evicted with pg_rd_ held off, so the slice's first allocation in frame 2 waits for
+    # the readout and the slice stops there
+    case.control({"rd": NEVER}, d=1)
+    model = track.settle()
+    require(model.slot(held_slice, 0)[0], "slot 0 of the held slice is free")
+    counts = step_counts(words(case), held_slice)
+    evict = track.request(EVICT, held_slice, 0, d=1, delay=20, before=second,
+                          landing=(counts[second], counts[second]))
+    resident = {model.slot(held_slice, n)[1] for n in range(SLOTS) if model.slot(held_slice, n)[0]}
+
+    probe = copy.deepcopy(model)
+    stop = None
+    for n, word in enumerate(packets[second:], start=second):
+        before = len(probe.pending_steps(held_slice))
+        probe.packet(word)
+        fresh = [step for step in probe.pending_steps(held_slice)[before:]
+                 if step >> 58 == STEP_UPDATE and (step >> 19) & ((1 << 39) - 1) not in resident]
+        if fresh:
+            stop = n
+            break
+    require(stop is not None and stop < second + 200, "frame 2 allocates nothing early in the held slice")
+
+    # Control packets are offered while the ring is full, and the stream after the stop is longer than the ring.
+    # The slice may launch its queue's worth of steps past the stop, so the ring can hold a few records more.
+    tail = list(packets[second:])
+    origin = origin_of(packets[second])
+    middle = stop - second + RING_DEPTH
+    for offset, word in ((-6, config(80, 384, 62)), (-2, frame_start(*origin, 2)), (2, config(80, 384, 63)),
+                         (6, frame_start(*origin, 2)), (10, config(80, 384, 62)), (14, config(80, 384, 63)),
+                         (30, unknown_packet(11))):
+        tail.insert(middle + offset, word)
+    require(len(tail) > middle + 600, "frame 2 is too short for the ring")
+    case.packet(tail[0], q=evict + 1, delay=60)
+    case.packets_of(tail[1:])
+    marker = stop + 1
+    counts = step_counts(words(case), held_slice)
+    reach = next(n for n in range(marker, len(case.packets)) if counts[n] - counts[marker] >= 24) - marker
+    case.ring = {"marker": marker, "low": RING_DEPTH - 8, "high": RING_DEPTH + reach, "run": 1000}
+
+    # While the held slice waits, every other slice must take the steps of the whole ring
+    full = marker + RING_DEPTH - 64
+    gate = {"p": full, "delay": 800}
+    for s in range(SLICES):
+        if s == held_slice:
+            continue
+        counts = step_counts(words(case), s)
+        case.request(QUERY, s, 1, landing=(counts[full], counts[marker + RING_DEPTH + reach]), **gate)
+        gate = {}
+    case.control({"rd": ALWAYS}, p=full, delay=1500)
+    case.readout(d=2, delay=20)
+    case.notes.append(f"held slice stops at packet {stop}, {reach} packets of margin")
+    return case
+
 
 def case_reset():
     case = Case("reset", seed=17)
@@ -1251,18 +1836,34 @@ def case_reset():
     second = next(n for n, w in enumerate(packets) if w >> 124 == 2 and (w >> 60) & 0xFFFF == 2)
     cut = second + 300
     case.packets_of(packets[:cut])
-    case.request(READ, 0, 0, unchecked=True, p=cut - 40)
-    case.request(QUERY, 1, 0, unchecked=True, p=cut - 30)
 
-    # one-cycle pulse with a packet, a LOAD request and its key beat all waiting
+    # A READ of the block that slice 0 updates most in the last 200 points before the reset, with pg_rd_ held
+    # off, stops slice 0 at its first step to that block, so the ring is partly full when the reset comes
+    hold = cut - 200
+    model = plain_model(packets[:hold])
+    probe = copy.deepcopy(model)
+    for word in packets[hold:cut]:
+        probe.packet(word)
+    hits = {}
+    for step in probe.pending_steps(0):
+        if step >> 58 == STEP_UPDATE:
+            key = (step >> 19) & ((1 << 39) - 1)
+            hits[key] = hits.get(key, 0) + 1
+    busiest = max((key for key in hits if any(model.slot(0, n)[1] == key for n in range(SLOTS))), key=hits.get)
+    case.control({"rd": NEVER}, p=hold)
+    case.request(READ, 0, held_slot(model, 0, busiest), unchecked=True, p=hold)
+    case.request(QUERY, 1, 0, unchecked=True, p=cut - 30)
+    case.control({"rd": random_mode(80)}, x=1)
+
+    # one-cycle pulse with a point, a LOAD request and its key beat all waiting
     case.packet(packets[cut], reset_cycles=1, q=2)
     for n, word in enumerate(packets[cut + 1:]):
         case.packet(word, **({"r": 4} if n == 8 else {}))
     later = room_scene(3, 32, 24, seed=8)
     third = next(n for n, w in enumerate(later) if w >> 124 == 2 and (w >> 60) & 0xFFFF == 3)
     case.packets_of([later[0]] + later[third:])
-    far = next(block for block in ((40 + n, 2, 3) for n in range(8)) if slice_of(*block) == 1)
-    case.request(LOAD, 1, 0, wr=[key_of(*far)] + load_rows(9), x=1)
+    far = next(block for block in ((40 + n, 2 + m, 3) for n in range(2) for m in range(2)) if slice_of(*block) == 1)
+    case.request(LOAD, 1, 0, wr=[key_of(*far)] + load_rows(9), exact=True, x=1)
     case.request(QUERY, 1, 0, x=1)
     case.readout(x=1, d=2, delay=20)
     case.flags = FLAG_EXPECT_RESET
@@ -1283,7 +1884,8 @@ def case_backpressure():
 
     # LOAD and EVICT between the frames, READ and QUERY while frame 2 streams
     case.packets_of(packets[:second])
-    far = next(block for block in ((300 + n, 200, 100) for n in range(8)) if slice_of(*block) == 2)
+    far = next(block for block in ((300 + n, 200 + m, 100) for n in range(2) for m in range(2))
+               if slice_of(*block) == 2)
     case.request(LOAD, 2, 0, wr=[key_of(*far)] + load_rows(11), d=1)
     j = case.request(EVICT, 3, busiest(3), d=1)
     case.packet(packets[second], r=j + 1)
@@ -1305,22 +1907,22 @@ def case_one_slice():
     # Eight blocks fill each slice's block cache, so the two blocks of the stream take their entries
     # by replacement. The stream alternates between them every point and must still flow at one step
     # per cycle.
-    words = [grid.config(), grid.origin(1)]
+    setup = [grid.config(), grid.origin(1)]
     for n in range(10):
         for s in range(SLICES):
-            words.append(grid.point(sets[s][n], 0))
-    words.append(frame_end(1))
-    case.packets_of(words)
-    model = plain_model(words)
+            setup.append(grid.point(sets[s][n], 0))
+    setup.append(frame_end(1))
+    case.packets_of(setup)
+    model = plain_model(setup)
 
-    # rows in sequence, so neighbours in the stream sit in different banks and words
+    # Each frame puts all of its points in one slice, more than the ring holds, with pt_valid high.
+    # Rows in sequence, so neighbours in the stream sit in different banks and words.
     for s in range(SLICES):
         pair = sets[s][8:]
         slot = next(n for n in range(SLOTS) if model.slot(s, n)[1] == key_of(*pair[0]))
         stream = [grid.point(pair[n % 2], (n // 2) % 64, fraction=n % 4) for n in range(256 * 3)]
         start = case.packet(grid.origin(2 + s))
-        for w in range(3):
-            case.packets_of(window_order(stream[256 * w:256 * (w + 1)]))
+        case.packets_of(stream)
         case.packet(frame_end(2 + s))
         # an unmeasured QUERY of the stream's block, then the measured pair 2,000 cycles apart
         case.request(QUERY, s, slot, d=1 + s, p=start + 100)
@@ -1339,7 +1941,7 @@ def case_stalls():
     scene = room_scene(2, 40, 30, seed=9)
     settings = scene[0]
 
-    # the scene cut into short frames, windows closed every 30 points so that steps flow at once
+    # the scene cut into short frames, with a CONFIG in line every 30 points
     chunks = []
     origin = None
     points = []
@@ -1383,11 +1985,11 @@ def case_stalls():
             model = plain_model(sent)
             s = number % SLICES
             before = step_hits(sent, [], s)
-            window = step_hits(sent, words[:70], s)
+            ahead = step_hits(sent, words[:70], s)
             held = {model.slot(s, n)[1]: n for n in range(SLOTS) if model.slot(s, n)[0]}
             if number <= 5:
-                racing = [key for key in held if 2 <= window.get(key, 0) - before.get(key, 0) <= 10]
-                fresh = [key for key in window if key not in held and key not in before]
+                racing = [key for key in held if 2 <= ahead.get(key, 0) - before.get(key, 0) <= 10]
+                fresh = [key for key in ahead if key not in held and key not in before]
                 if number % 2 == 0 and racing:
                     j = case.request(EVICT, s, held[racing[0]], d=number - 1, p=start + 20)
                 else:
@@ -1395,7 +1997,7 @@ def case_stalls():
                     j = case.request(LOAD, s, 0, wr=[key] + load_rows(number), d=number - 1, p=start + 20)
                     case.requests[j]["wr_gate"] = {"delay": 10 * (number % 4)}
             else:
-                busy = max(held, key=lambda key: window.get(key, 0) - before.get(key, 0))
+                busy = max(held, key=lambda key: ahead.get(key, 0) - before.get(key, 0))
                 j = case.request(READ, s, held[busy], d=number - 1, p=start + 25)
             for n, word in enumerate(words):
                 case.packet(word, **({"r": j + 1} if n == 70 else {}))
@@ -1417,18 +2019,21 @@ CASES = {
     "backpressure": case_backpressure,
     "one_slice": case_one_slice,
     "stalls": case_stalls,
+    "order": case_order,
+    "ring": case_ring,
 }
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("names", nargs="*", help="runs to generate (default: all)")
+    parser.add_argument("--out", default=CASES_DIR, help="folder of the case files (the bench's +cases=)")
     args = parser.parse_args()
-    os.makedirs(CASES_DIR, exist_ok=True)
+    os.makedirs(args.out, exist_ok=True)
     for name in args.names or CASES:
         case = CASES[name]()
         expectations = Expectations(case).run()
-        path, lines = write_case(case, expectations)
+        path, lines = write_case(case, expectations, args.out)
         rows = sum(len(rows) for rows in expectations.rows.values())
         for j, low, high, outcomes, branches in expectations.raced:
             request = case.requests[j]
