@@ -54,3 +54,41 @@ under its ceiling. The miss stands in ``signoff/pending``. Reaching 3,200
 needs buffering that spans windows or a workload whose windows spread
 over more blocks, which is a change to the architecture and needs its own
 review.
+
+Second attempt: marched records
+-------------------------------
+
+The step path was changed so that every point is marched once, before it
+is staged, into a ring of 512 point records, and each slice reads the
+records that hold its steps on its own (Data flow and Load study in the
+specification). Before its RTL, ``python3 -m model.load_study`` modelled
+the new path with the slices as built (eight-entry cache and the stalls
+that the specification lists). Run on the first design's path, the same
+slice model came 3.9% above the RTL's 2,176, and on the new path it gave
+3,535.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Model
+     - updates_per_kcycle
+   * - fdf897d
+     - marched records, ring of 512, slice ``{ky[0] ^ kz[0], kx[0] ^ kz[0]}``
+     - 3,535
+     - 3,508
+
+The RTL comes 0.8% under the model because its first step leaves 26
+cycles after the packet is accepted, against the model's 24. The two
+busiest slices are now empty in under 1% of the cycles, so the slices and
+not the step path set the rate. The miss is closed.
+
+The figure depends on the scene. The room's walls lie along the axes, so
+any 2 x 2 blocks on a wall reach four slices. Turned 20 and 45 degrees
+about the vertical (``--yaw 20``, ``--yaw 45``), the same scene models at
+3,204 and 3,011, and the loss lies in the slices, whose stale-word stall
+takes 10% to 20% of the lookup cycles when diagonal rays revisit words that
+have just left the four open words. The bench's workload is the axis-aligned
+room that the specification names.
+
