@@ -141,6 +141,26 @@ markers. Area is standard-cell area without taps and macros.
      - not run
      - not run
      - 7,210
+   * - `Top with marched records, placement <top_step_path.rst>`_
+     - fdf897d
+     - tsdf_top
+     - detailed placement
+     - 0.0
+     - 0
+     - not run
+     - not run
+     - not run
+     - 9,150
+   * - `Top with marched records, global route <top_step_path.rst>`_
+     - 1c85535
+     - tsdf_top
+     - global route (detailed route stopped)
+     - -77.1
+     - -1,532
+     - -24.1 (slow)
+     - 66
+     - not run
+     - 10,592
 
 The workload rate and the load study that sized the router are recorded
 in `workload_rate.rst <workload_rate.rst>`_.
