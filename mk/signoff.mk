@@ -72,6 +72,8 @@ define expect_failure
 	printf '%-24s %s\n' $(1) "$$result" >> $(FAILS)/results.txt
 endef
 
+comma := ,
+
 # $(call expect_selftest,NAME,COMMAND,PASS_LINE)
 define expect_selftest
 	@echo "checks-fail: $(1)"; \
@@ -99,5 +101,7 @@ checks-fail:
 	$(call expect_selftest,scan_slice,tests/scan/run.sh --selftest tsdf_slice,SCAN SELFTEST PASS)
 	$(call expect_selftest,scan_top,tests/scan/run.sh --selftest tsdf_top,SCAN SELFTEST PASS)
 	$(call expect_selftest,xcheck,tests/xcheck/run.sh --selftest,XCHECK SELFTEST PASS)
+	$(call expect_selftest,bus_plan,$(MAKE) --no-print-directory bus-plan-fails,bus_plan.tcl fails with BREAK=station$(comma) as it should)
+	$(call expect_selftest,handoff,$(MAKE) --no-print-directory handoff-fails,handoff_manifest.py fails with --break source$(comma) as it should)
 	@cat $(FAILS)/results.txt; \
 	awk '$$2 != "caught" { missed++ } END { if (missed) { print missed " broken inputs were not caught"; exit 1 } print "every broken input was caught" }' $(FAILS)/results.txt
