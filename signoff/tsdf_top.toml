@@ -468,11 +468,3 @@ reason = "no packet type defines pt_data bits 123 to 76, which the interface spe
 what = "constant_output"
 names = ["ev_data[39]", "ev_data[40]", "ev_data[41]", "ev_data[42]", "ev_data[63]"]
 reason = "ev_data bits 42 to 39 lie between an event's key and frame fields, and bit 63 of the event type is 0 for both types that the interface specification defines"
-
-# the slices' scan inputs in functional mode, where the SDC drops their setup check
-[[crossing]]
-scheme = "static"
-from = ["scan_in"]
-to = ["u_slice*.scan_in"]
-modes = ["func"]
-reason = "scan_in is held by the tester outside shift, and with scan_en low no scan flop selects SI; the shift mode times these paths at 100 MHz"
