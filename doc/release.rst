@@ -41,28 +41,26 @@ Databases and runs
    * - Item
      - Current
      - Result
-   * - Repository
-     - commit 04c1f8a, the head when this draft was written
-     -
+   * - RTL
+     - frozen at commit fd4bf57 (top) with the slice as signed off
+     - bench passes, workload 3,508 updates per 1,000 cycles
    * - ``tsdf_slice`` final database
      - flow of commit 85f0244 (run record "First routed slice and its
-       sign-off run")
+       sign-off run"); the flow of commit 55163c8 rebuilds it byte for
+       byte
      - sign-off PASS
    * - ``tsdf_top`` final database
-     - flow of commit 65bdbc6, after both ECO stages (run record "First
-       routed top")
-     - sign-off FAIL, see the open items
+     - flow of commit 65bdbc6 with the first step path (run record
+       "First routed top"); the top with the new step path is placed and
+       globally routed (run record "Top with the marched-record step
+       path") and not yet routed to GDS
+     - sign-off FAIL on the first-path top, see the open items
    * - Flat timing of both levels
-     - ``make flat-timing`` on those databases
+     - ``make flat-timing`` on the first-path databases
      - setup +10.3 ps, hold -0.1 ps (open)
    * - Hand-off views
-     - ``make handoff`` on those databases and sign-off runs
+     - ``make handoff`` on the first-path databases and sign-off runs
      - all views written, the SDC read back
-
-The top's last sign-off run ended FAIL rather than OPEN because the list of
-open items that it read still held two rows that no longer failed
-(crossings and routing) and lacked the DRC row. The list has since been
-brought to that run, and every failure of it stands below.
 
 Views
 -----
@@ -97,31 +95,34 @@ found.
    * - Item
      - Figure
      - Run
-   * - Sustained workload
-     - 2,176 updates per 1,000 cycles against 3,200; the step path, not
-       the slices, limits it
-     - bench ``workload``, commit f6860f2
+   * - Top with the new step path
+     - placed and globally routed (-77.1 ps at global route before the
+       RTL change of commit fd4bf57); not yet routed, ECO'd or signed off
+     - run record "Top with the marched-record step path"
    * - Static IR drop of the top
-     - VDD 10.3% and VSS 6.2% against 2%; the slices' nodes read 0.628 to
-       0.637 V
+     - VDD 10.3% and VSS 6.2% against 2%; the grid is being redesigned
      - top sign-off, commit 65bdbc6
    * - Top netlist against its RTL
-     - 3,068 of 11,215 registers and 14 staging macro inputs differ, 2,319
-       of them unmatched; equivalence with the synthesized netlist and the
-       gate-level runs pass
+     - cause found in synthesis and fixed at commit 04c1f8a; the check
+       passed on the synthesized netlist, not yet on a routed top
      - top sign-off, commit 65bdbc6
    * - Hold of the top
-     - -0.05 ps at the slow corner, ``pg_wr_data[121]`` into the paging
-       hub's write queue, 1 of 23,733 endpoints
+     - -0.05 ps at the slow corner on ``pg_wr_data[121]``; +7.6 ps with
+       the swap stage's hold step on a copy of that database
      - top sign-off, commit 65bdbc6
    * - LVS and DRC of the top
-     - one 3 nm M2 stub at (37.051, 183.105) um missing from the GDS; the
-       DRC deck judged no marker on 366 of 1,827 windows
+     - one M2 stub missing from the GDS of commit 65bdbc6; streamed as
+       the database holds it, LVS passes and the deck judged no marker on
+       366 of 1,827 windows
      - top sign-off, commit 65bdbc6
    * - Flat timing
-     - hold -0.1 ps at the slow corner in functional mode, the same path;
-       setup +10.3 ps
+     - hold -0.1 ps at the slow corner in functional mode, the same
+       path; setup +10.3 ps
      - ``make flat-timing``, commit 65bdbc6
+   * - Scan output exception
+     - the functional-mode setup false path to ``scan_out`` rests on the
+       interface specification, with no proof or assertion
+     - constraints, functional mode
    * - Monitor keep-out
      - the block's LEF leaves it open on M1 to M7, but how the monitor's
        wires leave it is not fixed by the requirements
