@@ -729,3 +729,8 @@ port with the model, including paging under traffic by the retired-step
 count that each response carries. Its runs and what each covers are listed
 in ``tb/README.rst``, and the design review table names the run that covers
 each finding.
+
+The RTL of both levels is frozen, the top at commit fd4bf57 and the slice
+as it was signed off, and the outline above is fixed in the
+specification's limits. A later RTL change needs a reason from a report,
+a review finding or a failing test, and its commit names it.
