@@ -161,6 +161,16 @@ markers. Area is standard-cell area without taps and macros.
      - 66
      - not run
      - 10,592
+   * - `Top with marched records, changed RTL, global route <top_step_path.rst>`_
+     - fd4bf57
+     - tsdf_top
+     - global route
+     - -35.8
+     - -1,219
+     - -1.2 (fast)
+     - 89
+     - not run
+     - not recorded
 
 The workload rate and the load study that sized the router are recorded
 in `workload_rate.rst <workload_rate.rst>`_.

@@ -62,12 +62,29 @@ its first iteration had reached half the die in 50 minutes (2,591 to
 5,101 violations), and its result would have been replaced by the run with
 the changed RTL.
 
+Global route with the changed RTL (commit fd4bf57)
+--------------------------------------------------
+
+The same flow on the changed RTL, with the stream, swap and shared-block
+changes of commit 55163c8 (which rebuild the slice byte for byte)::
+
+    cts slow: setup WNS -53.2 TNS -158.8, hold WNS 16.7 TNS 0.0 ps
+    global route slow: setup WNS -35.8 TNS -1218.9, hold WNS 16.7 TNS 0.0 ps
+    global route fast: setup WNS 163.5 TNS 0.0, hold WNS -1.2 TNS -3.2 ps
+    Total wire overflow:   89
+
+The expander's launch and the reservation count no longer appear. The
+worst paths are now the normalizer's scaling multiply (-35.8 ps, RTL
+unchanged since the first design, whose routed top closed it by repair
+and the Vt swap), the lane's record write into the ring's slice-set flops
+(-33.0 ps, from ``record_due`` of the last lane to a place 259 of 512, a
+fan-out across the ring) and the expander's step-offset select (-1.2 ps).
+
 What was not run
 ----------------
 
-The top with the changed RTL has been placed (commit fd4bf57) and is
-being routed; its detailed route, ECO, GDS and sign-off are not part of
-this record. Without the functional-mode false path from ``scan_in`` (dropped at
+The top with the changed RTL is being routed in detail; its detailed
+route, ECO, GDS and sign-off are not part of this record. Without the functional-mode false path from ``scan_in`` (dropped at
 commit 1c85535), placement with an ideal clock reads -103.3 ps on
 ``scan_in[19]`` into ``u_slice3``, through four link repeaters. Flat
 timing of the earlier routed top read +139.9 ps on these paths, with the
