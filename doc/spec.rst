@@ -453,10 +453,19 @@ written back when the new word arrives from the bank. The plan had one
 open word, but a stream that returns to a word (A B A) would then read it
 before its write-back reached the bank, and forwarding from the write-backs
 in flight needs three 128-bit history registers and a wide mux in U1. With
-four words the victim's last update has always left U3, and the only
-remaining hazard is a short stall. Dirty words are also written back after
-a FENCE and whenever the pipeline is idle, so that idle banks really are
-idle for a paging read.
+four words the replacing step can issue while the victim's last update is
+still in U2. That update then lands in the entry after the new word has
+taken it, but the entry keeps the old word's data and dirty bit until the
+new word arrives at U1, where the old word is written back, so the
+write-back carries the update and the only remaining hazard is a short
+stall. Dirty words are also written back after a FENCE and after eight
+idle cycles, so that idle banks really are idle for a paging read. A FENCE
+writes back the words that are dirty in the cycle after it passes K, so a
+word whose last update is still between R and U2 stays dirty until the
+idle flush, a replacement or paging, which has no effect at the ports
+because paging drains its slot anyway. The banks go to a victim write-back
+first, then to paging, then to an update read and a clear, and flushes
+wait while paging uses the banks.
 
 A miss probes the hash table one entry per cycle from the home index: the
 table address flop, the macro, the output register, the compare register
@@ -481,12 +490,15 @@ The lookup stage holds a step for these reasons, counted in cycles:
      - until the last row is read or written
    * - Word not open, its bank written back in that cycle
      - 1
+   * - Word not open, a LOAD row written to its bank in that cycle
+     - 1
    * - Word not open, evicted by one of the three updates ahead
      - 1 to 3, until that update has left U1
    * - Word not open, paging holds the read port
      - at most every other cycle during a readout
    * - Paging request waiting at the head of its queue
-     - until K is empty and the request has taken effect
+     - until K is empty and no step retired in the cycle before, and the
+       request has taken effect
 
 Steps never wait on events. With every block resident and cached, a
 stream retires one update per cycle whether it stays in one word, moves
@@ -510,15 +522,21 @@ goes wrong or the slice stops:
   being read out waits until the last word is read and never takes a
   higher slot instead.
 * A LOAD writes its table entry but does not fill the block cache.
-* A READ or EVICT whose slot has no update in flight and no open word
-  starts its readout in the cycle after it takes effect. Otherwise the
-  readout waits for the slot's open word to be written back. Without this
-  fast path the idle-bank paging read would take about 14 cycles.
+* A READ or EVICT whose slot has no step past lookup, no replaced word on
+  its way to the bank and no dirty open word starts its readout in the
+  cycle after it takes effect. Otherwise the readout waits until they have
+  left and the slot's dirty open words are written back. A READ leaves the
+  clean open words of its slot open, and an EVICT drops them when its
+  readout starts. Without this fast path the idle-bank paging read would
+  take about 14 cycles.
 
-The pipeline model follows the plan's single open word, and its rules on
-the in-flight word, the same-voxel stall and bank priority are those of
-that design. The RTL keeps four open words (below), and its data is
-checked against the reference model by the testbench.
+The pipeline model follows the RTL's open words cycle by cycle:
+least-recently-used replacement, the write-back at the new word's fill,
+the flushes after a FENCE, when idle and for paging, and the bank
+priorities. Its run uses three open words instead of four, because with
+four the model is too large to finish in five minutes, and three replace
+a word sooner after its last use. It found the replacement case above,
+which the testbench now meets with its own data check.
 
 Latency budgets
 ---------------
@@ -722,8 +740,9 @@ Verification
 ------------
 
 The reference model (``model/tsdf_model.py``) implements the interface
-specification bit for bit. Two Murphi models check the map protocol and the
-slice's update pipeline before the RTL (``make model``). The top-level
+specification bit for bit. Two Murphi models check the map protocol
+(before the RTL) and the slice's update pipeline as built (``make
+model``). The top-level
 testbench is written from the interface specification and compares every
 port with the model, including paging under traffic by the retired-step
 count that each response carries. Its runs and what each covers are listed

@@ -1,10 +1,10 @@
 #!/bin/sh
-# Builds and checks the Murphi models of the slice; --selftest also plants a known bug.
+# Builds and checks the Murphi models of the slice; --selftest also plants known bugs.
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
-build="$root/build/murphi"
+build="${MURPHI_BUILD:-$root/build/murphi}"
 threads=4
 limit=300
 
@@ -55,15 +55,40 @@ check() {
   fi
 }
 
-# Models
+# derive NAME SOURCE SED-SCRIPT: writes a changed copy of SOURCE, or fails
+# when the script changes nothing
+derive() {
+  sed "$3" "$2" >"$build/$1.m"
+  ! cmp -s "$2" "$build/$1.m"
+}
+
+options_of() {
+  case $1 in
+    map_protocol*) echo "--deadlock-detection stuck" ;;
+    *) echo "" ;;
+  esac
+}
+
+# Models. The update pipeline runs once with steps to a second voxel of
+# word 0 and once with FENCE steps instead.
 
 failed=0
-for model in map_protocol update_pipe; do
+fence='s/^  FENCE_STEPS: false;$/  FENCE_STEPS: true;/; s/^  SECOND_VOXEL: true;$/  SECOND_VOXEL: false;/'
+for model in map_protocol update_pipe update_pipe_fence; do
   case $model in
-    map_protocol) options="--deadlock-detection stuck" ;;
-    update_pipe) options="" ;;
+    update_pipe_fence)
+      if ! derive "$model" "$here/update_pipe.m" "$fence" \
+          || ! grep -q '^  FENCE_STEPS: true;$' "$build/$model.m" \
+          || ! grep -q '^  SECOND_VOXEL: false;$' "$build/$model.m"; then
+        echo "$model: fail: the FENCE stream could not be set"
+        failed=1
+        continue
+      fi
+      source="$build/$model.m" ;;
+    *)
+      source="$here/$model.m" ;;
   esac
-  verdict=$(check "$model" "$here/$model.m" $options)
+  verdict=$(check "$model" "$source" $(options_of "$model"))
   echo "$model: $verdict"
   case $verdict in
     pass*) ;;
@@ -71,34 +96,30 @@ for model in map_protocol update_pipe; do
   esac
 done
 
-# Planted bug: lookup lets a step pass a busy slot
+# Planted bugs, each of which the run must report
 
 if [ "$selftest" -eq 1 ]; then
-  for model in map_protocol update_pipe; do
-    case $model in
-      map_protocol)
-        pattern='s/^  & !busy(lookup\.slot) & !update\.valid$/  \& !update.valid/'
-        options="--deadlock-detection stuck" ;;
-      update_pipe)
-        pattern='s/^          & !busy(s, slot_of_key(s, s\.lookup\.key)) then$/          then/'
-        options="" ;;
-    esac
-    broken="$build/${model}_broken.m"
-    sed "$pattern" "$here/$model.m" >"$broken"
-    if cmp -s "$here/$model.m" "$broken"; then
-      echo "$model selftest: fail: the bug could not be planted"
+  while read -r model label pattern; do
+    broken="${model}_${label}"
+    if ! derive "$broken" "$here/$model.m" "$pattern"; then
+      echo "$broken selftest: fail: the bug could not be planted"
       failed=1
       continue
     fi
-    verdict=$(check "${model}_broken" "$broken" $options)
+    verdict=$(check "$broken" "$build/$broken.m" $(options_of "$model"))
     case $verdict in
       "fail: time-out"*|"fail: rumur"*|"fail: gcc"*|"fail: verifier stopped"*|pass*)
-        echo "$model selftest: fail: planted bug not reported ($verdict)"
+        echo "$broken selftest: fail: planted bug not reported ($verdict)"
         failed=1 ;;
       *)
-        echo "$model selftest: bug reported as expected (${verdict#fail: })" ;;
+        echo "$broken selftest: bug reported as expected (${verdict#fail: })" ;;
     esac
-  done
+  done <<'EOF'
+map_protocol busy s/^  & !busy(lookup\.slot) & !update\.valid$/  \& !update.valid/
+update_pipe busy s/^    g\.update_valid := !busy(s, slot);$/    g.update_valid := true;/
+update_pipe replacement s/^      if s\.entries\[e\]\.rank = ENTRY_COUNT - 1 then$/      if s.entries[e].rank = ENTRY_COUNT - 2 then/
+update_pipe reread s/^                    | victim_in_flight(s\.x, g\.word)$/                    | false/
+EOF
 fi
 
 exit $failed
