@@ -535,8 +535,11 @@ least-recently-used replacement, the write-back at the new word's fill,
 the flushes after a FENCE, when idle and for paging, and the bank
 priorities. Its run uses three open words instead of four, because with
 four the model is too large to finish in five minutes, and three replace
-a word sooner after its last use. It found the replacement case above,
-which the testbench now meets with its own data check.
+a word sooner after its last use. It found the replacement case above.
+Its four cases (a replacement while the victim's update is in U2, an
+EVICT readout starting as a step replaces a clean open word of the slot, a
+FENCE right behind an update, and the LOAD-row stall) are not yet
+directed testbench runs.
 
 Latency budgets
 ---------------
