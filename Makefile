@@ -58,15 +58,14 @@ SLICE_SETTINGS = SLICE_UTILIZATION=$(SLICE_UTILIZATION) SLICE_CHANNEL=$(SLICE_CH
 
 # Top floorplan and grid
 # Channels of at most 12 um between slices, a 25 um keep-out, west pins three
-# M4 tracks apart, and an M8 pitch under the 20 um limit between via stacks.
+# M4 tracks apart. The grid script derives its straps from the slices.
 TOP_ASPECT ?= 2.2
 TOP_CHANNEL ?= 12
 TOP_KEEPOUT ?= 25
 TOP_WINDOW_CHANNEL ?= 10.8
 TOP_PIN_TRACKS ?= 3
-TOP_M8_PITCH ?= 17.28
 TOP_SETTINGS = TOP_ASPECT=$(TOP_ASPECT) TOP_CHANNEL=$(TOP_CHANNEL) TOP_KEEPOUT=$(TOP_KEEPOUT) \
-  TOP_WINDOW_CHANNEL=$(TOP_WINDOW_CHANNEL) TOP_PIN_TRACKS=$(TOP_PIN_TRACKS) TOP_M8_PITCH=$(TOP_M8_PITCH)
+  TOP_WINDOW_CHANNEL=$(TOP_WINDOW_CHANNEL) TOP_PIN_TRACKS=$(TOP_PIN_TRACKS)
 
 # Placement
 # The platform's target density. The checks after global placement stop a
@@ -167,7 +166,7 @@ $(SLICE)/scan_swap.odb: $(SLICE)/scan_swap.inputs
 	$(call stage,$(SLICE),scan_swap,INPUT_DB=$(SLICE)/floorplan.odb OUTPUT_DB=$@ $(OPENROAD) flow/scan_swap.tcl)
 
 $(SLICE)/grid.inputs: $(SLICE)/scan_swap.odb FORCE
-	$(call inputs,flow/setup.tcl flow/grid_slice.tcl $<,$(SLICE_SETTINGS))
+	$(call inputs,flow/setup.tcl flow/grid_rails.tcl flow/grid_slice.tcl $<,$(SLICE_SETTINGS))
 
 $(SLICE)/grid.odb: $(SLICE)/grid.inputs
 	$(call stage,$(SLICE),grid,$(SLICE_ENV) $(OPENROAD) flow/grid_slice.tcl)
@@ -348,7 +347,7 @@ $(TOP)/scan_swap.odb: $(TOP)/scan_swap.inputs
 	$(call stage,$(TOP),scan_swap,INPUT_DB=$(TOP)/floorplan.odb OUTPUT_DB=$@ $(OPENROAD) flow/scan_swap.tcl)
 
 $(TOP)/grid.inputs: $(TOP)/scan_swap.odb FORCE
-	$(call inputs,flow/setup.tcl flow/grid_top.tcl $<,$(TOP_SETTINGS))
+	$(call inputs,flow/setup.tcl flow/grid_rails.tcl flow/grid_top.tcl $<,$(TOP_SETTINGS))
 
 $(TOP)/grid.odb: $(TOP)/grid.inputs
 	$(call stage,$(TOP),grid,$(TOP_ENV) $(OPENROAD) flow/grid_top.tcl)

@@ -696,22 +696,218 @@ die is 622.512 x 282.960 um, an aspect of 2.20:1 and 176,146 um2.
 
 Top signals route on M1 to M7, over the slices too, and the channels are
 the only top placement area east of the hub, for repeaters. Power runs on
-M8 (1.2 um wide, 17.28 um pitch per net, so via stacks land on the slice
-straps less than 20 um apart) and M9 (1.6 um, 25 um pitch per net), which
-carries the supply pins.
+M8 and M9, with via stacks to every slice strap 6 um apart, as the Power
+section derives.
 
 Power
 -----
 
 Static IR drop is shared between the levels, since their drops add: 1% of
 the supply inside a slice and 2% from the top's bumps to the slice pins and
-top cells. The slices use M1 to M5, with M5 straps as block pins. The top
-routes signals on M1 to M7, over the slices too, and puts power on M8 and
-M9, with via stacks down to the slice straps where M8 crosses them, at
-most 20 um apart. The top is fed at one VDD and one VSS bump every 50 um on
-M9. The slice's own IR run is fed at the top's via points, so its 1%
-includes the drop along its straps. Power uses 3.0 mW per 256x128 macro and
-1.0 mW per 128x64 macro, as the specification states.
+the top's cells. The slices use M1 to M5, and their M5 straps (0.12 um
+wide, a VDD and VSS pair every 2.976 um, the full height of the slice) are
+their supply pins. The top routes signals on M1 to M7, over the slices too,
+and builds its grid on M1, M2, M5, M8 and M9. It feeds every slice through
+via stacks from M8 down to those straps, and the slice's own IR run is fed
+at the M5 ends of exactly those stacks, so that its 1% includes the drop
+along its straps. Power uses 3.0 mW per 256x128 macro and 1.0 mW per 128x64
+macro, as the specification states.
+
+Current and budget
+~~~~~~~~~~~~~~~~~~
+
+In the sustained workload a slice draws 57.4 mW, or 82 mA on each rail at
+0.7 V, and the top's cells and its two staging macros draw 26 mW. The die
+therefore takes 256 mW, 365 mA a rail. The top's share of 2% is 14 mV, and
+we design the grid for 10 mV (1.5%), which leaves room for the cells that
+the next placement and repair add.
+
+The top's drop run sees a slice as one load, drawn at the middle of each of
+its supply pins. For the top the 82 mA of a slice thus arrive on one line,
+y = 141.48 um on the die, at 39 points a net, about 2.1 mA each. That line
+runs through the slice's middle band, which holds the hash macro, the
+cache, the update pipeline and the read mux, so it is also where a real
+slice draws most. The line shapes the whole grid. Every micrometre of slice
+strap between a via stack and the line costs 3.9 ohm, or 8 mV at 2.1 mA,
+and the current of all four slices has to reach four stretches of that
+line, each 113 um long, from bumps 50 um apart.
+
+Bumps
+~~~~~
+
+One VDD and one VSS bump stand every 50 um in both directions, on 16 um
+pads. The rows lie on the slices' middle line and every 50 um from it,
+five rows from y = 41.48 to 241.48 um, and each row alternates VDD and VSS.
+On the middle line every slice then has two or three bumps of each net, and
+no slice strap is more than 27.5 um from a bump of its own net. The VDD
+columns start at x = 11.41 um, the VDD strap in the first 50 um that gives
+the least such distance, and a VSS column stands on the first VSS strap 25
+um east of a VDD column, 28.125 um from it. Each pad covers three M9 straps
+of its net, and the drop run feeds each of them at three points under the
+pad.
+
+Grid
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 14 26 24
+
+   * - Layer
+     - Width and spacing (um)
+     - Pitch of a net (um)
+     - Place
+     - Connection
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - on the cell rows
+     - M1 to M2 at every crossing
+   * - M5 (hub and channels)
+     - 0.12, pair 0.072 apart
+     - 2.976
+     - 1.5 um from the core edge, as in a slice
+     - to M2 with V2 to V4
+   * - M8
+     - 2.0, 1.0
+     - 6.0
+     - VDD 1.5 um above the middle line, VSS 1.5 um below, alternating
+     - stacks to M5 (below)
+   * - M9
+     - 2.0, 1.125
+     - 6.25
+     - first VDD strap 3.0 um from the core edge, all straps are pins
+     - to M8 with 17 x 18 cuts at 0.114 um
+   * - Stacks, M5 to M8
+     - one column of cuts at 0.078 um
+     - 6.0 along each strap
+     - every crossing of M8 with an M5 strap of its net
+     - three rows over ``u_slice0`` to ``u_slice2``, the hub and the
+       channels, eight over ``u_slice3``
+   * - Middle stacks
+     - M6 pads 0.6 high, M7 bars 0.6 wide
+     - four a strap, 0.7 apart
+     - around the middle line of every slice strap
+     - 8 rows of V5, 8 x 8 of V6, 25 x 8 of V7
+
+The deck allows M8 and M9 straps of at most 2 um and wants 1 um between
+long edges, so each net can have a third of either layer. At 0.401 ohm a
+square, the straps of one net then form a mesh of 1.2 ohm a square in each
+direction, M8 east to west and M9 north to south. M9 pairs stand 6.25 um
+apart, a divisor of 50, so that every bump lands on straps of its own net.
+The M8 pairs are placed from the middle line, so that the VDD and the VSS
+strap nearest to it lie 1.5 um above and below it.
+
+A stack on a 0.12 um strap has a single column of cuts, at 11.8 ohm a cut
+on V5 and 8.2 on V6 and V7. The deck limits an M6 pad to 0.64 um in height
+(M6.W.2), so a stack holds eight rows at most, 3.5 ohm, and three rows
+take 9.4 ohm. One stack of eight rows at the middle of a strap would cost
+2.1 mA x 3.5 ohm, or 7.4 mV. Every slice strap therefore gets four middle
+stacks of eight rows, 0.7 um apart: VDD from 1.4 um below the line to 0.7
+um above it, VSS from 0.7 um below to 1.4 um above. Since the line falls
+between the two M8 straps, each middle stack climbs from its pad through
+8 x 8 cuts to an M7 bar of 0.6 um beside the strap, on the side away from
+the other net, and the bar meets the M8 strap of its net with 25 x 8 cuts.
+The middle stacks take about 90% of a slice's current, at most 1.9 mA
+each.
+
+Elsewhere each strap gets a stack every 6 um, where an M8 strap of its net
+crosses it. These stacks carry little of the top's current, but they are
+the feed points of the slice's own run. They keep three rows of cuts over
+the slices that the links cross, in the hub and in the channels, which
+blocks about five M6 tracks under each M8 strap, and eight rows over
+``u_slice3``, which no link crosses.
+
+M6 and M7
+~~~~~~~~~
+
+The links run east to west on M6, in lanes spread from y = 6 to 277 um
+(Bus plan, section Floorplan of the links). They cross
+``u_slice0`` to ``u_slice2`` and the channels, and none crosses
+``u_slice3``. M7 carries vertical wiring in the hub, and almost none over
+the slices (111 um over ``u_slice0``) or in the channels (44 um). The grid
+takes M6 only for stack pads under the M8 straps and for the middle pads
+(y = 139.78 to 143.18 um), and M7 for the stack pads over the M5 straps and
+the middle bars (y = 138.98 to 143.98 um). The table counts the tracks that grid metal
+blocks: a horizontal M6 track that passes within a spacing of any grid
+shape in the region, and a vertical M7 track the same. The links' figures
+are the tracks that the routed top of commit 65bdbc6 uses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - M6 tracks
+     - Blocked by the grid
+     - Used by the links
+     - M7 tracks blocked by the grid
+   * - ``u_slice0``
+     - 4,354
+     - 584 (13%)
+     - 1,312
+     - 247 (14%), 1,121 across the middle band
+   * - ``u_slice1``
+     - 4,354
+     - 584 (13%)
+     - 873
+     - 228 (13%), 1,121 across the middle band
+   * - ``u_slice2``
+     - 4,354
+     - 584 (13%)
+     - 437
+     - 247 (14%), 1,121 across the middle band
+   * - ``u_slice3``
+     - 4,354
+     - 1,115 (26%)
+     - 0
+     - 228 (13%), 1,121 across the middle band
+   * - each channel
+     - 4,354
+     - 552 (13%)
+     - up to 1,521
+     - 26 of 183 (14%)
+   * - hub
+     - 4,354
+     - 564 (13%)
+     -
+     - 279 of 2,005 (14%)
+
+Over ``u_slice0`` the links thus use 35% of the M6 tracks that the grid
+leaves free (3,770), against 32% of 4,168 before. Global routing (CUGR) of
+the clock-tree database of commit 65bdbc6 with this grid in place of its
+own gave 283 overflows, against 246 with the previous grid, and detailed
+routing then ended with no marker, as before.
+
+Drop
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - VDD
+     - VSS
+   * - Top, sign-off ``ir`` on the routed top of commit 65bdbc6, previous
+       grid
+     - 10.28%
+     - 6.15%
+   * - Top, sign-off ``ir`` on the same routed top with this grid in
+       place of its own, bumps as above (estimate, see below)
+     - 0.79%
+     - 0.99%
+   * - Slice, sign-off ``ir`` fed at the top's stacks of this grid
+     - 0.24%
+     - 0.32%
+   * - Sum
+     - 1.03%
+     - 1.31%
+
+The top's figure is an estimate, because the routed top that it was
+measured on keeps the signal wires of the previous grid. Its worst top
+cell is a staging macro, at 0.42% on VDD and 0.63% on VSS. Of the 0.99%
+on VSS, the M8 and M9 mesh takes 0.3%, the middle stacks 0.36% and the
+slice's straps between the stacks and the middle line 0.34%. The figure
+that counts follows the next run of the top from the grid stage.
 
 Test
 ----

@@ -1,20 +1,15 @@
 # tsdf_slice power grid: M1 and M2 rails, M5 straps as block pins
 set input_db $::env(OUT_DIR)/scan_swap.odb
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/grid_rails.tcl
 
-# Supplies
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-set_voltage_domain -name CORE -power VDD -ground VSS
+grid_supplies
 
 # Standard cell grid
 # M2 doubles the M1 rails and takes the via stacks from M5. The M5 straps run
 # the full height over the banks, and the top reaches them from M8 through
 # via stacks, so they are the block's supply pins.
-define_pdn_grid -name core -voltage_domains CORE -pins M5
-add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+grid_rails M5
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(SLICE_STRAP_PITCH) -offset 1.5
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -28,8 +23,4 @@ add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
 
-foreach net {VDD VSS} {
-  check_power_grid -net $net
-}
-
-write_db $::env(OUT_DIR)/grid.odb
+grid_write $::env(OUT_DIR)/grid.odb

@@ -1,8 +1,8 @@
 # Slice supply feed points for sign-off IR, from the top's grid
-# The top feeds each slice through M5-M8 via stacks wherever an M8 strap
-# crosses one of the slice's M5 straps. The M5 end of every stack on
-# u_slice0 is written, in slice coordinates, between the feed point markers
-# of signoff/tsdf_slice.toml.
+# The top feeds each slice through via stacks from M8, wherever an M8 strap
+# crosses one of the slice's M5 straps and at the middle of every strap. The
+# M5 end of every stack on u_slice0 is written, in slice coordinates,
+# between the feed point markers of signoff/tsdf_slice.toml.
 read_db $::env(TOP_GRID_DB)
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]

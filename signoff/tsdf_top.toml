@@ -41,408 +41,1139 @@ reason = "scan flops and chains are added after synthesis"
 workload = "test=workload"
 from_ns = "frame1_done_ns"
 to_ns = "last_done_ns"
-# one VDD and one VSS bump every 50 um on M9, three feed points under each
-# 16 um pad (written by flow/bumps_top.tcl from the top's grid)
+# one VDD and one VSS bump every 50 um, in rows on the slices' middle line
+# and 50 um apart, each fed at three points on each of the three M9 straps
+# of its net under the 16 um pad (written by flow/bumps_top.tcl from the
+# top's grid)
 # feed points: begin
 sources.VDD = [
-  ["M9", 20.660, 2.151],
-  ["M9", 20.660, 10.151],
-  ["M9", 20.660, 18.151],
-  ["M9", 20.660, 52.151],
-  ["M9", 20.660, 60.151],
-  ["M9", 20.660, 68.151],
-  ["M9", 20.660, 102.151],
-  ["M9", 20.660, 110.151],
-  ["M9", 20.660, 118.151],
-  ["M9", 20.660, 152.151],
-  ["M9", 20.660, 160.151],
-  ["M9", 20.660, 168.151],
-  ["M9", 20.660, 202.151],
-  ["M9", 20.660, 210.151],
-  ["M9", 20.660, 218.151],
-  ["M9", 20.660, 252.151],
-  ["M9", 20.660, 260.151],
-  ["M9", 20.660, 268.151],
-  ["M9", 70.660, 2.151],
-  ["M9", 70.660, 10.151],
-  ["M9", 70.660, 18.151],
-  ["M9", 70.660, 52.151],
-  ["M9", 70.660, 60.151],
-  ["M9", 70.660, 68.151],
-  ["M9", 70.660, 102.151],
-  ["M9", 70.660, 110.151],
-  ["M9", 70.660, 118.151],
-  ["M9", 70.660, 152.151],
-  ["M9", 70.660, 160.151],
-  ["M9", 70.660, 168.151],
-  ["M9", 70.660, 202.151],
-  ["M9", 70.660, 210.151],
-  ["M9", 70.660, 218.151],
-  ["M9", 70.660, 252.151],
-  ["M9", 70.660, 260.151],
-  ["M9", 70.660, 268.151],
-  ["M9", 120.660, 2.151],
-  ["M9", 120.660, 10.151],
-  ["M9", 120.660, 18.151],
-  ["M9", 120.660, 52.151],
-  ["M9", 120.660, 60.151],
-  ["M9", 120.660, 68.151],
-  ["M9", 120.660, 102.151],
-  ["M9", 120.660, 110.151],
-  ["M9", 120.660, 118.151],
-  ["M9", 120.660, 152.151],
-  ["M9", 120.660, 160.151],
-  ["M9", 120.660, 168.151],
-  ["M9", 120.660, 202.151],
-  ["M9", 120.660, 210.151],
-  ["M9", 120.660, 218.151],
-  ["M9", 120.660, 252.151],
-  ["M9", 120.660, 260.151],
-  ["M9", 120.660, 268.151],
-  ["M9", 170.660, 2.151],
-  ["M9", 170.660, 10.151],
-  ["M9", 170.660, 18.151],
-  ["M9", 170.660, 52.151],
-  ["M9", 170.660, 60.151],
-  ["M9", 170.660, 68.151],
-  ["M9", 170.660, 102.151],
-  ["M9", 170.660, 110.151],
-  ["M9", 170.660, 118.151],
-  ["M9", 170.660, 152.151],
-  ["M9", 170.660, 160.151],
-  ["M9", 170.660, 168.151],
-  ["M9", 170.660, 202.151],
-  ["M9", 170.660, 210.151],
-  ["M9", 170.660, 218.151],
-  ["M9", 170.660, 252.151],
-  ["M9", 170.660, 260.151],
-  ["M9", 170.660, 268.151],
-  ["M9", 220.660, 2.151],
-  ["M9", 220.660, 10.151],
-  ["M9", 220.660, 18.151],
-  ["M9", 220.660, 52.151],
-  ["M9", 220.660, 60.151],
-  ["M9", 220.660, 68.151],
-  ["M9", 220.660, 102.151],
-  ["M9", 220.660, 110.151],
-  ["M9", 220.660, 118.151],
-  ["M9", 220.660, 152.151],
-  ["M9", 220.660, 160.151],
-  ["M9", 220.660, 168.151],
-  ["M9", 220.660, 202.151],
-  ["M9", 220.660, 210.151],
-  ["M9", 220.660, 218.151],
-  ["M9", 220.660, 252.151],
-  ["M9", 220.660, 260.151],
-  ["M9", 220.660, 268.151],
-  ["M9", 270.660, 2.151],
-  ["M9", 270.660, 10.151],
-  ["M9", 270.660, 18.151],
-  ["M9", 270.660, 52.151],
-  ["M9", 270.660, 60.151],
-  ["M9", 270.660, 68.151],
-  ["M9", 270.660, 102.151],
-  ["M9", 270.660, 110.151],
-  ["M9", 270.660, 118.151],
-  ["M9", 270.660, 152.151],
-  ["M9", 270.660, 160.151],
-  ["M9", 270.660, 168.151],
-  ["M9", 270.660, 202.151],
-  ["M9", 270.660, 210.151],
-  ["M9", 270.660, 218.151],
-  ["M9", 270.660, 252.151],
-  ["M9", 270.660, 260.151],
-  ["M9", 270.660, 268.151],
-  ["M9", 320.660, 2.151],
-  ["M9", 320.660, 10.151],
-  ["M9", 320.660, 18.151],
-  ["M9", 320.660, 52.151],
-  ["M9", 320.660, 60.151],
-  ["M9", 320.660, 68.151],
-  ["M9", 320.660, 102.151],
-  ["M9", 320.660, 110.151],
-  ["M9", 320.660, 118.151],
-  ["M9", 320.660, 152.151],
-  ["M9", 320.660, 160.151],
-  ["M9", 320.660, 168.151],
-  ["M9", 320.660, 202.151],
-  ["M9", 320.660, 210.151],
-  ["M9", 320.660, 218.151],
-  ["M9", 320.660, 252.151],
-  ["M9", 320.660, 260.151],
-  ["M9", 320.660, 268.151],
-  ["M9", 370.660, 2.151],
-  ["M9", 370.660, 10.151],
-  ["M9", 370.660, 18.151],
-  ["M9", 370.660, 52.151],
-  ["M9", 370.660, 60.151],
-  ["M9", 370.660, 68.151],
-  ["M9", 370.660, 102.151],
-  ["M9", 370.660, 110.151],
-  ["M9", 370.660, 118.151],
-  ["M9", 370.660, 152.151],
-  ["M9", 370.660, 160.151],
-  ["M9", 370.660, 168.151],
-  ["M9", 370.660, 202.151],
-  ["M9", 370.660, 210.151],
-  ["M9", 370.660, 218.151],
-  ["M9", 370.660, 252.151],
-  ["M9", 370.660, 260.151],
-  ["M9", 370.660, 268.151],
-  ["M9", 420.660, 2.151],
-  ["M9", 420.660, 10.151],
-  ["M9", 420.660, 18.151],
-  ["M9", 420.660, 52.151],
-  ["M9", 420.660, 60.151],
-  ["M9", 420.660, 68.151],
-  ["M9", 420.660, 102.151],
-  ["M9", 420.660, 110.151],
-  ["M9", 420.660, 118.151],
-  ["M9", 420.660, 152.151],
-  ["M9", 420.660, 160.151],
-  ["M9", 420.660, 168.151],
-  ["M9", 420.660, 202.151],
-  ["M9", 420.660, 210.151],
-  ["M9", 420.660, 218.151],
-  ["M9", 420.660, 252.151],
-  ["M9", 420.660, 260.151],
-  ["M9", 420.660, 268.151],
-  ["M9", 470.660, 2.151],
-  ["M9", 470.660, 10.151],
-  ["M9", 470.660, 18.151],
-  ["M9", 470.660, 52.151],
-  ["M9", 470.660, 60.151],
-  ["M9", 470.660, 68.151],
-  ["M9", 470.660, 102.151],
-  ["M9", 470.660, 110.151],
-  ["M9", 470.660, 118.151],
-  ["M9", 470.660, 152.151],
-  ["M9", 470.660, 160.151],
-  ["M9", 470.660, 168.151],
-  ["M9", 470.660, 202.151],
-  ["M9", 470.660, 210.151],
-  ["M9", 470.660, 218.151],
-  ["M9", 470.660, 252.151],
-  ["M9", 470.660, 260.151],
-  ["M9", 470.660, 268.151],
-  ["M9", 520.660, 2.151],
-  ["M9", 520.660, 10.151],
-  ["M9", 520.660, 18.151],
-  ["M9", 520.660, 52.151],
-  ["M9", 520.660, 60.151],
-  ["M9", 520.660, 68.151],
-  ["M9", 520.660, 102.151],
-  ["M9", 520.660, 110.151],
-  ["M9", 520.660, 118.151],
-  ["M9", 520.660, 152.151],
-  ["M9", 520.660, 160.151],
-  ["M9", 520.660, 168.151],
-  ["M9", 520.660, 202.151],
-  ["M9", 520.660, 210.151],
-  ["M9", 520.660, 218.151],
-  ["M9", 520.660, 252.151],
-  ["M9", 520.660, 260.151],
-  ["M9", 520.660, 268.151],
-  ["M9", 570.660, 2.151],
-  ["M9", 570.660, 10.151],
-  ["M9", 570.660, 18.151],
-  ["M9", 570.660, 52.151],
-  ["M9", 570.660, 60.151],
-  ["M9", 570.660, 68.151],
-  ["M9", 570.660, 102.151],
-  ["M9", 570.660, 110.151],
-  ["M9", 570.660, 118.151],
-  ["M9", 570.660, 152.151],
-  ["M9", 570.660, 160.151],
-  ["M9", 570.660, 168.151],
-  ["M9", 570.660, 202.151],
-  ["M9", 570.660, 210.151],
-  ["M9", 570.660, 218.151],
-  ["M9", 570.660, 252.151],
-  ["M9", 570.660, 260.151],
-  ["M9", 570.660, 268.151],
+  ["M9", 5.160, 35.480],
+  ["M9", 5.160, 41.480],
+  ["M9", 5.160, 47.480],
+  ["M9", 11.410, 35.480],
+  ["M9", 11.410, 41.480],
+  ["M9", 11.410, 47.480],
+  ["M9", 17.660, 35.480],
+  ["M9", 17.660, 41.480],
+  ["M9", 17.660, 47.480],
+  ["M9", 5.160, 85.480],
+  ["M9", 5.160, 91.480],
+  ["M9", 5.160, 97.480],
+  ["M9", 11.410, 85.480],
+  ["M9", 11.410, 91.480],
+  ["M9", 11.410, 97.480],
+  ["M9", 17.660, 85.480],
+  ["M9", 17.660, 91.480],
+  ["M9", 17.660, 97.480],
+  ["M9", 5.160, 135.480],
+  ["M9", 5.160, 141.480],
+  ["M9", 5.160, 147.480],
+  ["M9", 11.410, 135.480],
+  ["M9", 11.410, 141.480],
+  ["M9", 11.410, 147.480],
+  ["M9", 17.660, 135.480],
+  ["M9", 17.660, 141.480],
+  ["M9", 17.660, 147.480],
+  ["M9", 5.160, 185.480],
+  ["M9", 5.160, 191.480],
+  ["M9", 5.160, 197.480],
+  ["M9", 11.410, 185.480],
+  ["M9", 11.410, 191.480],
+  ["M9", 11.410, 197.480],
+  ["M9", 17.660, 185.480],
+  ["M9", 17.660, 191.480],
+  ["M9", 17.660, 197.480],
+  ["M9", 5.160, 235.480],
+  ["M9", 5.160, 241.480],
+  ["M9", 5.160, 247.480],
+  ["M9", 11.410, 235.480],
+  ["M9", 11.410, 241.480],
+  ["M9", 11.410, 247.480],
+  ["M9", 17.660, 235.480],
+  ["M9", 17.660, 241.480],
+  ["M9", 17.660, 247.480],
+  ["M9", 55.160, 35.480],
+  ["M9", 55.160, 41.480],
+  ["M9", 55.160, 47.480],
+  ["M9", 61.410, 35.480],
+  ["M9", 61.410, 41.480],
+  ["M9", 61.410, 47.480],
+  ["M9", 67.660, 35.480],
+  ["M9", 67.660, 41.480],
+  ["M9", 67.660, 47.480],
+  ["M9", 55.160, 85.480],
+  ["M9", 55.160, 91.480],
+  ["M9", 55.160, 97.480],
+  ["M9", 61.410, 85.480],
+  ["M9", 61.410, 91.480],
+  ["M9", 61.410, 97.480],
+  ["M9", 67.660, 85.480],
+  ["M9", 67.660, 91.480],
+  ["M9", 67.660, 97.480],
+  ["M9", 55.160, 135.480],
+  ["M9", 55.160, 141.480],
+  ["M9", 55.160, 147.480],
+  ["M9", 61.410, 135.480],
+  ["M9", 61.410, 141.480],
+  ["M9", 61.410, 147.480],
+  ["M9", 67.660, 135.480],
+  ["M9", 67.660, 141.480],
+  ["M9", 67.660, 147.480],
+  ["M9", 55.160, 185.480],
+  ["M9", 55.160, 191.480],
+  ["M9", 55.160, 197.480],
+  ["M9", 61.410, 185.480],
+  ["M9", 61.410, 191.480],
+  ["M9", 61.410, 197.480],
+  ["M9", 67.660, 185.480],
+  ["M9", 67.660, 191.480],
+  ["M9", 67.660, 197.480],
+  ["M9", 55.160, 235.480],
+  ["M9", 55.160, 241.480],
+  ["M9", 55.160, 247.480],
+  ["M9", 61.410, 235.480],
+  ["M9", 61.410, 241.480],
+  ["M9", 61.410, 247.480],
+  ["M9", 67.660, 235.480],
+  ["M9", 67.660, 241.480],
+  ["M9", 67.660, 247.480],
+  ["M9", 105.160, 35.480],
+  ["M9", 105.160, 41.480],
+  ["M9", 105.160, 47.480],
+  ["M9", 111.410, 35.480],
+  ["M9", 111.410, 41.480],
+  ["M9", 111.410, 47.480],
+  ["M9", 117.660, 35.480],
+  ["M9", 117.660, 41.480],
+  ["M9", 117.660, 47.480],
+  ["M9", 105.160, 85.480],
+  ["M9", 105.160, 91.480],
+  ["M9", 105.160, 97.480],
+  ["M9", 111.410, 85.480],
+  ["M9", 111.410, 91.480],
+  ["M9", 111.410, 97.480],
+  ["M9", 117.660, 85.480],
+  ["M9", 117.660, 91.480],
+  ["M9", 117.660, 97.480],
+  ["M9", 105.160, 135.480],
+  ["M9", 105.160, 141.480],
+  ["M9", 105.160, 147.480],
+  ["M9", 111.410, 135.480],
+  ["M9", 111.410, 141.480],
+  ["M9", 111.410, 147.480],
+  ["M9", 117.660, 135.480],
+  ["M9", 117.660, 141.480],
+  ["M9", 117.660, 147.480],
+  ["M9", 105.160, 185.480],
+  ["M9", 105.160, 191.480],
+  ["M9", 105.160, 197.480],
+  ["M9", 111.410, 185.480],
+  ["M9", 111.410, 191.480],
+  ["M9", 111.410, 197.480],
+  ["M9", 117.660, 185.480],
+  ["M9", 117.660, 191.480],
+  ["M9", 117.660, 197.480],
+  ["M9", 105.160, 235.480],
+  ["M9", 105.160, 241.480],
+  ["M9", 105.160, 247.480],
+  ["M9", 111.410, 235.480],
+  ["M9", 111.410, 241.480],
+  ["M9", 111.410, 247.480],
+  ["M9", 117.660, 235.480],
+  ["M9", 117.660, 241.480],
+  ["M9", 117.660, 247.480],
+  ["M9", 155.160, 35.480],
+  ["M9", 155.160, 41.480],
+  ["M9", 155.160, 47.480],
+  ["M9", 161.410, 35.480],
+  ["M9", 161.410, 41.480],
+  ["M9", 161.410, 47.480],
+  ["M9", 167.660, 35.480],
+  ["M9", 167.660, 41.480],
+  ["M9", 167.660, 47.480],
+  ["M9", 155.160, 85.480],
+  ["M9", 155.160, 91.480],
+  ["M9", 155.160, 97.480],
+  ["M9", 161.410, 85.480],
+  ["M9", 161.410, 91.480],
+  ["M9", 161.410, 97.480],
+  ["M9", 167.660, 85.480],
+  ["M9", 167.660, 91.480],
+  ["M9", 167.660, 97.480],
+  ["M9", 155.160, 135.480],
+  ["M9", 155.160, 141.480],
+  ["M9", 155.160, 147.480],
+  ["M9", 161.410, 135.480],
+  ["M9", 161.410, 141.480],
+  ["M9", 161.410, 147.480],
+  ["M9", 167.660, 135.480],
+  ["M9", 167.660, 141.480],
+  ["M9", 167.660, 147.480],
+  ["M9", 155.160, 185.480],
+  ["M9", 155.160, 191.480],
+  ["M9", 155.160, 197.480],
+  ["M9", 161.410, 185.480],
+  ["M9", 161.410, 191.480],
+  ["M9", 161.410, 197.480],
+  ["M9", 167.660, 185.480],
+  ["M9", 167.660, 191.480],
+  ["M9", 167.660, 197.480],
+  ["M9", 155.160, 235.480],
+  ["M9", 155.160, 241.480],
+  ["M9", 155.160, 247.480],
+  ["M9", 161.410, 235.480],
+  ["M9", 161.410, 241.480],
+  ["M9", 161.410, 247.480],
+  ["M9", 167.660, 235.480],
+  ["M9", 167.660, 241.480],
+  ["M9", 167.660, 247.480],
+  ["M9", 205.160, 35.480],
+  ["M9", 205.160, 41.480],
+  ["M9", 205.160, 47.480],
+  ["M9", 211.410, 35.480],
+  ["M9", 211.410, 41.480],
+  ["M9", 211.410, 47.480],
+  ["M9", 217.660, 35.480],
+  ["M9", 217.660, 41.480],
+  ["M9", 217.660, 47.480],
+  ["M9", 205.160, 85.480],
+  ["M9", 205.160, 91.480],
+  ["M9", 205.160, 97.480],
+  ["M9", 211.410, 85.480],
+  ["M9", 211.410, 91.480],
+  ["M9", 211.410, 97.480],
+  ["M9", 217.660, 85.480],
+  ["M9", 217.660, 91.480],
+  ["M9", 217.660, 97.480],
+  ["M9", 205.160, 135.480],
+  ["M9", 205.160, 141.480],
+  ["M9", 205.160, 147.480],
+  ["M9", 211.410, 135.480],
+  ["M9", 211.410, 141.480],
+  ["M9", 211.410, 147.480],
+  ["M9", 217.660, 135.480],
+  ["M9", 217.660, 141.480],
+  ["M9", 217.660, 147.480],
+  ["M9", 205.160, 185.480],
+  ["M9", 205.160, 191.480],
+  ["M9", 205.160, 197.480],
+  ["M9", 211.410, 185.480],
+  ["M9", 211.410, 191.480],
+  ["M9", 211.410, 197.480],
+  ["M9", 217.660, 185.480],
+  ["M9", 217.660, 191.480],
+  ["M9", 217.660, 197.480],
+  ["M9", 205.160, 235.480],
+  ["M9", 205.160, 241.480],
+  ["M9", 205.160, 247.480],
+  ["M9", 211.410, 235.480],
+  ["M9", 211.410, 241.480],
+  ["M9", 211.410, 247.480],
+  ["M9", 217.660, 235.480],
+  ["M9", 217.660, 241.480],
+  ["M9", 217.660, 247.480],
+  ["M9", 255.160, 35.480],
+  ["M9", 255.160, 41.480],
+  ["M9", 255.160, 47.480],
+  ["M9", 261.410, 35.480],
+  ["M9", 261.410, 41.480],
+  ["M9", 261.410, 47.480],
+  ["M9", 267.660, 35.480],
+  ["M9", 267.660, 41.480],
+  ["M9", 267.660, 47.480],
+  ["M9", 255.160, 85.480],
+  ["M9", 255.160, 91.480],
+  ["M9", 255.160, 97.480],
+  ["M9", 261.410, 85.480],
+  ["M9", 261.410, 91.480],
+  ["M9", 261.410, 97.480],
+  ["M9", 267.660, 85.480],
+  ["M9", 267.660, 91.480],
+  ["M9", 267.660, 97.480],
+  ["M9", 255.160, 135.480],
+  ["M9", 255.160, 141.480],
+  ["M9", 255.160, 147.480],
+  ["M9", 261.410, 135.480],
+  ["M9", 261.410, 141.480],
+  ["M9", 261.410, 147.480],
+  ["M9", 267.660, 135.480],
+  ["M9", 267.660, 141.480],
+  ["M9", 267.660, 147.480],
+  ["M9", 255.160, 185.480],
+  ["M9", 255.160, 191.480],
+  ["M9", 255.160, 197.480],
+  ["M9", 261.410, 185.480],
+  ["M9", 261.410, 191.480],
+  ["M9", 261.410, 197.480],
+  ["M9", 267.660, 185.480],
+  ["M9", 267.660, 191.480],
+  ["M9", 267.660, 197.480],
+  ["M9", 255.160, 235.480],
+  ["M9", 255.160, 241.480],
+  ["M9", 255.160, 247.480],
+  ["M9", 261.410, 235.480],
+  ["M9", 261.410, 241.480],
+  ["M9", 261.410, 247.480],
+  ["M9", 267.660, 235.480],
+  ["M9", 267.660, 241.480],
+  ["M9", 267.660, 247.480],
+  ["M9", 305.160, 35.480],
+  ["M9", 305.160, 41.480],
+  ["M9", 305.160, 47.480],
+  ["M9", 311.410, 35.480],
+  ["M9", 311.410, 41.480],
+  ["M9", 311.410, 47.480],
+  ["M9", 317.660, 35.480],
+  ["M9", 317.660, 41.480],
+  ["M9", 317.660, 47.480],
+  ["M9", 305.160, 85.480],
+  ["M9", 305.160, 91.480],
+  ["M9", 305.160, 97.480],
+  ["M9", 311.410, 85.480],
+  ["M9", 311.410, 91.480],
+  ["M9", 311.410, 97.480],
+  ["M9", 317.660, 85.480],
+  ["M9", 317.660, 91.480],
+  ["M9", 317.660, 97.480],
+  ["M9", 305.160, 135.480],
+  ["M9", 305.160, 141.480],
+  ["M9", 305.160, 147.480],
+  ["M9", 311.410, 135.480],
+  ["M9", 311.410, 141.480],
+  ["M9", 311.410, 147.480],
+  ["M9", 317.660, 135.480],
+  ["M9", 317.660, 141.480],
+  ["M9", 317.660, 147.480],
+  ["M9", 305.160, 185.480],
+  ["M9", 305.160, 191.480],
+  ["M9", 305.160, 197.480],
+  ["M9", 311.410, 185.480],
+  ["M9", 311.410, 191.480],
+  ["M9", 311.410, 197.480],
+  ["M9", 317.660, 185.480],
+  ["M9", 317.660, 191.480],
+  ["M9", 317.660, 197.480],
+  ["M9", 305.160, 235.480],
+  ["M9", 305.160, 241.480],
+  ["M9", 305.160, 247.480],
+  ["M9", 311.410, 235.480],
+  ["M9", 311.410, 241.480],
+  ["M9", 311.410, 247.480],
+  ["M9", 317.660, 235.480],
+  ["M9", 317.660, 241.480],
+  ["M9", 317.660, 247.480],
+  ["M9", 355.160, 35.480],
+  ["M9", 355.160, 41.480],
+  ["M9", 355.160, 47.480],
+  ["M9", 361.410, 35.480],
+  ["M9", 361.410, 41.480],
+  ["M9", 361.410, 47.480],
+  ["M9", 367.660, 35.480],
+  ["M9", 367.660, 41.480],
+  ["M9", 367.660, 47.480],
+  ["M9", 355.160, 85.480],
+  ["M9", 355.160, 91.480],
+  ["M9", 355.160, 97.480],
+  ["M9", 361.410, 85.480],
+  ["M9", 361.410, 91.480],
+  ["M9", 361.410, 97.480],
+  ["M9", 367.660, 85.480],
+  ["M9", 367.660, 91.480],
+  ["M9", 367.660, 97.480],
+  ["M9", 355.160, 135.480],
+  ["M9", 355.160, 141.480],
+  ["M9", 355.160, 147.480],
+  ["M9", 361.410, 135.480],
+  ["M9", 361.410, 141.480],
+  ["M9", 361.410, 147.480],
+  ["M9", 367.660, 135.480],
+  ["M9", 367.660, 141.480],
+  ["M9", 367.660, 147.480],
+  ["M9", 355.160, 185.480],
+  ["M9", 355.160, 191.480],
+  ["M9", 355.160, 197.480],
+  ["M9", 361.410, 185.480],
+  ["M9", 361.410, 191.480],
+  ["M9", 361.410, 197.480],
+  ["M9", 367.660, 185.480],
+  ["M9", 367.660, 191.480],
+  ["M9", 367.660, 197.480],
+  ["M9", 355.160, 235.480],
+  ["M9", 355.160, 241.480],
+  ["M9", 355.160, 247.480],
+  ["M9", 361.410, 235.480],
+  ["M9", 361.410, 241.480],
+  ["M9", 361.410, 247.480],
+  ["M9", 367.660, 235.480],
+  ["M9", 367.660, 241.480],
+  ["M9", 367.660, 247.480],
+  ["M9", 405.160, 35.480],
+  ["M9", 405.160, 41.480],
+  ["M9", 405.160, 47.480],
+  ["M9", 411.410, 35.480],
+  ["M9", 411.410, 41.480],
+  ["M9", 411.410, 47.480],
+  ["M9", 417.660, 35.480],
+  ["M9", 417.660, 41.480],
+  ["M9", 417.660, 47.480],
+  ["M9", 405.160, 85.480],
+  ["M9", 405.160, 91.480],
+  ["M9", 405.160, 97.480],
+  ["M9", 411.410, 85.480],
+  ["M9", 411.410, 91.480],
+  ["M9", 411.410, 97.480],
+  ["M9", 417.660, 85.480],
+  ["M9", 417.660, 91.480],
+  ["M9", 417.660, 97.480],
+  ["M9", 405.160, 135.480],
+  ["M9", 405.160, 141.480],
+  ["M9", 405.160, 147.480],
+  ["M9", 411.410, 135.480],
+  ["M9", 411.410, 141.480],
+  ["M9", 411.410, 147.480],
+  ["M9", 417.660, 135.480],
+  ["M9", 417.660, 141.480],
+  ["M9", 417.660, 147.480],
+  ["M9", 405.160, 185.480],
+  ["M9", 405.160, 191.480],
+  ["M9", 405.160, 197.480],
+  ["M9", 411.410, 185.480],
+  ["M9", 411.410, 191.480],
+  ["M9", 411.410, 197.480],
+  ["M9", 417.660, 185.480],
+  ["M9", 417.660, 191.480],
+  ["M9", 417.660, 197.480],
+  ["M9", 405.160, 235.480],
+  ["M9", 405.160, 241.480],
+  ["M9", 405.160, 247.480],
+  ["M9", 411.410, 235.480],
+  ["M9", 411.410, 241.480],
+  ["M9", 411.410, 247.480],
+  ["M9", 417.660, 235.480],
+  ["M9", 417.660, 241.480],
+  ["M9", 417.660, 247.480],
+  ["M9", 455.160, 35.480],
+  ["M9", 455.160, 41.480],
+  ["M9", 455.160, 47.480],
+  ["M9", 461.410, 35.480],
+  ["M9", 461.410, 41.480],
+  ["M9", 461.410, 47.480],
+  ["M9", 467.660, 35.480],
+  ["M9", 467.660, 41.480],
+  ["M9", 467.660, 47.480],
+  ["M9", 455.160, 85.480],
+  ["M9", 455.160, 91.480],
+  ["M9", 455.160, 97.480],
+  ["M9", 461.410, 85.480],
+  ["M9", 461.410, 91.480],
+  ["M9", 461.410, 97.480],
+  ["M9", 467.660, 85.480],
+  ["M9", 467.660, 91.480],
+  ["M9", 467.660, 97.480],
+  ["M9", 455.160, 135.480],
+  ["M9", 455.160, 141.480],
+  ["M9", 455.160, 147.480],
+  ["M9", 461.410, 135.480],
+  ["M9", 461.410, 141.480],
+  ["M9", 461.410, 147.480],
+  ["M9", 467.660, 135.480],
+  ["M9", 467.660, 141.480],
+  ["M9", 467.660, 147.480],
+  ["M9", 455.160, 185.480],
+  ["M9", 455.160, 191.480],
+  ["M9", 455.160, 197.480],
+  ["M9", 461.410, 185.480],
+  ["M9", 461.410, 191.480],
+  ["M9", 461.410, 197.480],
+  ["M9", 467.660, 185.480],
+  ["M9", 467.660, 191.480],
+  ["M9", 467.660, 197.480],
+  ["M9", 455.160, 235.480],
+  ["M9", 455.160, 241.480],
+  ["M9", 455.160, 247.480],
+  ["M9", 461.410, 235.480],
+  ["M9", 461.410, 241.480],
+  ["M9", 461.410, 247.480],
+  ["M9", 467.660, 235.480],
+  ["M9", 467.660, 241.480],
+  ["M9", 467.660, 247.480],
+  ["M9", 505.160, 35.480],
+  ["M9", 505.160, 41.480],
+  ["M9", 505.160, 47.480],
+  ["M9", 511.410, 35.480],
+  ["M9", 511.410, 41.480],
+  ["M9", 511.410, 47.480],
+  ["M9", 517.660, 35.480],
+  ["M9", 517.660, 41.480],
+  ["M9", 517.660, 47.480],
+  ["M9", 505.160, 85.480],
+  ["M9", 505.160, 91.480],
+  ["M9", 505.160, 97.480],
+  ["M9", 511.410, 85.480],
+  ["M9", 511.410, 91.480],
+  ["M9", 511.410, 97.480],
+  ["M9", 517.660, 85.480],
+  ["M9", 517.660, 91.480],
+  ["M9", 517.660, 97.480],
+  ["M9", 505.160, 135.480],
+  ["M9", 505.160, 141.480],
+  ["M9", 505.160, 147.480],
+  ["M9", 511.410, 135.480],
+  ["M9", 511.410, 141.480],
+  ["M9", 511.410, 147.480],
+  ["M9", 517.660, 135.480],
+  ["M9", 517.660, 141.480],
+  ["M9", 517.660, 147.480],
+  ["M9", 505.160, 185.480],
+  ["M9", 505.160, 191.480],
+  ["M9", 505.160, 197.480],
+  ["M9", 511.410, 185.480],
+  ["M9", 511.410, 191.480],
+  ["M9", 511.410, 197.480],
+  ["M9", 517.660, 185.480],
+  ["M9", 517.660, 191.480],
+  ["M9", 517.660, 197.480],
+  ["M9", 505.160, 235.480],
+  ["M9", 505.160, 241.480],
+  ["M9", 505.160, 247.480],
+  ["M9", 511.410, 235.480],
+  ["M9", 511.410, 241.480],
+  ["M9", 511.410, 247.480],
+  ["M9", 517.660, 235.480],
+  ["M9", 517.660, 241.480],
+  ["M9", 517.660, 247.480],
+  ["M9", 555.160, 35.480],
+  ["M9", 555.160, 41.480],
+  ["M9", 555.160, 47.480],
+  ["M9", 561.410, 35.480],
+  ["M9", 561.410, 41.480],
+  ["M9", 561.410, 47.480],
+  ["M9", 567.660, 35.480],
+  ["M9", 567.660, 41.480],
+  ["M9", 567.660, 47.480],
+  ["M9", 555.160, 85.480],
+  ["M9", 555.160, 91.480],
+  ["M9", 555.160, 97.480],
+  ["M9", 561.410, 85.480],
+  ["M9", 561.410, 91.480],
+  ["M9", 561.410, 97.480],
+  ["M9", 567.660, 85.480],
+  ["M9", 567.660, 91.480],
+  ["M9", 567.660, 97.480],
+  ["M9", 555.160, 135.480],
+  ["M9", 555.160, 141.480],
+  ["M9", 555.160, 147.480],
+  ["M9", 561.410, 135.480],
+  ["M9", 561.410, 141.480],
+  ["M9", 561.410, 147.480],
+  ["M9", 567.660, 135.480],
+  ["M9", 567.660, 141.480],
+  ["M9", 567.660, 147.480],
+  ["M9", 555.160, 185.480],
+  ["M9", 555.160, 191.480],
+  ["M9", 555.160, 197.480],
+  ["M9", 561.410, 185.480],
+  ["M9", 561.410, 191.480],
+  ["M9", 561.410, 197.480],
+  ["M9", 567.660, 185.480],
+  ["M9", 567.660, 191.480],
+  ["M9", 567.660, 197.480],
+  ["M9", 555.160, 235.480],
+  ["M9", 555.160, 241.480],
+  ["M9", 555.160, 247.480],
+  ["M9", 561.410, 235.480],
+  ["M9", 561.410, 241.480],
+  ["M9", 561.410, 247.480],
+  ["M9", 567.660, 235.480],
+  ["M9", 567.660, 241.480],
+  ["M9", 567.660, 247.480],
+  ["M9", 605.160, 35.480],
+  ["M9", 605.160, 41.480],
+  ["M9", 605.160, 47.480],
+  ["M9", 611.410, 35.480],
+  ["M9", 611.410, 41.480],
+  ["M9", 611.410, 47.480],
+  ["M9", 617.660, 35.480],
+  ["M9", 617.660, 41.480],
+  ["M9", 617.660, 47.480],
+  ["M9", 605.160, 85.480],
+  ["M9", 605.160, 91.480],
+  ["M9", 605.160, 97.480],
+  ["M9", 611.410, 85.480],
+  ["M9", 611.410, 91.480],
+  ["M9", 611.410, 97.480],
+  ["M9", 617.660, 85.480],
+  ["M9", 617.660, 91.480],
+  ["M9", 617.660, 97.480],
+  ["M9", 605.160, 135.480],
+  ["M9", 605.160, 141.480],
+  ["M9", 605.160, 147.480],
+  ["M9", 611.410, 135.480],
+  ["M9", 611.410, 141.480],
+  ["M9", 611.410, 147.480],
+  ["M9", 617.660, 135.480],
+  ["M9", 617.660, 141.480],
+  ["M9", 617.660, 147.480],
+  ["M9", 605.160, 185.480],
+  ["M9", 605.160, 191.480],
+  ["M9", 605.160, 197.480],
+  ["M9", 611.410, 185.480],
+  ["M9", 611.410, 191.480],
+  ["M9", 611.410, 197.480],
+  ["M9", 617.660, 185.480],
+  ["M9", 617.660, 191.480],
+  ["M9", 617.660, 197.480],
+  ["M9", 605.160, 235.480],
+  ["M9", 605.160, 241.480],
+  ["M9", 605.160, 247.480],
+  ["M9", 611.410, 235.480],
+  ["M9", 611.410, 241.480],
+  ["M9", 611.410, 247.480],
+  ["M9", 617.660, 235.480],
+  ["M9", 617.660, 241.480],
+  ["M9", 617.660, 247.480],
 ]
 sources.VSS = [
-  ["M9", 33.160, 27.151],
-  ["M9", 33.160, 35.151],
-  ["M9", 33.160, 43.151],
-  ["M9", 33.160, 77.151],
-  ["M9", 33.160, 85.151],
-  ["M9", 33.160, 93.151],
-  ["M9", 33.160, 127.151],
-  ["M9", 33.160, 135.151],
-  ["M9", 33.160, 143.151],
-  ["M9", 33.160, 177.151],
-  ["M9", 33.160, 185.151],
-  ["M9", 33.160, 193.151],
-  ["M9", 33.160, 227.151],
-  ["M9", 33.160, 235.151],
-  ["M9", 33.160, 243.151],
-  ["M9", 83.160, 27.151],
-  ["M9", 83.160, 35.151],
-  ["M9", 83.160, 43.151],
-  ["M9", 83.160, 77.151],
-  ["M9", 83.160, 85.151],
-  ["M9", 83.160, 93.151],
-  ["M9", 83.160, 127.151],
-  ["M9", 83.160, 135.151],
-  ["M9", 83.160, 143.151],
-  ["M9", 83.160, 177.151],
-  ["M9", 83.160, 185.151],
-  ["M9", 83.160, 193.151],
-  ["M9", 83.160, 227.151],
-  ["M9", 83.160, 235.151],
-  ["M9", 83.160, 243.151],
-  ["M9", 133.160, 27.151],
-  ["M9", 133.160, 35.151],
-  ["M9", 133.160, 43.151],
-  ["M9", 133.160, 77.151],
-  ["M9", 133.160, 85.151],
-  ["M9", 133.160, 93.151],
-  ["M9", 133.160, 127.151],
-  ["M9", 133.160, 135.151],
-  ["M9", 133.160, 143.151],
-  ["M9", 133.160, 177.151],
-  ["M9", 133.160, 185.151],
-  ["M9", 133.160, 193.151],
-  ["M9", 133.160, 227.151],
-  ["M9", 133.160, 235.151],
-  ["M9", 133.160, 243.151],
-  ["M9", 183.160, 27.151],
-  ["M9", 183.160, 35.151],
-  ["M9", 183.160, 43.151],
-  ["M9", 183.160, 77.151],
-  ["M9", 183.160, 85.151],
-  ["M9", 183.160, 93.151],
-  ["M9", 183.160, 127.151],
-  ["M9", 183.160, 135.151],
-  ["M9", 183.160, 143.151],
-  ["M9", 183.160, 177.151],
-  ["M9", 183.160, 185.151],
-  ["M9", 183.160, 193.151],
-  ["M9", 183.160, 227.151],
-  ["M9", 183.160, 235.151],
-  ["M9", 183.160, 243.151],
-  ["M9", 233.160, 27.151],
-  ["M9", 233.160, 35.151],
-  ["M9", 233.160, 43.151],
-  ["M9", 233.160, 77.151],
-  ["M9", 233.160, 85.151],
-  ["M9", 233.160, 93.151],
-  ["M9", 233.160, 127.151],
-  ["M9", 233.160, 135.151],
-  ["M9", 233.160, 143.151],
-  ["M9", 233.160, 177.151],
-  ["M9", 233.160, 185.151],
-  ["M9", 233.160, 193.151],
-  ["M9", 233.160, 227.151],
-  ["M9", 233.160, 235.151],
-  ["M9", 233.160, 243.151],
-  ["M9", 283.160, 27.151],
-  ["M9", 283.160, 35.151],
-  ["M9", 283.160, 43.151],
-  ["M9", 283.160, 77.151],
-  ["M9", 283.160, 85.151],
-  ["M9", 283.160, 93.151],
-  ["M9", 283.160, 127.151],
-  ["M9", 283.160, 135.151],
-  ["M9", 283.160, 143.151],
-  ["M9", 283.160, 177.151],
-  ["M9", 283.160, 185.151],
-  ["M9", 283.160, 193.151],
-  ["M9", 283.160, 227.151],
-  ["M9", 283.160, 235.151],
-  ["M9", 283.160, 243.151],
-  ["M9", 333.160, 27.151],
-  ["M9", 333.160, 35.151],
-  ["M9", 333.160, 43.151],
-  ["M9", 333.160, 77.151],
-  ["M9", 333.160, 85.151],
-  ["M9", 333.160, 93.151],
-  ["M9", 333.160, 127.151],
-  ["M9", 333.160, 135.151],
-  ["M9", 333.160, 143.151],
-  ["M9", 333.160, 177.151],
-  ["M9", 333.160, 185.151],
-  ["M9", 333.160, 193.151],
-  ["M9", 333.160, 227.151],
-  ["M9", 333.160, 235.151],
-  ["M9", 333.160, 243.151],
-  ["M9", 383.160, 27.151],
-  ["M9", 383.160, 35.151],
-  ["M9", 383.160, 43.151],
-  ["M9", 383.160, 77.151],
-  ["M9", 383.160, 85.151],
-  ["M9", 383.160, 93.151],
-  ["M9", 383.160, 127.151],
-  ["M9", 383.160, 135.151],
-  ["M9", 383.160, 143.151],
-  ["M9", 383.160, 177.151],
-  ["M9", 383.160, 185.151],
-  ["M9", 383.160, 193.151],
-  ["M9", 383.160, 227.151],
-  ["M9", 383.160, 235.151],
-  ["M9", 383.160, 243.151],
-  ["M9", 433.160, 27.151],
-  ["M9", 433.160, 35.151],
-  ["M9", 433.160, 43.151],
-  ["M9", 433.160, 77.151],
-  ["M9", 433.160, 85.151],
-  ["M9", 433.160, 93.151],
-  ["M9", 433.160, 127.151],
-  ["M9", 433.160, 135.151],
-  ["M9", 433.160, 143.151],
-  ["M9", 433.160, 177.151],
-  ["M9", 433.160, 185.151],
-  ["M9", 433.160, 193.151],
-  ["M9", 433.160, 227.151],
-  ["M9", 433.160, 235.151],
-  ["M9", 433.160, 243.151],
-  ["M9", 483.160, 27.151],
-  ["M9", 483.160, 35.151],
-  ["M9", 483.160, 43.151],
-  ["M9", 483.160, 77.151],
-  ["M9", 483.160, 85.151],
-  ["M9", 483.160, 93.151],
-  ["M9", 483.160, 127.151],
-  ["M9", 483.160, 135.151],
-  ["M9", 483.160, 143.151],
-  ["M9", 483.160, 177.151],
-  ["M9", 483.160, 185.151],
-  ["M9", 483.160, 193.151],
-  ["M9", 483.160, 227.151],
-  ["M9", 483.160, 235.151],
-  ["M9", 483.160, 243.151],
-  ["M9", 533.160, 27.151],
-  ["M9", 533.160, 35.151],
-  ["M9", 533.160, 43.151],
-  ["M9", 533.160, 77.151],
-  ["M9", 533.160, 85.151],
-  ["M9", 533.160, 93.151],
-  ["M9", 533.160, 127.151],
-  ["M9", 533.160, 135.151],
-  ["M9", 533.160, 143.151],
-  ["M9", 533.160, 177.151],
-  ["M9", 533.160, 185.151],
-  ["M9", 533.160, 193.151],
-  ["M9", 533.160, 227.151],
-  ["M9", 533.160, 235.151],
-  ["M9", 533.160, 243.151],
-  ["M9", 583.160, 27.151],
-  ["M9", 583.160, 35.151],
-  ["M9", 583.160, 43.151],
-  ["M9", 583.160, 77.151],
-  ["M9", 583.160, 85.151],
-  ["M9", 583.160, 93.151],
-  ["M9", 583.160, 127.151],
-  ["M9", 583.160, 135.151],
-  ["M9", 583.160, 143.151],
-  ["M9", 583.160, 177.151],
-  ["M9", 583.160, 185.151],
-  ["M9", 583.160, 193.151],
-  ["M9", 583.160, 227.151],
-  ["M9", 583.160, 235.151],
-  ["M9", 583.160, 243.151],
+  ["M9", 33.285, 35.480],
+  ["M9", 33.285, 41.480],
+  ["M9", 33.285, 47.480],
+  ["M9", 39.535, 35.480],
+  ["M9", 39.535, 41.480],
+  ["M9", 39.535, 47.480],
+  ["M9", 45.785, 35.480],
+  ["M9", 45.785, 41.480],
+  ["M9", 45.785, 47.480],
+  ["M9", 33.285, 85.480],
+  ["M9", 33.285, 91.480],
+  ["M9", 33.285, 97.480],
+  ["M9", 39.535, 85.480],
+  ["M9", 39.535, 91.480],
+  ["M9", 39.535, 97.480],
+  ["M9", 45.785, 85.480],
+  ["M9", 45.785, 91.480],
+  ["M9", 45.785, 97.480],
+  ["M9", 33.285, 135.480],
+  ["M9", 33.285, 141.480],
+  ["M9", 33.285, 147.480],
+  ["M9", 39.535, 135.480],
+  ["M9", 39.535, 141.480],
+  ["M9", 39.535, 147.480],
+  ["M9", 45.785, 135.480],
+  ["M9", 45.785, 141.480],
+  ["M9", 45.785, 147.480],
+  ["M9", 33.285, 185.480],
+  ["M9", 33.285, 191.480],
+  ["M9", 33.285, 197.480],
+  ["M9", 39.535, 185.480],
+  ["M9", 39.535, 191.480],
+  ["M9", 39.535, 197.480],
+  ["M9", 45.785, 185.480],
+  ["M9", 45.785, 191.480],
+  ["M9", 45.785, 197.480],
+  ["M9", 33.285, 235.480],
+  ["M9", 33.285, 241.480],
+  ["M9", 33.285, 247.480],
+  ["M9", 39.535, 235.480],
+  ["M9", 39.535, 241.480],
+  ["M9", 39.535, 247.480],
+  ["M9", 45.785, 235.480],
+  ["M9", 45.785, 241.480],
+  ["M9", 45.785, 247.480],
+  ["M9", 83.285, 35.480],
+  ["M9", 83.285, 41.480],
+  ["M9", 83.285, 47.480],
+  ["M9", 89.535, 35.480],
+  ["M9", 89.535, 41.480],
+  ["M9", 89.535, 47.480],
+  ["M9", 95.785, 35.480],
+  ["M9", 95.785, 41.480],
+  ["M9", 95.785, 47.480],
+  ["M9", 83.285, 85.480],
+  ["M9", 83.285, 91.480],
+  ["M9", 83.285, 97.480],
+  ["M9", 89.535, 85.480],
+  ["M9", 89.535, 91.480],
+  ["M9", 89.535, 97.480],
+  ["M9", 95.785, 85.480],
+  ["M9", 95.785, 91.480],
+  ["M9", 95.785, 97.480],
+  ["M9", 83.285, 135.480],
+  ["M9", 83.285, 141.480],
+  ["M9", 83.285, 147.480],
+  ["M9", 89.535, 135.480],
+  ["M9", 89.535, 141.480],
+  ["M9", 89.535, 147.480],
+  ["M9", 95.785, 135.480],
+  ["M9", 95.785, 141.480],
+  ["M9", 95.785, 147.480],
+  ["M9", 83.285, 185.480],
+  ["M9", 83.285, 191.480],
+  ["M9", 83.285, 197.480],
+  ["M9", 89.535, 185.480],
+  ["M9", 89.535, 191.480],
+  ["M9", 89.535, 197.480],
+  ["M9", 95.785, 185.480],
+  ["M9", 95.785, 191.480],
+  ["M9", 95.785, 197.480],
+  ["M9", 83.285, 235.480],
+  ["M9", 83.285, 241.480],
+  ["M9", 83.285, 247.480],
+  ["M9", 89.535, 235.480],
+  ["M9", 89.535, 241.480],
+  ["M9", 89.535, 247.480],
+  ["M9", 95.785, 235.480],
+  ["M9", 95.785, 241.480],
+  ["M9", 95.785, 247.480],
+  ["M9", 133.285, 35.480],
+  ["M9", 133.285, 41.480],
+  ["M9", 133.285, 47.480],
+  ["M9", 139.535, 35.480],
+  ["M9", 139.535, 41.480],
+  ["M9", 139.535, 47.480],
+  ["M9", 145.785, 35.480],
+  ["M9", 145.785, 41.480],
+  ["M9", 145.785, 47.480],
+  ["M9", 133.285, 85.480],
+  ["M9", 133.285, 91.480],
+  ["M9", 133.285, 97.480],
+  ["M9", 139.535, 85.480],
+  ["M9", 139.535, 91.480],
+  ["M9", 139.535, 97.480],
+  ["M9", 145.785, 85.480],
+  ["M9", 145.785, 91.480],
+  ["M9", 145.785, 97.480],
+  ["M9", 133.285, 135.480],
+  ["M9", 133.285, 141.480],
+  ["M9", 133.285, 147.480],
+  ["M9", 139.535, 135.480],
+  ["M9", 139.535, 141.480],
+  ["M9", 139.535, 147.480],
+  ["M9", 145.785, 135.480],
+  ["M9", 145.785, 141.480],
+  ["M9", 145.785, 147.480],
+  ["M9", 133.285, 185.480],
+  ["M9", 133.285, 191.480],
+  ["M9", 133.285, 197.480],
+  ["M9", 139.535, 185.480],
+  ["M9", 139.535, 191.480],
+  ["M9", 139.535, 197.480],
+  ["M9", 145.785, 185.480],
+  ["M9", 145.785, 191.480],
+  ["M9", 145.785, 197.480],
+  ["M9", 133.285, 235.480],
+  ["M9", 133.285, 241.480],
+  ["M9", 133.285, 247.480],
+  ["M9", 139.535, 235.480],
+  ["M9", 139.535, 241.480],
+  ["M9", 139.535, 247.480],
+  ["M9", 145.785, 235.480],
+  ["M9", 145.785, 241.480],
+  ["M9", 145.785, 247.480],
+  ["M9", 183.285, 35.480],
+  ["M9", 183.285, 41.480],
+  ["M9", 183.285, 47.480],
+  ["M9", 189.535, 35.480],
+  ["M9", 189.535, 41.480],
+  ["M9", 189.535, 47.480],
+  ["M9", 195.785, 35.480],
+  ["M9", 195.785, 41.480],
+  ["M9", 195.785, 47.480],
+  ["M9", 183.285, 85.480],
+  ["M9", 183.285, 91.480],
+  ["M9", 183.285, 97.480],
+  ["M9", 189.535, 85.480],
+  ["M9", 189.535, 91.480],
+  ["M9", 189.535, 97.480],
+  ["M9", 195.785, 85.480],
+  ["M9", 195.785, 91.480],
+  ["M9", 195.785, 97.480],
+  ["M9", 183.285, 135.480],
+  ["M9", 183.285, 141.480],
+  ["M9", 183.285, 147.480],
+  ["M9", 189.535, 135.480],
+  ["M9", 189.535, 141.480],
+  ["M9", 189.535, 147.480],
+  ["M9", 195.785, 135.480],
+  ["M9", 195.785, 141.480],
+  ["M9", 195.785, 147.480],
+  ["M9", 183.285, 185.480],
+  ["M9", 183.285, 191.480],
+  ["M9", 183.285, 197.480],
+  ["M9", 189.535, 185.480],
+  ["M9", 189.535, 191.480],
+  ["M9", 189.535, 197.480],
+  ["M9", 195.785, 185.480],
+  ["M9", 195.785, 191.480],
+  ["M9", 195.785, 197.480],
+  ["M9", 183.285, 235.480],
+  ["M9", 183.285, 241.480],
+  ["M9", 183.285, 247.480],
+  ["M9", 189.535, 235.480],
+  ["M9", 189.535, 241.480],
+  ["M9", 189.535, 247.480],
+  ["M9", 195.785, 235.480],
+  ["M9", 195.785, 241.480],
+  ["M9", 195.785, 247.480],
+  ["M9", 233.285, 35.480],
+  ["M9", 233.285, 41.480],
+  ["M9", 233.285, 47.480],
+  ["M9", 239.535, 35.480],
+  ["M9", 239.535, 41.480],
+  ["M9", 239.535, 47.480],
+  ["M9", 245.785, 35.480],
+  ["M9", 245.785, 41.480],
+  ["M9", 245.785, 47.480],
+  ["M9", 233.285, 85.480],
+  ["M9", 233.285, 91.480],
+  ["M9", 233.285, 97.480],
+  ["M9", 239.535, 85.480],
+  ["M9", 239.535, 91.480],
+  ["M9", 239.535, 97.480],
+  ["M9", 245.785, 85.480],
+  ["M9", 245.785, 91.480],
+  ["M9", 245.785, 97.480],
+  ["M9", 233.285, 135.480],
+  ["M9", 233.285, 141.480],
+  ["M9", 233.285, 147.480],
+  ["M9", 239.535, 135.480],
+  ["M9", 239.535, 141.480],
+  ["M9", 239.535, 147.480],
+  ["M9", 245.785, 135.480],
+  ["M9", 245.785, 141.480],
+  ["M9", 245.785, 147.480],
+  ["M9", 233.285, 185.480],
+  ["M9", 233.285, 191.480],
+  ["M9", 233.285, 197.480],
+  ["M9", 239.535, 185.480],
+  ["M9", 239.535, 191.480],
+  ["M9", 239.535, 197.480],
+  ["M9", 245.785, 185.480],
+  ["M9", 245.785, 191.480],
+  ["M9", 245.785, 197.480],
+  ["M9", 233.285, 235.480],
+  ["M9", 233.285, 241.480],
+  ["M9", 233.285, 247.480],
+  ["M9", 239.535, 235.480],
+  ["M9", 239.535, 241.480],
+  ["M9", 239.535, 247.480],
+  ["M9", 245.785, 235.480],
+  ["M9", 245.785, 241.480],
+  ["M9", 245.785, 247.480],
+  ["M9", 283.285, 35.480],
+  ["M9", 283.285, 41.480],
+  ["M9", 283.285, 47.480],
+  ["M9", 289.535, 35.480],
+  ["M9", 289.535, 41.480],
+  ["M9", 289.535, 47.480],
+  ["M9", 295.785, 35.480],
+  ["M9", 295.785, 41.480],
+  ["M9", 295.785, 47.480],
+  ["M9", 283.285, 85.480],
+  ["M9", 283.285, 91.480],
+  ["M9", 283.285, 97.480],
+  ["M9", 289.535, 85.480],
+  ["M9", 289.535, 91.480],
+  ["M9", 289.535, 97.480],
+  ["M9", 295.785, 85.480],
+  ["M9", 295.785, 91.480],
+  ["M9", 295.785, 97.480],
+  ["M9", 283.285, 135.480],
+  ["M9", 283.285, 141.480],
+  ["M9", 283.285, 147.480],
+  ["M9", 289.535, 135.480],
+  ["M9", 289.535, 141.480],
+  ["M9", 289.535, 147.480],
+  ["M9", 295.785, 135.480],
+  ["M9", 295.785, 141.480],
+  ["M9", 295.785, 147.480],
+  ["M9", 283.285, 185.480],
+  ["M9", 283.285, 191.480],
+  ["M9", 283.285, 197.480],
+  ["M9", 289.535, 185.480],
+  ["M9", 289.535, 191.480],
+  ["M9", 289.535, 197.480],
+  ["M9", 295.785, 185.480],
+  ["M9", 295.785, 191.480],
+  ["M9", 295.785, 197.480],
+  ["M9", 283.285, 235.480],
+  ["M9", 283.285, 241.480],
+  ["M9", 283.285, 247.480],
+  ["M9", 289.535, 235.480],
+  ["M9", 289.535, 241.480],
+  ["M9", 289.535, 247.480],
+  ["M9", 295.785, 235.480],
+  ["M9", 295.785, 241.480],
+  ["M9", 295.785, 247.480],
+  ["M9", 333.285, 35.480],
+  ["M9", 333.285, 41.480],
+  ["M9", 333.285, 47.480],
+  ["M9", 339.535, 35.480],
+  ["M9", 339.535, 41.480],
+  ["M9", 339.535, 47.480],
+  ["M9", 345.785, 35.480],
+  ["M9", 345.785, 41.480],
+  ["M9", 345.785, 47.480],
+  ["M9", 333.285, 85.480],
+  ["M9", 333.285, 91.480],
+  ["M9", 333.285, 97.480],
+  ["M9", 339.535, 85.480],
+  ["M9", 339.535, 91.480],
+  ["M9", 339.535, 97.480],
+  ["M9", 345.785, 85.480],
+  ["M9", 345.785, 91.480],
+  ["M9", 345.785, 97.480],
+  ["M9", 333.285, 135.480],
+  ["M9", 333.285, 141.480],
+  ["M9", 333.285, 147.480],
+  ["M9", 339.535, 135.480],
+  ["M9", 339.535, 141.480],
+  ["M9", 339.535, 147.480],
+  ["M9", 345.785, 135.480],
+  ["M9", 345.785, 141.480],
+  ["M9", 345.785, 147.480],
+  ["M9", 333.285, 185.480],
+  ["M9", 333.285, 191.480],
+  ["M9", 333.285, 197.480],
+  ["M9", 339.535, 185.480],
+  ["M9", 339.535, 191.480],
+  ["M9", 339.535, 197.480],
+  ["M9", 345.785, 185.480],
+  ["M9", 345.785, 191.480],
+  ["M9", 345.785, 197.480],
+  ["M9", 333.285, 235.480],
+  ["M9", 333.285, 241.480],
+  ["M9", 333.285, 247.480],
+  ["M9", 339.535, 235.480],
+  ["M9", 339.535, 241.480],
+  ["M9", 339.535, 247.480],
+  ["M9", 345.785, 235.480],
+  ["M9", 345.785, 241.480],
+  ["M9", 345.785, 247.480],
+  ["M9", 383.285, 35.480],
+  ["M9", 383.285, 41.480],
+  ["M9", 383.285, 47.480],
+  ["M9", 389.535, 35.480],
+  ["M9", 389.535, 41.480],
+  ["M9", 389.535, 47.480],
+  ["M9", 395.785, 35.480],
+  ["M9", 395.785, 41.480],
+  ["M9", 395.785, 47.480],
+  ["M9", 383.285, 85.480],
+  ["M9", 383.285, 91.480],
+  ["M9", 383.285, 97.480],
+  ["M9", 389.535, 85.480],
+  ["M9", 389.535, 91.480],
+  ["M9", 389.535, 97.480],
+  ["M9", 395.785, 85.480],
+  ["M9", 395.785, 91.480],
+  ["M9", 395.785, 97.480],
+  ["M9", 383.285, 135.480],
+  ["M9", 383.285, 141.480],
+  ["M9", 383.285, 147.480],
+  ["M9", 389.535, 135.480],
+  ["M9", 389.535, 141.480],
+  ["M9", 389.535, 147.480],
+  ["M9", 395.785, 135.480],
+  ["M9", 395.785, 141.480],
+  ["M9", 395.785, 147.480],
+  ["M9", 383.285, 185.480],
+  ["M9", 383.285, 191.480],
+  ["M9", 383.285, 197.480],
+  ["M9", 389.535, 185.480],
+  ["M9", 389.535, 191.480],
+  ["M9", 389.535, 197.480],
+  ["M9", 395.785, 185.480],
+  ["M9", 395.785, 191.480],
+  ["M9", 395.785, 197.480],
+  ["M9", 383.285, 235.480],
+  ["M9", 383.285, 241.480],
+  ["M9", 383.285, 247.480],
+  ["M9", 389.535, 235.480],
+  ["M9", 389.535, 241.480],
+  ["M9", 389.535, 247.480],
+  ["M9", 395.785, 235.480],
+  ["M9", 395.785, 241.480],
+  ["M9", 395.785, 247.480],
+  ["M9", 433.285, 35.480],
+  ["M9", 433.285, 41.480],
+  ["M9", 433.285, 47.480],
+  ["M9", 439.535, 35.480],
+  ["M9", 439.535, 41.480],
+  ["M9", 439.535, 47.480],
+  ["M9", 445.785, 35.480],
+  ["M9", 445.785, 41.480],
+  ["M9", 445.785, 47.480],
+  ["M9", 433.285, 85.480],
+  ["M9", 433.285, 91.480],
+  ["M9", 433.285, 97.480],
+  ["M9", 439.535, 85.480],
+  ["M9", 439.535, 91.480],
+  ["M9", 439.535, 97.480],
+  ["M9", 445.785, 85.480],
+  ["M9", 445.785, 91.480],
+  ["M9", 445.785, 97.480],
+  ["M9", 433.285, 135.480],
+  ["M9", 433.285, 141.480],
+  ["M9", 433.285, 147.480],
+  ["M9", 439.535, 135.480],
+  ["M9", 439.535, 141.480],
+  ["M9", 439.535, 147.480],
+  ["M9", 445.785, 135.480],
+  ["M9", 445.785, 141.480],
+  ["M9", 445.785, 147.480],
+  ["M9", 433.285, 185.480],
+  ["M9", 433.285, 191.480],
+  ["M9", 433.285, 197.480],
+  ["M9", 439.535, 185.480],
+  ["M9", 439.535, 191.480],
+  ["M9", 439.535, 197.480],
+  ["M9", 445.785, 185.480],
+  ["M9", 445.785, 191.480],
+  ["M9", 445.785, 197.480],
+  ["M9", 433.285, 235.480],
+  ["M9", 433.285, 241.480],
+  ["M9", 433.285, 247.480],
+  ["M9", 439.535, 235.480],
+  ["M9", 439.535, 241.480],
+  ["M9", 439.535, 247.480],
+  ["M9", 445.785, 235.480],
+  ["M9", 445.785, 241.480],
+  ["M9", 445.785, 247.480],
+  ["M9", 483.285, 35.480],
+  ["M9", 483.285, 41.480],
+  ["M9", 483.285, 47.480],
+  ["M9", 489.535, 35.480],
+  ["M9", 489.535, 41.480],
+  ["M9", 489.535, 47.480],
+  ["M9", 495.785, 35.480],
+  ["M9", 495.785, 41.480],
+  ["M9", 495.785, 47.480],
+  ["M9", 483.285, 85.480],
+  ["M9", 483.285, 91.480],
+  ["M9", 483.285, 97.480],
+  ["M9", 489.535, 85.480],
+  ["M9", 489.535, 91.480],
+  ["M9", 489.535, 97.480],
+  ["M9", 495.785, 85.480],
+  ["M9", 495.785, 91.480],
+  ["M9", 495.785, 97.480],
+  ["M9", 483.285, 135.480],
+  ["M9", 483.285, 141.480],
+  ["M9", 483.285, 147.480],
+  ["M9", 489.535, 135.480],
+  ["M9", 489.535, 141.480],
+  ["M9", 489.535, 147.480],
+  ["M9", 495.785, 135.480],
+  ["M9", 495.785, 141.480],
+  ["M9", 495.785, 147.480],
+  ["M9", 483.285, 185.480],
+  ["M9", 483.285, 191.480],
+  ["M9", 483.285, 197.480],
+  ["M9", 489.535, 185.480],
+  ["M9", 489.535, 191.480],
+  ["M9", 489.535, 197.480],
+  ["M9", 495.785, 185.480],
+  ["M9", 495.785, 191.480],
+  ["M9", 495.785, 197.480],
+  ["M9", 483.285, 235.480],
+  ["M9", 483.285, 241.480],
+  ["M9", 483.285, 247.480],
+  ["M9", 489.535, 235.480],
+  ["M9", 489.535, 241.480],
+  ["M9", 489.535, 247.480],
+  ["M9", 495.785, 235.480],
+  ["M9", 495.785, 241.480],
+  ["M9", 495.785, 247.480],
+  ["M9", 533.285, 35.480],
+  ["M9", 533.285, 41.480],
+  ["M9", 533.285, 47.480],
+  ["M9", 539.535, 35.480],
+  ["M9", 539.535, 41.480],
+  ["M9", 539.535, 47.480],
+  ["M9", 545.785, 35.480],
+  ["M9", 545.785, 41.480],
+  ["M9", 545.785, 47.480],
+  ["M9", 533.285, 85.480],
+  ["M9", 533.285, 91.480],
+  ["M9", 533.285, 97.480],
+  ["M9", 539.535, 85.480],
+  ["M9", 539.535, 91.480],
+  ["M9", 539.535, 97.480],
+  ["M9", 545.785, 85.480],
+  ["M9", 545.785, 91.480],
+  ["M9", 545.785, 97.480],
+  ["M9", 533.285, 135.480],
+  ["M9", 533.285, 141.480],
+  ["M9", 533.285, 147.480],
+  ["M9", 539.535, 135.480],
+  ["M9", 539.535, 141.480],
+  ["M9", 539.535, 147.480],
+  ["M9", 545.785, 135.480],
+  ["M9", 545.785, 141.480],
+  ["M9", 545.785, 147.480],
+  ["M9", 533.285, 185.480],
+  ["M9", 533.285, 191.480],
+  ["M9", 533.285, 197.480],
+  ["M9", 539.535, 185.480],
+  ["M9", 539.535, 191.480],
+  ["M9", 539.535, 197.480],
+  ["M9", 545.785, 185.480],
+  ["M9", 545.785, 191.480],
+  ["M9", 545.785, 197.480],
+  ["M9", 533.285, 235.480],
+  ["M9", 533.285, 241.480],
+  ["M9", 533.285, 247.480],
+  ["M9", 539.535, 235.480],
+  ["M9", 539.535, 241.480],
+  ["M9", 539.535, 247.480],
+  ["M9", 545.785, 235.480],
+  ["M9", 545.785, 241.480],
+  ["M9", 545.785, 247.480],
+  ["M9", 583.285, 35.480],
+  ["M9", 583.285, 41.480],
+  ["M9", 583.285, 47.480],
+  ["M9", 589.535, 35.480],
+  ["M9", 589.535, 41.480],
+  ["M9", 589.535, 47.480],
+  ["M9", 595.785, 35.480],
+  ["M9", 595.785, 41.480],
+  ["M9", 595.785, 47.480],
+  ["M9", 583.285, 85.480],
+  ["M9", 583.285, 91.480],
+  ["M9", 583.285, 97.480],
+  ["M9", 589.535, 85.480],
+  ["M9", 589.535, 91.480],
+  ["M9", 589.535, 97.480],
+  ["M9", 595.785, 85.480],
+  ["M9", 595.785, 91.480],
+  ["M9", 595.785, 97.480],
+  ["M9", 583.285, 135.480],
+  ["M9", 583.285, 141.480],
+  ["M9", 583.285, 147.480],
+  ["M9", 589.535, 135.480],
+  ["M9", 589.535, 141.480],
+  ["M9", 589.535, 147.480],
+  ["M9", 595.785, 135.480],
+  ["M9", 595.785, 141.480],
+  ["M9", 595.785, 147.480],
+  ["M9", 583.285, 185.480],
+  ["M9", 583.285, 191.480],
+  ["M9", 583.285, 197.480],
+  ["M9", 589.535, 185.480],
+  ["M9", 589.535, 191.480],
+  ["M9", 589.535, 197.480],
+  ["M9", 595.785, 185.480],
+  ["M9", 595.785, 191.480],
+  ["M9", 595.785, 197.480],
+  ["M9", 583.285, 235.480],
+  ["M9", 583.285, 241.480],
+  ["M9", 583.285, 247.480],
+  ["M9", 589.535, 235.480],
+  ["M9", 589.535, 241.480],
+  ["M9", 589.535, 247.480],
+  ["M9", 595.785, 235.480],
+  ["M9", 595.785, 241.480],
+  ["M9", 595.785, 247.480],
 ]
 # feed points: end
 
