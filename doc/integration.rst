@@ -195,14 +195,15 @@ levels.
 Power and IR drop
 -----------------
 
-The supplies enter on M9: 24 VDD and 25 VSS straps, 1.6 um wide and 25 um
-apart for each net, run north to south over the whole block. The block's
-static IR budget is 3% per rail of 0.63 V, shared as 1% inside each slice
+The supplies enter on M9, in straps 2 um wide that alternate VDD and VSS
+and run north to south over the whole block, a pair every 6.25 um. The
+block's static IR budget is 3% per rail, shared as 1% inside each slice
 and 2% in the top, counted from one VDD and one VSS bump every 50 um on
-these straps (the feed points in the top's sign-off configuration). The SoC
-must hold those bump points at the full supply; any drop in its own grid
-on the way to them comes on top of the block's 3% and belongs to the SoC's
-budget.
+these straps, in rows on the slices' middle line (y = 141.48 um) and every
+50 um from it, VDD and VSS alternating along each row. The feed points are
+in the top's sign-off configuration. The SoC must hold those bump points
+at the full supply; any drop in its own grid on the way to them comes on
+top of the block's 3% and belongs to the SoC's budget.
 
 .. list-table::
    :header-rows: 1
@@ -211,21 +212,21 @@ budget.
    * - Figure
      - Value
      - Run
-   * - IR drop in a slice, VDD / VSS
-     - 0.56% / 0.58% (limit 1%) *(estimate)*
-     - sign-off run of the slice
+   * - IR drop in a slice, VDD / VSS, fed at the top's stacks
+     - 0.24% / 0.32% (limit 1%) *(estimate)*
+     - sign-off ir of the slice with the new feed points
    * - IR drop in the top, VDD / VSS
-     - 10.3% / 6.2% (limit 2%, open) *(estimate)*
-     - sign-off run of the top
+     - 0.79% / 0.99% (limit 2%) *(estimate)*
+     - sign-off ir of the first-path routed top with the new grid in
+       place of its own
    * - Power on the sustained workload, typical corner
      - 255.7 mW, of which 241.4 mW in the SRAMs *(estimate)*
-     - sign-off run of the top
+     - sign-off run of the first-path top
 
 The drops are estimates because the SRAMs' power comes from their typical
-views. The top's IR drop is open: the M8 and M9 mesh and the via stacks to
-the slices, kept to three rows of cuts to leave M6 to the links, are too
-weak for the four slices' 57 mW each. The top grid is being reworked, and
-the bump points may change with it.
+views, and the top's figure also because its database keeps the signal
+wires of the previous grid. The top has not yet been rebuilt with this
+grid, so the figure stands open until its sign-off run.
 
 Keep-out for the process and thermal monitor
 --------------------------------------------
