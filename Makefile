@@ -359,10 +359,11 @@ $(TOP)/place_global.odb: $(TOP)/place_global.inputs
 	$(call stage,$(TOP),place_global,$(TOP_ENV) $(OPENROAD) flow/place_global.tcl)
 
 $(TOP)/scan_stitch.inputs: $(TOP)/place_global.odb FORCE
-	$(call inputs,flow/scan_stitch.tcl $<,)
+	$(call inputs,flow/scan_stitch.tcl $<,SCAN_OUT_GATE=1)
 
+# The top's chains leave through an AND with scan_en (flow/scan_stitch.tcl)
 $(TOP)/scan_stitch.odb: $(TOP)/scan_stitch.inputs
-	$(call stage,$(TOP),scan_stitch,INPUT_DB=$(TOP)/place_global.odb OUTPUT_DB=$@ CHAINS=$(TOP)/scan_chains.txt $(OPENROAD) flow/scan_stitch.tcl)
+	$(call stage,$(TOP),scan_stitch,SCAN_OUT_GATE=1 INPUT_DB=$(TOP)/place_global.odb OUTPUT_DB=$@ CHAINS=$(TOP)/scan_chains.txt $(OPENROAD) flow/scan_stitch.tcl)
 
 $(TOP)/scan_chains.txt: $(TOP)/scan_stitch.odb ;
 

@@ -41,7 +41,8 @@ set_output_delay {*}$outside -max 550 $north_outputs
 set_output_delay {*}$outside -min 0 $north_outputs
 
 # Scan outputs
-# scan_out has no meaning in functional mode, and the tester samples it only
-# while shifting at 100 MHz, where the shift mode times the same 20 paths.
-# Its setup check at 1 GHz is therefore false. Hold stays checked.
-set_false_path -setup -to [get_ports {scan_out[*]}]
+# Each of the top's chains leaves through an AND with scan_en (the flow's
+# scan stitch), so with scan_en held low scan_out is constant, as the
+# RTL's tie is, and no functional path reaches it: no exception is needed.
+# The slices' chains leave through their own scan_out ports, timed below
+# the slices' own budget at 1 GHz.

@@ -43,7 +43,7 @@ edge.
      - BUFx2 (RVT), 5 fF
    * - ``scan_in``, ``scan_out``
      - west, M4
-     - hold only (see below)
+     - 350 / 350 (see below)
      - 3,000 / 3,000
      - BUFx2 (RVT), 5 fF
    * - ``pg_req_*``, ``pg_wr_*``, ``pg_rd_*``
@@ -59,9 +59,11 @@ edge.
 
 The 239 west pins lie between y = 124.3 and 158.6 um and the 307 north
 pins between x = 13.7 and 116.5 um, all in the hub's part of the edge.
-In functional mode ``scan_en`` is low and the scan mux never selects a scan
-input, so the setup checks from ``scan_in`` and to ``scan_out`` are false
-paths there. Their hold checks stay, and the shift mode times them fully.
+The scan ports carry the functional budget too, with no exception. In
+functional mode ``scan_en`` is low, so the scan mux never selects a scan
+input and the top's own chain ends, gated with ``scan_en``, hold
+``scan_out[0:3]`` low. The slices' chains pass through the top with no
+flop and meet the 350 ps budget at 1 GHz.
 
 The block's port registers see the clock late: the mean arrival over the
 top's registers is 441 ps after the ``clk`` pin at the slow corner, 321 ps

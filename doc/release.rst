@@ -119,10 +119,6 @@ found.
      - hold -0.1 ps at the slow corner in functional mode, the same
        path; setup +10.3 ps
      - ``make flat-timing``, commit 65bdbc6
-   * - Scan output exception
-     - the functional-mode setup false path to ``scan_out`` rests on the
-       interface specification, with no proof or assertion
-     - constraints, functional mode
    * - Monitor keep-out
      - the block's LEF leaves it open on M1 to M7, but how the monitor's
        wires leave it is not fixed by the requirements

@@ -928,11 +928,13 @@ balances only roughly. The floorplan check traces every chain from its
 shifts.
 
 The slices' chains run straight from the top's west pins to the slices,
-up to 500 um, so at 1 GHz a bit could not cross in one cycle. It never
-has to: with ``scan_en`` low the scan mux never selects SI, so the top's
-functional SDC drops the setup check from ``scan_in`` and to
-``scan_out`` and keeps their hold check. The shift mode times both at 100
-MHz. Sign-off's equivalence check at ``scan_en`` = 0 shows that no state
+up to 500 um with no flop between, and the slices' scan ports take 650 ps
+of the cycle for that run and the top's port budget, so they are timed at
+1 GHz in functional mode like every other port. The top's own chains
+leave through an AND with ``scan_en``, so in functional mode
+``scan_out[0:3]`` hold low as the RTL's tie does and no functional path
+reaches them. The shift mode times every scan port at 100 MHz.
+Sign-off's equivalence check at ``scan_en`` = 0 shows that no state
 depends on ``scan_in`` in functional mode, since the RTL has no scan.
 
 Verification

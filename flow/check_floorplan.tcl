@@ -315,7 +315,8 @@ if {$level eq "tsdf_slice"} {
 
 # Scan
 # Each chain is traced back from its scan_out port through port buffers,
-# lockup latches and scan flops (SI) to its scan_in port. A database whose
+# the top's chain end gates, lockup latches and scan flops (SI) to its
+# scan_in port. A database whose
 # chains are not stitched yet (scan_out still tied) is only noted.
 proc driver {net} {
   foreach iterm [$net getITerms] {
@@ -324,6 +325,14 @@ proc driver {net} {
     }
   }
   return ""
+}
+
+# True when a net is scan_en, or comes from it through buffers only.
+proc from_scan_en {net} {
+  while {[set source [driver $net]] ne "" && [regexp {^(BUF|HB)} [[[$source getInst] getMaster] getName]]} {
+    set net [[[$source getInst] findITerm A] getNet]
+  }
+  return [expr {$source eq "" && [lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] scan_en] >= 0}]
 }
 
 proc trace_chain {index} {
@@ -358,6 +367,14 @@ proc trace_chain {index} {
       HB* -
       BUF* {
         set net [[$inst findITerm [expr {[string match DLL* $master] ? "D" : "A"}]] getNet]
+      }
+      AND2* {
+        # The top's chain end gate passes the chain on A while scan_en,
+        # through its buffers, holds B high.
+        if {![from_scan_en [[$inst findITerm B] getNet]]} {
+          fail "chain $index leaves through [$inst getName], whose B is not driven from scan_en"
+        }
+        set net [[$inst findITerm A] getNet]
       }
       tsdf_slice {
         set pin [$source getMTerm]
@@ -423,11 +440,7 @@ if {$source eq "" || [string match TIE* [[[$source getInst] getMaster] getName]]
     fail "[expr {[llength $scan_flops] - $traced}] of [llength $scan_flops] scan flops are on no chain"
   }
   foreach name $scan_flops {
-    set net [[[$block findInst $name] findITerm SE] getNet]
-    while {[set source [driver $net]] ne "" && [regexp {^(BUF|HB)} [[[$source getInst] getMaster] getName]]} {
-      set net [[[$source getInst] findITerm A] getNet]
-    }
-    if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] scan_en] < 0} {
+    if {![from_scan_en [[[$block findInst $name] findITerm SE] getNet]]} {
       fail "$name/SE is not driven from scan_en"
       break
     }

@@ -48,11 +48,6 @@ if {$::env(STEP) eq "write"} {
   puts $file "# $level, [dict get {func functional shift {scan shift}} $mode] mode (ps, fF), stand-alone"
   puts $file "# Written by OpenSTA (flow/handoff_sdc.tcl) from $::env(SDC) on $::env(DB) at the $corner corner."
   puts $file "# The port budgets count from the register nearest the mean clock arrival, named in -reference_pin."
-  if {[string match *set_false_path* $text]} {
-    puts $file "# The false paths drop the setup checks of the scan ports in functional mode: with scan_en low no scan"
-    puts $file "# flop selects its scan input and scan_out carries no function. Their hold checks stay, and the shift"
-    puts $file "# mode times them."
-  }
   puts -nonewline $file $text
   close $file
   file delete $body

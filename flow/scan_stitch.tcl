@@ -232,6 +232,24 @@ proc remove_dead_tie {net} {
   }
 }
 
+# Chain end gate
+# With SCAN_OUT_GATE set, each chain leaves through an AND with scan_en, so
+# that scan_out holds low outside shift, as the RTL's tie does, and no
+# functional path reaches the port. The gate's scan_en input joins the
+# enable tree below.
+set gate_outputs [expr {[info exists ::env(SCAN_OUT_GATE)] && $::env(SCAN_OUT_GATE)}]
+proc gate_chain_end {chain source_net} {
+  set gate [odb::dbInst_create $::block [$::db findMaster AND2x2_ASAP7_75t_L] scan_out_gate$chain]
+  set net [odb::dbNet_create $::block scan_out_gated$chain]
+  [$gate findITerm A] connect $source_net
+  [$gate findITerm B] connect [$::block findNet scan_en]
+  [$gate findITerm Y] connect $net
+  set box [[$::block findBTerm scan_out\[$chain\]] getBBox]
+  $gate setLocation [[$::block getCoreArea] xMin] [$box yMin]
+  $gate setPlacementStatus PLACED
+  return $net
+}
+
 # Stitch
 set report {}
 set latch_total 0
@@ -260,6 +278,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend listing "flop [$inst getName]"
     set source [[$inst findITerm QN] getNet]
     set previous $flop
+  }
+  if {$gate_outputs} {
+    set source [gate_chain_end $chain $source]
   }
   drive_port scan_out\[$chain\] $source
   incr latch_total $latches
