@@ -11,8 +11,8 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, ROOT)
 
-from model.tsdf_model import (STEP_FENCE, STEP_UPDATE, Tsdf, block_key, config, frame_end, frame_start,  # noqa: E402
-                              field, hash_key, inverse_voxel_size, march, point, signed)
+from model.tsdf_model import (STEP_FENCE, STEP_FRAME, STEP_UPDATE, Tsdf, block_key, config, frame_end,  # noqa: E402
+                              frame_start, field, hash_key, inverse_voxel_size, march, point, signed)
 from model.tsdf_model import slice_of as slice_key  # noqa: E402
 from model.scene import room_scene  # noqa: E402
 
@@ -57,7 +57,9 @@ MASK_NONE = 3
 
 # Far origin on -x: with voxel coordinates near 0 the rays run along +x and, while |dy| and
 # |dz| stay below 256 mm, y and z are inactive, so the eight steps of a point stay in one row.
+# FAR_Y does the same along +y, where the eight steps fall in eight rows.
 FAR_X = -524288
+FAR_Y = FAR_X
 
 
 def random_mode(percent):
@@ -575,6 +577,26 @@ class RayGrid:
         raise ValueError(f"only {len(found)} blocks found for slice {s}")
 
 
+class ColumnGrid:
+    """Points whose eight steps fill eight words of one block, one voxel of each: voxel size 4 mm, sensor far
+    out on -y, so the ray runs along +y through rows oy 0 to 7 of one oz and one x lane. The blocks of RayGrid
+    with kx from 1 to 7 and ky from 0 to 7 lie on both grids."""
+
+    VOXEL = 4
+
+    def origin(self, frame):
+        return frame_start(0, FAR_Y, 0, frame)
+
+    def point(self, block, oz, ox=3, fraction=0):
+        kx, ky, kz = block
+        vx, vy, vz = 8 * kx + ox, 8 * ky + 4, 8 * kz + oz
+        x = 4 * vx + 2
+        z = 4 * vz + 2
+        if abs(x) >= 256 or abs(z) >= 256 or vy < 0:
+            raise ValueError(f"block {block} is off the column grid")
+        return point(x, 4 * vy + fraction, z)
+
+
 def step_counts(packets, s):
     """Steps of slice s produced by the first k packets, for k = 0 to len(packets)."""
     model = Tsdf()
@@ -651,6 +673,50 @@ def row_bank(row):
 def bank_rows(bank):
     """The eight rows of a block that lie in one bank."""
     return [8 * oz + (bank - 3 * oz) % 8 for oz in range(8)]
+
+
+def word_trace(steps):
+    """Each step of a slice stream as the open words take it, from an unknown start: its word and bank, whether
+    the word is open, and for a miss the word that it replaces and how many steps ago that word was last used.
+    The replaced word is known once four distinct words have been used, because the four most recent are always
+    open."""
+    recent = []
+    last_use = {}
+    trace = []
+    for n, step in enumerate(steps):
+        if step >> 58 != STEP_UPDATE:
+            trace.append(None)
+            continue
+        key = (step >> 19) & ((1 << 39) - 1)
+        offset = (step >> 10) & 0x1FF
+        word = (key, offset >> 3)
+        item = {"word": word, "voxel": (key, offset), "bank": row_bank(offset >> 3), "hit": word in recent,
+                "victim": None, "age": None}
+        if not item["hit"] and len(recent) == OPEN_WORDS:
+            item["victim"] = recent[-1]
+            item["age"] = n - last_use[recent[-1]]
+        if item["hit"]:
+            recent.remove(word)
+        recent.insert(0, word)
+        del recent[OPEN_WORDS:]
+        last_use[word] = n
+        trace.append(item)
+    return trace
+
+
+def stalled(trace, n):
+    """Whether step n waits at lookup when the steps ahead of it issued in successive cycles: the same voxel one
+    or two steps ahead, its word replaced by one of the three steps ahead, or the word replaced by the step three
+    ahead written back to its bank in that cycle."""
+    item = trace[n]
+    ahead = [trace[n - k] if n - k >= 0 else None for k in (1, 2, 3)]
+    if any(other and other["voxel"] == item["voxel"] for other in ahead[:2]):
+        return True
+    if item["hit"]:
+        return False
+    if any(other and other["victim"] == item["word"] for other in ahead):
+        return True
+    return bool(ahead[2] and ahead[2]["victim"] is not None and row_bank(ahead[2]["victim"][1]) == item["bank"])
 
 
 class Diagonal:
@@ -1829,6 +1895,178 @@ def case_ring():
     return case
 
 
+def slice_steps(case, s):
+    """Every step that the packets of the case so far send to slice s, in order."""
+    model = Tsdf()
+    model.reset()
+    for word in words(case):
+        model.packet(word)
+    return model.pending_steps(s)
+
+
+def case_pipeline():
+    case = Case("pipeline", seed=23)
+    track = Tracker(case)
+    s = 0
+    rows = RayGrid()
+    columns = ColumnGrid()
+    pool = [block for block in rows.blocks(s, 200, kx_range=range(1, 8)) if block[1] >= 0]
+    done = 0
+    frame = 1
+
+    def take():
+        return pool.pop(0)
+
+    def slot_of(block):
+        return held_slot(track.settle(), s, key_of(*block))
+
+    def span(first, last):
+        """Steps of slice s made by packets first to last, and the count before the first of them."""
+        counts = step_counts(words(case), s)
+        return slice_steps(case, s)[counts[first]:counts[last + 1]], counts[first]
+
+    # Resident blocks for the replacement stream, the FENCE, the LOAD stream, and the two words that stand
+    # behind the clean words of the EVICT sequence
+    stream_block, fence_block, load_block, keeper = take(), take(), take(), take()
+    case.packets_of([rows.config(), rows.origin(frame)]
+                    + [rows.point(block, 0) for block in (keeper, stream_block, fence_block, load_block)]
+                    + [frame_end(frame)])
+    frame += 1
+    done += 1
+
+    # (A) Column points, each a step into eight words in turn. Every miss replaces the word used four steps
+    # before, whose update is then in U2, so that update lands in an entry that already holds the new tag.
+    first = case.packet(columns.origin(frame), d=done)
+    for n in range(6):
+        case.packet(columns.point(stream_block, 5, ox=n, fraction=n % 4))
+    last = case.packet(frame_end(frame))
+    steps, _ = span(first, last)
+    trace = word_trace(steps)
+    replaced = [n for n in range(4, len(trace))
+                if all(trace[n - k] for k in range(5)) and trace[n]["age"] == 4
+                and not any(stalled(trace, n - k) for k in range(4))]
+    require(len(replaced) >= 40, f"replacement stream: {len(replaced)} replacements behind an update in U2")
+    case.notes.append(f"{len(replaced)} replacements behind an update in U2")
+    frame += 1
+    done += 1
+    track.request(READ, s, slot_of(stream_block), d=done, delay=20)
+
+    # (C) A column point right before FRAME_END, so the FENCE passes its last four updates while their words
+    # are still clean, and they stay dirty. The next frame starts with a new block, whose allocation holds the
+    # lookup stage while the READ of the column's slot waits behind it. The new block's first step replaces one
+    # of the column's words, and its other 63 steps hit that word, so no idle flush or replacement writes back
+    # the other three before the readout reaches their rows, which lie in the first two row groups.
+    group = case.landing_group()
+    fence_slot = slot_of(fence_block)
+    for copy, delay in enumerate(range(42, 62, 4)):
+        newcomer = take()
+        first = case.packet(columns.origin(frame), d=done, r=len(case.requests))
+        column = case.packet(columns.point(fence_block, copy % 2, ox=2, fraction=copy % 4))
+        case.packet(frame_end(frame))
+        case.packet(rows.origin(frame + 1))
+        for n in range(8):
+            case.packet(rows.point(newcomer, 9, fraction=n % 4))
+        steps, base = span(first, len(case.packets) - 1)
+        trace = word_trace(steps)
+        fence = next(n for n, step in enumerate(steps) if step >> 58 == STEP_FENCE)
+        last_words = [item["word"] for item in trace[fence - 4:fence]]
+        require(all(trace[fence - 8:fence]) and len(set(item["word"] for item in trace[fence - 8:fence])) == 8,
+                "FENCE sequence: the column's steps are not eight new words in a row")
+        require(not any(stalled(trace, n) for n in range(fence - 3, fence)), "FENCE sequence: a column step stalls")
+
+        # READ while one of those words is still open and untouched since the FENCE
+        open_until = fence + 1
+        while open_until < len(trace):
+            item = trace[open_until]
+            if item and (item["word"] in last_words or item["victim"] == last_words[-1]):
+                break
+            open_until += 1
+        low, high = base + fence + 1, base + min(open_until, fence + 2 + 8)
+        require(high - low >= 9, "FENCE sequence: the column's words are replaced too soon")
+        j = case.request(READ, s, fence_slot, p=column + 1, delay=delay, landing=(low, high), landing_group=group)
+        case.packet(frame_end(frame + 1), r=j + 1)
+        frame += 2
+        done += 2
+        track.request(EVICT, s, slot_of(newcomer), d=done, delay=20)
+
+    # (B) Two words of a new block, then two of the kept block, all clean after the FENCE and the idle gap. In
+    # the next frame the first column step, to another new block, replaces the first clean word while an EVICT
+    # of that block waits behind the allocation. The readout starts once that victim has passed U1, two cycles
+    # after the EVICT, which is the cycle in which the second column step replaces the second clean word.
+    group = case.landing_group()
+    for copy, delay in enumerate(range(26, 50, 4)):
+        spacer, evicted, column_block = take(), take(), take()
+        first = case.packet(rows.origin(frame), d=done, r=len(case.requests))
+        case.packet(rows.point(spacer, 33))
+        clean = (12, 44)
+        for row in clean:
+            case.packet(rows.point(evicted, row, fraction=copy % 4))
+        for row in (20, 52):
+            case.packet(rows.point(keeper, row, fraction=copy % 4))
+        case.packet(frame_end(frame))
+        done += 1
+        spacer_slot, evicted_slot = slot_of(spacer), slot_of(evicted)
+        require(spacer_slot < evicted_slot, "EVICT sequence: the spacer does not lie below the evicted block")
+        j = track.request(EVICT, s, spacer_slot, d=done, delay=20)
+        case.packet(columns.origin(frame + 1), r=j + 1, delay=20)
+        column = case.packet(columns.point(column_block, 3, ox=4, fraction=copy % 4))
+        steps, base = span(first, column)
+        trace = word_trace(steps)
+        begin = next(n for n, step in enumerate(steps) if step >> 58 == STEP_FRAME and n > 0)
+        first_step, second_step = trace[begin + 1], trace[begin + 2]
+        evicted_words = {(key_of(*evicted), row) for row in clean}
+        require(not first_step["hit"] and first_step["victim"] == (key_of(*evicted), clean[0])
+                and not second_step["hit"] and second_step["victim"] == (key_of(*evicted), clean[1]),
+                "EVICT sequence: the column steps do not replace the two clean words in turn")
+        require(all(item is None or item["word"] not in evicted_words for item in trace[begin:]),
+                "EVICT sequence: a step updates the evicted block after the FENCE")
+        landing = base + begin + 2
+        j = case.request(EVICT, s, evicted_slot, p=column + 1, delay=delay, landing=(landing, landing),
+                         landing_group=group)
+        track.apply(EVICT, s, evicted_slot, at=landing)
+        case.packet(frame_end(frame + 1), r=j + 1)
+        frame += 2
+        done += 1
+        require(slot_of(column_block) == spacer_slot,
+                "EVICT sequence: the column block does not take the spacer's slot")
+
+        # the column block's rows show whether the second step's entry survived the readout's start
+        track.request(EVICT, s, spacer_slot, d=done, delay=20)
+
+    # (D) A LOAD into a free slot, its rows held until a column stream runs through a resident block, every
+    # step a miss and the eight banks in turn, so some steps meet a LOAD row in their bank. The QUERY behind
+    # the LOAD takes effect only once every row is written, and its count shows that steps were still retiring.
+    loaded = take()
+    counts = step_counts(words(case), s)
+    start = counts[len(case.packets)]
+    rows_data = [key_of(*loaded)] + load_rows(130)
+    load = case.request(LOAD, s, 0, wr=rows_data, d=done, delay=20, landing=(start, start),
+                        before=len(case.packets))
+    track.apply(LOAD, s, 0, rows_data, at=start)
+    require(track.status == OK, "LOAD sequence: the LOAD finds no free slot")
+    first = case.packet(columns.origin(frame), q=load + 1, r=load, delay=40)
+    for n in range(40):
+        case.packet(columns.point(load_block, 6, ox=n % 8, fraction=n % 4))
+    steps, base = span(first, len(case.packets) - 1)
+    trace = word_trace(steps)
+    updates = [n for n, item in enumerate(trace) if item]
+    require(all(not trace[n]["hit"] and not stalled(trace, n) for n in updates[4:]),
+            "LOAD sequence: a column step hits an open word or stalls")
+    require(all(len({trace[n]["bank"] for n in updates[k:k + 8]}) == 8 for k in range(len(updates) - 8)),
+            "LOAD sequence: eight steps in a row miss a bank")
+    case.requests[load]["rows_gate"] = {"p": first + 6}
+    query = case.request(QUERY, s, slot_of(load_block), landing=(base + updates[24], base + updates[-24]))
+    case.packet(frame_end(frame), r=query + 1)
+    frame += 1
+    done += 1
+    load_slot = held_slot(track.settle(), s, key_of(*loaded))
+    track.request(READ, s, load_slot, d=done, delay=20)
+    track.request(READ, s, slot_of(load_block))
+
+    case.readout(d=done, r=len(case.requests), delay=20)
+    return case
+
+
 def case_reset():
     case = Case("reset", seed=17)
     case.modes["rd"] = random_mode(80)
@@ -2021,6 +2259,7 @@ CASES = {
     "stalls": case_stalls,
     "order": case_order,
     "ring": case_ring,
+    "pipeline": case_pipeline,
 }
 
 
