@@ -1641,260 +1641,6 @@ def slot_sequences(case, s, frame, done):
     return frame, done
 
 
-def origin_of(word):
-    """Origin in mm of a FRAME_START."""
-    return tuple(signed(field(word, 20 * axis, 20), 20) for axis in range(3))
-
-
-def held_slot(model, s, key):
-    return next(n for n in range(SLOTS) if model.slot(s, n)[0] and model.slot(s, n)[1] == key)
-
-
-def case_order():
-    case = Case("order", seed=21)
-    done = 0
-    track = Tracker(case)
-
-    # Points at the edges of the coordinate range: the voxel wraps at 16 bits on the dominant axis and on
-    # another, the Q16.8 position wraps at 24 bits with the voxel size 0 read as 1 mm, and band 0
-    edge = 524287
-    corner = [config(16, 384, 63), frame_start(0, 0, 0, 1)]
-    for axis in range(3):
-        for far in (edge - 7, -edge - 1):
-            place = [3 + axis, 5 - axis, 2 * axis + 1]
-            place[axis] = far
-            corner.append(point(*place))
-    corner += [point(edge, edge - 7, 40), point(-edge - 1, 900, -edge), point(edge - 300, -edge, edge - 3)]
-
-    # the walk toward the sensor wraps too, from an origin at the low end of the range
-    for axis in range(3):
-        origin = [0, 0, 0]
-        origin[axis] = -edge - 1
-        place = [3, 1, 2]
-        place[axis] = -edge + 7
-        corner += [frame_start(*origin, 1), point(*place)]
-    corner += [config(0, 384, 63), point(100000, 2000, -3000), point(-70000, 40000, 123456),
-               point(40000, -edge, 7), config(16, 0, 63), point(50000, 1000, 1000), point(edge, 0, 0)]
-    corner.append(frame_end(1))
-    case.packets_of(corner)
-    done += 1
-    model = track.settle()
-    require(not fail_events(model), "the edge points overflow a shard")
-
-    # Their blocks are compared in the EVICT responses, which leave the shards empty again
-    held = [(s, n) for n in range(SLOTS) for s in range(SLICES) if model.slot(s, n)[0]]
-    for s, n in held:
-        track.request(EVICT, s, n, **({"d": done, "delay": 20} if (s, n) == held[0] else {}))
-
-    # CONFIG and FRAME_START between two points of one raster row, alone, back to back and in both orders
-    scene = room_scene(1, 64, 6, seed=4)
-    start, points = scene[1], scene[2:-1]
-    ox, oy, oz = origin_of(start)
-    inserted = {
-        1: [config(81, 300, 40)],
-        2: [frame_start(ox + 40, oy - 30, oz + 20, 3), config(80, 384, 63)],
-        3: [config(79, 320, 50), frame_start(ox, oy, oz, 4)],
-        4: [unknown_packet(7), config(80, 384, 20)],
-        5: [config(80, 384, 63), frame_start(ox - 25, oy + 15, oz, 5), config(82, 384, 63), config(80, 384, 63)],
-    }
-    words_in = [scene[0], frame_start(ox, oy, oz, 2)]
-    for row in range(6):
-        column = 17 + 5 * row
-        for n in range(64):
-            words_in.append(points[64 * row + n])
-            if n == column and row in inserted:
-                words_in += inserted[row]
-    words_in.append(frame_end(5))
-    case.packet(words_in[0], d=done, r=len(case.requests))
-    case.packets_of(words_in[1:])
-    done += 1
-    require(not fail_events(track.settle()), "the raster rows overflow a shard")
-
-    # Pipeline sequences in slice 2, all blocks resident and cached, so that successive steps meet in
-    # successive cycles. F is a point with its eight steps in one word, F7 one that starts at the word's last
-    # voxel, and S, D and T points with one, two and three steps at the start of the word (the rest in the
-    # block to the west, in another slice).
-    grid = RayGrid()
-    block, other = grid.blocks(2, 2, kx_range=range(20, 38))
-
-    def ray(target, row, ox, n=0):
-        return grid.point(target, row, ox=ox, fraction=n % 4)
-
-    full, last, one, two, three = 4, 7, -3, -2, -1
-    stream = []
-    for n in range(4):
-        stream += [ray(block, 12, full, n), ray(block, 20, one, n), ray(block, 12, full, n + 1)]
-    for n in range(4):
-        stream += [ray(block, 30, full, n), ray(block, 30, last, n)]
-    for n in range(6):
-        stream += [ray(block, 40, full, n), ray(block, 41, full, n)]
-    for n in range(3):
-        for tail in (one, two, three):
-            stream += [ray(block, row, full, n) for row in (1, 2, 3, 4)]
-            stream += [ray(block, 5, tail, n), ray(block, 1, full, n + 1)]
-    shared = bank_rows(5)
-    for n in range(3):
-        for m, row in enumerate(shared):
-            stream.append(ray((block, other)[m % 2], row, full, n + m))
-    frame_words = [grid.config(), grid.origin(7)] + stream + [frame_end(7)]
-    case.packet(frame_words[0], d=done)
-    case.packets_of(frame_words[1:])
-    done += 1
-    probe = Tsdf()
-    probe.reset()
-    for word in frame_words:
-        probe.packet(word)
-    hazards = pipeline_hazards(probe.pending_steps(2))
-    for name, count in hazards.items():
-        require(count >= 3, f"pipeline stream: {name} only {count} times")
-    case.notes.append("pipeline stream " + ", ".join(f"{name} {count}" for name, count in hazards.items()))
-
-    # A READ of another slot between two steps to one word: 960 steps to one word, all to an open word
-    other_slot = held_slot(track.settle(), 2, key_of(*other))
-    case.packet(grid.origin(8), d=done)
-    body = [ray(block, 50, full, n) for n in range(120)]
-    begin = case.packets_of(body)
-    counts = step_counts(words(case), 2)
-    j = case.request(READ, 2, other_slot, d=done, p=begin + 40, delay=60,
-                     landing=(counts[begin] + 1, counts[begin + len(body)] - 1))
-    case.packet(frame_end(8), r=j + 1)
-    done += 1
-    frame = 9
-
-    # T2. Two free slots below the lowest free one: the block that comes first in march order takes the lower.
-    t2 = 0
-    copies = {"reverse": 0, "spatial": 32}
-    for name in ("reverse", "spatial"):
-        geometry = DIAGONALS[name]
-        model = track.settle()
-        held = [n for n in range(SLOTS) if model.slot(t2, n)[0]]
-        require(len(held) >= 4, "slice 0 holds too few blocks to free two")
-        low_slot, high_slot = held[1], held[3]
-        track.request(EVICT, t2, low_slot, d=done, delay=20)
-        j = track.request(EVICT, t2, high_slot)
-        place, origin = geometry.moved(copies[name], t2)
-        mine, spatial, _ = geometry.keys(copies[name], t2)
-        require(geometry.splits(mine, spatial), f"{name} walk: the block first in march order is also first "
-                f"in {name} order")
-        case.packet(config(Diagonal.VOXEL, 384, 63), r=j + 1)
-        case.packets_of([frame_start(*origin, frame), point(*place), frame_end(frame)])
-        copies[name] += 1
-        model = track.settle()
-        second = next(key for key in mine if key != mine[0])
-        require(model.slot(t2, low_slot)[1] == mine[0] and model.slot(t2, high_slot)[1] == second,
-                f"{name} walk: the first block in march order does not take the lower slot")
-        frame += 1
-        done += 1
-
-    # Slice 0 filled to one free slot with blocks on the x-aligned grid
-    model = track.settle()
-    free = [n for n in range(SLOTS) if not model.slot(t2, n)[0]]
-    fill = grid.blocks(t2, len(free) - 1, kx_range=range(20, 38))
-    case.packet(grid.config(), d=done)
-    case.packets_of([grid.origin(frame)] + [grid.point(target, n % 64) for n, target in enumerate(fill)]
-                    + [frame_end(frame)])
-    frame += 1
-    done += 1
-
-    # One slot left: the first new block in march order takes it, the other is dropped, and a READ of the slot
-    # lands inside the point in at least one copy of each walk
-    model = track.settle()
-    free = [n for n in range(SLOTS) if not model.slot(t2, n)[0]]
-    require(len(free) == 1, "slice 0 does not have exactly one free slot")
-    spare = free[0]
-    groups = {name: case.landing_group() for name in DIAGONALS}
-    cleanup = None
-    for n in range(12):
-        name = ("reverse", "spatial")[n % 2]
-        geometry = DIAGONALS[name]
-        place, origin = geometry.moved(copies[name], t2)
-        mine, spatial, _ = geometry.keys(copies[name], t2)
-        require(geometry.splits(mine, spatial), f"{name} walk: the block first in march order is also first "
-                f"in {name} order")
-        copies[name] += 1
-        gate = {"d": done} if cleanup is None else {"d": done, "r": cleanup + 1}
-        case.packet(config(Diagonal.VOXEL, 384, 63), **gate)
-        case.packet(frame_start(*origin, frame))
-        index = case.packet(point(*place))
-        counts = step_counts(words(case), t2)
-        j = case.request(READ, t2, spare, d=done, p=index + 1, delay=24 + 4 * (n // 2), landing=(counts[index] + 1,
-                         counts[index + 1] - 1), landing_group=groups[name])
-        case.packet(frame_end(frame), r=j + 1)
-        model = track.settle()
-        dropped = [data & ((1 << 39) - 1) for data in fail_events(model) if (data >> 43) & 0xFFFF == frame
-                   and (data >> 60) & 3 == t2]
-        second = next(key for key in mine if key != mine[0])
-        require(model.slot(t2, spare)[1] == mine[0] and dropped == [second],
-                f"{name} walk: the first new block in march order does not take the last slot")
-        cleanup = track.request(EVICT, t2, spare, d=done + 1, delay=20)
-        frame += 1
-        done += 1
-    case.readout(d=done, r=cleanup + 1, delay=20)
-    return case
-
-
-def case_ring():
-    case = Case("ring", seed=22)
-    track = Tracker(case)
-    held_slice = 1
-    packets = room_scene(2, 40, 30, seed=2)
-    second = next(n for n, w in enumerate(packets) if w >> 124 == 2 and (w >> 60) & 0xFFFF == 2)
-    case.packets_of(packets[:second])
-
-    # Slot 0 of one slice evicted with pg_rd_ held off, so the slice's first allocation in frame 2 waits for
-    # the readout and the slice stops there
-    case.control({"rd": NEVER}, d=1)
-    model = track.settle()
-    require(model.slot(held_slice, 0)[0], "slot 0 of the held slice is free")
-    counts = step_counts(words(case), held_slice)
-    evict = track.request(EVICT, held_slice, 0, d=1, delay=20, before=second,
-                          landing=(counts[second], counts[second]))
-    resident = {model.slot(held_slice, n)[1] for n in range(SLOTS) if model.slot(held_slice, n)[0]}
-
-    probe = copy.deepcopy(model)
-    stop = None
-    for n, word in enumerate(packets[second:], start=second):
-        before = len(probe.pending_steps(held_slice))
-        probe.packet(word)
-        fresh = [step for step in probe.pending_steps(held_slice)[before:]
-                 if step >> 58 == STEP_UPDATE and (step >> 19) & ((1 << 39) - 1) not in resident]
-        if fresh:
-            stop = n
-            break
-    require(stop is not None and stop < second + 200, "frame 2 allocates nothing early in the held slice")
-
-    # Control packets are offered while the ring is full, and the stream after the stop is longer than the ring.
-    # The slice may launch its queue's worth of steps past the stop, so the ring can hold a few records more.
-    tail = list(packets[second:])
-    origin = origin_of(packets[second])
-    middle = stop - second + RING_DEPTH
-    for offset, word in ((-6, config(80, 384, 62)), (-2, frame_start(*origin, 2)), (2, config(80, 384, 63)),
-                         (6, frame_start(*origin, 2)), (10, config(80, 384, 62)), (14, config(80, 384, 63)),
-                         (30, unknown_packet(11))):
-        tail.insert(middle + offset, word)
-    require(len(tail) > middle + 600, "frame 2 is too short for the ring")
-    case.packet(tail[0], q=evict + 1, delay=60)
-    case.packets_of(tail[1:])
-    marker = stop + 1
-    counts = step_counts(words(case), held_slice)
-    reach = next(n for n in range(marker, len(case.packets)) if counts[n] - counts[marker] >= 24) - marker
-    case.ring = {"marker": marker, "low": RING_DEPTH - 8, "high": RING_DEPTH + reach, "run": 1000}
-
-    # While the held slice waits, every other slice must take the steps of the whole ring
-    full = marker + RING_DEPTH - 64
-    gate = {"p": full, "delay": 800}
-    for s in range(SLICES):
-        if s == held_slice:
-            continue
-        counts = step_counts(words(case), s)
-        case.request(QUERY, s, 1, landing=(counts[full], counts[marker + RING_DEPTH + reach]), **gate)
-        gate = {}
-    case.control({"rd": ALWAYS}, p=full, delay=1500)
-    case.readout(d=2, delay=20)
-    case.notes.append(f"held slice stops at packet {stop}, {reach} packets of margin")
-    return case
-
-
 def slice_steps(case, s):
     """Every step that the packets of the case so far send to slice s, in order."""
     model = Tsdf()
@@ -1904,15 +1650,14 @@ def slice_steps(case, s):
     return model.pending_steps(s)
 
 
-def case_pipeline():
-    case = Case("pipeline", seed=23)
-    track = Tracker(case)
+def model_cases(case, track, frame, done):
+    """The four cases that the update pipeline model found, in slice 0, each in frames of its own."""
     s = 0
     rows = RayGrid()
     columns = ColumnGrid()
-    pool = [block for block in rows.blocks(s, 200, kx_range=range(1, 8)) if block[1] >= 0]
-    done = 0
-    frame = 1
+    known = slice_keys(case, s)
+    pool = [block for block in rows.blocks(s, 200, kx_range=range(1, 8))
+            if block[1] >= 0 and key_of(*block) not in known]
 
     def take():
         return pool.pop(0)
@@ -1928,7 +1673,8 @@ def case_pipeline():
     # Resident blocks for the replacement stream, the FENCE, the LOAD stream, and the two words that stand
     # behind the clean words of the EVICT sequence
     stream_block, fence_block, load_block, keeper = take(), take(), take(), take()
-    case.packets_of([rows.config(), rows.origin(frame)]
+    case.packet(rows.config(), d=done, r=len(case.requests))
+    case.packets_of([rows.origin(frame)]
                     + [rows.point(block, 0) for block in (keeper, stream_block, fence_block, load_block)]
                     + [frame_end(frame)])
     frame += 1
@@ -2062,8 +1808,260 @@ def case_pipeline():
     load_slot = held_slot(track.settle(), s, key_of(*loaded))
     track.request(READ, s, load_slot, d=done, delay=20)
     track.request(READ, s, slot_of(load_block))
+    return frame, done
 
-    case.readout(d=done, r=len(case.requests), delay=20)
+
+def origin_of(word):
+    """Origin in mm of a FRAME_START."""
+    return tuple(signed(field(word, 20 * axis, 20), 20) for axis in range(3))
+
+
+def held_slot(model, s, key):
+    return next(n for n in range(SLOTS) if model.slot(s, n)[0] and model.slot(s, n)[1] == key)
+
+
+def case_order():
+    case = Case("order", seed=21)
+    done = 0
+    track = Tracker(case)
+
+    # Points at the edges of the coordinate range: the voxel wraps at 16 bits on the dominant axis and on
+    # another, the Q16.8 position wraps at 24 bits with the voxel size 0 read as 1 mm, and band 0
+    edge = 524287
+    corner = [config(16, 384, 63), frame_start(0, 0, 0, 1)]
+    for axis in range(3):
+        for far in (edge - 7, -edge - 1):
+            place = [3 + axis, 5 - axis, 2 * axis + 1]
+            place[axis] = far
+            corner.append(point(*place))
+    corner += [point(edge, edge - 7, 40), point(-edge - 1, 900, -edge), point(edge - 300, -edge, edge - 3)]
+
+    # the walk toward the sensor wraps too, from an origin at the low end of the range
+    for axis in range(3):
+        origin = [0, 0, 0]
+        origin[axis] = -edge - 1
+        place = [3, 1, 2]
+        place[axis] = -edge + 7
+        corner += [frame_start(*origin, 1), point(*place)]
+    corner += [config(0, 384, 63), point(100000, 2000, -3000), point(-70000, 40000, 123456),
+               point(40000, -edge, 7), config(16, 0, 63), point(50000, 1000, 1000), point(edge, 0, 0)]
+    corner.append(frame_end(1))
+    case.packets_of(corner)
+    done += 1
+    model = track.settle()
+    require(not fail_events(model), "the edge points overflow a shard")
+
+    # Their blocks are compared in the EVICT responses, which leave the shards empty again
+    held = [(s, n) for n in range(SLOTS) for s in range(SLICES) if model.slot(s, n)[0]]
+    for s, n in held:
+        track.request(EVICT, s, n, **({"d": done, "delay": 20} if (s, n) == held[0] else {}))
+
+    # CONFIG and FRAME_START between two points of one raster row, alone, back to back and in both orders
+    scene = room_scene(1, 64, 6, seed=4)
+    start, points = scene[1], scene[2:-1]
+    ox, oy, oz = origin_of(start)
+    inserted = {
+        1: [config(81, 300, 40)],
+        2: [frame_start(ox + 40, oy - 30, oz + 20, 3), config(80, 384, 63)],
+        3: [config(79, 320, 50), frame_start(ox, oy, oz, 4)],
+        4: [unknown_packet(7), config(80, 384, 20)],
+        5: [config(80, 384, 63), frame_start(ox - 25, oy + 15, oz, 5), config(82, 384, 63), config(80, 384, 63)],
+    }
+    words_in = [scene[0], frame_start(ox, oy, oz, 2)]
+    for row in range(6):
+        column = 17 + 5 * row
+        for n in range(64):
+            words_in.append(points[64 * row + n])
+            if n == column and row in inserted:
+                words_in += inserted[row]
+    words_in.append(frame_end(5))
+    case.packet(words_in[0], d=done, r=len(case.requests))
+    case.packets_of(words_in[1:])
+    done += 1
+    require(not fail_events(track.settle()), "the raster rows overflow a shard")
+
+    # Pipeline sequences in slice 2, all blocks resident and cached, so that successive steps meet in
+    # successive cycles. F is a point with its eight steps in one word, F7 one that starts at the word's last
+    # voxel, and S, D and T points with one, two and three steps at the start of the word (the rest in the
+    # block to the west, in another slice).
+    grid = RayGrid()
+    block, other = grid.blocks(2, 2, kx_range=range(20, 38))
+
+    def ray(target, row, ox, n=0):
+        return grid.point(target, row, ox=ox, fraction=n % 4)
+
+    full, last, one, two, three = 4, 7, -3, -2, -1
+    stream = []
+    for n in range(4):
+        stream += [ray(block, 12, full, n), ray(block, 20, one, n), ray(block, 12, full, n + 1)]
+    for n in range(4):
+        stream += [ray(block, 30, full, n), ray(block, 30, last, n)]
+    for n in range(6):
+        stream += [ray(block, 40, full, n), ray(block, 41, full, n)]
+    for n in range(3):
+        for tail in (one, two, three):
+            stream += [ray(block, row, full, n) for row in (1, 2, 3, 4)]
+            stream += [ray(block, 5, tail, n), ray(block, 1, full, n + 1)]
+    shared = bank_rows(5)
+    for n in range(3):
+        for m, row in enumerate(shared):
+            stream.append(ray((block, other)[m % 2], row, full, n + m))
+    frame_words = [grid.config(), grid.origin(7)] + stream + [frame_end(7)]
+    case.packet(frame_words[0], d=done)
+    case.packets_of(frame_words[1:])
+    done += 1
+    probe = Tsdf()
+    probe.reset()
+    for word in frame_words:
+        probe.packet(word)
+    hazards = pipeline_hazards(probe.pending_steps(2))
+    for name, count in hazards.items():
+        require(count >= 3, f"pipeline stream: {name} only {count} times")
+    case.notes.append("pipeline stream " + ", ".join(f"{name} {count}" for name, count in hazards.items()))
+
+    # A READ of another slot between two steps to one word: 960 steps to one word, all to an open word
+    other_slot = held_slot(track.settle(), 2, key_of(*other))
+    case.packet(grid.origin(8), d=done)
+    body = [ray(block, 50, full, n) for n in range(120)]
+    begin = case.packets_of(body)
+    counts = step_counts(words(case), 2)
+    j = case.request(READ, 2, other_slot, d=done, p=begin + 40, delay=60,
+                     landing=(counts[begin] + 1, counts[begin + len(body)] - 1))
+    case.packet(frame_end(8), r=j + 1)
+    done += 1
+    frame, done = model_cases(case, track, 9, done)
+
+    # T2. Two free slots below the lowest free one: the block that comes first in march order takes the lower.
+    t2 = 0
+    copies = {"reverse": 0, "spatial": 32}
+    for name in ("reverse", "spatial"):
+        geometry = DIAGONALS[name]
+        model = track.settle()
+        held = [n for n in range(SLOTS) if model.slot(t2, n)[0]]
+        require(len(held) >= 4, "slice 0 holds too few blocks to free two")
+        low_slot, high_slot = held[1], held[3]
+        track.request(EVICT, t2, low_slot, d=done, delay=20)
+        j = track.request(EVICT, t2, high_slot)
+        place, origin = geometry.moved(copies[name], t2)
+        mine, spatial, _ = geometry.keys(copies[name], t2)
+        require(geometry.splits(mine, spatial), f"{name} walk: the block first in march order is also first "
+                f"in {name} order")
+        case.packet(config(Diagonal.VOXEL, 384, 63), r=j + 1)
+        case.packets_of([frame_start(*origin, frame), point(*place), frame_end(frame)])
+        copies[name] += 1
+        model = track.settle()
+        second = next(key for key in mine if key != mine[0])
+        require(model.slot(t2, low_slot)[1] == mine[0] and model.slot(t2, high_slot)[1] == second,
+                f"{name} walk: the first block in march order does not take the lower slot")
+        frame += 1
+        done += 1
+
+    # Slice 0 filled to one free slot with blocks on the x-aligned grid
+    model = track.settle()
+    free = [n for n in range(SLOTS) if not model.slot(t2, n)[0]]
+    fill = grid.blocks(t2, len(free) - 1, kx_range=range(20, 38))
+    case.packet(grid.config(), d=done)
+    case.packets_of([grid.origin(frame)] + [grid.point(target, n % 64) for n, target in enumerate(fill)]
+                    + [frame_end(frame)])
+    frame += 1
+    done += 1
+
+    # One slot left: the first new block in march order takes it, the other is dropped, and a READ of the slot
+    # lands inside the point in at least one copy of each walk
+    model = track.settle()
+    free = [n for n in range(SLOTS) if not model.slot(t2, n)[0]]
+    require(len(free) == 1, "slice 0 does not have exactly one free slot")
+    spare = free[0]
+    groups = {name: case.landing_group() for name in DIAGONALS}
+    cleanup = None
+    for n in range(12):
+        name = ("reverse", "spatial")[n % 2]
+        geometry = DIAGONALS[name]
+        place, origin = geometry.moved(copies[name], t2)
+        mine, spatial, _ = geometry.keys(copies[name], t2)
+        require(geometry.splits(mine, spatial), f"{name} walk: the block first in march order is also first "
+                f"in {name} order")
+        copies[name] += 1
+        gate = {"d": done} if cleanup is None else {"d": done, "r": cleanup + 1}
+        case.packet(config(Diagonal.VOXEL, 384, 63), **gate)
+        case.packet(frame_start(*origin, frame))
+        index = case.packet(point(*place))
+        counts = step_counts(words(case), t2)
+        j = case.request(READ, t2, spare, d=done, p=index + 1, delay=24 + 4 * (n // 2), landing=(counts[index] + 1,
+                         counts[index + 1] - 1), landing_group=groups[name])
+        case.packet(frame_end(frame), r=j + 1)
+        model = track.settle()
+        dropped = [data & ((1 << 39) - 1) for data in fail_events(model) if (data >> 43) & 0xFFFF == frame
+                   and (data >> 60) & 3 == t2]
+        second = next(key for key in mine if key != mine[0])
+        require(model.slot(t2, spare)[1] == mine[0] and dropped == [second],
+                f"{name} walk: the first new block in march order does not take the last slot")
+        cleanup = track.request(EVICT, t2, spare, d=done + 1, delay=20)
+        frame += 1
+        done += 1
+    case.readout(d=done, r=cleanup + 1, delay=20)
+    return case
+
+
+def case_ring():
+    case = Case("ring", seed=22)
+    track = Tracker(case)
+    held_slice = 1
+    packets = room_scene(2, 40, 30, seed=2)
+    second = next(n for n, w in enumerate(packets) if w >> 124 == 2 and (w >> 60) & 0xFFFF == 2)
+    case.packets_of(packets[:second])
+
+    # Slot 0 of one slice evicted with pg_rd_ held off, so the slice's first allocation in frame 2 waits for
+    # the readout and the slice stops there
+    case.control({"rd": NEVER}, d=1)
+    model = track.settle()
+    require(model.slot(held_slice, 0)[0], "slot 0 of the held slice is free")
+    counts = step_counts(words(case), held_slice)
+    evict = track.request(EVICT, held_slice, 0, d=1, delay=20, before=second,
+                          landing=(counts[second], counts[second]))
+    resident = {model.slot(held_slice, n)[1] for n in range(SLOTS) if model.slot(held_slice, n)[0]}
+
+    probe = copy.deepcopy(model)
+    stop = None
+    for n, word in enumerate(packets[second:], start=second):
+        before = len(probe.pending_steps(held_slice))
+        probe.packet(word)
+        fresh = [step for step in probe.pending_steps(held_slice)[before:]
+                 if step >> 58 == STEP_UPDATE and (step >> 19) & ((1 << 39) - 1) not in resident]
+        if fresh:
+            stop = n
+            break
+    require(stop is not None and stop < second + 200, "frame 2 allocates nothing early in the held slice")
+
+    # Control packets are offered while the ring is full, and the stream after the stop is longer than the ring.
+    # The slice may launch its queue's worth of steps past the stop, so the ring can hold a few records more.
+    tail = list(packets[second:])
+    origin = origin_of(packets[second])
+    middle = stop - second + RING_DEPTH
+    for offset, word in ((-6, config(80, 384, 62)), (-2, frame_start(*origin, 2)), (2, config(80, 384, 63)),
+                         (6, frame_start(*origin, 2)), (10, config(80, 384, 62)), (14, config(80, 384, 63)),
+                         (30, unknown_packet(11))):
+        tail.insert(middle + offset, word)
+    require(len(tail) > middle + 600, "frame 2 is too short for the ring")
+    case.packet(tail[0], q=evict + 1, delay=60)
+    case.packets_of(tail[1:])
+    marker = stop + 1
+    counts = step_counts(words(case), held_slice)
+    reach = next(n for n in range(marker, len(case.packets)) if counts[n] - counts[marker] >= 24) - marker
+    case.ring = {"marker": marker, "low": RING_DEPTH - 8, "high": RING_DEPTH + reach, "run": 1000}
+
+    # While the held slice waits, every other slice must take the steps of the whole ring
+    full = marker + RING_DEPTH - 64
+    gate = {"p": full, "delay": 800}
+    for s in range(SLICES):
+        if s == held_slice:
+            continue
+        counts = step_counts(words(case), s)
+        case.request(QUERY, s, 1, landing=(counts[full], counts[marker + RING_DEPTH + reach]), **gate)
+        gate = {}
+    case.control({"rd": ALWAYS}, p=full, delay=1500)
+    case.readout(d=2, delay=20)
+    case.notes.append(f"held slice stops at packet {stop}, {reach} packets of margin")
     return case
 
 
@@ -2259,7 +2257,6 @@ CASES = {
     "stalls": case_stalls,
     "order": case_order,
     "ring": case_ring,
-    "pipeline": case_pipeline,
 }
 
 
