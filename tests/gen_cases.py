@@ -1714,7 +1714,8 @@ def model_cases(case, track, frame, done):
             case.packet(rows.point(newcomer, 9, fraction=n % 4))
         steps, base = span(first, len(case.packets) - 1)
         trace = word_trace(steps)
-        fence = next(n for n, step in enumerate(steps) if step >> 58 == STEP_FENCE)
+        fence = next((n for n, step in enumerate(steps) if step >> 58 == STEP_FENCE), 0)
+        require(fence >= 8, "FENCE sequence: no FENCE behind the column")
         last_words = [item["word"] for item in trace[fence - 4:fence]]
         require(all(trace[fence - 8:fence]) and len(set(item["word"] for item in trace[fence - 8:fence])) == 8,
                 "FENCE sequence: the column's steps are not eight new words in a row")
