@@ -56,7 +56,9 @@
       "tests/cases/reset.hex",
       "tests/cases/backpressure.hex",
       "tests/cases/one_slice.hex",
-      "tests/cases/stalls.hex"
+      "tests/cases/stalls.hex",
+      "tests/cases/order.hex",
+      "tests/cases/ring.hex"
     ],
     "seconds": 40,
     "instance": "dut.u_slice0",
@@ -70,7 +72,9 @@
       "+test=reset",
       "+test=backpressure",
       "+test=one_slice",
-      "+test=stalls"
+      "+test=stalls",
+      "+test=order",
+      "+test=ring"
     ],
     "timescale": "1ns/1ps"
   },
