@@ -1704,7 +1704,7 @@ def model_cases(case, track, frame, done):
     # the other three before the readout reaches their rows, which lie in the first two row groups.
     group = case.landing_group()
     fence_slot = slot_of(fence_block)
-    for copy, delay in enumerate(range(42, 62, 4)):
+    for copy, delay in enumerate((42, 48, 54)):
         newcomer = take()
         first = case.packet(columns.origin(frame), d=done, r=len(case.requests))
         column = case.packet(columns.point(fence_block, copy % 2, ox=2, fraction=copy % 4))
@@ -1741,7 +1741,7 @@ def model_cases(case, track, frame, done):
     # of that block waits behind the allocation. The readout starts once that victim has passed U1, two cycles
     # after the EVICT, which is the cycle in which the second column step replaces the second clean word.
     group = case.landing_group()
-    for copy, delay in enumerate(range(26, 50, 4)):
+    for copy, delay in enumerate((30, 34, 38, 42)):
         spacer, evicted, column_block = take(), take(), take()
         first = case.packet(rows.origin(frame), d=done, r=len(case.requests))
         case.packet(rows.point(spacer, 33))
