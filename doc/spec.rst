@@ -538,8 +538,9 @@ four the model is too large to finish in five minutes, and three replace
 a word sooner after its last use. It found the replacement case above.
 Its four cases (a replacement while the victim's update is in U2, an
 EVICT readout starting as a step replaces a clean open word of the slot, a
-FENCE right behind an update, and the LOAD-row stall) are not yet
-directed testbench runs.
+FENCE right behind an update, and the LOAD-row stall) are directed
+sequences of the testbench's ``order`` run, each followed by a READ or EVICT
+whose rows must hold the updates.
 
 Latency budgets
 ---------------
