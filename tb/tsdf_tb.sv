@@ -195,6 +195,7 @@ module tsdf_tb;
   int errors = 0;
   bit finishing = 0;
   bit verbose = 0;
+  bit port_trace = 0;
 
   task automatic fail(input string message);
     errors++;
@@ -321,6 +322,9 @@ module tsdf_tb;
   logic [63:0]  ev_hold_data;
   bit           rd_hold = 0;
   logic [162:0] rd_hold_data;
+
+  // every output port as last printed
+  logic [251:0] outputs_shown = '0;
 
   longint last_progress = 0;
   longint quiet_since = -1;
@@ -451,6 +455,7 @@ module tsdf_tb;
       port_burst_on[p] = 1'b1;
     end
     verbose = $test$plusargs("verbose");
+    port_trace = $test$plusargs("port_trace");
     seed = int'(mem[H_SEED][31:0]);
     void'($value$plusargs("seed=%d", seed));
     random_state = {32'h5bd1_e995, seed} ^ 64'h2545_f491_4f6c_dd1d;
@@ -888,6 +893,17 @@ module tsdf_tb;
     ev_hold_data = ev_data;
     rd_hold = pg_rd_valid && !pg_rd_ready && !reset_sampled_low && !reset_window;
     rd_hold_data = {pg_rd_data, pg_rd_last, pg_rd_status, pg_rd_retired};
+
+    // output trace, one line whenever an output port changes
+    if (port_trace && {pt_ready, pg_req_ready, pg_wr_ready, ev_valid, ev_data, pg_rd_valid, pg_rd_last, pg_rd_status,
+                       pg_rd_retired, pg_rd_data, scan_out} != outputs_shown) begin
+      outputs_shown = {pt_ready, pg_req_ready, pg_wr_ready, ev_valid, ev_data, pg_rd_valid, pg_rd_last, pg_rd_status,
+                       pg_rd_retired, pg_rd_data, scan_out};
+      $write("cycle %0d: outputs pt_ready %0d pg_req_ready %0d pg_wr_ready %0d ev %0d %h", cycle, pt_ready,
+             pg_req_ready, pg_wr_ready, ev_valid, ev_data);
+      $display(" pg_rd %0d %0d %0d %0d %h scan_out %h", pg_rd_valid, pg_rd_last, pg_rd_status, pg_rd_retired,
+               pg_rd_data, scan_out);
+    end
 
     // first valid cycle of a measured response
     if (pg_rd_valid && !reset_sampled_low && !resp_active && !resp_valid_seen && pend_queue.size() > 0) begin
