@@ -2044,12 +2044,32 @@ def case_ring():
                          (30, unknown_packet(11))):
         tail.insert(middle + offset, word)
     require(len(tail) > middle + 600, "frame 2 is too short for the ring")
+    marker = stop + 1
+    counts = step_counts(words(case) + tail, held_slice)
+    reach = next(n for n in range(marker, len(counts)) if counts[n] - counts[marker] >= 24) - marker
+
+    # Over the places where the ring can fill, two packets of unknown type come before every third packet. They
+    # take no place and pass nothing on, so the ingress empties behind them and takes the next three beats back to
+    # back. Beats then meet in the port register with every number of places in use up to full, except next to a
+    # CONFIG, and pt_valid stays high.
+    for place in range(RING_DEPTH + reach, RING_DEPTH - 17, -1):
+        index = marker - second + place
+        if (place - RING_DEPTH) % 3 == 0 and tail[index] >> 124 != 3:
+            tail[index:index] = [unknown_packet(12), unknown_packet(13)]
     case.packet(tail[0], q=evict + 1, delay=60)
     case.packets_of(tail[1:])
-    marker = stop + 1
-    counts = step_counts(words(case), held_slice)
-    reach = next(n for n in range(marker, len(case.packets)) if counts[n] - counts[marker] >= 24) - marker
-    case.ring = {"marker": marker, "low": RING_DEPTH - 8, "high": RING_DEPTH + reach, "run": 1000}
+
+    # packets from the marker up to the one that takes a given place
+    def packets_for(places):
+        taken = 0
+        for n in range(marker, len(case.packets)):
+            taken += case.packets[n]["word"] >> 124 in (1, 2, 3, 4)
+            if taken == places:
+                return n + 1 - marker
+        raise ValueError("the stream ends before the ring is full")
+
+    case.ring = {"marker": marker, "low": packets_for(RING_DEPTH - 8), "high": packets_for(RING_DEPTH + reach),
+                 "run": 1000}
 
     # While the held slice waits, every other slice must take the steps of the whole ring
     full = marker + RING_DEPTH - 64
@@ -2058,7 +2078,7 @@ def case_ring():
         if s == held_slice:
             continue
         counts = step_counts(words(case), s)
-        case.request(QUERY, s, 1, landing=(counts[full], counts[marker + RING_DEPTH + reach]), **gate)
+        case.request(QUERY, s, 1, landing=(counts[full], counts[marker + case.ring["high"]]), **gate)
         gate = {}
     case.control({"rd": ALWAYS}, p=full, delay=1500)
     case.readout(d=2, delay=20)
