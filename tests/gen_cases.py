@@ -2050,8 +2050,8 @@ def case_ring():
 
     # Over the places where the ring can fill, two packets of unknown type come before every third packet. They
     # take no place and pass nothing on, so the ingress empties behind them and takes the next three beats back to
-    # back. Beats then meet in the port register with every number of places in use up to full, except next to a
-    # CONFIG, and pt_valid stays high.
+    # back. A beat then waits in the port register while the next is accepted at two of every three fill levels, so
+    # at one of any two in a row unless a CONFIG stands next to them, and pt_valid stays high.
     for place in range(RING_DEPTH + reach, RING_DEPTH - 17, -1):
         index = marker - second + place
         if (place - RING_DEPTH) % 3 == 0 and tail[index] >> 124 != 3:
