@@ -40,9 +40,15 @@ set_input_delay {*}$outside -min 0 $north_inputs
 set_output_delay {*}$outside -max 550 $north_outputs
 set_output_delay {*}$outside -min 0 $north_outputs
 
-# Scan outputs
-# Each of the top's chains leaves through an AND with scan_en (the flow's
-# scan stitch), so with scan_en held low scan_out is constant, as the
-# RTL's tie is, and no functional path reaches it: no exception is needed.
-# The slices' chains leave through their own scan_out ports, timed below
-# the slices' own budget at 1 GHz.
+# Scan ports
+# Every chain, the slices' too, leaves through an AND with scan_en at its
+# scan_out port (the flow's scan stitch), so with scan_en held low scan_out
+# is constant, as the RTL's tie is, and no path reaches it.
+# scan_in runs up to 470 um to a slice with no flop between, which cannot
+# meet the 350 ps port budget at 1 GHz, and it never has to: with scan_en
+# low no register's next state depends on it. The slice's RTL never reads
+# scan_in and the top's only passes it on to the slices, and sign-off's rtl
+# check proves each level's final netlist equal to its RTL with scan_en
+# held at 0. Every testbench run also drives scan_in with noise. The hold
+# check stays, and the shift mode times the paths at 100 MHz.
+set_false_path -setup -from [get_ports {scan_in[*]}]

@@ -43,7 +43,7 @@ edge.
      - BUFx2 (RVT), 5 fF
    * - ``scan_in``, ``scan_out``
      - west, M4
-     - 350 / 350 (see below)
+     - hold only / constant low (see below)
      - 3,000 / 3,000
      - BUFx2 (RVT), 5 fF
    * - ``pg_req_*``, ``pg_wr_*``, ``pg_rd_*``
@@ -59,11 +59,11 @@ edge.
 
 The 239 west pins lie between y = 124.3 and 158.6 um and the 307 north
 pins between x = 13.7 and 116.5 um, all in the hub's part of the edge.
-The scan ports carry the functional budget too, with no exception. In
-functional mode ``scan_en`` is low, so the scan mux never selects a scan
-input and the top's own chain ends, gated with ``scan_en``, hold
-``scan_out[0:3]`` low. The slices' chains pass through the top with no
-flop and meet the 350 ps budget at 1 GHz.
+In functional mode ``scan_en`` is low. Every chain leaves through an AND
+with ``scan_en`` at its ``scan_out`` pin, so the outputs are constant low.
+No scan flop selects its scan input, so ``scan_in`` has a setup false path
+there (its hold check stays). The shift mode times every scan port at 100
+MHz.
 
 The block's port registers see the clock late: the mean arrival over the
 top's registers is 441 ps after the ``clk`` pin at the slow corner, 321 ps

@@ -51,9 +51,8 @@ the west edge, ``pg_`` pins on the north edge.
 
 Scan chains 0 to 3 run through the top's own flops, and chains 4k+4 to 4k+7
 run through slice k (``u_slice0`` to ``u_slice3``), so ``scan_in[4k+4+j]``
-feeds chain j of slice k. In functional mode ``scan_en`` is low, the top's
-own chain outputs ``scan_out[0:3]`` are held low, and ``scan_out[4:19]``
-carry the slices' last chain flops, which have no meaning outside shift.
+feeds chain j of slice k. In functional mode ``scan_en`` is low, every
+``scan_out`` is held low and ``scan_in`` is ignored.
 
 Reset
 -----

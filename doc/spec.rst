@@ -929,14 +929,19 @@ balances only roughly. The floorplan check traces every chain from its
 shifts.
 
 The slices' chains run straight from the top's west pins to the slices,
-up to 500 um with no flop between, and the slices' scan ports take 650 ps
-of the cycle for that run and the top's port budget, so they are timed at
-1 GHz in functional mode like every other port. The top's own chains
-leave through an AND with ``scan_en``, so in functional mode
-``scan_out[0:3]`` hold low as the RTL's tie does and no functional path
-reaches them. The shift mode times every scan port at 100 MHz.
-Sign-off's equivalence check at ``scan_en`` = 0 shows that no state
-depends on ``scan_in`` in functional mode, since the RTL has no scan.
+up to 470 um with no flop between. At 1 GHz the run alone takes about 500
+ps, and with the top's 350 ps port budget and the slice's own path to its
+first chain flop it cannot close. It never has to, because with
+``scan_en`` low no scan flop selects SI. Every chain, the slices' too,
+therefore leaves through an AND with ``scan_en`` at its ``scan_out`` pin,
+so that in functional mode the outputs hold low, as the RTL's tie does,
+and no path reaches them. ``scan_in`` gets a setup false path in
+functional mode. Its proof is sign-off's rtl check, which shows each
+level's final netlist equal to its RTL with ``scan_en`` held at 0, since
+the slice's RTL never reads ``scan_in`` and the top's only passes it on.
+Every testbench run also drives ``scan_in`` with noise and checks that
+``scan_out[3:0]`` stays low. The hold checks stay, and the shift mode
+times every scan port at 100 MHz.
 
 Verification
 ------------

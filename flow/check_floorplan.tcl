@@ -286,17 +286,22 @@ if {$level eq "tsdf_slice"} {
 
   # Layers
   # Signals up to M7. Supplies on M8 and M9, with the hub's rails and M5
-  # straps below and only via stack pads on the layers between.
+  # straps below and only via stack pads on the layers between. The middle
+  # stacks over the slices climb from their pads to the M8 strap of their
+  # net on M7 bars of 0.6 by 4.2 um.
   if {[$block getMaxRoutingLayer] != 7} {
     fail "signal routing stops at [max_signal_layer], not M7"
   }
   set supply_layers {}
+  set straps 0
   foreach box [supply_boxes] {
     set layer [[$box getTechLayer] getName]
     dict incr supply_layers $layer
-    if {$layer in {M3 M4 M6 M7} && ([um [$box getDX]] > 1.6 || [um [$box getDY]] > 1.6)} {
-      fail "supply strap on $layer, where only via stack pads belong"
-      break
+    set short [um [expr {min([$box getDX], [$box getDY])}]]
+    set long [um [expr {max([$box getDX], [$box getDY])}]]
+    set bar [expr {$layer eq "M7" && $short <= 0.6 && $long <= 4.2}]
+    if {$layer in {M3 M4 M6 M7} && $long > 1.6 && !$bar && [incr straps] == 1} {
+      fail "supply strap on $layer ($short by $long um), where only via stack pads belong"
     }
   }
   foreach layer {M8 M9} {

@@ -232,22 +232,36 @@ proc remove_dead_tie {net} {
   }
 }
 
-# Chain end gate
-# With SCAN_OUT_GATE set, each chain leaves through an AND with scan_en, so
-# that scan_out holds low outside shift, as the RTL's tie does, and no
-# functional path reaches the port. The gate's scan_en input joins the
-# enable tree below.
+# Chain end gates
+# With SCAN_OUT_GATE set, every chain leaves the block through an AND with
+# scan_en: the own chains at their ends, and the chains of hardened blocks
+# at the ports they reach. scan_out then holds low outside shift, as the
+# RTL's tie does, and no functional path reaches it. The gates' scan_en
+# inputs join the enable tree below.
 set gate_outputs [expr {[info exists ::env(SCAN_OUT_GATE)] && $::env(SCAN_OUT_GATE)}]
-proc gate_chain_end {chain source_net} {
+proc scan_gate {chain input_net output_net} {
   set gate [odb::dbInst_create $::block [$::db findMaster AND2x2_ASAP7_75t_L] scan_out_gate$chain]
-  set net [odb::dbNet_create $::block scan_out_gated$chain]
-  [$gate findITerm A] connect $source_net
+  [$gate findITerm A] connect $input_net
   [$gate findITerm B] connect [$::block findNet scan_en]
-  [$gate findITerm Y] connect $net
+  [$gate findITerm Y] connect $output_net
   set box [[$::block findBTerm scan_out\[$chain\]] getBBox]
   $gate setLocation [[$::block getCoreArea] xMin] [$box yMin]
   $gate setPlacementStatus PLACED
+}
+
+proc gate_chain_end {chain source_net} {
+  set net [odb::dbNet_create $::block scan_out_gated$chain]
+  scan_gate $chain $source_net $net
   return $net
+}
+
+proc gate_port {chain} {
+  set bterm [$::block findBTerm scan_out\[$chain\]]
+  set net [$bterm getNet]
+  set gated [odb::dbNet_create $::block scan_out_gated$chain]
+  $bterm disconnect
+  $bterm connect $gated
+  scan_gate $chain $net $gated
 }
 
 # Stitch
@@ -287,6 +301,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend report [list $chain [llength $order] $latches $listing $length]
   puts [format "scan chain %d: %d flops, %d lockup latches, %.0f um from flop to flop" \
     $chain [llength $order] $latches $length]
+}
+
+if {$gate_outputs} {
+  set port_count [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] {scan_out*}]]
+  for {set chain $chain_count} {$chain < $port_count} {incr chain} {
+    gate_port $chain
+  }
+  puts "scan out gates: [expr {$port_count - $chain_count}] ports of hardened blocks' chains"
 }
 
 # Check

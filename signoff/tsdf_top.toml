@@ -1199,3 +1199,10 @@ reason = "no packet type defines pt_data bits 123 to 76, which the interface spe
 what = "constant_output"
 names = ["ev_data[39]", "ev_data[40]", "ev_data[41]", "ev_data[42]", "ev_data[63]"]
 reason = "ev_data bits 42 to 39 lie between an event's key and frame fields, and bit 63 of the event type is 0 for both types that the interface specification defines"
+
+# scan_in has a functional-mode setup false path (constraints, scan ports)
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "with scan_en low no scan flop selects SI, so no register's next state depends on scan_in, which the rtl check proves at both levels with scan_en held at 0; the shift mode times these paths at 100 MHz"

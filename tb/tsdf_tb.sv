@@ -820,6 +820,20 @@ module tsdf_tb;
                      wr_next, wr_count, dones_seen, done_expected);
   endfunction
 
+  // scan ports outside shift
+  // scan_in has no function while scan_en is low, so every run drives it
+  // with noise from a generator of its own, which leaves the stall patterns
+  // alone. The top's own chains end in scan_out[3:0], which must stay low.
+  logic [31:0] scan_noise = 32'h1d87_2b41;
+
+  always @(posedge clk) begin
+    scan_noise <= {scan_noise[30:0], scan_noise[31] ^ scan_noise[21] ^ scan_noise[1] ^ scan_noise[0]};
+    scan_in <= scan_noise[19:0];
+    if (!scan_en && scan_out[3:0] !== 4'b0000) begin
+      fail($sformatf("scan_out[3:0] is %b with scan_en low", scan_out[3:0]));
+    end
+  end
+
   // main loop: every check and every driver decision at the rising edge
   always @(posedge clk) begin
     bit reset_sampled_low;
