@@ -171,6 +171,36 @@ markers. Area is standard-cell area without taps and macros.
      - 89
      - not run
      - not recorded
+   * - `Slice rebuilt from an empty build folder <signoff.csv>`_
+     - eda4c3d (flow), 0919011 (record)
+     - tsdf_slice
+     - sign-off, SIGNOFF PASS
+     - +26.4
+     - 0
+     - +16.3
+     - 0
+     - 0 judged
+     - 5,785
+   * - `Rebuilt top, scan ports timed <top_scan_ports.rst>`_
+     - eda4c3d
+     - tsdf_top
+     - clock tree (stopped)
+     - -78.4 (after the tree's repair)
+     - -254
+     - not judged
+     - not run
+     - not run
+     - not recorded
+   * - `Rebuilt top, scan ports gated <top_scan_ports.rst>`_
+     - a56a7d8
+     - tsdf_top
+     - global route
+     - -25.5
+     - -1,026
+     - -11.7 (slow), -7.8 (fast)
+     - 138
+     - not run
+     - not recorded
 
 The workload rate and the load study that sized the router are recorded
 in `workload_rate.rst <workload_rate.rst>`_.

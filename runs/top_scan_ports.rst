@@ -1,0 +1,84 @@
+Scan ports of the rebuilt top
+=============================
+
+The top was rebuilt from an empty build folder with the redesigned grid
+and the frozen RTL (fd4bf57), at THREADS=8, after the slice had been
+rebuilt and signed off again (``SIGNOFF PASS tsdf_slice``, commit
+0919011). Its scan ports decided three runs.
+
+Functional timing of the slices' chains
+---------------------------------------
+
+With the functional-mode false paths of the scan ports dropped and only
+the top's own four chains gated (commit eda4c3d), placement with an ideal
+clock read -108.5 ps, and every failing path was a slice chain crossing
+the die with no flop between::
+
+    wns_ps -108.5
+    u_slice3/scan_out[2] -> 4 link repeaters -> scan_out[18]     -108.5 ps
+    scan_in[19] -> 4 link repeaters -> u_slice3/scan_in[3]        -98.8 ps
+
+Once the tree fed u_slice3's clock pin 218 ps ahead of the top's register
+mean, as the slice's own insertion asks, the input path lost that much
+again::
+
+    after the tree slow: setup WNS -212.5 TNS -4110.3 ps   (u_slice3/scan_in[3])
+    after repair:        setup WNS  -78.4                  (u_slice3/scan_in[3])
+
+The run is about 470 um, and the four BUFx6f repeaters take about 90 ps a
+stage, so with the top's 350 ps port budget and the slice's own path to
+its first chain flop the path cannot close at 1 GHz. It never has to carry
+a bit at 1 GHz, because with ``scan_en`` low no scan flop selects SI. The
+run was stopped and the fix went into the flow and constraints (commits
+6ea9f3f and a56a7d8):
+
+* Every chain, the slices' included, leaves through an AND with
+  ``scan_en`` at its ``scan_out`` port, so the ports hold low in
+  functional mode, as the RTL's tie does. The floorplan check traces all
+  20 chains through the gates and holds each gate's B to ``scan_en``.
+* ``scan_in`` has a functional-mode setup false path. The slice's RTL never
+  reads it and the top's only passes it on, and sign-off's rtl check proves
+  each level's final netlist equal to its RTL with ``scan_en`` held at 0.
+  Every bench run drives ``scan_in`` with noise and checks that
+  ``scan_out[3:0]`` stays low; the check failed on a copy of the RTL whose
+  ``scan_out[0]`` followed ``scan_in[0]``.
+* The flow leaves ``scan_en`` free so that it repairs shift hold, and then
+  times the gated outputs as if ``scan_en`` could be high at 1 GHz
+  (placement read -131.6 ps on them with the gates in). A setup false path
+  to ``scan_out`` keeps the repair off them; with ``scan_en`` held low it
+  names no path that exists.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Placement WNS (ps)
+     - After the tree (ps)
+     - After the tree's repair (ps)
+   * - eda4c3d, top chains gated only
+     - -108.5 (scan_out[18])
+     - -212.5 (u_slice3/scan_in[3])
+     - -78.4 (u_slice3/scan_in[3])
+   * - 6ea9f3f, every chain gated, scan_in false path
+     - -131.6 (scan_out[18], scan_en free in the flow)
+     - not run
+     - not run
+   * - a56a7d8, with the scan_out false path
+     - 0.0
+     - -161.0 (clock gate of the paging hub's write queue)
+     - -6.7 (the same gate)
+
+In the last run the worst path after the tree is the enable of the clock
+gate of one entry of the paging hub's write queue, from the north port,
+whose budget of 550 ps leaves the enable little time before the gate's
+early clock.
+
+.. image:: img/top_place_rebuilt.png
+   :width: 600
+
+The placed top of commit a56a7d8: the hub's logic around the two staging
+macros (red, south-west) and the keep-out (hatched), the four slices, and
+the M8 and M9 mesh over everything.
