@@ -82,3 +82,15 @@ early clock.
 The placed top of commit a56a7d8: the hub's logic around the two staging
 macros (red, south-west) and the keep-out (hatched), the four slices, and
 the M8 and M9 mesh over everything.
+
+Detailed route
+--------------
+
+The detailed route of this database took 31 minutes for its first
+iteration at THREADS=8 and ended it with 15,225 violations, 4,386 at 70%
+of the second. The ECO stage routes the whole block again after its
+repair. A trial on a copy of the slice's routed database kept every wire
+that the repair had not touched (global routing's incremental pass had
+already taken the wires of the 9 nets it changed): the router's second
+iteration then met 1.2 million violations against the kept wires, as the
+ECO stage's comment says, so the full second route stays.
