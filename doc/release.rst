@@ -5,9 +5,10 @@ Release 1.0 hands the truncated signed distance fusion engine ``tsdf_top``
 to chip integration: the top with its four copies of the hardened slice
 ``tsdf_slice``, routed to GDS in ASAP7 for 1.0 GHz at the slow corner, with
 the slice abstracts, the bus plan and the views that ``make handoff``
-builds. This is a draft. The top's step path and power grid are being
-redone, so the commit, the databases and every figure below are the
-current ones and will be replaced by those of the final run.
+builds. This is a draft. The top is being rebuilt with the new step
+path, the redesigned grid and the scan port gates, so the commit, the
+databases and every figure below are the current ones and will be
+replaced by those of the final run.
 
 Contents
 --------
@@ -45,15 +46,15 @@ Databases and runs
      - frozen at commit fd4bf57 (top) with the slice as signed off
      - bench passes, workload 3,508 updates per 1,000 cycles
    * - ``tsdf_slice`` final database
-     - flow of commit 85f0244 (run record "First routed slice and its
-       sign-off run"); the flow of commit 55163c8 rebuilds it byte for
-       byte
-     - sign-off PASS
+     - flow of commit eda4c3d, built from an empty build folder, with
+       the same timing as the first signed-off slice (flow of commit
+       85f0244)
+     - sign-off PASS, recorded at commit 0919011
    * - ``tsdf_top`` final database
      - flow of commit 65bdbc6 with the first step path (run record
-       "First routed top"); the top with the new step path is placed and
-       globally routed (run record "Top with the marched-record step
-       path") and not yet routed to GDS
+       "First routed top"); the rebuilt top (commit a56a7d8) is placed,
+       clock-tree built and globally routed (run record "Scan ports of
+       the rebuilt top") and not yet routed to GDS
      - sign-off FAIL on the first-path top, see the open items
    * - Flat timing of both levels
      - ``make flat-timing`` on the first-path databases
@@ -95,12 +96,15 @@ found.
    * - Item
      - Figure
      - Run
-   * - Top with the new step path
-     - placed and globally routed (-77.1 ps at global route before the
-       RTL change of commit fd4bf57); not yet routed, ECO'd or signed off
-     - run record "Top with the marched-record step path"
+   * - Rebuilt top
+     - -25.5 ps setup, -11.7 ps hold (slow) at global route before the
+       ECO (commit a56a7d8); not yet routed in detail, ECO'd or signed
+       off
+     - run record "Scan ports of the rebuilt top"
    * - Static IR drop of the top
-     - VDD 10.3% and VSS 6.2% against 2%; the grid is being redesigned
+     - VDD 10.3% and VSS 6.2% against 2% on the first-path top; 0.79%
+       and 0.99% with the redesigned grid in its place (estimate), which
+       the rebuilt top carries
      - top sign-off, commit 65bdbc6
    * - Top netlist against its RTL
      - cause found in synthesis and fixed at commit 04c1f8a; the check
