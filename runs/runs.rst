@@ -201,6 +201,16 @@ markers. Area is standard-cell area without taps and macros.
      - 138
      - not run
      - not recorded
+   * - `Rebuilt top, detailed route <top_scan_ports.rst>`_
+     - a56a7d8
+     - tsdf_top
+     - detailed route (ECO running)
+     - -27.5
+     - -694
+     - -1.8 (slow), -2.8 (fast)
+     - 138
+     - 0
+     - not recorded
 
 The workload rate and the load study that sized the router are recorded
 in `workload_rate.rst <workload_rate.rst>`_.

@@ -86,11 +86,23 @@ the M8 and M9 mesh over everything.
 Detailed route
 --------------
 
-The detailed route of this database took 31 minutes for its first
-iteration at THREADS=8 and ended it with 15,225 violations, 4,386 at 70%
-of the second. The ECO stage routes the whole block again after its
-repair. A trial on a copy of the slice's routed database kept every wire
-that the repair had not touched (global routing's incremental pass had
-already taken the wires of the 9 nets it changed): the router's second
-iteration then met 1.2 million violations against the kept wires, as the
-ECO stage's comment says, so the full second route stays.
+The detailed route took 89 minutes at THREADS=8 (first iteration 31
+minutes, 15,225 violations) and ended with none. Extracted at the start
+of the ECO stage, before its repair::
+
+    routed slow: setup WNS -27.5 TNS -693.5, hold WNS -1.8 TNS -2.7 ps
+    routed fast: setup WNS 189.2 TNS 0.0, hold WNS -2.8 TNS -2.8 ps
+    u_stage_buffer/g_set[91].stored[3]$_DFF_P_/D  320.00  401.59  -81.59 (VIOLATED)
+
+Setup is where global routing put it, on the lanes' record write into the
+ring's slice-set flops, and the slew misses are on the same nets, whose
+data fans out across the ring's 512 places. The ECO repairs slew,
+capacitance, setup and hold and then routes the block again; it was
+running when this record was written.
+
+The ECO stage routes the whole block again after its repair. A trial on a
+copy of the slice's routed database kept every wire that the repair had
+not touched (global routing's incremental pass had already taken the
+wires of the 9 nets it changed): the router's second iteration then met
+1.2 million violations against the kept wires, as the ECO stage's comment
+says, so the full second route stays.
