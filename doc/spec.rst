@@ -935,12 +935,13 @@ first chain flop it cannot close. It never has to, because with
 ``scan_en`` low no scan flop selects SI. Every chain, the slices' too,
 therefore leaves through an AND with ``scan_en`` at its ``scan_out`` pin,
 so that in functional mode the outputs hold low, as the RTL's tie does,
-and no path reaches them. The flow leaves ``scan_en`` free so that it
-repairs shift hold, so the functional constraints also carry a setup false
-path to ``scan_out``, which the gates make exact. ``scan_in`` gets a setup
-false path in functional mode too. Its proof is sign-off's rtl check, which shows each
-level's final netlist equal to its RTL with ``scan_en`` held at 0, since
-the slice's RTL never reads ``scan_in`` and the top's only passes it on.
+and no path reaches them. Because the flow leaves ``scan_en`` free to
+repair shift hold, the functional constraints also carry a setup false
+path to ``scan_out``, which the gates make exact. ``scan_in`` has a setup
+false path in functional mode too. Its proof is sign-off's rtl check,
+which shows each level's final netlist equal to its RTL with ``scan_en``
+held at 0, since the slice's RTL never reads ``scan_in`` and the top's
+only passes it on.
 Every testbench run also drives ``scan_in`` with noise and checks that
 ``scan_out[3:0]`` stays low. The hold checks stay, and the shift mode
 times every scan port at 100 MHz.
