@@ -97,8 +97,17 @@ of the ECO stage, before its repair::
 Setup is where global routing put it, on the lanes' record write into the
 ring's slice-set flops, and the slew misses are on the same nets, whose
 data fans out across the ring's 512 places. The ECO repairs slew,
-capacitance, setup and hold and then routes the block again; it was
-running when this record was written.
+capacitance, setup and hold and then routes the block again. Its repair,
+timed on the extracted wires and the incremental global route of the
+changed nets, inserted 24 buffers on 14 slew misses, resized 13 cells and
+added 336 hold buffers::
+
+    setup repair: WNS -27.545 -> +10.682 ps (54 endpoints, margin 10)
+    hold repair:  406 endpoints, WNS +10.032 ps after 336 buffers (margin 10)
+    eco: 373 cells new, resized or moved
+
+Its second detailed route was running when this record was written, so
+no routed figure after the ECO exists yet.
 
 The ECO stage routes the whole block again after its repair. A trial on a
 copy of the slice's routed database kept every wire that the repair had
