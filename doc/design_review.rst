@@ -188,6 +188,11 @@ one, and every north register lies within 26 ps of it, so the outputs keep
 94 to 158 ps of setup at the slow corner, not the 30 ps of the failing
 case. The -0.1 ps hold on ``pg_wr_data[121]`` was that top's open item.
 
+On the top rebuilt at commit a56a7d8 the clock tree stage puts the mean
+register arrival at 521.8 ps (slow) and 303.8 ps (fast), and the 438
+``pg_`` port registers within -6.2 to +25.6 ps and -5.2 to +14.5 ps of it.
+Flat timing of that top, and with it this table, has not been run yet.
+
 .. list-table::
    :header-rows: 1
 
