@@ -204,10 +204,20 @@ markers. Area is standard-cell area without taps and macros.
    * - `Rebuilt top, detailed route <top_scan_ports.rst>`_
      - a56a7d8
      - tsdf_top
-     - detailed route (ECO running)
+     - detailed route
      - -27.5
      - -694
      - -1.8 (slow), -2.8 (fast)
+     - 138
+     - 0
+     - not recorded
+   * - `Rebuilt top, ECO, swap and GDS <top_scan_ports.rst>`_
+     - a56a7d8
+     - tsdf_top
+     - GDS (flow figures, sign-off not run)
+     - +10.1
+     - 0
+     - +11.8 (slow), +8.0 (fast)
      - 138
      - 0
      - not recorded

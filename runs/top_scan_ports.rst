@@ -106,8 +106,25 @@ added 336 hold buffers::
     hold repair:  406 endpoints, WNS +10.032 ps after 336 buffers (margin 10)
     eco: 373 cells new, resized or moved
 
-Its second detailed route was running when this record was written, so
-no routed figure after the ECO exists yet.
+The second detailed route ended with no violation. On its extracted wires
+setup read -51.3 ps at the slow corner (TNS -115.8 ps) with hold +11.8 ps,
+and the swap stage's Vt swaps (86 cells, 85 of them to SLVT on 12
+endpoints) brought the finished top to these flow figures, both corners
+read from one SPEF each::
+
+    after the ECO's route slow: setup WNS -51.3 TNS -115.8, hold WNS 11.8 TNS 0.0 ps
+    swap round 1: 12 endpoints under the margin, 85 cells to SLVT
+    final slow: setup WNS 10.1 TNS 0.0, hold WNS 11.8 TNS 0.0 ps
+    final fast: setup WNS 189.1 TNS 0.0, hold WNS 8.0 TNS 0.0 ps
+
+The GDS was streamed without a joined segment. These are the flow's own
+figures. Sign-off, flat timing, the bus plan and the hand-off views of
+this top were not run when this record was written.
+
+.. image:: img/top_final_rebuilt.png
+   :width: 600
+
+The finished top of commit a56a7d8.
 
 The ECO stage routes the whole block again after its repair. A trial on a
 copy of the slice's routed database kept every wire that the repair had
