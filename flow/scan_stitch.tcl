@@ -255,13 +255,17 @@ proc gate_chain_end {chain source_net} {
   return $net
 }
 
+# The port keeps its own net, and the chain moves to a new one: a port on
+# a net of another name is written to the netlist as an assign, whose
+# wire flat timing then finds no parasitics for.
 proc gate_port {chain} {
-  set bterm [$::block findBTerm scan_out\[$chain\]]
-  set net [$bterm getNet]
-  set gated [odb::dbNet_create $::block scan_out_gated$chain]
-  $bterm disconnect
-  $bterm connect $gated
-  scan_gate $chain $net $gated
+  set net [[$::block findBTerm scan_out\[$chain\]] getNet]
+  set chain_net [odb::dbNet_create $::block scan_out_chain$chain]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $chain_net
+  }
+  scan_gate $chain $chain_net $net
 }
 
 # Stitch

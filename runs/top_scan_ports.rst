@@ -118,8 +118,23 @@ read from one SPEF each::
     final fast: setup WNS 189.1 TNS 0.0, hold WNS 8.0 TNS 0.0 ps
 
 The GDS was streamed without a joined segment. These are the flow's own
-figures. Sign-off, flat timing, the bus plan and the hand-off views of
-this top were not run when this record was written.
+figures. Sign-off, the bus plan and the hand-off views of this top were
+not run when this record was written.
+
+Flat timing (``make flat-timing``) stopped at its first run, as it must
+when wires are missing::
+
+    parasitics: 173 drivers unannotated, 76 of them with loads
+    FLAT TIMING FAILED: func slow: 76 loaded drivers have no parasitics, first output16155/Y
+
+The scan stitch had moved each slice chain's port to a new net and left
+the port's old net, named after the port, on the chain side. The netlist
+then joins 16 ports to their nets by assign statements (``assign
+scan_out[10] = \scan_out[10]16154``), and the flat netlist's nets no
+longer match the SPEF. The stitch now keeps each port on its own net and
+moves the chain to a new one (commit after a56a7d8); on this database's
+placement the stitched netlist has no such assign and the floorplan check
+traces all 20 chains, but the top has not been rebuilt with it.
 
 .. image:: img/top_final_rebuilt.png
    :width: 600
