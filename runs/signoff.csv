@@ -11,7 +11,7 @@ tsdf_slice,excepted_endpoints,0
 tsdf_slice,exceptions,2
 tsdf_slice,hold_slack_ns,0.016328
 tsdf_slice,period_ns,1
-tsdf_slice,power_mw,58.3584
+tsdf_slice,power_mw,58.3631
 tsdf_slice,setup_slack_ns,0.026393
 tsdf_slice,synth_cells,29920
 tsdf_slice,timed_endpoints,29238
