@@ -169,6 +169,17 @@ if {[catch {
 }
 puts "flat timing $mode $corner: bus slack in $bus_slack"
 
+# North port registers for the design review's case S3
+set north_ports [file dirname $::env(TOP_SPEF)]/north_ports_${mode}_${corner}.txt
+file delete $north_ports
+if {[catch {
+  source flow/north_ports.tcl
+  north_ports_report $mode $corner [file dirname $::env(TOP_SPEF)] $north_groups
+} message]} {
+  fail "$mode $corner: north ports: $message"
+}
+puts "flat timing $mode $corner: north ports in $north_ports"
+
 set failed 0
 if {$setup_wns < 0} {
   puts "failing setup paths, worst first:"

@@ -61,3 +61,9 @@ bus-plan-fails:
 	else \
 	  tail -n 20 $$log; echo "bus_plan.tcl failed on another sign-off run, but not on its database"; exit 1; \
 	fi
+
+# The design review's north-port table (case S3), rewritten from the
+# functional-mode flat runs that flow/north_ports.tcl reports into.
+.PHONY: north-ports-table
+north-ports-table:
+	python3 flow/north_ports_table.py $(FLAT) doc/design_review.rst
