@@ -1,0 +1,106 @@
+Both levels rebuilt from an empty build folder
+==============================================
+
+Both levels were built from an empty build folder at commit 923aab3, the
+slice at THREADS=14 and then the top at THREADS=12, each with ``make``
+alone (``make slice-final``, then ``make top-final``). The top carries the
+scan stitch that keeps every ``scan_out`` port on its own net (commit
+1decb0e), and is otherwise built as the top of commit a56a7d8 (run record
+"Scan ports of the rebuilt top").
+
+Stage times
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - tsdf_slice (s)
+     - tsdf_top (s)
+   * - synthesis
+     - 54
+     - 118
+   * - floorplan, scan swap, grid
+     - 63
+     - 173
+   * - global placement
+     - 154
+     - 307
+   * - scan stitch, links, detailed placement
+     - 23
+     - 32
+   * - clock tree (with the slice latency runs at the top)
+     - 261
+     - 850
+   * - global route
+     - 602
+     - 46
+   * - detailed route
+     - 776
+     - 1,551
+   * - ECO (repair and second route)
+     - 834
+     - 1,767
+   * - Vt swap (top)
+     - none
+     - 92
+   * - finish, GDS, picture
+     - 84
+     - 168
+   * - views (slow, fast, typical, one session each)
+     - 435
+     - none
+
+The slice came out with the figures of its earlier builds: at its finish
+setup +26.4 ps and hold +39.8 ps (slow) and +16.3 ps (fast) in the flow's
+timing, and ``SIGNOFF PASS tsdf_slice`` on it (commit 8fe3063, 28 checks
+passed; DRC judged no marker on 68 of 336 windows).
+
+The top up to global route repeated the run of commit a56a7d8 to the
+tenth of a picosecond (after the tree's repair setup -6.6 ps and hold
++18.5 ps slow, +7.8 ps fast; at global route -25.5 ps, overflow 138).
+
+Detailed route and ECO of the top
+---------------------------------
+
+The detailed route took 26 minutes (first iteration 15,109 violations)
+and ended with none. Extracted at the start of the ECO stage::
+
+    routed slow: setup WNS -22.3 TNS -565.1, hold WNS 0.1 TNS 0.0 ps
+    routed fast: setup WNS 189.2 TNS 0.0, hold WNS -2.7 TNS -2.7 ps
+
+The slew misses lay on the same nets as before, the lanes' record data
+into the ring's slice-set flops (up to 91 ps over the 320 ps limit). The
+ECO's repair buffered 12 nets with 21 buffers, resized 13 cells (setup
++11.7 ps against its margin of 10 ps) and added 325 hold buffers (hold
++10.0 ps against a margin of 10 ps); 359 cells were new, resized or moved,
+at most 2.3 um. The second route ended with no violation, and the swap
+stage moved 30 cells to SLVT on 4 endpoints::
+
+    after the ECO's route slow: setup WNS -13.6 TNS -13.6, hold WNS 9.2 TNS 0.0 ps
+    after the ECO's route fast: setup WNS 190.0 TNS 0.0, hold WNS 8.0 TNS 0.0 ps
+    swap round 1: 4 endpoints under the margin, 30 cells to SLVT
+    final slow: setup WNS 10.6 TNS 0.0, hold WNS 9.2 TNS 0.0 ps
+    final fast: setup WNS 190.0 TNS 0.0, hold WNS 8.0 TNS 0.0 ps
+
+The netlist holds no assign statement, and the GDS was streamed with no
+joined segment.
+
+Flat timing
+-----------
+
+``make flat-timing`` on these databases (both final netlists, the top's
+SPEF and the slice's SPEF under each copy), before the sign-off run::
+
+    parasitics: 173 drivers unannotated, 0 of them with loads
+    flat timing func slow:  setup WNS 10.6 ps,   hold WNS 9.7 ps
+    flat timing func fast:  setup WNS 189.8 ps,  hold WNS 7.8 ps
+    flat timing shift slow: setup WNS 3617.6 ps, hold WNS 21.0 ps
+    flat timing shift fast: setup WNS 3757.6 ps, hold WNS 8.6 ps
+
+.. image:: img/top_final_rebuilt.png
+   :width: 600
+
+The finished top built at commit 923aab3: the hub with the two staging
+macros (red) and the keep-out (hatched) in the west, the four slices, the
+M8 and M9 mesh over everything.
