@@ -25,8 +25,9 @@ define release_step
 	printf '%-16s %-8s %7d  %s\n' $(1) $$result $$(( $$(date +%s) - start )) $(RELEASE)/$(1).log >> $(RELEASE)/results.txt
 endef
 
-# A sign-off run is judged by its last verdict line, since OPEN exits 0.
-signoff_verdict = test "$$(grep '^SIGNOFF ' $(RELEASE)/$(1).log | tail -n 1)" = "SIGNOFF PASS"
+# A sign-off run is judged by the first two words of its last verdict line
+# ("SIGNOFF PASS tsdf_slice: 28 passed; ..."), since OPEN exits 0.
+signoff_verdict = test "$$(grep '^SIGNOFF ' $(RELEASE)/$(1).log | tail -n 1 | cut -d ' ' -f 1-2)" = "SIGNOFF PASS"
 
 .PHONY: signoff checks-fail
 
