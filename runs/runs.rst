@@ -221,6 +221,26 @@ markers. Area is standard-cell area without taps and macros.
      - 138
      - 0
      - not recorded
+   * - `Both levels from an empty build folder <top_rebuild.rst>`_
+     - 923aab3
+     - tsdf_slice
+     - GDS and sign-off
+     - +26.4
+     - 0
+     - +16.3 (fast)
+     - 0
+     - 0 (sign-off, 68 windows)
+     - 5,785
+   * - `Both levels from an empty build folder <top_rebuild.rst>`_
+     - 923aab3
+     - tsdf_top
+     - GDS (flow figures) and flat timing
+     - +10.6
+     - 0
+     - +9.2 (slow), +8.0 (fast); flat +9.7, +7.8
+     - 138
+     - 0
+     - not recorded
 
 The workload rate and the load study that sized the router are recorded
 in `workload_rate.rst <workload_rate.rst>`_.
