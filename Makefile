@@ -330,7 +330,11 @@ $(SLICE)/tsdf_slice_%.lib: $(SLICE)/abstract.inputs
 	$(call stage,$(SLICE),abstract_$*,CORNER=$* ABSTRACT_SOURCE=$(SLICE_ABSTRACT_SOURCE) $(SLICE_ENV) $(OPENROAD) flow/abstract_slice.tcl)
 
 # Top physical stages
-TOP_ENV = LEVEL=tsdf_top OUT_DIR=$(TOP) NETLIST=$(TOP)/synth.v SDC=constraints/tsdf_top.func.sdc SLICE_DIR=$(SLICE) \
+# The flow reads the functional SDC through tsdf_top.flow.sdc, which adds
+# the one exception that only its runs with scan_en free need.
+TOP_SDC := constraints/tsdf_top.flow.sdc
+TOP_SDCS := constraints/tsdf_top.func.sdc $(TOP_SDC)
+TOP_ENV = LEVEL=tsdf_top OUT_DIR=$(TOP) NETLIST=$(TOP)/synth.v SDC=$(TOP_SDC) SLICE_DIR=$(SLICE) \
   $(TOP_SETTINGS) $(PLACE_SETTINGS) CHECKS_FATAL=$(TOP_CHECKS_FATAL)
 
 $(TOP)/floorplan.inputs: $(TOP)/synth.v $(SLICE)/tsdf_slice.lef $(SLICE)/tsdf_slice_slow.lib FORCE
@@ -353,7 +357,7 @@ $(TOP)/grid.odb: $(TOP)/grid.inputs
 	$(call stage,$(TOP),grid,$(TOP_ENV) $(OPENROAD) flow/grid_top.tcl)
 
 $(TOP)/place_global.inputs: $(TOP)/grid.odb FORCE
-	$(call inputs,flow/setup.tcl flow/place_global.tcl constraints/tsdf_top.func.sdc $(SLICE)/tsdf_slice_slow.lib $<,$(PLACE_SETTINGS) $(TOP_CHECKS_FATAL))
+	$(call inputs,flow/setup.tcl flow/place_global.tcl $(TOP_SDCS) $(SLICE)/tsdf_slice_slow.lib $<,$(PLACE_SETTINGS) $(TOP_CHECKS_FATAL))
 
 $(TOP)/place_global.odb: $(TOP)/place_global.inputs
 	$(call stage,$(TOP),place_global,$(TOP_ENV) $(OPENROAD) flow/place_global.tcl)
@@ -383,7 +387,7 @@ $(TOP)/links.odb: $(TOP)/links.inputs
 	$(call stage,$(TOP),links,$(TOP_LINK_SETTINGS) $(TOP_ENV) $(OPENROAD) flow/links_top.tcl)
 
 $(TOP)/place.inputs: $(TOP)/links.odb FORCE
-	$(call inputs,flow/setup.tcl flow/place_detail.tcl constraints/tsdf_top.func.sdc $<,$(PLACE_SETTINGS))
+	$(call inputs,flow/setup.tcl flow/place_detail.tcl $(TOP_SDCS) $<,$(PLACE_SETTINGS))
 
 $(TOP)/place.odb: $(TOP)/place.inputs
 	$(call stage,$(TOP),place_detail,PLACE_INPUT=links.odb $(TOP_ENV) $(OPENROAD) flow/place_detail.tcl)
@@ -419,7 +423,7 @@ $(TOP)/slice_latency_%.txt: $(TOP)/slice_latency.inputs
 	  OUT_DIR=$(TOP) $(OPENROAD) flow/slice_latency_top.tcl)
 
 $(TOP)/cts.inputs: $(TOP)/place.odb $(TOP)/slice_latency_slow.txt $(TOP)/slice_latency_fast.txt FORCE
-	$(call inputs,flow/setup.tcl flow/report.tcl flow/clock_tree.tcl flow/cts_top.tcl constraints/tsdf_top.func.sdc $(TOP)/slice_latency_slow.txt \
+	$(call inputs,flow/setup.tcl flow/report.tcl flow/clock_tree.tcl flow/cts_top.tcl $(TOP_SDCS) $(TOP)/slice_latency_slow.txt \
 	  $(TOP)/slice_latency_fast.txt $<,$(TOP_CTS_SETTINGS))
 
 $(TOP)/cts.odb: $(TOP)/cts.inputs
@@ -449,7 +453,7 @@ top-swap: $(TOP)/swap.odb
 top-final: $(TOP)/final.odb $(TOP)/final.gds $(TOP)/final.png
 
 $(TOP)/route_global.inputs: $(TOP)/cts.odb FORCE
-	$(call inputs,flow/setup.tcl flow/report.tcl flow/route_global_top.tcl constraints/tsdf_top.func.sdc $<,$(TOP_ROUTE_SETTINGS))
+	$(call inputs,flow/setup.tcl flow/report.tcl flow/route_global_top.tcl $(TOP_SDCS) $<,$(TOP_ROUTE_SETTINGS))
 
 $(TOP)/route_global.odb: $(TOP)/route_global.inputs
 	$(call stage,$(TOP),route_global,$(TOP_ENV) $(TOP_ROUTE_SETTINGS) $(OPENROAD) flow/route_global_top.tcl)
@@ -462,10 +466,10 @@ $(TOP)/route.odb: $(TOP)/route.inputs
 
 # ECO on the routed top, as on the slice
 TOP_ECO_SETTINGS = CORNERS="$(BACKEND_CORNERS)" SETUP_MARGIN_PS=10 HOLD_MARGIN_PS=10 SLEW_MARGIN_PCT=10 \
-  TOP_LAYER=$(TOP_ROUTE_LAYER) SDC=constraints/tsdf_top.func.sdc
+  TOP_LAYER=$(TOP_ROUTE_LAYER) SDC=$(TOP_SDC)
 
 $(TOP)/eco.inputs: $(TOP)/route.odb FORCE
-	$(call inputs,flow/setup.tcl flow/report.tcl flow/eco.tcl constraints/tsdf_top.func.sdc $<,$(TOP_ECO_SETTINGS))
+	$(call inputs,flow/setup.tcl flow/report.tcl flow/eco.tcl $(TOP_SDCS) $<,$(TOP_ECO_SETTINGS))
 
 $(TOP)/eco.odb: $(TOP)/eco.inputs
 	$(call stage,$(TOP),eco,$(TOP_ENV) $(TOP_ECO_SETTINGS) $(OPENROAD) flow/eco.tcl)
@@ -478,14 +482,14 @@ $(TOP)/eco.odb: $(TOP)/eco.inputs
 TOP_SWAP_SETTINGS = CORNERS="$(BACKEND_CORNERS)" SETUP_MARGIN_PS=10 HOLD_MARGIN_PS=5
 
 $(TOP)/swap.inputs: $(TOP)/eco.odb FORCE
-	$(call inputs,flow/setup.tcl flow/report.tcl flow/spef_top.tcl flow/eco_swap.tcl constraints/tsdf_top.func.sdc $<,$(TOP_SWAP_SETTINGS))
+	$(call inputs,flow/setup.tcl flow/report.tcl flow/spef_top.tcl flow/eco_swap.tcl $(TOP_SDCS) $<,$(TOP_SWAP_SETTINGS))
 
 $(TOP)/swap.odb: $(TOP)/swap.inputs
 	$(call stage,$(TOP),swap_spef,$(TOP_ENV) DB=$(TOP)/eco.odb SPEF=$(TOP)/swap_before.spef $(OPENROAD) flow/spef_top.tcl)
 	$(call stage,$(TOP),swap,$(TOP_ENV) $(TOP_SWAP_SETTINGS) $(OPENROAD) flow/eco_swap.tcl)
 
 $(TOP)/final.inputs: $(TOP)/swap.odb FORCE
-	$(call inputs,flow/setup.tcl flow/finish.tcl constraints/tsdf_top.func.sdc $<,CORNERS="$(BACKEND_CORNERS)" FINISH_INPUT=swap.odb)
+	$(call inputs,flow/setup.tcl flow/finish.tcl $(TOP_SDCS) $<,CORNERS="$(BACKEND_CORNERS)" FINISH_INPUT=swap.odb)
 
 $(TOP)/final.odb: $(TOP)/final.inputs
 	$(call stage,$(TOP),finish,CORNERS="$(BACKEND_CORNERS)" FINISH_INPUT=swap.odb $(TOP_ENV) $(OPENROAD) flow/finish.tcl)

@@ -44,10 +44,9 @@ set_output_delay {*}$outside -min 0 $north_outputs
 # Every chain, the slices' too, leaves through an AND with scan_en at its
 # scan_out port (the flow's scan stitch, traced by the floorplan check), so
 # with scan_en held low scan_out is constant, as the RTL's tie is, and no
-# path reaches it. The flow leaves scan_en free to repair shift hold, and
-# there the setup false path keeps it from repairing a path that cannot
-# exist in functional mode.
-set_false_path -setup -to [get_ports {scan_out[*]}]
+# path reaches it. The flow, which frees scan_en, reads these constraints
+# through tsdf_top.flow.sdc, which adds a setup false path to scan_out.
+
 # scan_in runs up to 470 um to a slice with no flop between, which cannot
 # meet the 350 ps port budget at 1 GHz, and it never has to: with scan_en
 # low no register's next state depends on it. The slice's RTL never reads
