@@ -270,28 +270,31 @@ passes only when the script fails on each.
 Results
 -------
 
-The figures below come from the routed top of the flow of commit 65bdbc6
-(its ``final.odb``, after both ECO stages), the flat timing of both levels'
-final netlists and SPEF on that database, and the top's sign-off run on
-it.
+The figures below come from the top built at commit 923aab3 (run record
+"Both levels rebuilt from an empty build folder"): its ``final.odb``, the
+flat timing of both levels' final netlists and SPEF on it, and the top's
+sign-off run of commit 6bb258c on it, whose testbench figures they quote.
 
 No link has a station, so every slice keeps 5 cycles in the credit loop
 and 11 in the paging read, against limits of 8 and 12, and the testbench
 agrees on the RTL and on the final netlist. The links to ``u_slice0`` need
 no repeater, and a wire to ``u_slice3`` passes up to seven. Over the slices
 the links run on M6, as planned, and near the hub they drop to M3 and M4.
-The tightest stage is the paging response from the far slices into the
-hub, +45.4 ps of setup from ``u_slice3`` and +72.4 ps from ``u_slice2`` at
-the slow corner, and the tightest hold is on ``u_slice0``'s links, +36 to
-+64 ps at the fast corner after the top's ECO repaired them for flat
-timing. A station on the response link would give that stage a full cycle
-but bring the paging read to 12, the limit.
+The tightest stage is the paging write data to ``u_slice2``, +18.1 ps of
+setup at the slow corner, and the next are the step link to ``u_slice3``
+(+125.8 ps) and the paging response from ``u_slice2`` and ``u_slice3``
+(+137.4 and +146.4 ps). The tightest hold is on ``u_slice0``'s paging
+response, +17.5 ps at the fast corner. A station on the write link would
+give that stage a full cycle, but it would also add a cycle to every
+paging write, and the stage meets timing without one.
 
-The clock trunk leads each slice by 10 to 22 ps less than the slice's
-insertion delay at the slow corner, and by 20 to 49 ps less at the fast
-one, the far slices most. The links' hold slack at the far slices is
-large, so this costs them nothing, but a rebuilt tree should trim the
-trunk's delay cells to the routed figures.
+The clock trunk leads each slice by up to 5.5 ps less than the slice's
+insertion delay at the slow corner, and by 22 to 38 ps less at the fast
+one, the far slices most. The trunk's arrivals here are timed on the
+top's own SPEF in one session, and the mean of 294.9 ps at the fast
+corner is 8 ps under the flat timing's 303.3 ps. The links' hold slack at
+the far slices is over 100 ps, so the fast corner's shortfall costs them
+nothing.
 
 .. bus plan tables begin
 
@@ -351,8 +354,8 @@ Written by ``flow/bus_plan.tcl`` from ``build/tsdf_top/final.odb`` of ``tsdf_top
      - 0 / 0
      - none
      - none
-     - 65
-     - 65
+     - 60
+     - 63
    * - u_slice0
      - ``pgreq``
      - 8 / 1
@@ -362,7 +365,7 @@ Written by ``flow/bus_plan.tcl`` from ``build/tsdf_top/final.odb`` of ``tsdf_top
      - 0 / 0
      - none
      - none
-     - 34
+     - 36
      - 37
    * - u_slice0
      - ``pgwr``
@@ -370,11 +373,11 @@ Written by ``flow/bus_plan.tcl`` from ``build/tsdf_top/final.odb`` of ``tsdf_top
      - 0
      - 1 / 1
      - 2 (pg_wr_valid to pgwr_valid)
-     - 1 / 0
-     - 129 HB4xp67
-     - hub 7, hub edge 122 at 126
-     - 21
-     - 24
+     - 0 / 0
+     - none
+     - none
+     - 34
+     - 38
    * - u_slice0
      - ``pgrd``
      - 1 / 164
@@ -384,8 +387,8 @@ Written by ``flow/bus_plan.tcl`` from ``build/tsdf_top/final.odb`` of ``tsdf_top
      - 0 / 0
      - none
      - none
-     - 50
-     - 50
+     - 55
+     - 55
    * - u_slice0
      - ``evt``
      - 1 / 58
@@ -395,19 +398,19 @@ Written by ``flow/bus_plan.tcl`` from ``build/tsdf_top/final.odb`` of ``tsdf_top
      - 0 / 0
      - none
      - none
-     - 24
-     - 24
+     - 37
+     - 37
    * - u_slice1
      - ``step``
      - 61 / 1
      - 0
      - 1 / 1
      - no port
-     - 4 / 2
-     - 124 BUFx6f, 7 BUFx2, 6 HB1xp67
+     - 3 / 2
+     - 124 BUFx6f, 13 BUFx2
      - hub 13, hub edge 62 at 126, channel 1 62 at 249
-     - 144
-     - 373
+     - 136
+     - 355
    * - u_slice1
      - ``pgreq``
      - 8 / 1
@@ -416,20 +419,20 @@ Written by ``flow/bus_plan.tcl`` from ``build/tsdf_top/final.odb`` of ``tsdf_top
      - 2 (pg_req_valid to pgreq_valid)
      - 3 / 2
      - 18 BUFx6f, 7 BUFx2
-     - hub 7, hub edge 9 at 126, channel 1 9 at 249
-     - 129
-     - 312
+     - hub 6, hub edge 10 at 126, channel 1 9 at 249
+     - 123
+     - 226
    * - u_slice1
      - ``pgwr``
      - 130 / 1
      - 0
      - 1 / 1
      - 2 (pg_wr_valid to pgwr_valid)
-     - 4 / 2
-     - 268 BUFx6f, 8 BUFx12, 7 BUFx2, 1 HB1xp67
-     - hub 15, hub edge 138 at 126, channel 1 131 at 249
-     - 124
-     - 405
+     - 3 / 2
+     - 262 BUFx6f, 1 BUFx2
+     - hub 1, hub edge 131 at 126, channel 1 131 at 249
+     - 128
+     - 361
    * - u_slice1
      - ``pgrd``
      - 1 / 164
@@ -439,8 +442,8 @@ Written by ``flow/bus_plan.tcl`` from ``build/tsdf_top/final.odb`` of ``tsdf_top
      - 3 / 2
      - 330 BUFx6f, 1 BUFx2
      - hub 1, hub edge 165 at 126, channel 1 165 at 249
-     - 139
-     - 241
+     - 146
+     - 246
    * - u_slice1
      - ``evt``
      - 1 / 58
@@ -450,8 +453,8 @@ Written by ``flow/bus_plan.tcl`` from ``build/tsdf_top/final.odb`` of ``tsdf_top
      - 2 / 2
      - 118 BUFx6f
      - hub edge 59 at 126, channel 1 59 at 249
-     - 123
-     - 284
+     - 129
+     - 317
    * - u_slice2
      - ``step``
      - 61 / 1
@@ -459,10 +462,10 @@ Written by ``flow/bus_plan.tcl`` from ``build/tsdf_top/final.odb`` of ``tsdf_top
      - 1 / 1
      - no port
      - 4 / 3
-     - 186 BUFx6f, 18 BUFx2, 3 BUFx12
-     - hub 20, hub edge 63 at 126, channel 1 62 at 249, channel 2 62 at 374
+     - 186 BUFx6f, 61 BUFx2
+     - hub 54, hub edge 69 at 126, channel 1 62 at 249, channel 2 62 at 374
      - 144
-     - 611
+     - 538
    * - u_slice2
      - ``pgreq``
      - 8 / 1
@@ -470,10 +473,10 @@ Written by ``flow/bus_plan.tcl`` from ``build/tsdf_top/final.odb`` of ``tsdf_top
      - 1 / 1
      - 2 (pg_req_valid to pgreq_valid)
      - 5 / 3
-     - 27 BUFx6f, 7 BUFx2, 7 BUFx3
-     - hub 14, hub edge 9 at 126, channel 1 9 at 249, channel 2 9 at 374
-     - 143
-     - 443
+     - 27 BUFx6f, 8 BUFx2, 7 BUFx3
+     - hub 12, hub edge 12 at 126, channel 1 9 at 249, channel 2 9 at 374
+     - 125
+     - 385
    * - u_slice2
      - ``pgwr``
      - 130 / 1
@@ -481,21 +484,21 @@ Written by ``flow/bus_plan.tcl`` from ``build/tsdf_top/final.odb`` of ``tsdf_top
      - 1 / 1
      - 2 (pg_wr_valid to pgwr_valid)
      - 5 / 3
-     - 465 BUFx6f, 21 BUFx12, 2 BUFx2, 2 HB1xp67
-     - hub 97, hub edge 131 at 126, channel 1 131 at 249, channel 2 131 at 374
-     - 195
-     - 554
+     - 453 BUFx6f, 36 BUFx12, 4 BUFx2, 2 HB1xp67
+     - hub 102, hub edge 131 at 126, channel 1 131 at 249, channel 2 131 at 374
+     - 135
+     - 527
    * - u_slice2
      - ``pgrd``
      - 1 / 164
      - 0
      - 1 / 1
      - 2 (pgrd_valid to pg_rd_valid)
-     - 5 / 3
-     - 495 BUFx6f, 1 BUFx2, 1 BUFx3
-     - hub 2, hub edge 165 at 126, channel 1 165 at 249, channel 2 165 at 374
-     - 177
-     - 458
+     - 4 / 3
+     - 495 BUFx6f, 1 BUFx2
+     - hub 1, hub edge 165 at 126, channel 1 165 at 249, channel 2 165 at 374
+     - 168
+     - 447
    * - u_slice2
      - ``evt``
      - 1 / 58
@@ -505,19 +508,19 @@ Written by ``flow/bus_plan.tcl`` from ``build/tsdf_top/final.odb`` of ``tsdf_top
      - 3 / 3
      - 177 BUFx6f
      - hub edge 59 at 126, channel 1 59 at 249, channel 2 59 at 374
-     - 194
-     - 519
+     - 196
+     - 516
    * - u_slice3
      - ``step``
      - 61 / 1
      - 0
      - 1 / 1
      - no port
-     - 6 / 4
-     - 248 BUFx6f, 60 BUFx2, 60 BUFx3
-     - hub 119, hub edge 63 at 126, channel 1 62 at 249, channel 2 62 at 374, channel 3 62 at 499
-     - 193
-     - 811
+     - 7 / 4
+     - 248 BUFx6f, 106 BUFx3, 14 BUFx2
+     - hub 109, hub edge 73 at 127, channel 1 62 at 249, channel 2 62 at 374, channel 3 62 at 499
+     - 142
+     - 719
    * - u_slice3
      - ``pgreq``
      - 8 / 1
@@ -525,21 +528,21 @@ Written by ``flow/bus_plan.tcl`` from ``build/tsdf_top/final.odb`` of ``tsdf_top
      - 1 / 1
      - 2 (pg_req_valid to pgreq_valid)
      - 7 / 4
-     - 36 BUFx6f, 22 BUFx3, 1 BUFx2
-     - hub 23, hub edge 9 at 126, channel 1 9 at 249, channel 2 9 at 374, channel 3 9 at 499
-     - 134
-     - 576
+     - 36 BUFx6f, 18 BUFx3, 5 BUFx5
+     - hub 18, hub edge 14 at 126, channel 1 9 at 249, channel 2 9 at 374, channel 3 9 at 499
+     - 161
+     - 580
    * - u_slice3
      - ``pgwr``
      - 130 / 1
      - 0
      - 1 / 1
      - 2 (pg_wr_valid to pgwr_valid)
-     - 6 / 4
-     - 572 BUFx6f, 12 BUFx12, 5 BUFx2, 1 BUFx3
-     - hub 65, hub edge 132 at 126, channel 1 131 at 249, channel 2 131 at 374, channel 3 131 at 499
-     - 177
-     - 699
+     - 7 / 4
+     - 570 BUFx6f, 29 BUFx12, 13 BUFx2, 2 HB1xp67, 2 BUFx3
+     - hub 91, hub edge 132 at 126, channel 1 131 at 249, channel 2 131 at 374, channel 3 131 at 499
+     - 178
+     - 650
    * - u_slice3
      - ``pgrd``
      - 1 / 164
@@ -547,10 +550,10 @@ Written by ``flow/bus_plan.tcl`` from ``build/tsdf_top/final.odb`` of ``tsdf_top
      - 1 / 1
      - 2 (pgrd_valid to pg_rd_valid)
      - 7 / 4
-     - 660 BUFx6f, 3 BUFx3
-     - hub 3, hub edge 165 at 126, channel 1 165 at 249, channel 2 165 at 374, channel 3 165 at 499
-     - 165
-     - 583
+     - 660 BUFx6f, 2 BUFx3, 1 BUFx5
+     - hub 2, hub edge 166 at 126, channel 1 165 at 249, channel 2 165 at 374, channel 3 165 at 499
+     - 171
+     - 579
    * - u_slice3
      - ``evt``
      - 1 / 58
@@ -559,9 +562,9 @@ Written by ``flow/bus_plan.tcl`` from ``build/tsdf_top/final.odb`` of ``tsdf_top
      - 3 (evt_valid to ev_valid)
      - 6 / 4
      - 236 BUFx6f, 1 BUFx2, 1 BUFx3
-     - hub 2, hub edge 59 at 126, channel 1 59 at 249, channel 2 59 at 374, channel 3 59 at 499
-     - 214
-     - 655
+     - hub 1, hub edge 60 at 126, channel 1 59 at 249, channel 2 59 at 374, channel 3 59 at 499
+     - 207
+     - 649
 
 .. list-table:: Routed length per layer, all wires of the bus (um)
    :header-rows: 1
@@ -572,64 +575,64 @@ Written by ``flow/bus_plan.tcl`` from ``build/tsdf_top/final.odb`` of ``tsdf_top
      - Layers
    * - u_slice0
      - ``step``
-     - M6 976 (49%), M4 702 (35%), M3 159 (8%), M2 117 (6%), M5 42 (2%)
+     - M4 1003 (30%), M6 805 (24%), M3 796 (24%), M5 500 (15%), M7 157 (5%), M2 38 (1%)
    * - u_slice0
      - ``pgreq``
-     - M4 112 (48%), M6 49 (21%), M3 40 (17%), M5 17 (7%), M2 15 (6%)
+     - M6 120 (45%), M4 66 (25%), M3 34 (13%), M5 25 (9%), M7 14 (5%), M2 8 (3%)
    * - u_slice0
      - ``pgwr``
-     - M2 940 (57%), M4 360 (22%), M3 357 (22%)
+     - M4 1294 (73%), M3 300 (17%), M2 84 (5%), M6 78 (4%), M5 18 (1%)
    * - u_slice0
      - ``pgrd``
-     - M4 1843 (55%), M6 870 (26%), M3 383 (12%), M5 141 (4%), M2 49 (1%), M7 40 (1%)
+     - M4 2005 (56%), M6 880 (25%), M3 458 (13%), M5 139 (4%), M7 54 (2%), M2 51 (1%)
    * - u_slice0
      - ``evt``
-     - M4 497 (59%), M3 274 (33%), M5 41 (5%), M2 26 (3%)
+     - M4 545 (62%), M3 197 (22%), M6 103 (12%), M2 17 (2%), M5 12 (1%)
    * - u_slice1
      - ``step``
-     - M3 8265 (40%), M6 7715 (37%), M5 2500 (12%), M4 1741 (8%), M2 214 (1%), M7 179 (1%)
+     - M3 8007 (42%), M6 7682 (40%), M5 2148 (11%), M4 1020 (5%)
    * - u_slice1
      - ``pgreq``
-     - M6 1446 (57%), M3 444 (18%), M4 351 (14%), M5 279 (11%), M2 16 (1%)
+     - M6 1124 (57%), M3 552 (28%), M5 163 (8%), M4 112 (6%), M2 15 (1%)
    * - u_slice1
      - ``pgwr``
-     - M6 16283 (43%), M3 14063 (37%), M5 4477 (12%), M4 2272 (6%), M7 707 (2%)
+     - M6 16295 (44%), M3 12427 (33%), M5 5510 (15%), M4 1680 (5%), M7 1202 (3%)
    * - u_slice1
      - ``pgrd``
-     - M6 20642 (71%), M3 5704 (20%), M4 1622 (6%), M5 614 (2%), M7 192 (1%), M2 167 (1%)
+     - M6 21528 (69%), M3 5308 (17%), M4 2691 (9%), M5 1285 (4%), M2 173 (1%)
    * - u_slice1
      - ``evt``
-     - M6 7219 (49%), M3 4630 (31%), M5 2134 (14%), M4 628 (4%), M7 172 (1%)
+     - M6 7561 (47%), M3 4903 (31%), M5 1971 (12%), M4 1336 (8%), M7 211 (1%)
    * - u_slice2
      - ``step``
-     - M6 15637 (54%), M3 8173 (28%), M5 2528 (9%), M4 2241 (8%), M7 464 (2%)
+     - M6 15556 (57%), M3 7402 (27%), M5 2435 (9%), M4 1423 (5%), M7 395 (1%)
    * - u_slice2
      - ``pgreq``
-     - M6 2509 (66%), M4 528 (14%), M3 506 (13%), M5 242 (6%), M2 24 (1%)
+     - M6 2371 (71%), M3 471 (14%), M5 247 (7%), M4 179 (5%), M7 37 (1%), M2 20 (1%)
    * - u_slice2
      - ``pgwr``
-     - M6 38259 (65%), M3 10008 (17%), M4 6432 (11%), M5 3196 (5%), M2 450 (1%), M7 341 (1%)
+     - M6 38066 (62%), M3 10372 (17%), M4 8075 (13%), M5 3691 (6%), M2 623 (1%), M7 417 (1%)
    * - u_slice2
      - ``pgrd``
-     - M6 49945 (75%), M4 9175 (14%), M3 5566 (8%), M5 1425 (2%), M7 347 (1%)
+     - M6 47756 (77%), M4 6626 (11%), M3 5562 (9%), M5 1596 (3%), M7 461 (1%)
    * - u_slice2
      - ``evt``
-     - M6 18848 (67%), M3 3973 (14%), M4 2129 (8%), M5 2038 (7%), M7 1007 (4%)
+     - M6 16576 (66%), M3 4400 (18%), M5 2089 (8%), M4 1118 (4%), M7 677 (3%)
    * - u_slice3
      - ``step``
-     - M6 24596 (62%), M3 7885 (20%), M4 3460 (9%), M5 2727 (7%), M7 830 (2%)
+     - M6 25143 (66%), M3 6809 (18%), M4 3412 (9%), M5 2550 (7%), M7 258 (1%)
    * - u_slice3
      - ``pgreq``
-     - M6 3710 (73%), M4 561 (11%), M3 528 (10%), M5 243 (5%)
+     - M6 3645 (77%), M3 523 (11%), M4 288 (6%), M5 252 (5%), M2 24 (1%)
    * - u_slice3
      - ``pgwr``
-     - M6 53276 (73%), M3 10053 (14%), M4 5607 (8%), M5 3565 (5%), M2 370 (1%)
+     - M6 52031 (70%), M3 10309 (14%), M4 7556 (10%), M5 3811 (5%), M2 438 (1%)
    * - u_slice3
      - ``pgrd``
-     - M6 64320 (85%), M3 5028 (7%), M4 4064 (5%), M5 1531 (2%)
+     - M6 66312 (85%), M3 5440 (7%), M4 4114 (5%), M5 1527 (2%)
    * - u_slice3
      - ``evt``
-     - M6 26210 (72%), M3 3874 (11%), M4 2947 (8%), M5 2402 (7%), M7 765 (2%)
+     - M6 27435 (76%), M3 3675 (10%), M5 2898 (8%), M4 1294 (4%), M7 836 (2%)
 
 .. list-table:: Worst stage slack from flat timing (ps), functional mode unless named
    :header-rows: 1
@@ -643,124 +646,124 @@ Written by ``flow/bus_plan.tcl`` from ``build/tsdf_top/final.odb`` of ``tsdf_top
      - Hold, fast
    * - u_slice0
      - ``step``
-     - 553.7
-     - 753.9
-     - 134.4
-     - 38.3
+     - 505.3
+     - 737.5
+     - 78.7
+     - 44.9
    * - u_slice0
      - ``pgreq``
-     - 579.7
-     - 754.7
-     - 141.3
-     - 39.7
+     - 538.4
+     - 757.5
+     - 85.8
+     - 47.1
    * - u_slice0
      - ``pgwr``
-     - 515.0
-     - 759.0
-     - 150.5
-     - 48.1
+     - 532.0
+     - 754.0
+     - 66.6
+     - 34.6
    * - u_slice0
      - ``pgrd``
-     - 440.8
-     - 658.9
-     - 130.6
-     - 63.6
+     - 520.2
+     - 708.6
+     - 28.6
+     - 17.5
    * - u_slice0
      - ``evt``
-     - 479.7
-     - 686.9
-     - 117.2
-     - 36.3
+     - 561.8
+     - 734.4
+     - 38.6
+     - 24.2
    * - u_slice1
      - ``step``
-     - 355.9
-     - 616.4
-     - 188.4
-     - 77.1
+     - 296.3
+     - 578.0
+     - 220.6
+     - 124.7
    * - u_slice1
      - ``pgreq``
-     - 454.8
-     - 655.5
-     - 211.1
-     - 81.3
+     - 398.9
+     - 662.3
+     - 195.0
+     - 123.5
    * - u_slice1
      - ``pgwr``
-     - 361.0
-     - 571.1
-     - 140.4
-     - 45.6
+     - 330.9
+     - 589.3
+     - 231.6
+     - 105.0
    * - u_slice1
      - ``pgrd``
-     - 242.8
-     - 507.4
-     - 223.9
-     - 95.2
+     - 359.6
+     - 617.5
+     - 131.1
+     - 87.1
    * - u_slice1
      - ``evt``
-     - 268.8
-     - 530.0
-     - 164.4
-     - 57.7
+     - 390.9
+     - 605.0
+     - 188.9
+     - 128.9
    * - u_slice2
      - ``step``
-     - 293.5
-     - 535.7
-     - 233.4
-     - 101.4
+     - 260.1
+     - 543.0
+     - 314.6
+     - 156.8
    * - u_slice2
      - ``pgreq``
-     - 286.9
-     - 530.2
-     - 284.1
-     - 123.6
+     - 291.5
+     - 596.9
+     - 287.1
+     - 165.6
    * - u_slice2
      - ``pgwr``
-     - 258.6
-     - 503.6
-     - 196.0
-     - 74.2
+     - 18.1
+     - 465.6
+     - 312.2
+     - 161.1
    * - u_slice2
      - ``pgrd``
-     - 72.4
-     - 391.4
-     - 332.5
-     - 154.2
+     - 137.4
+     - 459.7
+     - 207.9
+     - 142.2
    * - u_slice2
      - ``evt``
-     - 184.4
-     - 451.7
-     - 220.3
-     - 85.4
+     - 290.9
+     - 517.5
+     - 239.4
+     - 162.7
    * - u_slice3
      - ``step``
-     - 156.9
-     - 429.9
-     - 316.8
-     - 143.9
+     - 125.8
+     - 490.1
+     - 377.0
+     - 181.6
    * - u_slice3
      - ``pgreq``
-     - 233.3
-     - 506.3
-     - 305.0
-     - 131.0
+     - 229.7
+     - 567.8
+     - 387.1
+     - 193.1
    * - u_slice3
      - ``pgwr``
-     - 140.2
-     - 418.3
-     - 226.8
-     - 85.2
+     - 171.6
+     - 455.0
+     - 306.6
+     - 145.1
    * - u_slice3
      - ``pgrd``
-     - 45.4
-     - 373.5
-     - 350.0
-     - 160.4
+     - 146.4
+     - 432.6
+     - 307.4
+     - 207.4
    * - u_slice3
      - ``evt``
-     - 49.4
-     - 364.0
-     - 414.0
-     - 195.9
+     - 162.2
+     - 430.1
+     - 395.4
+     - 220.9
 
 .. list-table:: Clock trunk to each slice: cells on the path, and arrival at the slice's clock pin / mean of the top's registers / lead (ps), with the lead less the slice's own insertion delay
    :header-rows: 1
@@ -778,39 +781,39 @@ Written by ``flow/bus_plan.tcl`` from ``build/tsdf_top/final.odb`` of ``tsdf_top
    * - u_slice0
      - 6 BUFx4, 2 BUFx12f, 1 BUFx8
      - hub 1, hub edge 8 at 127
-     - 289
-     - M6 247 (86%), M7 31 (11%), M4 4 (1%), M2 3 (1%), M3 2 (1%), M5 2 (1%)
-     - 284.5 / 441.1 / 156.6
-     - -9.5
-     - 169.1 / 246.8 / 77.7
-     - -20.4
+     - 259
+     - M6 246 (95%), M2 4 (1%), M4 3 (1%), M3 3 (1%), M7 2 (1%)
+     - 292.4 / 520.1 / 227.8
+     - -5.5
+     - 171.4 / 294.9 / 123.5
+     - -21.7
    * - u_slice1
      - 4 BUFx4, 3 BUFx12f, 1 BUFx8
      - hub 1, hub edge 1 at 127, channel 1 6 at 250
-     - 416
-     - M6 370 (89%), M7 31 (7%), M4 8 (2%), M3 3 (1%), M2 2 (1%), M5 2 (1%)
-     - 295.3 / 441.1 / 145.8
-     - -20.3
-     - 185.5 / 246.8 / 61.2
-     - -36.9
+     - 386
+     - M6 370 (96%), M4 7 (2%), M3 4 (1%), M2 3 (1%)
+     - 289.8 / 520.1 / 230.3
+     - -3.0
+     - 175.3 / 294.9 / 119.5
+     - -25.7
    * - u_slice2
      - 4 BUFx12f, 2 BUFx4, 1 BUFx8
      - hub 1, hub edge 1 at 127, channel 1 1 at 250, channel 2 4 at 375
-     - 539
-     - M6 494 (92%), M7 31 (6%), M4 6 (1%), M3 4 (1%)
-     - 288.6 / 441.1 / 152.5
-     - -13.6
-     - 186.0 / 246.8 / 60.8
-     - -37.3
+     - 509
+     - M6 493 (97%), M4 6 (1%), M3 5 (1%), M2 3 (1%)
+     - 284.4 / 520.1 / 235.8
+     - 2.5
+     - 176.7 / 294.9 / 118.1
+     - -27.1
    * - u_slice3
      - 5 BUFx12f, 1 BUFx4, 1 BUFx8
      - hub 1, hub edge 1 at 127, channel 1 1 at 250, channel 2 1 at 375, channel 3 3 at 499
-     - 540
-     - M6 494 (91%), M7 31 (6%), M4 7 (1%), M3 5 (1%)
-     - 296.5 / 441.1 / 144.6
-     - -21.5
-     - 197.2 / 246.8 / 49.5
-     - -48.6
+     - 510
+     - M6 493 (97%), M4 7 (1%), M3 6 (1%), M2 3 (1%)
+     - 291.6 / 520.1 / 228.5
+     - -4.8
+     - 187.5 / 294.9 / 107.4
+     - -37.8
 
 .. list-table:: Top tracks over each slice: M6 across the slice's height, M7 across its width
    :header-rows: 1
@@ -828,41 +831,41 @@ Written by ``flow/bus_plan.tcl`` from ``build/tsdf_top/final.odb`` of ``tsdf_top
      - M1 to M5 wire at the pins (um)
    * - u_slice0
      - 4286
-     - 155
-     - 1275 + 28
-     - 32%
+     - 470
+     - 1279 + 28
+     - 34%
      - 1768
-     - 152
-     - 111
-     - 0.03%
-     - 242
+     - 988
+     - 42
+     - 0.02%
+     - 12
    * - u_slice1
      - 4286
-     - 155
+     - 470
      - 853 + 19
-     - 21%
+     - 23%
      - 1769
-     - 152
-     - 9
+     - 969
+     - 0
      - 0.00%
      - 10
    * - u_slice2
      - 4286
-     - 155
+     - 470
      - 427 + 10
      - 11%
      - 1769
-     - 152
+     - 988
      - 0
      - 0.00%
      - 10
    * - u_slice3
      - 4286
-     - 155
+     - 1002
      - 0 + 0
      - 0%
      - 1769
-     - 152
+     - 969
      - 0
      - 0.00%
      - 10
@@ -896,6 +899,6 @@ Written by ``flow/bus_plan.tcl`` from ``build/tsdf_top/final.odb`` of ``tsdf_top
      - 0
      - 2%
 
-The keep-out stands at (93.3, 58.3) to (118.3, 83.3) um. Of the link and clock trunk nets, 1458 pass it on the north and 111 on the south within its width, and the nearest wire keeps 0.018 um from it. The top grid has 6544 via stacks from M7 to M8.
+The keep-out stands at (93.3, 58.3) to (118.3, 83.3) um. Of the link and clock trunk nets, 1551 pass it on the north and 114 on the south within its width, and the nearest wire keeps 0.018 um from it. The top grid has 19080 via stacks from M7 to M8.
 
 .. bus plan tables end
