@@ -163,10 +163,18 @@ if {$level eq "tsdf_slice"} {
   # Outline
   set width [um [$die dx]]
   set height [um [$die dy]]
+  # BREAK=aspect reads the die 4% wider, in memory only.
+  if {[info exists ::env(BREAK)] && $::env(BREAK) eq "aspect"} {
+    set width [expr {$width * 1.04}]
+    note "BREAK=aspect reads the die as [format %.3f $width] um wide"
+  }
   set aspect [expr {$width / $height}]
-  note [format "die %.3f x %.3f um, %.2f:1" $width $height $aspect]
-  if {abs($aspect - $::env(TOP_ASPECT)) > 0.1} {
-    fail [format "die is %.2f:1, not about %s:1" $aspect $::env(TOP_ASPECT)]
+  note [format "die %.3f x %.3f um, %.3f:1" $width $height $aspect]
+
+  # The specification's outline is 2.15 to 2.25:1. Sign-off's goal for it
+  # names figures that sign-off does not measure, so this check holds it.
+  if {$aspect < 2.15 || $aspect > 2.25} {
+    fail [format "die is %.3f:1, outside 2.15 to 2.25:1" $aspect]
   }
 
   # Slices

@@ -90,6 +90,7 @@ checks-fail:
 	$(call expect_failure,floorplan_slice_chain,BREAK=chain $(SLICE_FLOORPLAN_CHECK),^FLOORPLAN CHECK FAILED: .*(chain|scan flops))
 	$(call expect_failure,floorplan_top_pin,BREAK=pin $(TOP_FLOORPLAN_CHECK),^FLOORPLAN CHECK FAILED: port pt_valid)
 	$(call expect_failure,floorplan_top_chain,BREAK=chain $(TOP_FLOORPLAN_CHECK),^FLOORPLAN CHECK FAILED: .*(chain|scan flops))
+	$(call expect_failure,floorplan_top_aspect,BREAK=aspect $(TOP_FLOORPLAN_CHECK),^FLOORPLAN CHECK FAILED: die is 2.288:1)
 	$(call expect_failure,vt,BREAK=vt $(VT_CHECK),^VT CHECK FAILED: SLVT share)
 	$(call expect_failure,vt_missing,$(subst $(SLICE)/final.odb,$(MISSING_DB),$(VT_CHECK)),^VT CHECK FAILED: cannot read)
 	$(call expect_failure,routed_slice_layer,BREAK=layer $(SLICE_ROUTED_CHECK),^ROUTED CHECK FAILED: .* above M5)
