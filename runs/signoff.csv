@@ -16,20 +16,20 @@ tsdf_slice,setup_slack_ns,0.026393
 tsdf_slice,synth_cells,29920
 tsdf_slice,timed_endpoints,29238
 tsdf_slice,wire_length_um,453055
-tsdf_top,bench_cycles,61070
-tsdf_top,bench_frame1_done_ns,11737
-tsdf_top,bench_last_done_ns,34321
+tsdf_top,bench_cycles,48188
+tsdf_top,bench_frame1_done_ns,7429
+tsdf_top,bench_last_done_ns,21439
 tsdf_top,bench_paging_read_cycles,11
-tsdf_top,bench_updates_per_kcycle,2176
-tsdf_top,cell_area_um2,10122.1
+tsdf_top,bench_updates_per_kcycle,3508
+tsdf_top,cell_area_um2,10802.4
 tsdf_top,core_area_um2,172253
 tsdf_top,die_area_um2,176146
-tsdf_top,excepted_endpoints,40
+tsdf_top,excepted_endpoints,20
 tsdf_top,exceptions,4
-tsdf_top,hold_slack_ns,-5.2e-05
+tsdf_top,hold_slack_ns,0.007849
 tsdf_top,period_ns,1
-tsdf_top,power_mw,255.664
-tsdf_top,setup_slack_ns,0.010264
-tsdf_top,synth_cells,48660
-tsdf_top,timed_endpoints,47920
-tsdf_top,wire_length_um,997254
+tsdf_top,power_mw,263.855
+tsdf_top,setup_slack_ns,0.01058
+tsdf_top,synth_cells,52787
+tsdf_top,timed_endpoints,49026
+tsdf_top,wire_length_um,1.00214e+06

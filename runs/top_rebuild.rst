@@ -104,3 +104,85 @@ SPEF and the slice's SPEF under each copy), before the sign-off run::
 The finished top built at commit 923aab3: the hub with the two staging
 macros (red) and the keep-out (hatched) in the west, the four slices, the
 M8 and M9 mesh over everything.
+
+Sign-off run
+------------
+
+``make signoff THREADS=12`` ran at commit 6bb258c on these databases. Its
+build steps found every stage up to date by the content of its inputs,
+and ran nothing. Its steps::
+
+    step             result   seconds
+    checkout         PASS           0
+    slice_build      PASS           1
+    top_build        PASS           2
+    signoff_slice    PASS         798
+    signoff_top      FAIL        3100
+    flat_timing      PASS         586
+    scan_slice       PASS          67
+    scan_top         PASS         609
+    xcheck           PASS           2
+    floorplan_slice  PASS           7
+    floorplan_top    PASS          24
+    routed_slice     PASS          14
+    routed_top       PASS          37
+    vt               PASS          10
+
+``SIGNOFF PASS tsdf_slice`` (28 checks), and ``signoff run --release`` on
+the slice passed as well (29 checks, the record included). The top's run
+passed 27 checks and failed two::
+
+    PASS  slack        36 of 36 items passed
+    PASS  ir           drop/VDD 0.798 % (at most 2), 5.59 mV at u_slice2 (437.34, 141.48)
+                       drop/VSS 1.008 % (at most 2), 7.06 mV at u_slice3 (561.996, 141.48)
+    PASS  drc          0 wires of the database missing from the GDS; no judged marker
+                       on 366 of 1,827 windows (209,702 markers in 17 stock rules)
+    PASS  lvs          7 of 7 items passed
+    PASS  rtl          7 of 7 items passed (10 of 35,560 compare points on 20,000 random cycles)
+    FAIL  exceptions   1 of 4 exceptions match no path in any mode:
+                       set_false_path at constraints/tsdf_top.func.sdc:50
+    ERROR goals        die_aspect: this run measured no figure width_um
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top of commit 65bdbc6
+     - Top built at commit 923aab3
+   * - Setup, slow (ps)
+     - +10.3
+     - +10.6
+   * - Hold, worst corner (ps)
+     - -0.05 (slow)
+     - +7.8 (fast)
+   * - IR drop VDD / VSS
+     - 10.3% / 6.2%
+     - 0.798% / 1.008%
+   * - Registers unmatched by the rtl check
+     - 2,319
+     - 0
+   * - Wires of the database missing from the GDS
+     - 1
+     - 0
+   * - Power, typical corner (mW)
+     - 255.7
+     - 263.9
+
+The exception is the functional-mode setup false path to ``scan_out``.
+With ``scan_en`` held at 0, as sign-off's functional mode holds it, every
+chain ends in an AND whose output is constant, so the exception names no
+path, and sign-off fails such an exception. Only the flow, which frees
+``scan_en``, needs it, so it moved to ``constraints/tsdf_top.flow.sdc``,
+which sources the functional SDC and adds it, and every top stage reads
+that file (commit 3f79d40). The flow's constraint set is the same, but the
+top's stages from global placement rerun because their inputs changed.
+
+The goal is the locked ``die_aspect``, ``width_um / height_um``: sign-off
+measures ``die_width_um`` and ``die_height_um``, so the goal cannot be
+evaluated on any run. It is listed in ``signoff/pending``, and
+``flow/check_floorplan.tcl`` now holds the specification's 2.15 to 2.25:1
+on the final database (2.200:1; with ``BREAK=aspect`` it reads 2.288:1
+and fails).
+
+The SLVT share (``flow/check_vt.tcl``) is 10.46% in the slice, 5.85% in the
+top and 9.02% over the whole engine, against 28%.
