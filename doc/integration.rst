@@ -9,9 +9,9 @@ point and event streams on the west edge, the paging port to the DMA on
 the north edge, the scan ports, and the supplies on M9. These notes give
 what the SoC team needs to place, wire, time and test the block. The port
 behaviour is specified in the interface specification, and the design in
-the specification. Figures come from the current final databases (the
-slice from the flow of commit 85f0244, the top from that of commit 65bdbc6)
-and the sign-off runs that read them, as named in each section.
+the specification. Figures come from the final databases of both levels,
+built from an empty build folder at commit 923aab3, and from the sign-off
+runs of commit 6bb258c that read them.
 
 Figures marked *(estimate)* rest on the slice's abstract rather than its
 layout, or on the SRAM macros, which have typical views only and are timed
@@ -215,20 +215,21 @@ top of the block's 3% and belongs to the SoC's budget.
      - Value
      - Run
    * - IR drop in a slice, VDD / VSS, fed at the top's stacks
-     - 0.24% / 0.32% (limit 1%) *(estimate)*
-     - sign-off ir of the slice with the new feed points
+     - 0.237% / 0.319% (limit 1%) *(estimate)*
+     - sign-off ir of the slice
    * - IR drop in the top, VDD / VSS
-     - 0.79% / 0.99% (limit 2%) *(estimate)*
-     - sign-off ir of the first-path routed top with the new grid in
-       place of its own
+     - 0.798% / 1.008% (limit 2%) *(estimate)*
+     - sign-off ir of the top
+   * - IR drop of both levels together, VDD / VSS
+     - 1.04% / 1.33% (limit 3%) *(estimate)*
+     - the two rows above
    * - Power on the sustained workload, typical corner
-     - 255.7 mW, of which 241.4 mW in the SRAMs *(estimate)*
-     - sign-off run of the first-path top
+     - 263.9 mW, each slice counted at the 58.36 mW of its own sign-off
+       run *(estimate)*
+     - sign-off power of the top
 
-The drops are estimates because the SRAMs' power comes from their typical
-views, and the top's figure also because its database keeps the signal
-wires of the previous grid. The top has not yet been rebuilt with this
-grid, so the figure stands open until its sign-off run.
+The drops and the power are estimates because the SRAMs' power comes from
+their typical views.
 
 Keep-out for the process and thermal monitor
 --------------------------------------------
@@ -319,6 +320,8 @@ The stand-alone SDC files source nothing. The port budgets that the
 project's constraints compute at run time are written out with the
 register they count from as ``-reference_pin``, chosen at the slow corner.
 
-The design is not signed off yet. The open items, each with its figure,
-stand in the draft release notes (Mesarthim-TSDF release 1.0, section Open
-items).
+The slice is signed off. The top is not: its sign-off run failed the
+exception that has since moved to the flow's constraints, and the locked
+aspect goal, which names figures that sign-off does not measure. The open
+items, each with its figure, stand in the release notes (Mesarthim-TSDF
+release 1.0, section Open items).

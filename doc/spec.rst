@@ -893,22 +893,28 @@ Drop
      - 10.28%
      - 6.15%
    * - Top, sign-off ``ir`` on the same routed top with this grid in
-       place of its own, bumps as above (estimate, see below)
+       place of its own, bumps as above
      - 0.79%
      - 0.99%
+   * - Top, sign-off ``ir`` on the top built with this grid at commit
+       923aab3
+     - 0.798%
+     - 1.008%
    * - Slice, sign-off ``ir`` fed at the top's stacks of this grid
-     - 0.24%
-     - 0.32%
-   * - Sum
-     - 1.03%
-     - 1.31%
+     - 0.237%
+     - 0.319%
+   * - Sum, built top and slice
+     - 1.04%
+     - 1.33%
 
-The top's figure is an estimate, because the routed top that it was
-measured on keeps the signal wires of the previous grid. Its worst top
-cell is a staging macro, at 0.42% on VDD and 0.63% on VSS. Of the 0.99%
-on VSS, the M8 and M9 mesh takes 0.3%, the middle stacks 0.36% and the
-slice's straps between the stacks and the middle line 0.34%. The figure
-that counts follows the next run of the top from the grid stage.
+On the built top the worst VDD node is in ``u_slice2`` and the worst VSS
+node in ``u_slice3``, both on the slices' middle line (y = 141.48 um),
+where sign-off draws each slice's current. The estimate made on the
+earlier routed top came within 0.02 points of the built top. Of the
+0.99% on VSS there, the M8 and M9 mesh took 0.3%, the middle stacks 0.36%
+and the slice's straps between the stacks and the middle line 0.34%.
+The SRAMs' power comes from their typical views, so every figure here is
+an estimate in that respect.
 
 Test
 ----
