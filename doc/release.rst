@@ -1,14 +1,12 @@
-Mesarthim-TSDF release 1.0 (draft)
-==================================
+Mesarthim-TSDF release 1.0
+==========================
 
 Release 1.0 hands the truncated signed distance fusion engine ``tsdf_top``
 to chip integration: the top with its four copies of the hardened slice
 ``tsdf_slice``, routed to GDS in ASAP7 for 1.0 GHz at the slow corner, with
 the slice abstracts, the bus plan and the views that ``make handoff``
-builds. This is a draft. The top is being rebuilt with the new step
-path, the redesigned grid and the scan port gates, so the commit, the
-databases and every figure below are the current ones and will be
-replaced by those of the final run.
+builds. The slice is signed off. The top is not, for the two items under
+Open items, and this note says so wherever a figure rests on it.
 
 Contents
 --------
@@ -40,28 +38,29 @@ Databases and runs
    :widths: 30 35 35
 
    * - Item
-     - Current
+     - Source
      - Result
    * - RTL
      - frozen at commit fd4bf57 (top) with the slice as signed off
      - bench passes, workload 3,508 updates per 1,000 cycles
    * - ``tsdf_slice`` final database
-     - flow of commit eda4c3d, built from an empty build folder, with
-       the same timing as the first signed-off slice (flow of commit
-       85f0244)
-     - sign-off PASS, recorded at commit 0919011
+     - built from an empty build folder at commit 923aab3
+     - SIGNOFF PASS in ``make signoff`` of commit 6bb258c, and in
+       ``signoff run --release``
    * - ``tsdf_top`` final database
-     - flow of commit 65bdbc6 with the first step path (run record
-       "First routed top"); the rebuilt top (commit a56a7d8) is placed,
-       clock-tree built and globally routed (run record "Scan ports of
-       the rebuilt top") and not yet routed to GDS
-     - sign-off FAIL on the first-path top, see the open items
+     - built from an empty build folder at commit 923aab3
+     - sign-off FAIL: 27 checks passed, the exceptions check and the
+       locked aspect goal failed (``make signoff`` of commit 6bb258c)
    * - Flat timing of both levels
-     - ``make flat-timing`` on the first-path databases
-     - setup +10.3 ps, hold -0.1 ps (open)
-   * - Hand-off views
-     - ``make handoff`` on the first-path databases and sign-off runs
-     - all views written, the SDC read back
+     - ``make flat-timing`` on those databases
+     - passes in both modes at both corners: setup +10.6 ps, hold +9.7
+       ps (slow) and +7.8 ps (fast)
+   * - Scan shift, four-state and own checks
+     - ``make signoff`` of commit 6bb258c
+     - every step passes
+   * - Bus plan
+     - ``make bus-plan-tables`` on the top and its flat runs
+     - loops of 5 and 11 cycles at every slice, every stage met
 
 Views
 -----
@@ -86,8 +85,7 @@ sign-off check.
 Open items
 ----------
 
-Each row of ``signoff/pending`` with its figure, and what the hand-off
-found.
+Each row of ``signoff/pending`` with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -96,33 +94,17 @@ found.
    * - Item
      - Figure
      - Run
-   * - Rebuilt top
-     - -25.5 ps setup, -11.7 ps hold (slow) at global route before the
-       ECO (commit a56a7d8); not yet routed in detail, ECO'd or signed
-       off
-     - run record "Scan ports of the rebuilt top"
-   * - Static IR drop of the top
-     - VDD 10.3% and VSS 6.2% against 2% on the first-path top; 0.79%
-       and 0.99% with the redesigned grid in its place (estimate), which
-       the rebuilt top carries
-     - top sign-off, commit 65bdbc6
-   * - Top netlist against its RTL
-     - cause found in synthesis and fixed at commit 04c1f8a; the check
-       passed on the synthesized netlist, not yet on a routed top
-     - top sign-off, commit 65bdbc6
-   * - Hold of the top
-     - -0.05 ps at the slow corner on ``pg_wr_data[121]``; +7.6 ps with
-       the swap stage's hold step on a copy of that database
-     - top sign-off, commit 65bdbc6
-   * - LVS and DRC of the top
-     - one M2 stub missing from the GDS of commit 65bdbc6; streamed as
-       the database holds it, LVS passes and the deck judged no marker on
-       366 of 1,827 windows
-     - top sign-off, commit 65bdbc6
-   * - Flat timing
-     - hold -0.1 ps at the slow corner in functional mode, the same
-       path; setup +10.3 ps
-     - ``make flat-timing``, commit 65bdbc6
+   * - Setup false path to ``scan_out``
+     - matched no path with ``scan_en`` held at 0, so the top's exceptions
+       check failed; the exception moved to the flow's constraints
+       (``constraints/tsdf_top.flow.sdc``), and the top rebuilt with them
+       has not been through sign-off in this release
+     - ``make signoff``, commit 6bb258c
+   * - Locked aspect goal
+     - ``die_aspect`` divides ``width_um`` by ``height_um``, which
+       sign-off does not measure, so the goal stops with an error; the
+       die is 2.200:1, inside 2.15 to 2.25, held by the floorplan check
+     - ``make signoff``, commit 6bb258c
    * - Monitor keep-out
      - the block's LEF leaves it open on M1 to M7, but how the monitor's
        wires leave it is not fixed by the requirements
