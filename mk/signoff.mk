@@ -2,6 +2,10 @@
 
 RELEASE := $(BUILD)/signoff_release
 SIGNOFF_CORES ?= $(THREADS)
+# The detailed router's result depends on its thread count, so each level
+# is built at the count of its recorded build (runs/top_rebuild.rst).
+SLICE_BUILD_THREADS ?= 14
+TOP_BUILD_THREADS ?= 12
 LIMIT_FILES := signoff/tsdf_slice.limits.toml signoff/tsdf_top.limits.toml
 
 # Own checks on the final databases
@@ -36,8 +40,8 @@ signoff:
 	@mkdir -p $(RELEASE)
 	@printf '%-16s %-8s %7s  %s\n' step result seconds log > $(RELEASE)/results.txt
 	$(call release_step,checkout,git rev-parse HEAD && git status --porcelain && test -z "$$(git status --porcelain)")
-	$(call release_step,slice_build,$(MAKE) --no-print-directory slice-final)
-	$(call release_step,top_build,$(MAKE) --no-print-directory top-final)
+	$(call release_step,slice_build,$(MAKE) --no-print-directory slice-final THREADS=$(SLICE_BUILD_THREADS))
+	$(call release_step,top_build,$(MAKE) --no-print-directory top-final THREADS=$(TOP_BUILD_THREADS))
 	$(call release_step,signoff_slice,signoff run signoff/tsdf_slice.toml --record -j $(SIGNOFF_CORES); \
 	  $(call signoff_verdict,signoff_slice))
 	$(call release_step,signoff_top,signoff run signoff/tsdf_top.toml --record -j $(SIGNOFF_CORES); \
