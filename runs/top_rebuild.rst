@@ -186,3 +186,34 @@ and fails).
 
 The SLVT share (``flow/check_vt.tcl``) is 10.46% in the slice, 5.85% in the
 top and 9.02% over the whole engine, against 28%.
+
+One make signoff from an empty build folder
+-------------------------------------------
+
+``make signoff THREADS=12`` ran from a clean clone at commit 741e1ed with
+an empty build folder. Its build steps built the slice at THREADS=14 and
+the top at THREADS=12 (``SLICE_BUILD_THREADS`` and ``TOP_BUILD_THREADS``
+in ``mk/signoff.mk``), and the top now reads the flow's own constraints
+(``constraints/tsdf_top.flow.sdc``). Before its sign-off steps began, the
+clone moved to commit f759afc, which only takes the ``scan_out``
+exception off ``signoff/pending``: sign-off fails a pending row under
+which nothing fails (seen on a probe run of the slice's exceptions check
+with such a row). No build input changed with it.
+
+This machine ran each stage 1.6 to 2.3 times slower than the build of
+commit 923aab3 (slice 5,650 s in all, top 10,677 s), with the same
+results:
+
+* the slice: setup +26.4 ps, hold +39.8 ps (slow) and +16.3 ps (fast) in
+  the flow's final timing, as before;
+* the top: after the tree's repair hold +7.8 ps (fast), global route
+  overflow 138, routed setup -22.3 ps and hold -2.7 ps (fast), after the
+  ECO's route setup -13.6 ps, and after the Vt swap setup +10.6 ps and
+  hold +9.2 ps (slow) and +8.0 ps (fast), each to the tenth of a
+  picosecond;
+* ``final.def`` and ``final.v`` of the top are byte for byte those of the
+  923aab3 build (md5 9e9d8452... and c02c52d0...), so moving the
+  exception into the flow's own file changed no cell and no wire. The
+  GDS's checksum differs; the file carries the date of its stream in its
+  header, the two GDS were not compared shape by shape, and sign-off
+  judges this one afresh.
