@@ -5,19 +5,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Parasitics as sign-off extracted them
-# The clock tree builder escapes the slash in names under a kept module,
-# and sign-off's SPEF names them plainly, so they are renamed in memory
-# first. That SPEF marks its divider as |, which OpenSTA takes only when it
-# is set before reading.
-foreach object [concat [$block getInsts] [$block getNets]] {
-  if {[regsub -all {\\/} [$object getName] / plain]} {
-    $object rename $plain
-  }
-}
-sta::set_path_divider |
-read_spef $::env(SPEF)
-sta::set_path_divider /
-set ::clock_tree_built 1
+source $::env(FLOW_DIR)/signoff_parasitics.tcl
+read_signoff_parasitics $::env(SPEF)
 
 # Constraints without port drivers
 # write_timing_model would add the clock port's driver to every arc, so the

@@ -19,18 +19,8 @@ if {$::env(STEP) eq "write"} {
   # Mode as sign-off reads it: routed database, sign-off's SPEF, tree built
   set input_db $::env(DB)
   source $::env(FLOW_DIR)/setup.tcl
-  # Escaped slashes from the clock tree builder, named plainly in the SPEF
-  foreach object [concat [[ord::get_db_block] getInsts] [[ord::get_db_block] getNets]] {
-    if {[regsub -all {\\/} [$object getName] / plain]} {
-      $object rename $plain
-    }
-  }
-  # Sign-off's SPEF marks its divider as |, which OpenSTA takes on a
-  # database only when it is set before reading.
-  sta::set_path_divider |
-  read_spef $::env(SPEF)
-  sta::set_path_divider /
-  set ::clock_tree_built 1
+  source $::env(FLOW_DIR)/signoff_parasitics.tcl
+  read_signoff_parasitics $::env(SPEF)
   if {[read_constraints $::env(SDC)]} {
     puts "HANDOFF SDC FAILED: $::sdc_misses names in $::env(SDC) match nothing"
     exit 1

@@ -61,7 +61,7 @@ HANDOFF_TOP_ENV = LEVEL=tsdf_top SLICE_DIR=$(HANDOFF) DB=$(TOP)/final.odb SDC=co
   WORK_DIR=$(HANDOFF_WORK) TOP_KEEPOUT=$(TOP_KEEPOUT)
 
 $(HANDOFF)/tsdf_top_%.lib: $(FINAL)/tsdf_top/final.odb $(HANDOFF)/tsdf_top_%.spef $(HANDOFF)/tsdf_slice_%.lib flow/setup.tcl \
-  flow/handoff_abstract.tcl constraints/tsdf_top.func.sdc
+  flow/handoff_abstract.tcl flow/signoff_parasitics.tcl constraints/tsdf_top.func.sdc
 	@mkdir -p $(HANDOFF_WORK)
 	$(call stage,$(HANDOFF_WORK),abstract_$*,$(HANDOFF_TOP_ENV) CORNER=$* SPEF=$(HANDOFF)/tsdf_top_$*.spef LIB=$@ \
 	  $(if $(filter slow,$*),LEF=$(HANDOFF)/tsdf_top.lef) $(OPENROAD) flow/handoff_abstract.tcl)
@@ -76,7 +76,7 @@ HANDOFF_SDC_ENV = CORNER=slow WORK_DIR=$(HANDOFF_WORK) OUT=$@ MODE=$*
 
 $(HANDOFF)/tsdf_slice.%.sdc: constraints/tsdf_slice.%.sdc $(FINAL)/tsdf_slice/final.odb $(HANDOFF)/tsdf_slice.v \
   $(HANDOFF)/tsdf_slice_slow.spef \
-  flow/setup.tcl flow/handoff_sdc.tcl
+  flow/setup.tcl flow/handoff_sdc.tcl flow/signoff_parasitics.tcl
 	@mkdir -p $(HANDOFF_WORK)
 	$(call stage,$(HANDOFF_WORK),sdc_tsdf_slice_$*,STEP=write LEVEL=tsdf_slice DB=$(SLICE)/final.odb SDC=$< \
 	  SPEF=$(HANDOFF)/tsdf_slice_slow.spef $(HANDOFF_SDC_ENV) $(OPENROAD) flow/handoff_sdc.tcl)
@@ -84,7 +84,7 @@ $(HANDOFF)/tsdf_slice.%.sdc: constraints/tsdf_slice.%.sdc $(FINAL)/tsdf_slice/fi
 	  SPEF=$(HANDOFF)/tsdf_slice_slow.spef $(HANDOFF_SDC_ENV) sta -no_splash -exit flow/handoff_sdc.tcl)
 
 $(HANDOFF)/tsdf_top.%.sdc: constraints/tsdf_top.%.sdc $(FINAL)/tsdf_top/final.odb $(HANDOFF)/tsdf_top.v \
-  $(HANDOFF)/tsdf_top_slow.spef $(HANDOFF)/tsdf_slice_slow.lib flow/setup.tcl flow/handoff_sdc.tcl
+  $(HANDOFF)/tsdf_top_slow.spef $(HANDOFF)/tsdf_slice_slow.lib flow/setup.tcl flow/handoff_sdc.tcl flow/signoff_parasitics.tcl
 	@mkdir -p $(HANDOFF_WORK)
 	$(call stage,$(HANDOFF_WORK),sdc_tsdf_top_$*,STEP=write LEVEL=tsdf_top SLICE_DIR=$(HANDOFF) DB=$(TOP)/final.odb SDC=$< \
 	  SPEF=$(HANDOFF)/tsdf_top_slow.spef $(HANDOFF_SDC_ENV) $(OPENROAD) flow/handoff_sdc.tcl)
