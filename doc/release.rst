@@ -5,8 +5,8 @@ Release 1.0 hands the truncated signed distance fusion engine ``tsdf_top``
 to chip integration: the top with its four copies of the hardened slice
 ``tsdf_slice``, routed to GDS in ASAP7 for 1.0 GHz at the slow corner, with
 the slice abstracts, the bus plan and the views that ``make handoff``
-builds. The slice is signed off. The top is not, for the two items under
-Open items, and this note says so wherever a figure rests on it.
+builds. The slice is signed off. The top is not: its sign-off verdict is
+SIGNOFF OPEN, for the locked aspect goal under Open items.
 
 Contents
 --------
@@ -44,19 +44,20 @@ Databases and runs
      - frozen at commit fd4bf57 (top) with the slice as signed off
      - bench passes, workload 3,508 updates per 1,000 cycles
    * - ``tsdf_slice`` final database
-     - built from an empty build folder at commit 923aab3
-     - SIGNOFF PASS in ``make signoff`` of commit 6bb258c, and in
-       ``signoff run --release``
+     - built from an empty build folder by ``make signoff`` at commit
+       741e1ed (equal to the build of commit 923aab3)
+     - SIGNOFF PASS in that run (sign-off steps at commit f759afc), as in
+       ``make signoff`` and ``signoff run --release`` of commit 6bb258c
    * - ``tsdf_top`` final database
-     - built from an empty build folder at commit 923aab3
-     - sign-off FAIL: 27 checks passed, the exceptions check and the
-       locked aspect goal failed (``make signoff`` of commit 6bb258c)
+     - built in the same run; DEF and netlist byte for byte those of the
+       923aab3 build
+     - SIGNOFF OPEN: 28 checks passed, the locked aspect goal open
    * - Flat timing of both levels
      - ``make flat-timing`` on those databases
      - passes in both modes at both corners: setup +10.6 ps, hold +9.7
        ps (slow) and +7.8 ps (fast)
    * - Scan shift, four-state and own checks
-     - ``make signoff`` of commit 6bb258c
+     - ``make signoff`` of commit 741e1ed (sign-off steps at f759afc)
      - every step passes
    * - Bus plan
      - ``make bus-plan-tables`` on the top and its flat runs
@@ -94,17 +95,11 @@ Each row of ``signoff/pending`` with its figure.
    * - Item
      - Figure
      - Run
-   * - Setup false path to ``scan_out``
-     - matched no path with ``scan_en`` held at 0, so the top's exceptions
-       check failed; the exception moved to the flow's constraints
-       (``constraints/tsdf_top.flow.sdc``), and the top rebuilt with them
-       has not been through sign-off in this release
-     - ``make signoff``, commit 6bb258c
    * - Locked aspect goal
      - ``die_aspect`` divides ``width_um`` by ``height_um``, which
        sign-off does not measure, so the goal stops with an error; the
        die is 2.200:1, inside 2.15 to 2.25, held by the floorplan check
-     - ``make signoff``, commit 6bb258c
+     - ``make signoff``, commit 741e1ed
    * - Monitor keep-out
      - the block's LEF leaves it open on M1 to M7, but how the monitor's
        wires leave it is not fixed by the requirements

@@ -25,7 +25,7 @@ tsdf_top,cell_area_um2,10802.4
 tsdf_top,core_area_um2,172253
 tsdf_top,die_area_um2,176146
 tsdf_top,excepted_endpoints,20
-tsdf_top,exceptions,4
+tsdf_top,exceptions,3
 tsdf_top,hold_slack_ns,0.007849
 tsdf_top,period_ns,1
 tsdf_top,power_mw,263.855

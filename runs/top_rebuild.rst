@@ -217,3 +217,30 @@ results:
   GDS's checksum differs; the file carries the date of its stream in its
   header, the two GDS were not compared shape by shape, and sign-off
   judges this one afresh.
+
+Its steps (sign-off steps at commit f759afc, 2026-12-22 10:18 UTC)::
+
+    step             result   seconds
+    checkout         PASS           0
+    slice_build      PASS        6156
+    top_build        PASS       10683
+    signoff_slice    PASS        1716
+    signoff_top      OPEN        6566
+    flat_timing      PASS        1290
+    scan_slice       PASS         149
+    scan_top         PASS        1162
+    xcheck           PASS          11
+    floorplan_slice  PASS          33
+    floorplan_top    PASS          40
+    routed_slice     PASS          21
+    routed_top       PASS          68
+    vt               PASS          21
+
+``SIGNOFF PASS tsdf_slice`` (28 checks passed). ``SIGNOFF OPEN
+tsdf_top``: 28 checks passed, among them exceptions (3 of 3), slack,
+IR drop, DRC (366 of 1,827 windows) and LVS, with setup +10.6 ps, hold
++7.8 ps and power 263.85 mW as in the run of commit 6bb258c; the one open
+check is goals, whose locked ``die_aspect`` stops with an error because
+sign-off measures no ``width_um`` (``signoff/pending``). Flat timing
+repeats the figures above to the tenth of a picosecond. The run's
+recipe exits 1 because the top's verdict is OPEN, not PASS.
