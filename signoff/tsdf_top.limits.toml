@@ -90,6 +90,6 @@ max = 176400
 
 [[goal]]
 figure = "die_aspect"
-value = "width_um / height_um"
+value = "die_width_um / die_height_um"
 min = 2.15
 max = 2.25
