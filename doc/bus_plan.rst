@@ -63,9 +63,9 @@ repeater (BUFx6f) at the hub's east edge, x = 126 um, and one in the middle
 of each channel it reaches, at x = 249, 374 and 499 um, and slice k's pin
 hangs on the repeater in its own channel. A wire from slice k runs the same
 way back. No wire therefore crosses more than one slice without a
-repeater. Timing repair adds a few buffers between a unit's flop and the
-first link repeater in the hub, and the top's hold repair put a delay cell
-(HB4xp67) on 129 of the 130 ``pgwr`` wires to ``u_slice0``, the one slice
+repeater. Timing repair adds buffers between a unit's flop and the first
+link repeater in the hub (the "hub" column of the repeater table). The
+tables count no buffer at all on the links to ``u_slice0``, the one slice
 without link repeaters.
 
 Over the slices, which keep M1 to M5, M6 is the only top layer that runs
@@ -91,26 +91,52 @@ station on the request link or on the response link, but not on both.
 Sharing M6 and M7 with the power grid
 -------------------------------------
 
-The top's M8 straps (1.2 um wide, one VDD and one VSS every 17.28 um) run
-east to west over the slices. Wherever an M8 strap crosses a slice M5 strap
-of its own net, a via stack goes down to M5, so along every M8 strap there
-is a stack every 2.976 um. Each stack is kept to three rows of cuts, so on
-M6 it is a pad of about 0.05 by 0.21 um and on M7 one of 0.03 by 0.21 um. An
-M6 track that runs into a pad is lost across the whole slice, because the
-next pad on that track is only 2.976 um further on. The pads of one strap
-take about five M6 tracks (0.21 um of pad plus a wire's half width and
-spacing on either side, 0.30 um, over the 0.064 um pitch), so the 32 straps
-over a slice take 155 of its 4,286 M6 tracks, 3.6%. On M7 each pad takes
-two tracks at each of the 76 M5 strap positions, 152 of 1,768. A wider
-stack would have taken M6 tracks in proportion to its rows, which is why
-the grid keeps three.
+The top's M8 straps run east to west over the slices, 2 um wide and 1 um
+apart, VDD and VSS in turn, so each net has a strap every 6 um (the
+specification, section Power). Wherever an M8 strap crosses a slice M5
+strap of its net, a via stack goes down to M5. Along an M8 strap the stacks
+therefore stand 2.976 um apart, the pitch of the slice's straps, and along
+a slice strap 6 um apart. A slice is 274.32 um high, so about 90 M8 straps
+cross it with stacks.
 
-M7 carries almost no link wire over the slices (111 um over ``u_slice0``,
-none beyond ``u_slice1``). The links change lanes and reach their pins in
-the channels, where the top has every layer.
+Over ``u_slice0`` to ``u_slice2``, which the links cross, a stack keeps
+three rows of cuts, so it passes M6 as a pad of about 0.05 by 0.21 um and
+M7 as one of 0.03 by 0.21 um. An M6 track that runs into a pad is lost
+across the whole slice, because the next pad on that track is only 2.976
+um further on. A pad takes four or five M6 tracks (0.21 um of pad plus a
+wire's half width and spacing, 0.048 um, on either side, over the 0.064 um
+pitch), so the stacks under the M8 straps take about 430 of a slice's
+4,286 M6 tracks. Over ``u_slice3``, which no link crosses, a stack takes
+eight rows, a pad 0.6 um high and about eleven tracks, nearly 1,000 in
+all.
 
-The close view below shows M6 over ``u_slice1`` at one M8 strap: the links
-(blue) keep to the tracks beside the row of stack pads (dark).
+The middle stacks add to this. Every slice strap gets four stacks of eight
+rows around the slices' middle line (y = 141.48 um), where the top's drop
+run draws a slice's current. Their M6 pads are 0.6 um high and 0.7 um
+apart, from y = 139.78 to 143.18 um, and take about 55 more M6 tracks, a
+few of them already lost under an M8 strap. Beside each slice strap an M7
+bar 0.6 um wide and 4.2 um high climbs from the pads to the M8 strap of
+its net. The table of top tracks counts the result on the final database:
+470 of the 4,286 M6 tracks (11%) are blocked over ``u_slice0`` to
+``u_slice2`` and 1,002 (23%) over ``u_slice3``. On M7 the three-row pads
+take two tracks at each of the 76 strap positions, 152 of 1,768, and each
+middle bar about eleven more, so the table counts 969 to 988 M7 tracks
+(55% to 56%) blocked somewhere over a slice. The 152 under the pads are
+lost over the whole height, the rest only across the 5 um of the middle
+band, which a north-south wire can cross on the 780 to 800 tracks between
+the bars.
+
+Eight rows everywhere would have taken about 1,000 M6 tracks over every
+slice, as over ``u_slice3``, which is why the stacks keep three rows where
+the links run.
+
+M7 carries almost no top wire over the slices (42 um over ``u_slice0``,
+none over the others), so the middle bars cost the links nothing. The
+links change lanes and reach their pins in the channels, where the top has
+every layer.
+
+The close view below is taken at the middle of ``u_slice1``, where the
+middle stacks stand.
 
 Keep-out and channels
 ---------------------
@@ -138,13 +164,15 @@ repeaters should a later floorplan need them.
 The routed top with only the link and clock trunk nets drawn: M6 blue, M7
 red, M5 purple, M4 orange, M3 green, M2 light blue, the clock trunk black,
 repeaters dark grey, the slices light grey and the keep-out hatched red.
-The dotted rows over the slices are the stack pads under the M8 straps.
+The dotted rows over the slices are the stack pads under the M8 straps,
+and the dark row across their middle is the middle stacks' M7 bars.
 
 .. image:: ../runs/img/top_buses_detail.png
    :width: 400
 
-An 8 by 4 um close view over ``u_slice1``, with M6 links beside two rows
-of stack pads.
+An 8 by 4 um close view at the middle of ``u_slice1``: the middle
+stacks' M6 pads (dark blue) and M7 bars (dark red) at three slice straps,
+and one M6 link (blue) passing north of them.
 
 Both pictures are drawn by ``flow/bus_plan_picture.py`` from the wires that
 ``flow/bus_plan.tcl`` writes out of the final database (``make
@@ -164,27 +192,28 @@ of it: 3 x 426 = 1,278 wires over ``u_slice0``, 852 over ``u_slice1``, 426
 over ``u_slice2`` and none over ``u_slice3``, plus the clock trunk, the
 slices' resets and their scan ports. The table of top tracks counts the
 nets that cross each slice's centre line on M6, as links with the clock
-trunk and others. Over ``u_slice0`` that is four links short of the sum,
-because four step wires pass it on M4 along its south edge, below the
-slice's obstruction and in the die's margin.
+trunk and others. On the final top that is exactly the sum plus one trunk
+net over each of ``u_slice0`` to ``u_slice2`` (1,279, 853 and 427).
 
 Track use. A slice is 274.32 um high, so M6 gives 274.32 / 0.064 = 4,286
-tracks over it, of which 155 lie under the stack pads. Over ``u_slice0``
-the 1,303 nets that cross it on M6 therefore use 1,303 / 4,131 = 32% of
-the free M6 tracks. Had the links stayed in the slices' 63 um pin band, they would have
-had 981 tracks for 1,278 wires, which is why the repeaters stand on lanes
-spread over 270 um (4,219 tracks).
+tracks over it, of which the table of top tracks finds 470 blocked over
+``u_slice0`` to ``u_slice2``. Over ``u_slice0`` the 1,307 nets that cross
+it on M6 therefore use 1,307 / 3,816 = 34% of the free M6 tracks. Had the
+links stayed in the slices' 63 um pin band, they would have had 981
+tracks, about 840 of them clear of the stacks, for 1,278 wires. That is
+why the repeaters stand on lanes spread over 271 um (y = 6 to 277 um),
+4,234 tracks of which 3,764 are free.
 
 Repeater spacing. The repeater columns stand 124.85 um apart, a slice
 (113.184 um) plus a channel (11.664 um), and the first is at the hub's east
 edge. A hop between columns is longer than that by the turn between lanes,
-and the longest hops in the tables (up to 214 um) run from a unit's flop
+and the longest hops in the tables (up to 207 um) run from a unit's flop
 deep in the hub to the first column, or from a slice's pin to its channel
 column and on to the lane of the next. A 125 um run on M6 from a BUFx6f
 keeps the slew within its limit at the slow corner (sign-off, check
-electrical), and the worst link
-(from ``u_slice3`` to the hub, through four repeaters) still leaves 45 ps
-of setup slack at the slow corner.
+electrical). The tightest stage, the paging write data to ``u_slice2``
+through up to five repeaters, still leaves 18.1 ps of setup slack at the
+slow corner (flat timing, table below).
 
 Latency. The credit loop is the router's launch flop and its credit flop,
 2 cycles counted in the top's netlist, plus the slice's port flop, queue
@@ -227,9 +256,13 @@ every slice:
   slice's clock pin is read with the flat run's SPEF of the top and the
   functional SDC, midway between early and late, against the mean arrival
   at the top's registers. The lead is their difference, and the lead error
-  is the lead less the slice's own mean insertion delay, which the top's
-  clock tree stage measured on the slice's views (166.1 ps slow, 98.1 ps
-  fast). A negative error means the slice's clock comes that much later
+  is the lead less the slice's own mean insertion delay, 233.3 ps slow
+  and 145.2 ps fast. ``flow/slice_latency_top.tcl`` measures it on the
+  slice's final database with its extracted wires, one corner a session,
+  ahead of the top's clock tree stage (``slice_latency_slow.txt`` and
+  ``slice_latency_fast.txt`` in the top's build folder). The tree aims
+  at the slow figure and reports both in ``cts.log`` ("fed ... early
+  for"). A negative error means the slice's clock comes that much later
   than planned.
 * Tracks are the M6 and M7 tracks of the top's track grid within the
   slice. A track is blocked where a power shape on that layer lies within
@@ -274,6 +307,10 @@ The figures below come from the top built at commit 923aab3 (run record
 "Both levels rebuilt from an empty build folder"): its ``final.odb``, the
 flat timing of both levels' final netlists and SPEF on it, and the top's
 sign-off run of commit 6bb258c on it, whose testbench figures they quote.
+The final build of commit 741e1ed has the same DEF and netlist byte for
+byte and the same flat timing to the tenth of a picosecond, and its
+sign-off run read the same ``paging_read_cycles`` of 11
+(``runs/signoff.csv``), so the tables hold for it.
 
 No link has a station, so every slice keeps 5 cycles in the credit loop
 and 11 in the paging read, against limits of 8 and 12, and the testbench

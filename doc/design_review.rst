@@ -27,7 +27,9 @@ First review
      - high
      - Two 256-point reorder windows read with stride 77, any free lane
        takes the next point, and each slice's merge skips points whose
-       mask excludes it. The load study sized the router queues.
+       mask excludes it. The load study sized the router queues. This
+       design reached only 2,176 updates per 1,000 cycles, and the revised
+       step path (T1 to T3 below) replaced it.
      - load study; ``workload``
    * - R2
      - A ray along x puts all eight steps in one bank word, and a read plus
@@ -94,9 +96,11 @@ First review
    * - R11
      - The top cannot come in near 16,000 cells.
      - high
-     - The planned size is corrected from the first synthesis, within the
-       specification's ceiling of 32,000 cells.
-     - first synthesis of tsdf_top
+     - The planned size is corrected from the first synthesis to about
+       48,000 cells, and the top's limits set 64,000 cells, with the size
+       check at 1.5 times that. The final top synthesizes to 52,787 cells
+       (sign-off run of commit 741e1ed).
+     - first synthesis of tsdf_top; sign-off ``size``
    * - R12
      - 1,177 SRAM inputs per slice need 50 ps of hold, and hold repair runs
        out of buffers.
@@ -109,8 +113,10 @@ First review
        IR runs.
      - medium
      - The top's M8 crosses the slice straps at most 20 um apart, and the
-       slice's IR run is fed at those via points.
-     - slice and top IR runs
+       slice's IR run is fed at those via points. The final grid puts a
+       stack on every slice strap every 6 um.
+     - sign-off ``ir`` of both levels: slice 0.237% (VDD) and 0.319%
+       (VSS) fed at the top's stacks, top 0.798% and 1.008%
    * - R14
      - The keep-out on the hub's east side blocks M1 to M7 in front of slice
        0's west-edge pins.
@@ -183,7 +189,9 @@ North ports (S3)
 With the top's tree built, flat timing (``make flat-timing``: both final
 netlists with their SPEF, 5% OCV) of the top built at commit 923aab3
 (run record "Both levels rebuilt from an empty build folder") puts the
-hub's north port registers at the clock arrivals below. Every port budget
+hub's north port registers at the clock arrivals below. The final build of
+commit 741e1ed has the same netlist and DEF byte for byte and repeats
+these flat timing figures to the tenth of a picosecond. Every port budget
 counts from the mean arrival over the top's registers, 520.1 ps at the slow
 corner and 303.3 ps at the fast one, and every north register lies within
 -8.3 to +27.7 ps (slow) and -6.2 to +14.7 ps (fast) of it. The outputs

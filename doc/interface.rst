@@ -133,7 +133,10 @@ can reflect points that another slice has not yet retired.
 The ingress holds ``pt_ready`` low on a FRAME_END while four frames are
 outstanding. A frame is outstanding from the acceptance of its FRAME_END
 until its FRAME_DONE event has left ``ev_``. It also holds ``pt_ready``
-low while all 512 places of the ring are taken.
+low while all 512 places of the ring are taken. ``pt_ready`` can be low
+in other cycles too, for example while a CONFIG's inverse voxel size is
+computed (17 cycles) or while the normalizer is behind, and the
+interface does not bound those cycles.
 
 From point to steps
 -------------------

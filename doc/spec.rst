@@ -409,7 +409,9 @@ parity function, and 2,796 and 2,768 with the first design's hash. The
 loss there is in the slices: diagonal rays revisit words that have just
 left the four open words, and the stale-word stall takes 10% to 20% of the
 lookup cycles at 45 degrees, while the ring stays full a third of the
-time.
+time. The bench's workload is the axis-aligned room, so 3,200 is shown
+only for that scene (run record "Workload rate", section Rate on other
+scenes).
 
 Slice pipeline
 --------------
@@ -690,9 +692,12 @@ the hub.
 The routed slice confirms the outline. Scan flops, the clock tree and
 repair grow its standard cells from the first placement's 4,150 um2 to
 5,785 um2, so its core ends at 57% with the macros, and it routes with no
-violations and passes sign-off. The 52% start therefore leaves the room
-that the back end needs, and we keep the slice at 113.184 x 274.320 um
-(31,049 um2). With four slices, three 11.664 um channels and the hub, the
+violations and passes sign-off (run record "Both levels rebuilt from an
+empty build folder"). Sign-off judges DRC on a sample of windows, which
+is its rule for this kit: 68 of the slice's 336 and 366 of the top's
+1,827, with no judged marker at either level. The 52% start therefore
+leaves the room that the back end needs, and we keep the slice at
+113.184 x 274.320 um (31,049 um2). With four slices, three 11.664 um channels and the hub, the
 die is 622.512 x 282.960 um, an aspect of 2.20:1 and 176,146 um2.
 
 Top signals route on M1 to M7, over the slices too, and the channels are
@@ -717,11 +722,13 @@ macro, as the specification states.
 Current and budget
 ~~~~~~~~~~~~~~~~~~
 
-In the sustained workload a slice draws 57.4 mW, or 82 mA on each rail at
-0.7 V, and the top's cells and its two staging macros draw 26 mW. The die
-therefore takes 256 mW, 365 mA a rail. The top's share of 2% is 14 mV, and
-we design the grid for 10 mV (1.5%), which leaves room for the cells that
-the next placement and repair add.
+We sized the grid from the sign-off power of the routed top of commit
+65bdbc6. In the sustained workload a slice drew 57.4 mW, or 82 mA on each
+rail at 0.7 V, and the top's cells and its two staging macros drew 26 mW.
+The die therefore took 256 mW, 365 mA a rail. The top's share of 2% is 14
+mV, and we designed the grid for 10 mV (1.5%), which leaves room for the
+cells that later placement and repair add. The final build draws 58.4 mW
+a slice and 263.9 mW in all (``runs/signoff.csv``), 3% more.
 
 The top's drop run sees a slice as one load, drawn at the middle of each of
 its supply pins. For the top the 82 mA of a slice thus arrive on one line,
@@ -823,61 +830,30 @@ M6 and M7
 ~~~~~~~~~
 
 The links run east to west on M6, in lanes spread from y = 6 to 277 um
-(Bus plan, section Floorplan of the links). They cross
-``u_slice0`` to ``u_slice2`` and the channels, and none crosses
-``u_slice3``. M7 carries vertical wiring in the hub, and almost none over
-the slices (111 um over ``u_slice0``) or in the channels (44 um). The grid
-takes M6 only for stack pads under the M8 straps and for the middle pads
-(y = 139.78 to 143.18 um), and M7 for the stack pads over the M5 straps and
-the middle bars (y = 138.98 to 143.98 um). The table counts the tracks that grid metal
-blocks: a horizontal M6 track that passes within a spacing of any grid
-shape in the region, and a vertical M7 track the same. The links' figures
-are the tracks that the routed top of commit 65bdbc6 uses.
+(Bus plan, section Floorplan of the links). They cross ``u_slice0`` to
+``u_slice2`` and the channels, and none crosses ``u_slice3``. M7 carries
+vertical wiring in the hub, and almost none over the slices (42 um over
+``u_slice0`` on the final top). The grid takes M6 only for stack pads
+under the M8 straps and for the middle pads (y = 139.78 to 143.18 um), and
+M7 for the stack pads over the M5 straps and the middle bars (y = 138.98
+to 143.98 um). A three-row pad blocks four or five M6 tracks, an
+eight-row pad about eleven, and the middle pads about 55. The stacks in
+the hub and the channels keep three rows as well.
 
-.. list-table::
-   :header-rows: 1
+The bus plan derives these figures and counts them on the final top
+(table of top tracks, written by ``flow/bus_plan.tcl``). The grid blocks
+470 of the 4,286 M6 tracks over ``u_slice0`` to ``u_slice2`` (11%) and
+1,002 over ``u_slice3`` (23%). Over ``u_slice0`` the links and the clock
+trunk with the other top nets, 1,307 in all, use 34% of the 3,816 M6
+tracks that remain. On M7 the middle bars block most of the 969 to 988
+tracks that the table counts over a slice, but only across the 5 um
+middle band.
 
-   * - Region
-     - M6 tracks
-     - Blocked by the grid
-     - Used by the links
-     - M7 tracks blocked by the grid
-   * - ``u_slice0``
-     - 4,354
-     - 584 (13%)
-     - 1,312
-     - 247 (14%), 1,121 across the middle band
-   * - ``u_slice1``
-     - 4,354
-     - 584 (13%)
-     - 873
-     - 228 (13%), 1,121 across the middle band
-   * - ``u_slice2``
-     - 4,354
-     - 584 (13%)
-     - 437
-     - 247 (14%), 1,121 across the middle band
-   * - ``u_slice3``
-     - 4,354
-     - 1,115 (26%)
-     - 0
-     - 228 (13%), 1,121 across the middle band
-   * - each channel
-     - 4,354
-     - 552 (13%)
-     - up to 1,521
-     - 26 of 183 (14%)
-   * - hub
-     - 4,354
-     - 564 (13%)
-     -
-     - 279 of 2,005 (14%)
-
-Over ``u_slice0`` the links thus use 35% of the M6 tracks that the grid
-leaves free (3,770), against 32% of 4,168 before. Global routing (CUGR) of
-the clock-tree database of commit 65bdbc6 with this grid in place of its
-own gave 283 overflows, against 246 with the previous grid, and detailed
-routing then ended with no marker, as before.
+Global routing (CUGR) of the clock-tree database of commit 65bdbc6 with
+this grid in place of its own gave 283 overflows, against 246 with the
+previous grid, and detailed routing then ended with no marker, as before.
+The final top, built with this grid, routes with no violation (run record
+"Both levels rebuilt from an empty build folder").
 
 Drop
 ~~~~
@@ -897,7 +873,7 @@ Drop
      - 0.79%
      - 0.99%
    * - Top, sign-off ``ir`` on the top built with this grid at commit
-       923aab3
+       923aab3, rebuilt the same at 741e1ed
      - 0.798%
      - 1.008%
    * - Slice, sign-off ``ir`` fed at the top's stacks of this grid

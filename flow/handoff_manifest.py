@@ -44,6 +44,7 @@ def main():
     parser.add_argument("--handoff", required=True)
     parser.add_argument("--build", required=True)
     parser.add_argument("--signoff", required=True)
+    parser.add_argument("--release", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--break", dest="broken", choices=["source"])
     args = parser.parse_args()
@@ -57,8 +58,25 @@ def main():
         except (OSError, ValueError) as error:
             sys.exit(f"HANDOFF MANIFEST FAILED: cannot read the sign-off run {path}: {error}")
 
+    # The make signoff run that made these reports, and its commit
+    results = os.path.join(args.release, "results.txt")
+    try:
+        with open(results) as file:
+            steps = {fields[0]: fields[1] for fields in (line.split() for line in file) if len(fields) >= 2}
+        with open(os.path.join(args.release, "checkout.log")) as file:
+            commit = file.readline().strip()
+    except OSError as error:
+        sys.exit(f"HANDOFF MANIFEST FAILED: cannot read the make signoff run in {args.release}: {error}")
+    if not re.fullmatch(r"[0-9a-f]{40}", commit):
+        sys.exit(f"HANDOFF MANIFEST FAILED: {args.release}/checkout.log names no commit")
+
     failures = []
     hashes = {}
+    for level, step in (("tsdf_slice", "signoff_slice"), ("tsdf_top", "signoff_top")):
+        if not reports[level].get("release"):
+            failures.append(f"the {level} sign-off run was not a release run")
+        if steps.get(step) is None:
+            failures.append(f"{results} has no {step} step")
 
     def digest(path):
         if path not in hashes:
@@ -155,13 +173,16 @@ def main():
             print(f"handoff manifest: {failure}")
         sys.exit(f"HANDOFF MANIFEST FAILED: {failures[0]}")
 
-    commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
+    head = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
     header = [
         "Hand-off views of Mesarthim-TSDF",
-        f"Written by flow/handoff_manifest.py (make handoff) at commit {commit or 'unknown'}.",
-        "Sources are the final databases of both levels and the sign-off runs that read them:",
-        f"  tsdf_slice  {os.path.join(args.signoff, 'tsdf_slice', 'report.json')}, verdict {slice_run['verdict']}",
-        f"  tsdf_top    {os.path.join(args.signoff, 'tsdf_top', 'report.json')}, verdict {top_run['verdict']}",
+        f"Written by flow/handoff_manifest.py (make handoff) at commit {head or 'unknown'}.",
+        "Sources are the final databases of both levels and the release sign-off runs that read them,",
+        f"made by make signoff at commit {commit[:7]} ({results}):",
+        f"  tsdf_slice  {os.path.join(args.signoff, 'tsdf_slice', 'report.json')}, "
+        f"SIGNOFF {slice_run['verdict']}, step signoff_slice {steps['signoff_slice']}",
+        f"  tsdf_top    {os.path.join(args.signoff, 'tsdf_top', 'report.json')}, "
+        f"SIGNOFF {top_run['verdict']}, step signoff_top {steps['signoff_top']}",
         "A check's status is that of its items for the view: pass, fail, or open (failing and listed in",
         "signoff/pending).",
         "",

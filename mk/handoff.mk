@@ -93,7 +93,8 @@ $(HANDOFF)/tsdf_top.%.sdc: constraints/tsdf_top.%.sdc $(FINAL)/tsdf_top/final.od
 	  sta -no_splash -exit flow/handoff_sdc.tcl)
 
 # Manifest: every view with its source and the sign-off check that judged it
-HANDOFF_MANIFEST = python3 flow/handoff_manifest.py --handoff $(HANDOFF) --build $(BUILD) --signoff $(SIGNOFF_RUNS)
+HANDOFF_MANIFEST = python3 flow/handoff_manifest.py --handoff $(HANDOFF) --build $(BUILD) --signoff $(SIGNOFF_RUNS) \
+  --release $(BUILD)/signoff_release
 
 $(HANDOFF)/manifest.txt: $(HANDOFF_VIEWS) flow/handoff_manifest.py $(foreach level,$(LEVELS),$(SIGNOFF_RUNS)/$(level)/report.json)
 	$(HANDOFF_MANIFEST) --out $@

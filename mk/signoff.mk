@@ -33,7 +33,14 @@ endef
 # ("SIGNOFF PASS tsdf_slice: 28 passed; ..."), since OPEN exits 0.
 signoff_verdict = test "$$(grep '^SIGNOFF ' $(RELEASE)/$(1).log | tail -n 1 | cut -d ' ' -f 1-2)" = "SIGNOFF PASS"
 
-.PHONY: signoff checks-fail
+.PHONY: signoff signoff-record checks-fail
+
+# Sign-off runs in release mode, so that nothing may stand open and every
+# figure must agree with runs/signoff.csv. After a change that moves the
+# figures, signoff-record renews the file, which is then committed.
+signoff-record:
+	signoff run signoff/tsdf_slice.toml --record -j $(SIGNOFF_CORES)
+	signoff run signoff/tsdf_top.toml --record -j $(SIGNOFF_CORES)
 
 signoff:
 	@rm -rf $(RELEASE)
@@ -42,9 +49,9 @@ signoff:
 	$(call release_step,checkout,git rev-parse HEAD && git status --porcelain && test -z "$$(git status --porcelain)")
 	$(call release_step,slice_build,$(MAKE) --no-print-directory slice-final THREADS=$(SLICE_BUILD_THREADS))
 	$(call release_step,top_build,$(MAKE) --no-print-directory top-final THREADS=$(TOP_BUILD_THREADS))
-	$(call release_step,signoff_slice,signoff run signoff/tsdf_slice.toml --record -j $(SIGNOFF_CORES); \
+	$(call release_step,signoff_slice,signoff run signoff/tsdf_slice.toml --release -j $(SIGNOFF_CORES); \
 	  $(call signoff_verdict,signoff_slice))
-	$(call release_step,signoff_top,signoff run signoff/tsdf_top.toml --record -j $(SIGNOFF_CORES); \
+	$(call release_step,signoff_top,signoff run signoff/tsdf_top.toml --release -j $(SIGNOFF_CORES); \
 	  $(call signoff_verdict,signoff_top))
 	$(call release_step,flat_timing,$(MAKE) --no-print-directory flat-timing)
 	$(call release_step,scan_slice,tests/scan/run.sh tsdf_slice)

@@ -24,6 +24,7 @@ tsdf_top,bench_updates_per_kcycle,3508
 tsdf_top,cell_area_um2,10802.4
 tsdf_top,core_area_um2,172253
 tsdf_top,die_area_um2,176146
+tsdf_top,die_aspect,2.2
 tsdf_top,excepted_endpoints,20
 tsdf_top,exceptions,3
 tsdf_top,hold_slack_ns,0.007849

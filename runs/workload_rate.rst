@@ -84,11 +84,47 @@ cycles after the packet is accepted, against the model's 24. The two
 busiest slices are now empty in under 1% of the cycles, so the slices and
 not the step path set the rate. The miss is closed.
 
-The figure depends on the scene. The room's walls lie along the axes, so
-any 2 x 2 blocks on a wall reach four slices. Turned 20 and 45 degrees
-about the vertical (``--yaw 20``, ``--yaw 45``), the same scene models at
-3,204 and 3,011, and the loss lies in the slices, whose stale-word stall
-takes 10% to 20% of the lookup cycles when diagonal rays revisit words that
-have just left the four open words. The bench's workload is the axis-aligned
-room that the specification names.
+Rate on other scenes
+--------------------
 
+The rate depends on the scene, and the specified workload is a favourable one.
+The room's walls lie along the axes, so any 2 x 2 blocks on a wall reach
+four slices. Turned about the vertical, the same room models at the rates
+below (``python3 -m model.load_study --yaw N --depths 512``, slices as
+built, about 20 s a run). The row at 0 degrees repeats the Load study of
+the specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Turned
+     - Parity slices
+     - First design's hash
+     - Stale-word stall, share of lookup cycles
+     - Ring full
+   * - 0 degrees
+     - 3,535
+     - 3,239
+     - 0.7% to 1.7%
+     - 17%
+   * - 20 degrees
+     - 3,204
+     - 2,796
+     - 1.5% to 5.7%
+     - 33%
+   * - 45 degrees
+     - 3,011
+     - 2,768
+     - 10.4% to 19.7%
+     - 37%
+
+At 20 degrees the model is 0.1% above the specified 3,200, and the RTL
+came 0.8% under the model on the axis-aligned room, so the RTL may miss
+3,200 there. At 45 degrees the model is 6% under it. The loss is in the
+slices: diagonal rays revisit words that have just left the four open
+words, and the stale-word stall holds the lookup stage. The RTL has not
+been run on a turned room, because the case generator has no such scene.
+The bench's workload is the axis-aligned room that the specification
+names, and 3,200 is shown only on that workload (3,508 in the sign-off
+run, ``runs/signoff.csv``). A scene with diagonal walls is a known limit
+of the design.
