@@ -45,6 +45,7 @@ def main():
     parser.add_argument("--build", required=True)
     parser.add_argument("--signoff", required=True)
     parser.add_argument("--release", required=True)
+    parser.add_argument("--checks", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--break", dest="broken", choices=["source"])
     args = parser.parse_args()
@@ -136,11 +137,18 @@ def main():
                       [f"{level} {verdict(run, 'equiv')}", f"{level} {verdict(run, 'rtl')}",
                        f"{level} {verdict(run, 'gatesim')}"]))
         for corner, short in CORNERS.items():
+            read_back = os.path.join(args.checks, f"spef_{level}_{corner}.txt")
+            try:
+                with open(read_back) as file:
+                    read_back = file.read().strip()
+            except OSError:
+                failures.append(f"{read_back} is missing: the SPEF was not read back")
             views.append((f"{level}_{corner}.spef", os.path.join(args.signoff, level, "parasitics", f"{short}.spef"),
                           f"copy of sign-off's extraction of final.odb at {short}",
                           [f"{level} {verdict(run, 'parasitics', short)}",
                            f"{level} {verdict(run, 'slack', f'.*/{short}')}",
-                           f"{level} {verdict(run, 'electrical', f'.*/{short}')}"]))
+                           f"{level} {verdict(run, 'electrical', f'.*/{short}')}",
+                           f"read plainly by flow/handoff_spef.tcl: {read_back}"]))
         for mode, title in MODES.items():
             source = os.path.join("constraints", f"{level}.{mode}.sdc")
             views.append((f"{level}.{mode}.sdc", source,

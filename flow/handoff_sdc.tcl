@@ -50,24 +50,8 @@ if {$::env(STEP) eq "write"} {
 }
 
 # Fresh sta session: kit views, final netlist, the same SPEF
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set process [dict get {slow SS typical TT fast FF} $corner]
-foreach flavor {LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${flavor}_${process}_nldm_*]] 0]
-  }
-}
-foreach group {INVBUF SEQ} {
-  read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_RVT_${process}_nldm_*]] 0]
-}
-read_liberty $lib_dir/fakeram_256x128.lib
-read_liberty $lib_dir/fakeram7_128x64.lib
-if {$level eq "tsdf_top"} {
-  read_liberty $::env(SLICE_LIB)
-}
-read_verilog $::env(NETLIST)
-link_design $level
-read_spef $::env(SPEF)
+source $::env(FLOW_DIR)/handoff_views.tcl
+read_handoff_level $level $corner $::env(NETLIST) $::env(SPEF) [expr {$level eq "tsdf_top" ? $::env(SLICE_LIB) : ""}]
 
 # Bad input on request
 # BREAK=drop leaves the first set_output_delay out of the file read back.

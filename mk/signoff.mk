@@ -116,5 +116,7 @@ checks-fail:
 	$(call expect_selftest,xcheck,tests/xcheck/run.sh --selftest,XCHECK SELFTEST PASS)
 	$(call expect_selftest,bus_plan,$(MAKE) --no-print-directory bus-plan-fails,bus_plan.tcl fails with BREAK=station$(comma) as it should)
 	$(call expect_selftest,handoff,$(MAKE) --no-print-directory handoff-fails,handoff_manifest.py fails with --break source$(comma) as it should)
+	$(call expect_selftest,keepout_access,$(MAKE) --no-print-directory keepout-access-fails,keepout_access.tcl fails on a missing database$(comma) as it should)
+	$(call expect_selftest,cell_breakdown,$(MAKE) --no-print-directory cell-breakdown-fails,cell_breakdown.tcl fails with BREAK=rename$(comma) as it should)
 	@cat $(FAILS)/results.txt; \
 	awk '$$2 != "caught" { missed++ } END { if (missed) { print missed " broken inputs were not caught"; exit 1 } print "every broken input was caught" }' $(FAILS)/results.txt
