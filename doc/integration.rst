@@ -10,8 +10,9 @@ the north edge, the scan ports, and the supplies on M9. These notes give
 what the SoC team needs to place, wire, time and test the block. The port
 behaviour is specified in the interface specification, and the design in
 the specification. Figures come from the final databases of both levels,
-built from an empty build folder at commit 923aab3, and from the sign-off
-runs of commit 6bb258c that read them.
+built from an empty build folder (equal to those of commits 923aab3 and
+741e1ed), and from the release run of ``make signoff`` at commit f0b2f53
+that judged them.
 
 Figures marked *(estimate)* rest on the slice's abstract rather than its
 layout, or on the SRAM macros, which have typical views only and are timed
@@ -58,22 +59,25 @@ edge.
      - BUFx2 (RVT)
 
 The 239 west pins lie between y = 124.3 and 158.6 um and the 307 north
-pins between x = 13.7 and 116.5 um, all in the hub's part of the edge.
+pins between x = 13.7 and 116.5 um, all in the hub's part of the edge, and
+no pin is on the south or east edge (``flow/keepout_access.tcl`` on the
+final database).
+
 In functional mode ``scan_en`` is low. Every chain leaves through an AND
 with ``scan_en`` at its ``scan_out`` pin, so the outputs are constant low.
 No scan flop selects its scan input, so ``scan_in`` has a setup false path
 there (its hold check stays). The shift mode times every scan port at 100
 MHz.
 
-The block's port registers see the clock late: the mean arrival over the
-top's registers is 441 ps after the ``clk`` pin at the slow corner, 321 ps
-at the typical and 255 ps at the fast one, with every port register within
-25 ps of that mean (sign-off run of the top, check clocks). The SoC
-therefore either feeds ``clk`` early by that insertion delay, as the top
-does for each slice, or times the block with its Liberty model, whose arcs
-contain it. The Liberty model accordingly asks 290 to 350 ps of hold on
-the inputs at the slow corner, which the SoC meets only with an early clock
-or with delay on its side.
+The block's port registers see the clock late. The mean clock arrival
+over the top's registers is 520.1 ps after the ``clk`` pin at the slow
+corner and 294.9 ps at the fast one, timed on the top's final database
+with its own SPEF (bus plan, table of the clock trunk to each slice). The
+SoC therefore either feeds ``clk`` early by that insertion delay, as the
+top does for each slice, or times the block with its Liberty model, whose
+arcs contain it. The Liberty model then asks for hold time on the inputs
+of the same order, which the SoC meets only with an early clock or with
+delay on its side.
 
 Clock and reset
 ---------------
@@ -101,8 +105,8 @@ specification, section Reset. Counted in rising edges of ``clk``:
      - The internal reset is held, then released at every flop at the same
        depth. Each slice then clears its hash table in 128 cycles.
    * - 156 edges after ``rst_n`` is first sampled high (at most 200)
-     - The input readies rise together. A beat that is valid in that first
-       cycle moves in it.
+     - The input readies rise together (testbench run ``reset``). A beat
+       that is valid in that first cycle moves in it.
 
 A reset empties the map, returns the configuration to its reset values and
 loses every packet, step, paging request, response and event in flight,
@@ -183,7 +187,7 @@ pins. The chain lengths are those of the current databases
      - Flops per chain
    * - 0 to 3, top
      - ``scan_in[0:3]``, ``scan_out[0:3]``
-     - 2,811 to 2,812
+     - 2,825 to 2,826
    * - 4k+4 to 4k+7, slice k
      - ``scan_in[4k+4+j]``, ``scan_out[4k+4+j]``
      - 1,636 to 1,637
@@ -235,18 +239,148 @@ Keep-out for the process and thermal monitor
 --------------------------------------------
 
 The keep-out stands at (93.312, 58.320) to (118.312, 83.320) um, in the
-south half of the hub. It holds no cell and no metal of the block on M1 to
-M7 (checked on the routed top by ``flow/check_routed.tcl``). M8 straps
-cross it at y = 58.3 to 59.0, 72.7 to 73.9 and 75.1 to 76.3 um, and M9
-straps at x = 94.9 to 96.5 and 107.4 to 109.0 um. The block's LEF cuts the
-keep-out out of its obstructions on every layer up to M7 and the implant
-layers, and keeps only those real straps on M8 and M9, so that the SoC can
-place and wire the monitor there.
+south half of the hub, for a process and thermal monitor that the SoC
+places. It holds no cell and no metal of the block on M1 to M7 (checked on
+the routed top by ``flow/check_routed.tcl``). Nine M8 straps and nine M9
+straps of the supply mesh cross it, each 2 um wide, VDD and VSS
+alternating. The block's LEF cuts the keep-out out of its obstructions on
+every layer up to M7 and on the implant layers, and keeps only those
+straps on M8 and M9, so that the SoC can place the monitor there and wire
+it inside the keep-out.
 
-Note that the LEF obstructs M1 to M9 all around it, so the monitor's own
-wires can leave the keep-out only upwards through the gaps between those
-straps. How the monitor connects to the SoC is not fixed by the
-requirements and must be agreed.
+The monitor's signals have no way out of the keep-out on the block's LEF,
+because the LEF obstructs M1 to M9 everywhere around it. The monitor's
+connection to the SoC is therefore open.
+
+``make keepout-access`` counts the routing tracks of M1 to M9 that the
+block leaves free over the keep-out, and along two corridors of the
+keep-out's width that run straight from its edge to the die's edge. A
+corridor to the south edge needs vertical tracks (M1, M3, M5, M7, M9) and
+one to the west edge horizontal ones (M2, M4, M6, M8). A track is free
+when no wire, via, supply shape, routing blockage, pin or cell shape of
+the block overlaps a minimum-width wire on it along the whole region. The
+script fails when it finds no keep-out or no wire, and when any M1 to M7
+track over the keep-out carries a shape. ``make keepout-access-fails``
+moves the measured keep-out 100 um north onto the routed hub
+(``BREAK=move``) and reads a missing database, and passes only when the
+script fails on both.
+
+On the final top (table below) every M1 to M7 track over the keep-out is
+free. On M8 and M9 only the tracks between the straps are free, 96 and 112
+of 312. Toward the south edge M7 is nearly empty. 357 of its 391 tracks
+are free over the whole 58.3 um, and 0.4% of its track length is used, by
+the M7 landings of the grid's via stacks from M5 to M8 and by seven signal
+nets.
+M9 keeps its 112 tracks between the straps, because the top routes no
+signal on M9. M3 and M5 carry the hub's own wiring south of the keep-out
+(88 of 694 and 251 of 521 tracks free), and M1 holds the cells' pins and
+rails. Toward the west edge no M2 or M4 track is free, because the
+corridor crosses the two staging macros and the rails. M6 keeps 168 of
+390 tracks free beside the hub's own M6 wires and the via stacks, and M8
+the 96 tracks between its straps.
+
+.. keep-out access table begin
+
+Written by ``flow/keepout_access.tcl`` from ``build/tsdf_top/final.odb``. A track counts when a minimum-width wire on it lies wholly inside the region, and it is free when no wire, via, supply shape, routing blockage, port or cell or macro shape of the block overlaps that wire along the region. The signal nets of a corridor are those with a wire or via on the layer in it. Keep-out 93.312 58.320 118.312 83.320 um, south corridor 93.312 0.000 118.312 58.320 um, west corridor 0.000 58.320 93.312 83.320 um. M8 straps cross it at y = 57.980 to 59.980 (VDD), 60.980 to 62.980 (VSS), 63.980 to 65.980 (VDD), 66.980 to 68.980 (VSS), 69.980 to 71.980 (VDD), 72.980 to 74.980 (VSS), 75.980 to 77.980 (VDD), 78.980 to 80.980 (VSS), 81.980 to 83.980 (VDD) um, and M9 straps cross it at x = 91.660 to 93.660 (VDD), 94.785 to 96.785 (VSS), 97.910 to 99.910 (VDD), 101.035 to 103.035 (VSS), 104.160 to 106.160 (VDD), 107.285 to 109.285 (VSS), 110.410 to 112.410 (VDD), 113.535 to 115.535 (VSS), 116.660 to 118.660 (VDD) um. Signal pins: 239 on the west edge (y = 124.320 to 158.616 um), 307 on the north edge (x = 13.680 to 116.520 um), none on the east edge, none on the south edge.
+
+.. list-table:: Free tracks of the block's layers over the keep-out and along the corridors to the die's edges
+   :header-rows: 1
+   :widths: 8 11 14 19 10 19 10
+
+   * - Layer
+     - Direction
+     - Over the keep-out, free tracks
+     - South corridor, free tracks and signal nets
+     - South, length used
+     - West corridor, free tracks and signal nets
+     - West, length used
+   * - M1
+     - vertical
+     - 694 of 694
+     - 0 of 694, 1741 signal nets
+     - 11.2%
+     - n/a
+     - n/a
+   * - M2
+     - horizontal
+     - 647 of 647
+     - n/a
+     - n/a
+     - 0 of 647, 3687 signal nets
+     - 49.8%
+   * - M3
+     - vertical
+     - 694 of 694
+     - 88 of 694, 1817 signal nets
+     - 8.1%
+     - n/a
+     - n/a
+   * - M4
+     - horizontal
+     - 521 of 521
+     - n/a
+     - n/a
+     - 0 of 521, 1674 signal nets
+     - 44.4%
+   * - M5
+     - vertical
+     - 521 of 521
+     - 251 of 521, 217 signal nets
+     - 9.6%
+     - n/a
+     - n/a
+   * - M6
+     - horizontal
+     - 390 of 390
+     - n/a
+     - n/a
+     - 168 of 390, 174 signal nets
+     - 6.5%
+   * - M7
+     - vertical
+     - 391 of 391
+     - 357 of 391, 7 signal nets
+     - 0.4%
+     - n/a
+     - n/a
+   * - M8
+     - horizontal
+     - 96 of 312
+     - n/a
+     - n/a
+     - 96 of 312, 0 signal nets
+     - 66.5%
+   * - M9
+     - vertical
+     - 112 of 312
+     - 112 of 312, 0 signal nets
+     - 61.7%
+     - n/a
+     - n/a
+
+.. keep-out access table end
+
+We propose a routing corridor from the keep-out's south edge straight to
+the die's south edge, 25 um wide, on M7 and M9. The top can spare both
+layers there, since only 0.4% of the M7 track length in that corridor is
+in use and M9 carries only the supply straps. The block's pins are all
+on the west and north edges, so the corridor meets no port, and the west
+edge, which faces the depth engine, stays free of monitor wires. The
+corridor costs two changes to the block:
+
+* The LEF written by ``flow/handoff_abstract.tcl`` needs the corridor cut
+  out of its M7 and M9 obstructions, as the keep-out is now, keeping only
+  the real shapes there (the M7 via landings and the M9 straps).
+* The top needs a routing blockage on M7 over the corridor, so that the
+  router moves its seven nets there to other tracks and never takes an M7
+  track in it. The blockage belongs in ``flow/floorplan_top.tcl`` beside
+  the keep-out's own, so every top stage reruns, and the top must close
+  timing and pass sign-off again.
+
+The number of monitor signals and the layers that the SoC wants are not
+known to us, so the corridor's width and layers must be agreed with the
+SoC before the change is made. Until then the monitor's connection stays
+open.
 
 Layers
 ------
@@ -316,12 +450,76 @@ that read them, and refuses a source that differs from what sign-off read.
        session, with the same timing checks and worst slacks as the
        constraints they were written from
 
+Sign-off judges DRC on 366 of the top's 1,827 windows and on 68 of the
+slice's 336, which is its rule for this kit, and it found no judged marker
+on either level in the release run of ``make signoff`` at commit f0b2f53.
+LVS passes on both levels in the same run.
+
+The SPEF files are sign-off's own extraction, copied as they are. They
+name the hierarchy divider as ``|`` and write names such as
+``clknet_0_u_step_router/g_expander\[3\]\.link_clk`` with a plain slash,
+which a plain ``read_spef`` takes as part of a flat name. OpenSTA on the
+hand-off netlist and OpenROAD on the final database then annotate every
+driver that has a load. Only when the divider is set to ``|`` before
+reading, without renaming the database's nets, are about 2,500 clock nets
+of the top lost, which is why the flow's own scripts rename them first
+(``flow/signoff_parasitics.tcl``). ``make handoff`` reads each file back
+plainly in sta with the functional constraints (``flow/handoff_spef.tcl``)
+and fails on a loaded driver without parasitics or on a worst slack more
+than 1 ps from sign-off's. The drivers left unannotated have no load: 48
+unread bits of ``pt_data``, 52 unused SRAM outputs and one repair buffer
+of the normalizer at the top, 18 SRAM outputs in the slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, corner
+     - Setup, hand-off SPEF (ps)
+     - Setup, sign-off (ps)
+     - Hold, hand-off SPEF (ps)
+     - Hold, sign-off (ps)
+   * - top, slow
+     - +10.58
+     - +10.58
+     - +9.45
+     - +9.12
+   * - top, typical
+     - +139.03
+     - +139.76
+     - +7.52
+     - +8.38
+   * - top, fast
+     - +189.43
+     - +189.79
+     - +7.38
+     - +7.85
+   * - slice, slow
+     - +26.39
+     - +26.39
+     - +39.81
+     - +39.81
+   * - slice, typical
+     - +135.56
+     - +135.53
+     - +27.20
+     - +27.20
+   * - slice, fast
+     - +183.16
+     - +183.21
+     - +16.33
+     - +16.33
+
+The top differs by up to 0.9 ps because sta counts the four slices' clock
+pins in the mean clock arrival that the port budgets count from, and
+sign-off leaves them out. Note that the top's hold at the fast corner
+then reads 0.5 ps worse than sign-off's. Figures from ``make handoff`` on
+the databases of the release run (Mesarthim-TSDF release 1.0).
+
 The stand-alone SDC files source nothing. The port budgets that the
 project's constraints compute at run time are written out with the
 register they count from as ``-reference_pin``, chosen at the slow corner.
 
-The slice is signed off. The top is not: its sign-off run failed the
-exception that has since moved to the flow's constraints, and the locked
-aspect goal, which names figures that sign-off does not measure. The open
-items, each with its figure, stand in the release notes (Mesarthim-TSDF
-release 1.0, section Open items).
+In the release run of ``make signoff`` at commit f0b2f53 both levels
+passed ``signoff run --release``: SIGNOFF PASS with 29 checks on the slice
+and 30 on the top. The release notes give the runs and the limits that stay
+written down (Mesarthim-TSDF release 1.0, section Open items).

@@ -5,8 +5,9 @@ Release 1.0 hands the truncated signed distance fusion engine ``tsdf_top``
 to chip integration: the top with its four copies of the hardened slice
 ``tsdf_slice``, routed to GDS in ASAP7 for 1.0 GHz at the slow corner, with
 the slice abstracts, the bus plan and the views that ``make handoff``
-builds. The slice is signed off. The top is not: its sign-off verdict is
-SIGNOFF OPEN, for the locked aspect goal under Open items.
+builds. The release is commit f0b2f53. Both levels are signed off there:
+its ``make signoff`` judged them with ``signoff run --release`` and both
+ended SIGNOFF PASS.
 
 Contents
 --------
@@ -44,24 +45,34 @@ Databases and runs
      - frozen at commit fd4bf57 (top) with the slice as signed off
      - bench passes, workload 3,508 updates per 1,000 cycles
    * - ``tsdf_slice`` final database
-     - built from an empty build folder by ``make signoff`` at commit
-       741e1ed (equal to the build of commit 923aab3)
-     - SIGNOFF PASS in that run (sign-off steps at commit f759afc), as in
-       ``make signoff`` and ``signoff run --release`` of commit 6bb258c
+     - built from an empty build folder with ``make`` at commit fe61aa7,
+       whose flow is that of f0b2f53, equal in every flow figure to the
+       builds of commits 923aab3 and 741e1ed
+     - ``SIGNOFF PASS tsdf_slice``, 29 checks, ``signoff run --release``
+       in ``make signoff`` at commit f0b2f53
    * - ``tsdf_top`` final database
-     - built in the same run; DEF and netlist byte for byte those of the
-       923aab3 build
-     - SIGNOFF OPEN: 28 checks passed, the locked aspect goal open
+     - built in the same folder after the slice, at commit 154710d; DEF
+       and netlist byte for byte those of the 923aab3 and 741e1ed builds.
+       ``make signoff`` at f0b2f53 found every stage of both levels up to
+       date by the content of its inputs
+     - ``SIGNOFF PASS tsdf_top``, 30 checks, ``signoff run --release`` in
+       the same run
    * - Flat timing of both levels
-     - ``make flat-timing`` on those databases
+     - ``make flat-timing`` in that run
      - passes in both modes at both corners: setup +10.6 ps, hold +9.7
        ps (slow) and +7.8 ps (fast)
    * - Scan shift, four-state and own checks
-     - ``make signoff`` of commit 741e1ed (sign-off steps at f759afc)
+     - ``make signoff`` at commit f0b2f53
      - every step passes
+   * - Own checks on bad input
+     - ``make checks-fail``
+     - every broken input caught
    * - Bus plan
-     - ``make bus-plan-tables`` on the top and its flat runs
+     - ``make bus-plan-tables`` on the top and its flat runs (earlier
+       build, same databases)
      - loops of 5 and 11 cycles at every slice, every stage met
+
+The run record "Release run" gives each step with its time.
 
 Views
 -----
@@ -75,7 +86,10 @@ each file's source and the sign-off check that judged it:
 * the top's LEF, with the monitor's keep-out open, and its Liberty at the
   three corners, for the SoC;
 * the final netlists of both levels;
-* SPEF of both levels at the three corners, as sign-off extracted them;
+* SPEF of both levels at the three corners, as sign-off extracted them,
+  which a plain ``read_spef`` annotates on every driver that has a load
+  (``make handoff`` reads each back in sta and compares the worst slack
+  with sign-off's);
 * stand-alone SDC of both levels for the functional and scan shift modes.
 
 The integration notes (Mesarthim-TSDF integration notes, section Views)
@@ -86,7 +100,8 @@ sign-off check.
 Open items
 ----------
 
-Each row of ``signoff/pending`` with its figure.
+Nothing stands in ``signoff/pending``. These limits stay written down,
+each with its figure, and none fails a check.
 
 .. list-table::
    :header-rows: 1
@@ -94,13 +109,21 @@ Each row of ``signoff/pending`` with its figure.
 
    * - Item
      - Figure
-     - Run
-   * - Locked aspect goal
-     - ``die_aspect`` divides ``width_um`` by ``height_um``, which
-       sign-off does not measure, so the goal stops with an error; the
-       die is 2.200:1, inside 2.15 to 2.25, held by the floorplan check
-     - ``make signoff``, commit 741e1ed
+     - Where
    * - Monitor keep-out
-     - the block's LEF leaves it open on M1 to M7, but how the monitor's
-       wires leave it is not fixed by the requirements
-     - ``make handoff``
+     - the block's LEF obstructs M1 to M9 all round the keep-out, so the
+       monitor's connection to the SoC is open; a corridor to the south
+       edge on M7 and M9 would give it a way out
+     - integration notes, section Keep-out for the process and thermal
+       monitor
+   * - Rate on turned scenes
+     - the model gives 3,204 and 3,011 updates per 1,000 cycles for the
+       room turned 20 and 45 degrees, against 3,200
+     - run record "Workload rate"
+   * - Mutant survivors
+     - four at the top and four in the slice, each explained
+     - testbench README, Mutants
+   * - DRC sample
+     - sign-off's deck ran on 366 of the top's 1,827 windows and 68 of
+       the slice's 336
+     - sign-off runs of the release

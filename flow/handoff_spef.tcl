@@ -22,6 +22,7 @@ if {[info exists ::env(BREAK)] && $::env(BREAK) eq "annotation"} {
 }
 
 read_handoff_level $level $corner $::env(NETLIST) $spef [expr {$level eq "tsdf_top" ? $::env(SLICE_LIB) : ""}]
+set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
 # Drivers without parasitics
@@ -68,10 +69,12 @@ if {[llength $missing]} {
 }
 
 # Worst slack against sign-off's run
-# The stand-alone SDC holds the port budgets as expanded at the slow
-# corner, so input paths at the other corners differ by a few ps from
-# sign-off's, which works them out at each corner. Setup is compared at the
-# slow corner only, hold at every corner.
+# The session reads the project's constraints, as sign-off does, so the
+# port budgets take their reference register at each corner. The
+# stand-alone SDC fixes those of the slow corner and would move input
+# paths at the other corners by up to 4 ps. In sta the mean clock arrival
+# also counts the four slices' clock pins, which sign-off leaves out, and
+# that moves the top's port paths by under 1 ps.
 package require json
 set file [open $::env(REPORT)]
 set run [json::json2dict [read $file]]
@@ -87,9 +90,7 @@ foreach side {setup hold} min_max {-max -min} {
   set signoff [expr {[dict get $figures $figure value] * 1000.0}]
   set here [worst_slack $min_max]
   append result [format "; %s %.2f ps, sign-off %.2f ps" $side $here $signoff]
-  if {$side eq "setup" && $corner ne "slow"} {
-    append result " (not compared)"
-  } elseif {abs($here - $signoff) > $::env(TOLERANCE_PS)} {
+  if {abs($here - $signoff) > $::env(TOLERANCE_PS)} {
     puts $result
     puts "HANDOFF SPEF FAILED: worst $side slack of $level at $corner is [format %.2f $here] ps, sign-off's [format %.2f $signoff] ps"
     exit 1

@@ -94,17 +94,17 @@ $(HANDOFF)/tsdf_top.%.sdc: constraints/tsdf_top.%.sdc $(FINAL)/tsdf_top/final.od
 
 # SPEF read back
 # Each SPEF is read plainly in a fresh sta session on the final netlist with
-# the stand-alone functional SDC. Every driver with a load must be
-# annotated, and the worst slack must equal sign-off's within half a ps.
+# the functional constraints. Every driver with a load must be annotated,
+# and the worst setup and hold slack must lie within 1 ps of sign-off's.
 HANDOFF_SPEF_CHECKS := $(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/spef_$(level)_$(corner).txt))
-HANDOFF_SPEF_ENV = TOLERANCE_PS=0.5 WORK_DIR=$(HANDOFF_WORK) SLICE_LIB=$(HANDOFF)/tsdf_slice_$(2).lib
+HANDOFF_SPEF_ENV = TOLERANCE_PS=1.0 WORK_DIR=$(HANDOFF_WORK) SLICE_LIB=$(HANDOFF)/tsdf_slice_$(2).lib
 
 define spef_check
-$(HANDOFF_WORK)/spef_$(1)_$(2).txt: $(HANDOFF)/$(1)_$(2).spef $(HANDOFF)/$(1).v $(HANDOFF)/$(1).func.sdc \
+$(HANDOFF_WORK)/spef_$(1)_$(2).txt: $(HANDOFF)/$(1)_$(2).spef $(HANDOFF)/$(1).v constraints/$(1).func.sdc \
   $(SIGNOFF_RUNS)/$(1)/report.json $(HANDOFF)/tsdf_slice_$(2).lib flow/handoff_spef.tcl flow/handoff_views.tcl
 	@mkdir -p $$(@D)
 	$$(call stage,$(HANDOFF_WORK),spef_check_$(1)_$(2),LEVEL=$(1) CORNER=$(2) NETLIST=$(HANDOFF)/$(1).v \
-	  SPEF=$(HANDOFF)/$(1)_$(2).spef SDC=$(HANDOFF)/$(1).func.sdc REPORT=$(SIGNOFF_RUNS)/$(1)/report.json OUT=$$@ \
+	  SPEF=$(HANDOFF)/$(1)_$(2).spef SDC=constraints/$(1).func.sdc REPORT=$(SIGNOFF_RUNS)/$(1)/report.json OUT=$$@ \
 	  $(call HANDOFF_SPEF_ENV,,$(2)) sta -no_splash -exit flow/handoff_spef.tcl)
 endef
 $(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call spef_check,$(level),$(corner)))))
@@ -133,7 +133,7 @@ handoff-fails: $(HANDOFF)/tsdf_slice.func.sdc $(HANDOFF)/manifest.txt
 	fi
 	@log=$(HANDOFF_WORK)/fails/spef_annotation.log; \
 	if LEVEL=tsdf_slice CORNER=fast NETLIST=$(HANDOFF)/tsdf_slice.v SPEF=$(HANDOFF)/tsdf_slice_fast.spef \
-	  SDC=$(HANDOFF)/tsdf_slice.func.sdc REPORT=$(SIGNOFF_RUNS)/tsdf_slice/report.json OUT=$(HANDOFF_WORK)/fails/spef.txt \
+	  SDC=constraints/tsdf_slice.func.sdc REPORT=$(SIGNOFF_RUNS)/tsdf_slice/report.json OUT=$(HANDOFF_WORK)/fails/spef.txt \
 	  BREAK=annotation $(call HANDOFF_SPEF_ENV,,fast) sta -no_splash -exit flow/handoff_spef.tcl > $$log 2>&1; then \
 	  echo "handoff_spef.tcl passed a SPEF broken by BREAK=annotation"; exit 1; \
 	elif grep "^HANDOFF SPEF FAILED: 1 loaded drivers" $$log; then \

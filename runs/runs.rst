@@ -241,6 +241,26 @@ markers. Area is standard-cell area without taps and macros.
      - 138
      - 0
      - not recorded
+   * - `Release run <release.rst>`_
+     - f0b2f53
+     - tsdf_slice
+     - GDS, ``signoff run --release``: SIGNOFF PASS
+     - +26.4
+     - 0
+     - +16.3 (fast)
+     - 0
+     - 0 (sign-off, 68 windows)
+     - 5,785
+   * - `Release run <release.rst>`_
+     - f0b2f53
+     - tsdf_top
+     - GDS, ``signoff run --release``: SIGNOFF PASS
+     - +10.6
+     - 0
+     - +7.8 (fast); flat +9.7, +7.8
+     - 138
+     - 0 (sign-off, 366 windows)
+     - 10,802
 
 The workload rate and the load study that sized the router are recorded
 in `workload_rate.rst <workload_rate.rst>`_.
