@@ -1094,21 +1094,11 @@ if {!$broken} {
 # Tables into the document, between its marker lines, never from a broken
 # database
 if {[info exists ::env(DOC)] && !$broken} {
-  set begin ".. bus plan tables begin"
-  set end ".. bus plan tables end"
-  set channel [open $::env(DOC)]
-  set text [read $channel]
-  close $channel
-  set first [string first $begin $text]
-  set last [string first $end $text]
-  if {$first < 0 || $last < $first} {
-    fail "$::env(DOC) has no marker lines for the tables"
-  } else {
-    set text "[string range $text 0 [expr {$first + [string length $begin]}]]\n$tables\n\n[string range $text $last end]"
-    set channel [open $::env(DOC) w]
-    puts -nonewline $channel $text
-    close $channel
+  source $::env(FLOW_DIR)/common.tcl
+  if {[write_between_markers $::env(DOC) ".. bus plan tables begin" ".. bus plan tables end" $tables]} {
     puts "bus plan: tables written into $::env(DOC)"
+  } else {
+    fail "$::env(DOC) has no marker lines for the tables"
   }
 }
 

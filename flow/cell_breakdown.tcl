@@ -239,14 +239,7 @@ proc classify {level block synthesized} {
 }
 
 # Databases
-proc open_block {path} {
-  set db [odb::dbDatabase_create]
-  if {[catch {odb::read_db $db $path} message]} {
-    fail "cannot read $path: $message"
-    finish
-  }
-  return [list $db [[$db getChip] getBlock]]
-}
+source $::env(FLOW_DIR)/common.tcl
 
 set results [dict create]
 foreach level $levels {

@@ -96,14 +96,7 @@ proc report_level {name counts} {
 }
 
 # Databases
-proc open_block {path} {
-  set db [odb::dbDatabase_create]
-  if {[catch {odb::read_db $db $path} message]} {
-    fail "cannot read $path: $message"
-    finish
-  }
-  return [list $db [[$db getChip] getBlock]]
-}
+source $::env(FLOW_DIR)/common.tcl
 lassign [open_block $::env(SLICE_DB)] slice_db slice
 lassign [open_block $::env(TOP_DB)] top_db top
 set slice_counts [count_cells $slice]

@@ -434,21 +434,11 @@ if {[info exists ::env(OUT)]} {
 
 # Table into the document, between its marker lines
 if {[info exists ::env(DOC)]} {
-  set begin ".. keep-out access table begin"
-  set end ".. keep-out access table end"
-  set channel [open $::env(DOC)]
-  set text [read $channel]
-  close $channel
-  set first [string first $begin $text]
-  set last [string first $end $text]
-  if {$first < 0 || $last < $first} {
+  source $::env(FLOW_DIR)/common.tcl
+  if {![write_between_markers $::env(DOC) ".. keep-out access table begin" ".. keep-out access table end" $table]} {
     fail "$::env(DOC) has no marker lines for the table"
     stop
   }
-  set text "[string range $text 0 [expr {$first + [string length $begin]}]]\n$table\n\n[string range $text $last end]"
-  set channel [open $::env(DOC) w]
-  puts -nonewline $channel $text
-  close $channel
   puts "keep-out access: table written into $::env(DOC)"
 }
 puts "keep-out access passed"
