@@ -64,12 +64,16 @@ Databases and runs
    * - Scan shift, four-state and own checks
      - ``make signoff`` at commit f0b2f53
      - every step passes
+   * - Hand-off views
+     - ``make handoff`` at commit e61753e on those databases and runs
+     - every view rebuilt; each SPEF reads back plainly with every loaded
+       driver annotated, within 1 ps of sign-off's worst slack
    * - Own checks on bad input
-     - ``make checks-fail``
-     - every broken input caught
+     - ``make checks-fail`` at commit e61753e
+     - all 21 broken inputs caught
    * - Bus plan
-     - ``make bus-plan-tables`` on the top and its flat runs (earlier
-       build, same databases)
+     - ``make bus-plan-tables`` on the top and the flat runs of the
+       release run, at commit 6f6ecdb
      - loops of 5 and 11 cycles at every slice, every stage met
 
 The run record "Release run" gives each step with its time.

@@ -93,11 +93,30 @@ picosecond: functional setup +10.6 ps and hold +9.7 ps at the slow corner,
 +189.8 and +7.8 ps at the fast one; scan shift +3,617.6 and +21.0 ps slow,
 +3,757.6 and +8.6 ps fast.
 
+Hand-off, own checks and CI
+---------------------------
+
+At commit e61753e, on the same databases and sign-off runs, ``make
+handoff`` rebuilt every view (612 s of stages) and wrote its manifest::
+
+    Written by flow/handoff_manifest.py (make handoff) at commit e61753e.
+    Sources are the final databases of both levels and the release sign-off runs that read them,
+    made by make signoff at commit f0b2f53 (build/signoff_release/results.txt):
+      tsdf_slice  build/signoff/tsdf_slice/report.json, SIGNOFF PASS, step signoff_slice PASS
+      tsdf_top    build/signoff/tsdf_top/report.json, SIGNOFF PASS, step signoff_top PASS
+
+Each SPEF read back plainly with every loaded driver annotated, within 1
+ps of sign-off's worst slack (integration notes, section Views). ``make
+checks-fail`` at the same commit caught all 21 broken inputs. After the
+shared procedures of commit 6f6ecdb, the checks and generators that they
+touch were run again with the same results. ``bash .ci/run`` in a clean
+clone with an empty HOME passed at f0b2f53 (about 25 minutes, beside the
+sign-off run) and at e61753e (about 16 minutes).
+
 Not run in this record
 ----------------------
 
 DRC was judged on sign-off's sample of windows only, 366 of the top's
-1,827 and 68 of the slice's 336. The bus plan's tables were not generated
-again, since the databases are those of the 923aab3 build they describe.
-The hand-off and the own checks on bad input ran afterwards, on the same
-databases (release note, section Views).
+1,827 and 68 of the slice's 336. ``make bus-plan-tables`` ran again on
+these databases and flat runs at commit 6f6ecdb and left its tables and
+pictures byte for byte the same.
