@@ -522,8 +522,8 @@ At the other corners sign-off chooses again, so input paths timed with the
 stand-alone files move by a few ps. Read with the final SPEF, the slice's
 setup slack at the fast corner is 186.97 ps against sign-off's 183.21, and
 the top's hold slack at the typical corner 10.24 ps against 8.38
-(``make handoff`` at commit ed1eb33, before the read-back took the
-project's constraints).
+(``flow/handoff_spef.tcl`` run once with the stand-alone files in place
+of the project's constraints, on the release databases).
 
 In the release run of ``make signoff`` at commit f0b2f53 both levels
 passed ``signoff run --release``: SIGNOFF PASS with 29 checks on the slice
