@@ -50,7 +50,7 @@ During the workload the slices' lookup stages are empty 52% to 64% of the
 cycles, and while they hold a step they issue it in 93% to 95% of the
 cycles, so the step path is the limit, not the slices. A queue of eight
 would reach about 2,600 and cost 9,000 cells, which the top cannot afford
-under its ceiling. The miss stands in ``signoff/pending``. Reaching 3,200
+under its ceiling. The miss stood in ``signoff/pending`` then. Reaching 3,200
 needs buffering that spans windows or a workload whose windows spread
 over more blocks, which is a change to the architecture and needs its own
 review.
