@@ -18,6 +18,7 @@ FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= build
 SLICE := $(BUILD)/tsdf_slice
 TOP := $(BUILD)/tsdf_top
+CORRIDOR := $(BUILD)/tsdf_top_corridor
 KIT := $(BUILD)/kit
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 
@@ -310,7 +311,7 @@ slice-feeds:
 .PHONY: top-bumps
 top-bumps:
 	@test -f $(TOP)/grid.odb || { echo "top-bumps reads $(TOP)/grid.odb: run make top-grid first"; exit 1; }
-	DB=$(TOP)/grid.odb SIGNOFF_CONFIG=signoff/tsdf_top.toml $(OPENROAD) flow/bumps_top.tcl
+	DB=$(TOP)/grid.odb SIGNOFF_CONFIG=signoff/tsdf_top_shared.toml $(OPENROAD) flow/bumps_top.tcl
 
 # Slice views: the LEF and the slow Liberty in one session, every other
 # corner in a session of its own. They come from the routed slice with
@@ -496,22 +497,31 @@ $(TOP)/final.odb: $(TOP)/final.inputs
 
 $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb ;
 
-$(TOP)/final.gds: $(TOP)/final.def $(SLICE)/final.gds
+# $(call stream_top,DIR) streams DIR/final.def of the top
+define stream_top
 	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
-	  --output $(TOP)/klayout.lyt --reference-dir $(TOP) --lef-files $(TOP_LEFS)
-	$(call stage,$(TOP),stream,GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=tsdf_top -rd in_def=$< \
-	  -rd in_files="$(SLICE_GDS) $(SLICE)/final.gds" -rd seal_file= -rd layer_map= -rd out_file=$@ \
-	  -rd tech_file=$(TOP)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py)
-	@$(call STREAM_JOINS,$(TOP))
+	  --output $(1)/klayout.lyt --reference-dir $(1) --lef-files $(TOP_LEFS)
+	$(call stage,$(1),stream,GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=tsdf_top -rd in_def=$(1)/final.def \
+	  -rd in_files="$(SLICE_GDS) $(SLICE)/final.gds" -rd seal_file= -rd layer_map= -rd out_file=$(1)/final.gds \
+	  -rd tech_file=$(1)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py)
+	@$(call STREAM_JOINS,$(1))
+endef
+
+$(TOP)/final.gds: $(TOP)/final.def $(SLICE)/final.gds
+	$(call stream_top,$(TOP))
 
 # Flat timing
 # Both levels' final netlists, each copy of the slice with the slice's own
 # extracted SPEF, in one sta session for each mode and corner. The target
 # fails on negative slack or on any error, and the logs name the paths.
-FLAT := $(TOP)/flat
+# The delivered top is the corridor ECO's database; FLAT_LEVEL=tsdf_top
+# times the top as built.
+FLAT_LEVEL ?= tsdf_top_corridor
+FLAT_TOP := $(BUILD)/$(FLAT_LEVEL)
+FLAT := $(FLAT_TOP)/flat
 
 .PHONY: flat-timing
-$(FLAT)/tsdf_top.spef: $(TOP)/final.odb flow/spef_top.tcl
+$(FLAT)/tsdf_top.spef: $(FLAT_TOP)/final.odb flow/spef_top.tcl
 	@mkdir -p $(FLAT)
 	$(call stage,$(FLAT),spef_top,$(TOP_ENV) DB=$< SPEF=$@ $(OPENROAD) flow/spef_top.tcl)
 
@@ -519,11 +529,11 @@ $(FLAT)/tsdf_slice.spef: $(SLICE)/final.odb flow/spef_top.tcl
 	@mkdir -p $(FLAT)
 	$(call stage,$(FLAT),spef_slice,$(SLICE_ENV) DB=$< SPEF=$@ $(OPENROAD) flow/spef_top.tcl)
 
-flat-timing: $(FLAT)/tsdf_top.spef $(FLAT)/tsdf_slice.spef $(TOP)/final.v $(SLICE)/final.v
+flat-timing: $(FLAT)/tsdf_top.spef $(FLAT)/tsdf_slice.spef $(FLAT_TOP)/final.v $(SLICE)/final.v
 	@status=0; \
 	for mode in func shift; do for corner in slow fast; do \
 	  log=$(FLAT)/$${mode}_$${corner}.log; \
-	  MODE=$$mode CORNER=$$corner TOP_NETLIST=$(TOP)/final.v SLICE_NETLIST=$(SLICE)/final.v \
+	  MODE=$$mode CORNER=$$corner TOP_NETLIST=$(FLAT_TOP)/final.v SLICE_NETLIST=$(SLICE)/final.v \
 	    TOP_SPEF=$(FLAT)/tsdf_top.spef SLICE_SPEF=$(FLAT)/tsdf_slice.spef \
 	    sta -no_splash -exit flow/flat_timing.tcl > $$log 2>&1 || status=1; \
 	  grep -h "^flat timing\|FLAT TIMING FAILED" $$log || { echo "$$log gave no result"; status=1; }; \
@@ -569,7 +579,8 @@ model:
 
 # Continuous integration
 # The bench with coverage and mutants at both levels, the slice tested
-# where it stands in the top; the four-state reset check; the slice through global placement with its floorplan checks;
+# where it stands in the top, and the lock of the corridor ECO's level,
+# whose bench is the top's; the four-state reset check; the slice through global placement with its floorplan checks;
 # and the early sign-off runs of both levels.
 CI_OUT ?= $(BUILD)/ci
 
@@ -578,6 +589,7 @@ ci:
 	python3 model/test_model.py
 	signoff run signoff/tsdf_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top
 	signoff run signoff/tsdf_slice.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/slice
+	signoff run signoff/tsdf_top_corridor.toml --only lock --out $(CI_OUT)/corridor
 	tests/xcheck/run.sh
 	$(MAKE) --no-print-directory ci-flow
 	signoff run signoff/tsdf_slice.toml --early $(SLICE)/place_global.odb --out $(CI_OUT)/slice_early

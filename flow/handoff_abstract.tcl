@@ -32,27 +32,36 @@ if {![info exists ::env(LEF)]} {
 
 # LEF
 # The abstract covers every used layer over the whole die. The keep-out of
-# the process and thermal monitor is cut out of it, so that the SoC can
-# place and wire the monitor there, and only the M8 and M9 supply straps
-# that really cross it stay.
-set keepout [lsearch -all -inline [lmap blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  expr {abs([$box getDX] - $::env(TOP_KEEPOUT) * $dbu) <= 1 && abs([$box getDY] - $::env(TOP_KEEPOUT) * $dbu) <= 1 ?
-    [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] : ""}
-}] {?*}]
+# the process and thermal monitor is cut out of it on every layer, so that
+# the SoC can place and wire the monitor there, and only the M8 and M9
+# supply straps that really cross it stay. Where the database reserves the
+# monitor's corridor to the south edge by a routing blockage, M7 and M9 are
+# cut out along it too, keeping the grid's M7 landings and M9 straps.
+source $::env(FLOW_DIR)/common.tcl
+set keepout [keepout_boxes $block $::env(TOP_KEEPOUT)]
 if {[llength $keepout] != 1} {
   puts "HANDOFF VIEWS FAILED: [llength $keepout] placement blockages of $::env(TOP_KEEPOUT) by $::env(TOP_KEEPOUT) um, where the keep-out should be one"
   exit 1
 }
-lassign [lindex $keepout 0] hole_x1 hole_y1 hole_x2 hole_y2
+set keepout [lindex $keepout 0]
+set holes [list [list $keepout {} {M8 M9}]]
+set corridor [corridor_box $block $keepout]
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] eq $corridor} {
+    lappend holes [list $corridor {M7 M9} {M7 M9}]
+    break
+  }
+}
 
 proc um {value} { return [format %.3f [expr {double($value) / $::dbu}]] }
 
-# A rectangle less the hole, as up to four rectangles
-proc around_hole {x1 y1 x2 y2} {
-  global hole_x1 hole_y1 hole_x2 hole_y2
+# A rectangle less the holes that cut its layer, as a list of rectangles
+proc less_hole {rect hole} {
+  lassign $rect x1 y1 x2 y2
+  lassign $hole hole_x1 hole_y1 hole_x2 hole_y2
   if {$x2 <= $hole_x1 || $x1 >= $hole_x2 || $y2 <= $hole_y1 || $y1 >= $hole_y2} {
-    return [list [list $x1 $y1 $x2 $y2]]
+    return [list $rect]
   }
   set pieces {}
   if {$y1 < $hole_y1} { lappend pieces [list $x1 $y1 $x2 $hole_y1] }
@@ -63,21 +72,48 @@ proc around_hole {x1 y1 x2 y2} {
   if {$x2 > $hole_x2} { lappend pieces [list $hole_x2 $low $x2 $high] }
   return $pieces
 }
+proc around_holes {layer rect} {
+  set rects [list $rect]
+  foreach hole $::holes {
+    lassign $hole box cut_layers
+    if {[llength $cut_layers] && $layer ni $cut_layers} continue
+    set rects [concat {*}[lmap piece $rects {less_hole $piece $box}]]
+  }
+  return $rects
+}
 
-# Supply straps inside the hole, clipped to it
-set straps {}
+# Supply shapes inside the holes, clipped to them: straps, and the
+# landings of the grid's vias
+proc keep_shape {layer x1 y1 x2 y2} {
+  foreach hole $::holes {
+    lassign $hole box cut_layers kept_layers
+    if {$layer ni $kept_layers} continue
+    lassign $box hole_x1 hole_y1 hole_x2 hole_y2
+    set clipped [list [expr {max($x1, $hole_x1)}] [expr {max($y1, $hole_y1)}] [expr {min($x2, $hole_x2)}] [expr {min($y2, $hole_y2)}]]
+    lassign $clipped cx1 cy1 cx2 cy2
+    if {$cx1 < $cx2 && $cy1 < $cy2 && $clipped ni [dict get [dict merge [list $layer {}] $::kept] $layer]} {
+      dict lappend ::kept $layer $clipped
+    }
+  }
+}
+set kept {}
 foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
-      if {[$box isVia]} continue
-      set layer [[$box getTechLayer] getName]
-      if {$layer ni {M8 M9}} continue
-      set x1 [expr {max([$box xMin], $hole_x1)}]
-      set y1 [expr {max([$box yMin], $hole_y1)}]
-      set x2 [expr {min([$box xMax], $hole_x2)}]
-      set y2 [expr {min([$box yMax], $hole_y2)}]
-      if {$x1 < $x2 && $y1 < $y2} {
-        dict lappend straps $layer [list $x1 $y1 $x2 $y2]
+      if {![$box isVia]} {
+        keep_shape [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        continue
+      }
+      set via [$box getTechVia]
+      if {$via eq "NULL"} {
+        set via [$box getBlockVia]
+      }
+      lassign [$box getViaXY] dx dy
+      foreach part [$via getBoxes] {
+        set layer [$part getTechLayer]
+        if {[$layer getType] ne "ROUTING"} continue
+        keep_shape [$layer getName] [expr {[$part xMin] + $dx}] [expr {[$part yMin] + $dy}] \
+          [expr {[$part xMax] + $dx}] [expr {[$part yMax] + $dy}]
       }
     }
   }
@@ -96,14 +132,14 @@ foreach line $lines {
     set in_obs 1
   } elseif {$in_obs && [regexp {^\s*LAYER (\S+) ;} $line -> layer]} {
     lappend output $line
-    if {[dict exists $straps $layer]} {
-      foreach rect [dict get $straps $layer] {
+    if {[dict exists $kept $layer]} {
+      foreach rect [dict get $kept $layer] {
         lappend output "     RECT  [join [lmap value $rect { um $value }]] ;"
       }
     }
     continue
   } elseif {$in_obs && [regexp {^\s*RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x1 y1 x2 y2]} {
-    foreach rect [around_hole {*}[lmap value [list $x1 $y1 $x2 $y2] { expr {round($value * $dbu)} }]] {
+    foreach rect [around_holes $layer [lmap value [list $x1 $y1 $x2 $y2] { expr {round($value * $dbu)} }]] {
       lappend output "     RECT  [join [lmap value $rect { um $value }]] ;"
     }
     continue
@@ -116,4 +152,7 @@ set file [open $::env(LEF) w]
 puts -nonewline $file [join $output \n]
 close $file
 file delete $raw
-puts "handoff views: keep-out [um $hole_x1] [um $hole_y1] to [um $hole_x2] [um $hole_y2] um cut out of the LEF's obstructions"
+foreach hole $holes {
+  lassign $hole box cut_layers kept_layers
+  puts "handoff views: [join [lmap value $box {um $value}]] um cut out of the LEF's obstructions on [expr {[llength $cut_layers] ? [join $cut_layers {, }] : "every layer"}], keeping the supply shapes on [join $kept_layers {, }]"
+}

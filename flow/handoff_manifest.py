@@ -47,12 +47,18 @@ def main():
     parser.add_argument("--release", required=True)
     parser.add_argument("--checks", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--top-source", default="tsdf_top")
     parser.add_argument("--break", dest="broken", choices=["source"])
     args = parser.parse_args()
 
+    # The top's views may come from an ECO of the released top, judged by a
+    # sign-off run of its own
+    runs = {"tsdf_slice": "tsdf_slice", "tsdf_top": args.top_source}
+    release_steps = {"tsdf_slice": "signoff_slice",
+                     "tsdf_top": "signoff_top" if args.top_source == "tsdf_top" else "signoff_corridor"}
     reports = {}
     for level in ("tsdf_slice", "tsdf_top"):
-        path = os.path.join(args.signoff, level, "report.json")
+        path = os.path.join(args.signoff, runs[level], "report.json")
         try:
             with open(path) as file:
                 reports[level] = json.load(file)
@@ -73,9 +79,9 @@ def main():
 
     failures = []
     hashes = {}
-    for level, step in (("tsdf_slice", "signoff_slice"), ("tsdf_top", "signoff_top")):
+    for level, step in release_steps.items():
         if not reports[level].get("release"):
-            failures.append(f"the {level} sign-off run was not a release run")
+            failures.append(f"the {runs[level]} sign-off run was not a release run")
         if steps.get(step) is None:
             failures.append(f"{results} has no {step} step")
 
@@ -88,13 +94,13 @@ def main():
         """The source must be the very file that this level's sign-off run read."""
         read = reports[level]["inputs"].get(source)
         if read is None:
-            failures.append(f"{source} is not among the inputs of the {level} sign-off run")
+            failures.append(f"{source} is not among the inputs of the {runs[level]} sign-off run")
         elif digest(source) != read:
-            failures.append(f"{source} differs from the file that the {level} sign-off run read")
+            failures.append(f"{source} differs from the file that the {runs[level]} sign-off run read")
 
     # Sources
     slice_dir = os.path.join(args.build, "tsdf_slice")
-    top_dir = os.path.join(args.build, "tsdf_top")
+    top_dir = os.path.join(args.build, args.top_source)
     for level, directory in (("tsdf_slice", slice_dir), ("tsdf_top", top_dir)):
         judged_source(os.path.join(directory, "final.odb"), level)
         judged_source(os.path.join(directory, "final.gds"), level)
@@ -110,32 +116,39 @@ def main():
     slice_run = reports["tsdf_slice"]
     top_run = reports["tsdf_top"]
     for level, directory, run in (("tsdf_slice", slice_dir, slice_run), ("tsdf_top", top_dir, top_run)):
-        judged = [f"{level} {verdict(run, 'drc')}", f"{level} {verdict(run, 'lvs')}"]
+        judged = [f"{runs[level]} {verdict(run, 'drc')}", f"{runs[level]} {verdict(run, 'lvs')}"]
         if level == "tsdf_slice":
-            judged.append(f"tsdf_top {verdict(top_run, 'levels')}")
+            judged.append(f"{runs['tsdf_top']} {verdict(top_run, 'levels')}")
         views.append((f"{level}.gds", os.path.join(directory, "final.gds"), "copy", judged))
     views.append(("tsdf_slice.lef", os.path.join(slice_dir, "tsdf_slice.lef"), "copy",
-                  [f"tsdf_top {verdict(top_run, 'macros', '(lef|liberty|model)/tsdf_slice')}",
-                   f"tsdf_top {verdict(top_run, 'routing')}, routed against it"]))
+                  [f"{runs['tsdf_top']} {verdict(top_run, 'macros', '(lef|liberty|model)/tsdf_slice')}",
+                   f"{runs['tsdf_top']} {verdict(top_run, 'routing')}, routed against it"]))
+    cut = "keep-out" if args.top_source == "tsdf_top" else "keep-out, and the monitor's corridor on M7 and M9,"
     views.append(("tsdf_top.lef", os.path.join(top_dir, "final.odb"),
-                  "written by flow/handoff_abstract.tcl, keep-out cut out of the obstructions",
+                  f"written by flow/handoff_abstract.tcl, {cut} cut out of the obstructions",
                   ["no sign-off check"]))
     for corner, short in CORNERS.items():
         views.append((f"tsdf_slice_{corner}.lib", os.path.join(slice_dir, f"tsdf_slice_{corner}.lib"), "copy",
-                      [f"tsdf_top {verdict(top_run, 'slack', f'.*/{short}')} reads it as the slice",
-                       f"tsdf_top {verdict(top_run, 'macros', 'liberty/tsdf_slice')}",
+                      [f"{runs['tsdf_top']} {verdict(top_run, 'slack', f'.*/{short}')} reads it as the slice",
+                       f"{runs['tsdf_top']} {verdict(top_run, 'macros', 'liberty/tsdf_slice')}",
                        "not judged against the slice's layout by sign-off; flat timing covers those paths"]))
         views.append((f"tsdf_top_{corner}.lib", os.path.join(top_dir, "final.odb"),
                       f"written by flow/handoff_abstract.tcl at {corner} with tsdf_top_{corner}.spef",
                       ["no sign-off check"]))
     for level, directory, run in (("tsdf_slice", slice_dir, slice_run), ("tsdf_top", top_dir, top_run)):
         netlist = os.path.join(directory, "final.v")
-        exported = os.path.join(args.signoff, level, "layout", "final.v")
+        exported = os.path.join(args.signoff, runs[level], "layout", "final.v")
         if not os.path.exists(exported) or digest(netlist) != digest(exported):
-            failures.append(f"{netlist} differs from the netlist that the {level} sign-off run wrote from final.odb")
-        views.append((f"{level}.v", netlist, "copy, equal to the netlist that sign-off wrote from final.odb",
-                      [f"{level} {verdict(run, 'equiv')}", f"{level} {verdict(run, 'rtl')}",
-                       f"{level} {verdict(run, 'gatesim')}"]))
+            failures.append(f"{netlist} differs from the netlist that the {runs[level]} sign-off run wrote from final.odb")
+        made = "copy, equal to the netlist that sign-off wrote from final.odb"
+        if runs[level] != level:
+            released = os.path.join(args.build, level, "final.v")
+            if not os.path.exists(released) or digest(netlist) != digest(released):
+                failures.append(f"{netlist} differs from the released netlist {released}, so the change is not metal-only")
+            made += f" and to the released netlist {released}"
+        views.append((f"{level}.v", netlist, made,
+                      [f"{runs[level]} {verdict(run, 'equiv')}", f"{runs[level]} {verdict(run, 'rtl')}",
+                       f"{runs[level]} {verdict(run, 'gatesim')}"]))
         for corner, short in CORNERS.items():
             read_back = os.path.join(args.checks, f"spef_{level}_{corner}.txt")
             try:
@@ -143,19 +156,19 @@ def main():
                     read_back = file.read().strip()
             except OSError:
                 failures.append(f"{read_back} is missing: the SPEF was not read back")
-            views.append((f"{level}_{corner}.spef", os.path.join(args.signoff, level, "parasitics", f"{short}.spef"),
+            views.append((f"{level}_{corner}.spef", os.path.join(args.signoff, runs[level], "parasitics", f"{short}.spef"),
                           f"copy of sign-off's extraction of final.odb at {short}",
-                          [f"{level} {verdict(run, 'parasitics', short)}",
-                           f"{level} {verdict(run, 'slack', f'.*/{short}')}",
-                           f"{level} {verdict(run, 'electrical', f'.*/{short}')}",
+                          [f"{runs[level]} {verdict(run, 'parasitics', short)}",
+                           f"{runs[level]} {verdict(run, 'slack', f'.*/{short}')}",
+                           f"{runs[level]} {verdict(run, 'electrical', f'.*/{short}')}",
                            f"read plainly by flow/handoff_spef.tcl: {read_back}"]))
         for mode, title in MODES.items():
             source = os.path.join("constraints", f"{level}.{mode}.sdc")
             views.append((f"{level}.{mode}.sdc", source,
                           f"{title} mode written by OpenSTA (flow/handoff_sdc.tcl), read back with the same "
                           "timing checks in a fresh sta session",
-                          [f"the source: {level} {verdict(run, 'sdc', f'.*/{mode}')}",
-                           f"{level} {verdict(run, 'constrained')}", f"{level} {verdict(run, 'exceptions')}",
+                          [f"the source: {runs[level]} {verdict(run, 'sdc', f'.*/{mode}')}",
+                           f"{runs[level]} {verdict(run, 'constrained')}", f"{runs[level]} {verdict(run, 'exceptions')}",
                            "the stand-alone file: no sign-off check"]))
 
     # Each copy must equal its source
@@ -185,12 +198,12 @@ def main():
     header = [
         "Hand-off views of Mesarthim-TSDF",
         f"Written by flow/handoff_manifest.py (make handoff) at commit {head or 'unknown'}.",
-        "Sources are the final databases of both levels and the release sign-off runs that read them,",
-        f"made by make signoff at commit {commit[:7]} ({results}):",
+        f"Sources are the final databases of tsdf_slice and {args.top_source} and the release sign-off runs",
+        f"that read them, made by make signoff at commit {commit[:7]} ({results}):",
         f"  tsdf_slice  {os.path.join(args.signoff, 'tsdf_slice', 'report.json')}, "
         f"SIGNOFF {slice_run['verdict']}, step signoff_slice {steps['signoff_slice']}",
-        f"  tsdf_top    {os.path.join(args.signoff, 'tsdf_top', 'report.json')}, "
-        f"SIGNOFF {top_run['verdict']}, step signoff_top {steps['signoff_top']}",
+        f"  {args.top_source}  {os.path.join(args.signoff, args.top_source, 'report.json')}, "
+        f"SIGNOFF {top_run['verdict']}, step {release_steps['tsdf_top']} {steps[release_steps['tsdf_top']]}",
         "A check's status is that of its items for the view: pass, fail, or open (failing and listed in",
         "signoff/pending).",
         "",

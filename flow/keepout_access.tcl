@@ -33,25 +33,25 @@ if {$fault ni {"" move}} {
 # Keep-out
 # The placement blockage of the keep-out's size, and a routing blockage of
 # the same box on each of M1 to M7.
-set size [expr {round($::env(TOP_KEEPOUT) * $dbu)}]
-set found {}
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  if {abs([$box getDX] - $size) <= 1 && abs([$box getDY] - $size) <= 1} {
-    lappend found [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
+source $::env(FLOW_DIR)/common.tcl
+set found [keepout_boxes $block $::env(TOP_KEEPOUT)]
 if {[llength $found] != 1} {
   fail "found [llength $found] placement blockages of $::env(TOP_KEEPOUT) um square, not one keep-out"
   stop
 }
 set keepout [lindex $found 0]
-set keepout_obstructions {}
+set corridor [corridor_box $block $keepout]
+set own_obstructions {}
+set reserved {}
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
-  if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] eq $keepout} {
-    lappend keepout_obstructions $obstruction
+  set bounds [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {$bounds eq $keepout} {
+    lappend own_obstructions $obstruction
     set blocked([[$box getTechLayer] getName]) 1
+  } elseif {$bounds eq $corridor} {
+    lappend own_obstructions $obstruction
+    lappend reserved [[$box getTechLayer] getName]
   }
 }
 foreach layer {M1 M2 M3 M4 M5 M6 M7} {
@@ -63,6 +63,7 @@ if {[llength $failures]} {
   stop
 }
 puts "keep-out access: keep-out [join [lmap value $keepout {um $value}]] um on $::env(DB)"
+puts "keep-out access: the south corridor is reserved by routing blockages on [expr {[llength $reserved] ? [join [lsort $reserved] {, }] : "no layer"}]"
 
 # BREAK=move shifts the box that is measured 100 um north, onto the routed
 # hub, while the keep-out's own blockages stay where they are.
@@ -80,7 +81,7 @@ lassign $keepout kx1 ky1 kx2 ky2
 set die [$block getDieArea]
 set regions [dict create \
   keepout [list $kx1 $ky1 $kx2 $ky2] \
-  south [list $kx1 [$die yMin] $kx2 $ky1] \
+  south $corridor \
   west [list [$die xMin] $ky1 $kx1 $ky2]]
 set reach [list [$die xMin] [$die yMin] $kx2 $ky2]
 
@@ -237,9 +238,9 @@ foreach special_net [$block getNets] {
   }
 }
 
-# Routing blockages other than the keep-out's own
+# Routing blockages other than those of the keep-out and the corridor
 foreach obstruction [$block getObstructions] {
-  if {$obstruction in $keepout_obstructions} continue
+  if {$obstruction in $own_obstructions} continue
   set box [$obstruction getBBox]
   take [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
@@ -373,6 +374,27 @@ foreach name {M1 M2 M3 M4 M5 M6 M7} {
   }
 }
 
+# The monitor's corridor
+# With CORRIDOR set, its layers must carry no signal wire of the block in
+# the south corridor, and CORRIDOR_RESERVED names the layers whose routing
+# blockage must cover it.
+if {[info exists ::env(CORRIDOR)] && $::env(CORRIDOR) ne ""} {
+  foreach name $::env(CORRIDOR) {
+    set crossing [expr {[info exists nets(south,$name)] ? [dict keys $nets(south,$name)] : {}}]
+    if {[llength $crossing]} {
+      fail "[llength $crossing] signal nets of the block run on $name in the south corridor: [join [lrange [lsort $crossing] 0 9] {, }]"
+    }
+  }
+  foreach name [expr {[info exists ::env(CORRIDOR_RESERVED)] ? $::env(CORRIDOR_RESERVED) : {}}] {
+    if {$name ni $reserved} {
+      fail "no routing blockage reserves $name over the south corridor"
+    }
+  }
+  if {![llength $failures]} {
+    puts "keep-out access: no signal wire of the block on $::env(CORRIDOR) in the south corridor"
+  }
+}
+
 # Table
 proc cell {region name} {
   if {![info exists ::result($region,$name)]} {
@@ -396,7 +418,7 @@ foreach name {M8 M9} {
 set crossings [join $crossings {, and }]
 set crossings "[string toupper [string index $crossings 0]][string range $crossings 1 end]"
 set lines [list \
-  "Written by ``flow/keepout_access.tcl`` from ``$::env(DB)``. A track counts when a minimum-width wire on it lies wholly inside the region, and it is free when no wire, via, supply shape, routing blockage, port or cell or macro shape of the block overlaps that wire along the region. The signal nets of a corridor are those with a wire or via on the layer in it. Keep-out [join [lmap value $keepout {um $value}]] um, south corridor [join [lmap value [dict get $regions south] {um $value}]] um, west corridor [join [lmap value [dict get $regions west] {um $value}]] um. $crossings. Signal pins: [join $pin_text {, }]." \
+  "Written by ``flow/keepout_access.tcl`` from ``$::env(DB)``. A track counts when a minimum-width wire on it lies wholly inside the region, and it is free when no wire, via, supply shape, routing blockage, port or cell or macro shape of the block overlaps that wire along the region. The signal nets of a corridor are those with a wire or via on the layer in it. Keep-out [join [lmap value $keepout {um $value}]] um, south corridor [join [lmap value [dict get $regions south] {um $value}]] um, west corridor [join [lmap value [dict get $regions west] {um $value}]] um. $crossings.[expr {[llength $reserved] ? " A routing blockage of the block reserves the south corridor on [join [lsort $reserved] {, }], and its tracks count as free." : ""}] Signal pins: [join $pin_text {, }]." \
   "" \
   ".. list-table:: Free tracks of the block's layers over the keep-out and along the corridors to the die's edges" \
   "   :header-rows: 1" \

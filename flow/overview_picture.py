@@ -56,6 +56,7 @@ def group_of(name, kind):
 # Shapes
 slices = {}
 macros = {}
+corridors = {}
 counts = {}
 with open(shapes) as file:
     for line in file:
@@ -68,6 +69,8 @@ with open(shapes) as file:
             macros[words[1]] = box(words[3:7])
         elif words[0] == "keepout":
             keepout = box(words[1:5])
+        elif words[0] == "corridor":
+            corridors[words[1]] = box(words[2:6])
         elif words[0] == "cell":
             group = group_of(words[1], words[2])
             counts[group] = counts.get(group, 0) + 1
@@ -80,6 +83,8 @@ for shape in slices.values():
 for shape in macros.values():
     top.shapes(layer_of("macro")).insert(shape)
 top.shapes(layer_of("keepout")).insert(keepout)
+for shape in corridors.values():
+    top.shapes(layer_of("corridor")).insert(shape)
 top.shapes(layer_of("die")).insert(die)
 for group in sorted(counts):
     print("%-15s %6d cells" % (group, counts[group]))
@@ -109,6 +114,8 @@ for shape in macros.values():
 label("staging", pair.center().x, pair.top + 15)
 label("SRAMs", pair.center().x, pair.top + 6)
 label("monitor keep-out", keepout.center().x, keepout.bottom - 7)
+if corridors:
+    label("corridor (%s)" % ", ".join(sorted(corridors)), keepout.center().x, keepout.bottom - 16)
 
 # Legend below the die, two rows
 entries = [(group, colors) for group, pattern, colors in GROUPS] + [
@@ -164,6 +171,7 @@ for group, pattern, colors in GROUPS:
         show(name, color)
 show("slice", SLICE, dither=1, frame=0x606060, width=2)
 show("macro", MACRO, frame=0x202020)
+show("corridor", KEEPOUT, dither=9, width=1)
 show("keepout", KEEPOUT, dither=5, width=2)
 show("plate", 0xffffff)
 show("text", TEXT)

@@ -32,13 +32,18 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Keep-out
-set keepouts 0
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  if {abs([$box getDX] - $::env(TOP_KEEPOUT) * $dbu) <= 1 && abs([$box getDY] - $::env(TOP_KEEPOUT) * $dbu) <= 1} {
-    puts $channel "keepout [box_um $box]"
-    incr keepouts
+# Keep-out, and the monitor's corridor where a routing blockage reserves it
+source $::env(FLOW_DIR)/common.tcl
+set found [keepout_boxes $block $::env(TOP_KEEPOUT)]
+set keepouts [llength $found]
+foreach keepout $found {
+  puts $channel "keepout [join [lmap value $keepout {format %.3f [expr {double($value) / $dbu}]}]]"
+  set corridor [corridor_box $block $keepout]
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] eq $corridor} {
+      puts $channel "corridor [[$box getTechLayer] getName] [box_um $box]"
+    }
   }
 }
 

@@ -6,14 +6,14 @@
 # link. The tables are written even when flat timing fails, so that they
 # show its slack, and the target then fails as well. bus-plan runs flat
 # timing first; bus-plan-tables takes the flat runs as they stand.
-BUS_PLAN_DB ?= $(TOP)/final.odb
+BUS_PLAN_DB ?= $(CORRIDOR)/final.odb
 # Stations per bus, both ways together; an entry such as u_slice3/pgrd 1
 # sets one slice's bus.
 BUS_STATIONS ?= step 0 pgreq 0 pgwr 0 pgrd 0 evt 0
 BUS_PLAN_DIR ?= $(BUILD)/busplan
 BUS_PLAN_DOC ?= doc/bus_plan.rst
 BUS_PLAN_IMAGE ?= runs/img/top_buses.png
-BUS_PLAN_BENCH ?= $(BUILD)/signoff/tsdf_top
+BUS_PLAN_BENCH ?= $(BUILD)/signoff/tsdf_top_corridor
 BUS_PLAN_ENV = LEVEL=tsdf_top CORNERS="slow fast" SLICE_DIR=$(SLICE) DB=$(BUS_PLAN_DB) STATIONS="$(BUS_STATIONS)" \
   OUT_DIR=$(BUS_PLAN_DIR) TOP_KEEPOUT=$(TOP_KEEPOUT)
 

@@ -14,6 +14,9 @@ SIGNOFF_RUNS ?= $(BUILD)/signoff
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 LEVELS := tsdf_slice tsdf_top
+# The top's views come from the corridor ECO's database and its sign-off run
+TOP_SOURCE := tsdf_top_corridor
+source_of = $(if $(filter tsdf_top,$(1)),$(TOP_SOURCE),$(1))
 
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/, \
   $(foreach level,$(LEVELS),$(level).gds $(level).lef $(level).v \
@@ -24,13 +27,16 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF)/, \
 handoff: $(HANDOFF)/manifest.txt
 
 # Copies of what sign-off judged
-$(HANDOFF)/%.gds: $(FINAL)/%/final.gds
-	@mkdir -p $(@D)
-	cp $< $@
+define level_copy
+$(HANDOFF)/$(1).gds: $(FINAL)/$(call source_of,$(1))/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
 
-$(HANDOFF)/%.v: $(FINAL)/%/final.v
-	@mkdir -p $(@D)
-	cp $< $@
+$(HANDOFF)/$(1).v: $(FINAL)/$(call source_of,$(1))/final.v
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_copy,$(level))))
 
 $(HANDOFF)/tsdf_slice.lef: $(FINAL)/tsdf_slice/tsdf_slice.lef
 	@mkdir -p $(@D)
@@ -44,7 +50,7 @@ $(HANDOFF)/tsdf_slice_%.lib: $(FINAL)/tsdf_slice/tsdf_slice_%.lib
 # The kit has one set of extraction rules, so the three corners hold the
 # same parasitics.
 define spef_copy
-$(HANDOFF)/$(1)_$(2).spef: $(SIGNOFF_RUNS)/$(1)/parasitics/$(3).spef
+$(HANDOFF)/$(1)_$(2).spef: $(SIGNOFF_RUNS)/$(call source_of,$(1))/parasitics/$(3).spef
 	@mkdir -p $$(@D)
 	cp $$< $$@
 endef
@@ -57,10 +63,10 @@ $(SIGNOFF_RUNS)/%.spef $(SIGNOFF_RUNS)/%/report.json:
 # Top views for the SoC
 # One corner a session, from the functional SDC without set_driving_cell, as
 # for the slice's views. The LEF comes with the slow Liberty.
-HANDOFF_TOP_ENV = LEVEL=tsdf_top SLICE_DIR=$(HANDOFF) DB=$(TOP)/final.odb SDC=constraints/tsdf_top.func.sdc \
+HANDOFF_TOP_ENV = LEVEL=tsdf_top SLICE_DIR=$(HANDOFF) DB=$(FINAL)/$(TOP_SOURCE)/final.odb SDC=constraints/tsdf_top.func.sdc \
   WORK_DIR=$(HANDOFF_WORK) TOP_KEEPOUT=$(TOP_KEEPOUT)
 
-$(HANDOFF)/tsdf_top_%.lib: $(FINAL)/tsdf_top/final.odb $(HANDOFF)/tsdf_top_%.spef $(HANDOFF)/tsdf_slice_%.lib flow/setup.tcl \
+$(HANDOFF)/tsdf_top_%.lib: $(FINAL)/$(TOP_SOURCE)/final.odb $(HANDOFF)/tsdf_top_%.spef $(HANDOFF)/tsdf_slice_%.lib flow/setup.tcl \
   flow/handoff_abstract.tcl flow/signoff_parasitics.tcl constraints/tsdf_top.func.sdc
 	@mkdir -p $(HANDOFF_WORK)
 	$(call stage,$(HANDOFF_WORK),abstract_$*,$(HANDOFF_TOP_ENV) CORNER=$* SPEF=$(HANDOFF)/tsdf_top_$*.spef LIB=$@ \
@@ -83,10 +89,10 @@ $(HANDOFF)/tsdf_slice.%.sdc: constraints/tsdf_slice.%.sdc $(FINAL)/tsdf_slice/fi
 	$(call stage,$(HANDOFF_WORK),sdc_check_tsdf_slice_$*,STEP=check LEVEL=tsdf_slice NETLIST=$(HANDOFF)/tsdf_slice.v \
 	  SPEF=$(HANDOFF)/tsdf_slice_slow.spef $(HANDOFF_SDC_ENV) sta -no_splash -exit flow/handoff_sdc.tcl)
 
-$(HANDOFF)/tsdf_top.%.sdc: constraints/tsdf_top.%.sdc $(FINAL)/tsdf_top/final.odb $(HANDOFF)/tsdf_top.v \
+$(HANDOFF)/tsdf_top.%.sdc: constraints/tsdf_top.%.sdc $(FINAL)/$(TOP_SOURCE)/final.odb $(HANDOFF)/tsdf_top.v \
   $(HANDOFF)/tsdf_top_slow.spef $(HANDOFF)/tsdf_slice_slow.lib flow/setup.tcl flow/handoff_sdc.tcl flow/signoff_parasitics.tcl
 	@mkdir -p $(HANDOFF_WORK)
-	$(call stage,$(HANDOFF_WORK),sdc_tsdf_top_$*,STEP=write LEVEL=tsdf_top SLICE_DIR=$(HANDOFF) DB=$(TOP)/final.odb SDC=$< \
+	$(call stage,$(HANDOFF_WORK),sdc_tsdf_top_$*,STEP=write LEVEL=tsdf_top SLICE_DIR=$(HANDOFF) DB=$(FINAL)/$(TOP_SOURCE)/final.odb SDC=$< \
 	  SPEF=$(HANDOFF)/tsdf_top_slow.spef $(HANDOFF_SDC_ENV) $(OPENROAD) flow/handoff_sdc.tcl)
 	$(call stage,$(HANDOFF_WORK),sdc_check_tsdf_top_$*,STEP=check LEVEL=tsdf_top NETLIST=$(HANDOFF)/tsdf_top.v \
 	  SLICE_LIB=$(HANDOFF)/tsdf_slice_slow.lib SPEF=$(HANDOFF)/tsdf_top_slow.spef $(HANDOFF_SDC_ENV) \
@@ -101,19 +107,20 @@ HANDOFF_SPEF_ENV = TOLERANCE_PS=1.0 WORK_DIR=$(HANDOFF_WORK) SLICE_LIB=$(HANDOFF
 
 define spef_check
 $(HANDOFF_WORK)/spef_$(1)_$(2).txt: $(HANDOFF)/$(1)_$(2).spef $(HANDOFF)/$(1).v constraints/$(1).func.sdc \
-  $(SIGNOFF_RUNS)/$(1)/report.json $(HANDOFF)/tsdf_slice_$(2).lib flow/handoff_spef.tcl flow/handoff_views.tcl
+  $(SIGNOFF_RUNS)/$(call source_of,$(1))/report.json $(HANDOFF)/tsdf_slice_$(2).lib flow/handoff_spef.tcl flow/handoff_views.tcl
 	@mkdir -p $$(@D)
 	$$(call stage,$(HANDOFF_WORK),spef_check_$(1)_$(2),LEVEL=$(1) CORNER=$(2) NETLIST=$(HANDOFF)/$(1).v \
-	  SPEF=$(HANDOFF)/$(1)_$(2).spef SDC=constraints/$(1).func.sdc REPORT=$(SIGNOFF_RUNS)/$(1)/report.json OUT=$$@ \
+	  SPEF=$(HANDOFF)/$(1)_$(2).spef SDC=constraints/$(1).func.sdc REPORT=$(SIGNOFF_RUNS)/$(call source_of,$(1))/report.json OUT=$$@ \
 	  $(call HANDOFF_SPEF_ENV,,$(2)) sta -no_splash -exit flow/handoff_spef.tcl)
 endef
 $(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call spef_check,$(level),$(corner)))))
 
 # Manifest: every view with its source and the sign-off check that judged it
 HANDOFF_MANIFEST = python3 flow/handoff_manifest.py --handoff $(HANDOFF) --build $(BUILD) --signoff $(SIGNOFF_RUNS) \
-  --release $(BUILD)/signoff_release --checks $(HANDOFF_WORK)
+  --release $(BUILD)/signoff_release --checks $(HANDOFF_WORK) --top-source $(TOP_SOURCE)
 
-$(HANDOFF)/manifest.txt: $(HANDOFF_VIEWS) $(HANDOFF_SPEF_CHECKS) flow/handoff_manifest.py $(foreach level,$(LEVELS),$(SIGNOFF_RUNS)/$(level)/report.json)
+$(HANDOFF)/manifest.txt: $(HANDOFF_VIEWS) $(HANDOFF_SPEF_CHECKS) flow/handoff_manifest.py \
+  $(foreach level,$(LEVELS),$(SIGNOFF_RUNS)/$(call source_of,$(level))/report.json) $(FINAL)/tsdf_top/final.v
 	$(HANDOFF_MANIFEST) --out $@
 	@cat $@
 

@@ -1,4 +1,5 @@
-# Sign-off run of both levels, and the project's own checks on bad input
+# Sign-off runs of the slice and the delivered top, and the project's own
+# checks on bad input
 
 RELEASE := $(BUILD)/signoff_release
 SIGNOFF_CORES ?= $(THREADS)
@@ -6,28 +7,38 @@ SIGNOFF_CORES ?= $(THREADS)
 # is built at the count of its recorded build (runs/top_rebuild.rst).
 SLICE_BUILD_THREADS ?= 14
 TOP_BUILD_THREADS ?= 12
-LIMIT_FILES := signoff/tsdf_slice.limits.toml signoff/tsdf_top.limits.toml
+LIMIT_FILES := signoff/tsdf_slice.limits.toml signoff/tsdf_top_corridor.limits.toml
+
+# The delivered top is the corridor ECO's database. The released top's own
+# sign-off run goes beside the ECO's unless SIGNOFF_TOP=0, and the three
+# runs share the cores.
+SIGNOFF_TOP ?= 1
+SLICE_SIGNOFF_CORES ?= $(shell echo $$(( ($(SIGNOFF_CORES) + 3) / 4 )))
+TOP_SIGNOFF_CORES ?= $(shell echo $$(( $(SIGNOFF_CORES) - $(SLICE_SIGNOFF_CORES) )))
+CORRIDOR_SIGNOFF_CORES ?= $(if $(filter 1,$(SIGNOFF_TOP)),$(shell echo $$(( ($(TOP_SIGNOFF_CORES) + 1) / 2 ))),$(TOP_SIGNOFF_CORES))
+RELEASED_TOP_SIGNOFF_CORES ?= $(shell echo $$(( $(TOP_SIGNOFF_CORES) - $(CORRIDOR_SIGNOFF_CORES) )))
 
 # Own checks on the final databases
-VT_CHECK = SLICE_DB=$(SLICE)/final.odb TOP_DB=$(TOP)/final.odb LIMITS="$(LIMIT_FILES)" $(OPENROAD) flow/check_vt.tcl
+VT_CHECK = SLICE_DB=$(SLICE)/final.odb TOP_DB=$(CORRIDOR)/final.odb LIMITS="$(LIMIT_FILES)" $(OPENROAD) flow/check_vt.tcl
 SLICE_ROUTED_CHECK = LEVEL=tsdf_slice DB=$(SLICE)/final.odb FLOORPLAN_DB=$(SLICE)/floorplan.odb \
   LIMITS=signoff/tsdf_slice.limits.toml $(OPENROAD) flow/check_routed.tcl
-TOP_ROUTED_CHECK = LEVEL=tsdf_top DB=$(TOP)/final.odb FLOORPLAN_DB=$(TOP)/floorplan.odb \
-  LIMITS=signoff/tsdf_top.limits.toml $(OPENROAD) flow/check_routed.tcl
+TOP_ROUTED_CHECK = LEVEL=tsdf_top DB=$(CORRIDOR)/final.odb FLOORPLAN_DB=$(TOP)/floorplan.odb \
+  LIMITS=signoff/tsdf_top_corridor.limits.toml $(OPENROAD) flow/check_routed.tcl
 SLICE_FLOORPLAN_CHECK = $(CHECK_ENV) LEVEL=tsdf_slice DB=$(SLICE)/final.odb $(OPENROAD) flow/check_floorplan.tcl
-TOP_FLOORPLAN_CHECK = $(CHECK_ENV) LEVEL=tsdf_top DB=$(TOP)/final.odb $(OPENROAD) flow/check_floorplan.tcl
+TOP_FLOORPLAN_CHECK = $(CHECK_ENV) LEVEL=tsdf_top DB=$(CORRIDOR)/final.odb $(OPENROAD) flow/check_floorplan.tcl
 
 # $(call release_step,NAME,COMMAND) runs COMMAND into NAME.log and adds a
 # row to the results. The recipe goes on after a failure. A sign-off run
 # passes only with SIGNOFF PASS, and its row shows any other verdict.
-define release_step
-	@echo "signoff: $(1)"; \
+define release_run
+	echo "signoff: $(1)"; \
 	start=$$(date +%s); \
 	if ( $(2) ) > $(RELEASE)/$(1).log 2>&1; then result=PASS; else result=FAIL; fi; \
 	verdict=$$(grep -o '^SIGNOFF [A-Z]*' $(RELEASE)/$(1).log | tail -n 1 | cut -d ' ' -f 2); \
 	if [ -n "$$verdict" ] && [ "$$verdict" != PASS ]; then result=$$verdict; fi; \
 	printf '%-16s %-8s %7d  %s\n' $(1) $$result $$(( $$(date +%s) - start )) $(RELEASE)/$(1).log >> $(RELEASE)/results.txt
 endef
+release_step = @$(call release_run,$(1),$(2))
 
 # A sign-off run is judged by the first two words of its last verdict line
 # ("SIGNOFF PASS tsdf_slice: 28 passed; ..."), since OPEN exits 0.
@@ -41,6 +52,10 @@ signoff_verdict = test "$$(grep '^SIGNOFF ' $(RELEASE)/$(1).log | tail -n 1 | cu
 signoff-record:
 	signoff run signoff/tsdf_slice.toml --record -j $(SIGNOFF_CORES)
 	signoff run signoff/tsdf_top.toml --record -j $(SIGNOFF_CORES)
+	signoff run signoff/tsdf_top_corridor.toml --record -j $(SIGNOFF_CORES)
+
+# $(call signoff_level,STEP,LEVEL,CORES) runs one level's release sign-off
+signoff_level = signoff run signoff/$(2).toml --release -j $(3); $(call signoff_verdict,$(1))
 
 signoff:
 	@rm -rf $(RELEASE)
@@ -49,18 +64,20 @@ signoff:
 	$(call release_step,checkout,git rev-parse HEAD && git status --porcelain && test -z "$$(git status --porcelain)")
 	$(call release_step,slice_build,$(MAKE) --no-print-directory slice-final THREADS=$(SLICE_BUILD_THREADS))
 	$(call release_step,top_build,$(MAKE) --no-print-directory top-final THREADS=$(TOP_BUILD_THREADS))
-	$(call release_step,signoff_slice,signoff run signoff/tsdf_slice.toml --release -j $(SIGNOFF_CORES); \
-	  $(call signoff_verdict,signoff_slice))
-	$(call release_step,signoff_top,signoff run signoff/tsdf_top.toml --release -j $(SIGNOFF_CORES); \
-	  $(call signoff_verdict,signoff_top))
+	$(call release_step,corridor_build,$(MAKE) --no-print-directory corridor THREADS=$(TOP_BUILD_THREADS))
+	@{ $(call release_run,signoff_slice,$(call signoff_level,signoff_slice,tsdf_slice,$(SLICE_SIGNOFF_CORES))); } & \
+	{ $(call release_run,signoff_corridor,$(call signoff_level,signoff_corridor,tsdf_top_corridor,$(CORRIDOR_SIGNOFF_CORES))); } & \
+	$(if $(filter 1,$(SIGNOFF_TOP)),{ $(call release_run,signoff_top,$(call signoff_level,signoff_top,tsdf_top,$(RELEASED_TOP_SIGNOFF_CORES))); } &) \
+	wait
 	$(call release_step,flat_timing,$(MAKE) --no-print-directory flat-timing)
 	$(call release_step,scan_slice,tests/scan/run.sh tsdf_slice)
-	$(call release_step,scan_top,tests/scan/run.sh tsdf_top)
+	$(call release_step,scan_top,tests/scan/run.sh tsdf_top $(CORRIDOR)/final.odb)
 	$(call release_step,xcheck,tests/xcheck/run.sh)
 	$(call release_step,floorplan_slice,$(SLICE_FLOORPLAN_CHECK))
 	$(call release_step,floorplan_top,$(TOP_FLOORPLAN_CHECK))
 	$(call release_step,routed_slice,$(SLICE_ROUTED_CHECK))
 	$(call release_step,routed_top,$(TOP_ROUTED_CHECK))
+	$(call release_step,corridor,$(CORRIDOR_ACCESS_CHECK))
 	$(call release_step,vt,$(VT_CHECK))
 	@echo; echo "Sign-off run of $$(git rev-parse --short HEAD), $$(date -u '+%Y-%m-%d %H:%M UTC')"; \
 	cat $(RELEASE)/results.txt; \
