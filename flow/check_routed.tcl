@@ -169,13 +169,11 @@ switch $fault {
 set decoder [odb::dbWireDecoder]
 set end_code $odb::dbWireDecoder_END_DECODE
 set path_codes [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]
-set rect_code $odb::dbWireDecoder_RECT
 set routed 0
 set signal_nets 0
 set paths [dict create]
 set vias [dict create]
 set high_nets {}
-set patches {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   incr signal_nets
@@ -199,9 +197,6 @@ foreach net [$block getNets] {
     }
     if {[$layer getRoutingLevel] > $signal_level} {
       set high [$layer getName]
-    }
-    if {$code == $rect_code && $keepout ne ""} {
-      lappend patches [$net getName] $layer [$decoder getPoint]
     }
   }
   if {$high ne ""} {
@@ -271,43 +266,21 @@ foreach bterm [$block getBTerms] {
 }
 
 # Keep-out contents
-# Wire segments and vias are taken whole from the path iterator. Patches
-# can't be read from Tcl, so each is taken as its anchor grown by the
-# layer's minimum-area length plus one width, which holds every patch the
-# router writes.
+# Every wire segment, via and patch, by the boxes it covers on each layer
 if {$keepout ne ""} {
-  set iterator [odb::new_dbWirePathItr]
-  set path [odb::new_dbWirePath]
-  set path_shape [odb::new_dbWirePathShape]
+  source $::env(FLOW_DIR)/common.tcl
   set wired {}
   foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    $iterator begin $wire
-    while {[$iterator getNextPath $path]} {
-      while {[$iterator getNextShape $path_shape]} {
-        set shape [$path_shape cget -shape]
-        if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          set layer [$via getBottomLayer]
-        } else {
-          set layer [$shape getTechLayer]
-        }
-        if {[$layer getRoutingLevel] <= 7 && [in_keepout [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
-          dict set wired [$net getName] [$layer getName]
+    foreach shape [wire_shapes $wire] {
+      foreach part [shape_boxes $tech $shape] {
+        lassign $part name x1 y1 x2 y2
+        set layer [$tech findLayer $name]
+        if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= 7 && [in_keepout $x1 $y1 $x2 $y2]} {
+          dict set wired [$net getName] $name
         }
       }
-    }
-  }
-  foreach {name layer point} $patches {
-    if {[$layer getRoutingLevel] > 7} continue
-    lassign $point x y
-    set reach [expr {round([$layer getArea] * $dbu * $dbu / [$layer getWidth]) + [$layer getWidth]}]
-    if {[in_keepout [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] [expr {$y + $reach}]]} {
-      dict set wired $name "[$layer getName] patch"
     }
   }
   dict for {name layer} $wired {
@@ -321,7 +294,7 @@ if {$keepout ne ""} {
       incr cells
     }
   }
-  note "keep-out holds [dict size $wired] nets' shapes and $cells instances; [expr {[llength $patches] / 3}] patches judged by their anchor"
+  note "keep-out holds [dict size $wired] nets' shapes and $cells instances"
 }
 
 # Macros as floorplanned

@@ -293,3 +293,42 @@ proc design_checksums {block skip} {
   }
   return $sums
 }
+
+# The boxes of a special wire's shape on each layer, as {LAYER x1 y1 x2 y2}:
+# the shape itself, or each part of a via at its place
+proc swire_boxes {box} {
+  if {![$box isVia]} {
+    return [list [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+  }
+  set via [$box getTechVia]
+  if {$via eq "NULL"} {
+    set via [$box getBlockVia]
+  }
+  lassign [$box getViaXY] dx dy
+  return [lmap part [$via getBoxes] {
+    list [[$part getTechLayer] getName] [expr {[$part xMin] + $dx}] [expr {[$part yMin] + $dy}] \
+      [expr {[$part xMax] + $dx}] [expr {[$part yMax] + $dy}]
+  }]
+}
+
+# The monitor corridor of a block with one keep-out of SIZE_UM um square
+proc block_corridor {block size_um} {
+  set keepout [keepout_boxes $block $size_um]
+  if {[llength $keepout] != 1} {
+    error "found [llength $keepout] keep-outs of $size_um um square, not one"
+  }
+  return [corridor_box $block [lindex $keepout 0]]
+}
+
+# The corridor steps' globals: block, tech, dbu, and the corridor's layer
+# (CORRIDOR_LAYER) and box
+proc corridor_context {} {
+  uplevel #0 {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set dbu [$block getDbUnitsPerMicron]
+    set layer [$tech findLayer $::env(CORRIDOR_LAYER)]
+    set corridor [block_corridor $block $::env(TOP_KEEPOUT)]
+    proc um {value} { return [format %.3f [expr {double($value) / $::dbu}]] }
+  }
+}

@@ -11,18 +11,8 @@ set input_db $::env(START_DB)
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/common.tcl
 
-set block [ord::get_db_block]
-set tech [ord::get_db_tech]
-set dbu [$block getDbUnitsPerMicron]
-proc um {value} { return [format %.3f [expr {double($value) / $::dbu}]] }
-set layer [$tech findLayer $::env(CORRIDOR_LAYER)]
-
 # Corridor
-set keepout [keepout_boxes $block $::env(TOP_KEEPOUT)]
-if {[llength $keepout] != 1} {
-  error "found [llength $keepout] keep-outs of $::env(TOP_KEEPOUT) um square, not one"
-}
-set corridor [corridor_box $block [lindex $keepout 0]]
+corridor_context
 puts "corridor: [join [lmap value $corridor {um $value}]] um on [$layer getName]"
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]

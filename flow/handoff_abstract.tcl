@@ -2,6 +2,7 @@
 set input_db $::env(DB)
 source $::env(FLOW_DIR)/setup.tcl
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 
 # Parasitics as sign-off extracted them
@@ -100,20 +101,10 @@ set kept {}
 foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
-      if {![$box isVia]} {
-        keep_shape [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-        continue
-      }
-      set via [$box getTechVia]
-      if {$via eq "NULL"} {
-        set via [$box getBlockVia]
-      }
-      lassign [$box getViaXY] dx dy
-      foreach part [$via getBoxes] {
-        set layer [$part getTechLayer]
-        if {[$layer getType] ne "ROUTING"} continue
-        keep_shape [$layer getName] [expr {[$part xMin] + $dx}] [expr {[$part yMin] + $dy}] \
-          [expr {[$part xMax] + $dx}] [expr {[$part yMax] + $dy}]
+      foreach part [swire_boxes $box] {
+        if {[[$tech findLayer [lindex $part 0]] getType] eq "ROUTING"} {
+          keep_shape {*}$part
+        }
       }
     }
   }

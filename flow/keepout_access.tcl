@@ -140,68 +140,21 @@ proc take {name x1 y1 x2 y2} {
 }
 
 # Signal wires
-# The decoder gives a patch's layer and anchor but not its offsets, so they
-# are read from the wire's own entries, where a patch is opcode 14 (RECT)
-# followed by three operands (opcode 11).
 set net ""
-set iterator [odb::new_dbWirePathItr]
-set path [odb::new_dbWirePath]
-set path_shape [odb::new_dbWirePathShape]
-set decoder [odb::dbWireDecoder]
 set wired 0
 foreach signal_net [$block getNets] {
   set wire [$signal_net getWire]
   if {$wire eq "NULL"} continue
   incr wired
   set net [$signal_net getName]
-  $iterator begin $wire
-  while {[$iterator getNextPath $path]} {
-    while {[$iterator getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {![$shape isVia]} {
-        take [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
-        continue
-      }
-      set via [$shape getTechVia]
-      if {$via eq "NULL"} {
-        set via [$shape getVia]
-      }
-      set origin [$via getBBox]
-      set dx [expr {[$shape xMin] - [$origin xMin]}]
-      set dy [expr {[$shape yMin] - [$origin yMin]}]
-      foreach box [$via getBoxes] {
-        take [[$box getTechLayer] getName] [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
-          [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]
-      }
-    }
-  }
-
-  set anchors {}
-  $decoder begin $wire
-  while {[set code [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {$code == $odb::dbWireDecoder_RECT} {
-      lappend anchors [list [[$decoder getLayer] getName] {*}[$decoder getPoint]]
-    }
-  }
-  if {![llength $anchors]} continue
-  set offsets {}
-  set length [$wire length]
-  for {set index 0} {$index < $length} {incr index} {
-    if {([$wire getOpcode $index] & 0x1f) != 14} continue
-    if {$index + 3 >= $length || [lsearch -exact -not [lmap next {1 2 3} {expr {[$wire getOpcode [expr {$index + $next}]] & 0x1f}}] 11] >= 0} {
-      fail "a patch of net $net is not followed by its three offsets"
-      stop
-    }
-    lappend offsets [lmap next {0 1 2 3} {$wire getData [expr {$index + $next}]}]
-  }
-  if {[llength $offsets] != [llength $anchors]} {
-    fail "net $net has [llength $anchors] patches to the decoder and [llength $offsets] in its entries"
+  if {[catch {wire_shapes $wire} shapes]} {
+    fail $shapes
     stop
   }
-  foreach anchor $anchors offset $offsets {
-    lassign $anchor name x y
-    lassign $offset dx1 dy1 dx2 dy2
-    take $name [expr {$x + min($dx1, $dx2)}] [expr {$y + min($dy1, $dy2)}] [expr {$x + max($dx1, $dx2)}] [expr {$y + max($dy1, $dy2)}]
+  foreach shape $shapes {
+    foreach part [shape_boxes $tech $shape] {
+      take {*}$part
+    }
   }
 }
 set net ""
@@ -216,23 +169,14 @@ set straps {}
 foreach special_net [$block getNets] {
   foreach swire [$special_net getSWires] {
     foreach box [$swire getWires] {
-      if {![$box isVia]} {
-        set name [[$box getTechLayer] getName]
-        take $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-        if {$name in {M8 M9} && [$box xMax] > $kx1 && [$box xMin] < $kx2 && [$box yMax] > $ky1 && [$box yMin] < $ky2} {
-          set across [expr {$name eq "M8" ? [list [$box yMin] [$box yMax]] : [list [$box xMin] [$box xMax]]}]
-          dict set straps $name $across [$special_net getName]
-        }
-        continue
+      foreach part [swire_boxes $box] {
+        take {*}$part
       }
-      set via [$box getTechVia]
-      if {$via eq "NULL"} {
-        set via [$box getBlockVia]
-      }
-      lassign [$box getViaXY] dx dy
-      foreach part [$via getBoxes] {
-        take [[$part getTechLayer] getName] [expr {[$part xMin] + $dx}] [expr {[$part yMin] + $dy}] \
-          [expr {[$part xMax] + $dx}] [expr {[$part yMax] + $dy}]
+      if {[$box isVia]} continue
+      set name [[$box getTechLayer] getName]
+      if {$name in {M8 M9} && [$box xMax] > $kx1 && [$box xMin] < $kx2 && [$box yMax] > $ky1 && [$box yMin] < $ky2} {
+        set across [expr {$name eq "M8" ? [list [$box yMin] [$box yMax]] : [list [$box xMin] [$box xMax]]}]
+        dict set straps $name $across [$special_net getName]
       }
     }
   }
@@ -456,7 +400,6 @@ if {[info exists ::env(OUT)]} {
 
 # Table into the document, between its marker lines
 if {[info exists ::env(DOC)]} {
-  source $::env(FLOW_DIR)/common.tcl
   if {![write_between_markers $::env(DOC) ".. keep-out access table begin" ".. keep-out access table end" $table]} {
     fail "$::env(DOC) has no marker lines for the table"
     stop
