@@ -135,14 +135,21 @@ proc shape_boxes {tech shape} {
     return [list $shape]
   }
   lassign $shape - name x y
-  set via [$tech findVia $name]
-  if {$via eq "NULL"} {
-    set via [[ord::get_db_block] findVia $name]
+  if {![dict exists $::via_boxes $name]} {
+    set via [$tech findVia $name]
+    if {$via eq "NULL"} {
+      set via [[ord::get_db_block] findVia $name]
+    }
+    dict set ::via_boxes $name [lmap box [$via getBoxes] {
+      list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }]
   }
-  return [lmap box [$via getBoxes] {
-    list [[$box getTechLayer] getName] [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]
+  return [lmap part [dict get $::via_boxes $name] {
+    lassign $part layer x1 y1 x2 y2
+    list $layer [expr {$x1 + $x}] [expr {$y1 + $y}] [expr {$x2 + $x}] [expr {$y2 + $y}]
   }]
 }
+set via_boxes [dict create]
 
 # A wire's encoding as a list of steps that wire_encode writes again:
 # {path LAYER TYPE ?RULE?} (RULE names a non-default rule), {point X Y ?EXT?}, {tech_via NAME}, {via NAME},
@@ -279,14 +286,15 @@ proc wire_length {wire} {
 }
 
 # Checksums of a block for comparing it before and after an ECO: a dict of
-# "net NAME" to the MD5 of its wire's shapes, for every net with a wire but
-# those in SKIP, and of "inst NAME" to its master, place and orientation
+# "net NAME" to the CRC-32 and length of its wire's shapes, for every net
+# with a wire but those in SKIP, and of "inst NAME" to its master, place
+# and orientation
 proc design_checksums {block skip} {
-  package require md5
   set sums [dict create]
   foreach net [$block getNets] {
     if {$net in $skip || [$net getWire] eq "NULL"} continue
-    dict set sums "net [$net getName]" [md5::md5 -hex [wire_shapes [$net getWire]]]
+    set shapes [wire_shapes [$net getWire]]
+    dict set sums "net [$net getName]" [list [zlib crc32 $shapes] [string length $shapes]]
   }
   foreach inst [$block getInsts] {
     dict set sums "inst [$inst getName]" [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]

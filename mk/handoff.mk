@@ -1,6 +1,8 @@
 # Hand-off views for chip integration
-# Everything comes from the final databases of both levels and from the
-# sign-off runs that judged them (signoff run ... writes build/signoff/NAME).
+# Everything comes from the final databases of the slice and of the
+# delivered top, which is the corridor ECO's database (tsdf_top_corridor),
+# and from the sign-off runs that judged them (signoff run ... writes
+# build/signoff/NAME). The top's views keep the name tsdf_top.
 # Files that sign-off judged are copied as they are: the GDS, the slice's LEF
 # and Liberty, and the SPEF that sign-off extracted itself. The top's own LEF
 # and Liberty and the stand-alone SDC are written here.
