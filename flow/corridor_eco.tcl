@@ -1,9 +1,8 @@
 # Monitor corridor, step 3 of 3: write the new wiring into the cut database
 # The wiring that step 2 routed on its scratch copy is encoded into
 # cut.odb net by net and compared shape by shape with the scratch copy's.
-# Where the rules check finds a fault near them, the block is routed again
-# in place. The stage then fails on a router DRC marker, on a design-rule
-# fault within 2 um of the new wires, on a signal net left on
+# A design-rule fault of a new wire sends the flow back to step 2 (below).
+# The stage fails on a router DRC marker, on a signal net left on
 # CORRIDOR_LAYER in the corridor, and on any instance that differs from
 # the start; other nets whose wiring differs from the start (step 1's
 # checksums) are listed.
@@ -59,38 +58,64 @@ dict for {name steps} $route_steps {
 }
 
 # Design rules around the new wires, 2 um beyond their extent
+# OpenROAD's rules check also reports faults of untouched wiring, which the
+# released top has as well, so only the faults that involve a rerouted net
+# or a routing blockage count. The held copy's router judges fewer rules against held wiring than against a
+# net's own (it missed corner spacing), so a fault of a rerouted net is
+# avoided by the next round of step 2: its place, grown by the layer's
+# pitch, is appended to route_avoid.txt, and the stage ends with exit code
+# 3 for make to run step 2 again.
 lassign $area x1 y1 x2 y2
 set margin [expr {2 * $dbu}]
 set check_box [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
-proc check_rules {name} {
-  drt::check_drc -box $::check_box -output_file $::env(OUT_DIR)/$name.rpt
-  set faults [count_markers $::env(OUT_DIR)/$name.rpt]
-  puts "corridor: $faults design-rule faults in [join [lmap value $::check_box {um $value}]] um ($name.rpt)"
-  return $faults
+drt::check_drc -box $check_box -output_file $::env(OUT_DIR)/eco_drc.rpt
+set names [lmap net $moved {string cat "net:" [$net getName]}]
+set faults {}
+set channel [open $::env(OUT_DIR)/eco_drc.rpt]
+foreach line [split [read $channel] \n] {
+  set line [string trim $line]
+  if {[string match "violation type:*" $line]} {
+    set fault [list [string trim [string range $line 15 end]]]
+  } elseif {[string match "srcs:*" $line]} {
+    lappend fault [lrange [regexp -all -inline {\S+} $line] 1 end]
+  } elseif {[regexp {^bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line - fx1 fy1 fx2 fy2 name]} {
+    lappend fault $name [lmap value [list $fx1 $fy1 $fx2 $fy2] {expr {round($value * $dbu)}}]
+    lappend faults $fault
+  }
 }
-set faults [check_rules eco_drc]
-
-# Repair
-# The held copy's router keeps its wires off the held nets, but judges
-# fewer rules against special wiring than against a net's own (on the
-# platform's small example block it missed corner spacing). Where the
-# check finds a fault, the block is routed again in place, as the top's
-# own route stages do it: the detailed router then mends the faults and
-# may move the wires of the nets beside them, which the comparison below
-# lists.
-if {$faults} {
-  source $::env(FLOW_DIR)/report.tcl
-  set ::clock_tree_built 1
-  set_routing_layers -signal M2-$::env(TOP_LAYER) -clock $::env(CLOCK_WIRE_LAYER)-$::env(TOP_LAYER)
-  set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) $::env(ROUTE_ADJUSTMENT)
-  read_constraints $::env(SDC)
-  release_scan_enable
-  global_route -use_cugr -allow_congestion -verbose
-  set_routing_layers -signal M2-$::env(TOP_LAYER)
-  detailed_route -output_drc $::env(OUT_DIR)/repair_drc.rpt -verbose 1
-  set markers [count_markers $::env(OUT_DIR)/repair_drc.rpt]
-  puts "corridor: the repair route left $markers router DRC markers"
-  set faults [check_rules repair_check_drc]
+close $channel
+set counted {}
+set stuck {}
+foreach fault $faults {
+  lassign $fault type sources name box
+  set ours [llength [lmap source $sources {expr {$source in $names ? 1 : [continue]}}]]
+  set blockage [expr {[lsearch -glob $sources "obstruction*"] >= 0}]
+  if {$ours || $blockage} {
+    lappend counted $fault
+  }
+  if {$blockage && !$ours} {
+    lappend stuck $fault
+  }
+}
+puts "corridor: [llength $faults] design-rule faults in [join [lmap value $check_box {um $value}]] um, [llength $counted] of them of a rerouted net or a blockage"
+foreach fault $counted {
+  lassign $fault type sources name box
+  puts "corridor: fault $type on $name at [join [lmap value $box {um $value}]] um: [join $sources {, }]"
+}
+if {[llength $stuck]} {
+  error "[llength $stuck] faults between a routing blockage and a net that was not rerouted"
+}
+if {[llength $counted]} {
+  set channel [open $::env(OUT_DIR)/route_avoid.txt a]
+  foreach fault $counted {
+    lassign $fault type sources name box
+    set grow [[$tech findLayer $name] getPitch]
+    lassign $box fx1 fy1 fx2 fy2
+    puts $channel [list $name [expr {$fx1 - $grow}] [expr {$fy1 - $grow}] [expr {$fx2 + $grow}] [expr {$fy2 + $grow}]]
+  }
+  close $channel
+  puts "corridor: [llength $counted] new faults; the next round of step 2 leaves their places"
+  exit 3
 }
 
 # The corridor, the rerouted nets, and the rest of the design against the start
@@ -109,7 +134,7 @@ set changed [lmap key [lsort -unique [concat [dict keys $start] [dict keys $now]
 }]
 set instances [lsearch -all -inline $changed "inst *"]
 puts "corridor: [llength $changed] other nets and instances differ from the start[expr {[llength $changed] ? ": [join $changed {, }]" : ""}]"
-if {$markers || $faults || [llength $left] || [llength $instances]} {
-  error "the corridor ECO left $markers router markers, $faults design-rule faults and [llength $left] nets in the corridor, and changed [llength $instances] instances"
+if {$markers || [llength $left] || [llength $instances]} {
+  error "the corridor ECO left $markers router markers and [llength $left] nets in the corridor, and changed [llength $instances] instances"
 }
 write_db $::env(OUT_DIR)/eco.odb

@@ -7,14 +7,22 @@
 # vias and patches, and the routers then see them as fixed. Only the cut
 # nets are routed, with the top's router settings, and their wiring is
 # written to route_steps.tcl for step 3.
-set_thread_count $::env(THREADS)
 source $::env(FLOW_DIR)/common.tcl
 
 # The block from its DEF, on the top's LEF views (LEFS)
-foreach lef $::env(LEFS) {
-  read_lef $lef
+# setup.tcl reads the Liberty and the session's settings as in every
+# stage; only its database is the DEF here, so that the global router
+# sees the clock nets of the constraints and keeps them to their layers.
+rename read_db read_db_file
+proc read_db {path} {
+  foreach lef $::env(LEFS) {
+    read_lef $lef
+  }
+  read_def $path
 }
-read_def $::env(OUT_DIR)/cut.def
+set input_db $::env(OUT_DIR)/cut.def
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/report.tcl
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
@@ -56,7 +64,24 @@ foreach net [$block getNets] {
 }
 puts "corridor route: $held nets held as special nets, [llength $cut] to route"
 
+# Places that the router must leave, from earlier rounds' rules checks
+# (step 3), as blockages of this copy only
+set avoided 0
+if {[file exists $::env(OUT_DIR)/route_avoid.txt]} {
+  set channel [open $::env(OUT_DIR)/route_avoid.txt]
+  foreach line [split [string trim [read $channel]] \n] {
+    lassign $line name x1 y1 x2 y2
+    odb::dbObstruction_create $block [$tech findLayer $name] $x1 $y1 $x2 $y2
+    incr avoided
+  }
+  close $channel
+}
+puts "corridor route: $avoided places to leave from earlier rules checks"
+
 # Route
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+release_scan_enable
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock $::env(CLOCK_WIRE_LAYER)-$::env(TOP_LAYER)
 set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) $::env(ROUTE_ADJUSTMENT)
 global_route -use_cugr -allow_congestion -verbose

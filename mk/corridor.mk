@@ -18,13 +18,29 @@ corridor: $(CORRIDOR)/final.odb $(CORRIDOR)/final.gds $(CORRIDOR)/final.png
 corridor-eco: $(CORRIDOR)/eco.odb
 
 $(CORRIDOR)/eco.inputs: $(TOP)/final.odb FORCE
-	$(call inputs,flow/setup.tcl flow/common.tcl flow/corridor_cut.tcl flow/corridor_route.tcl flow/corridor_eco.tcl \
-	  $(TOP_LEFS) $<,$(CORRIDOR_SETTINGS) CORRIDOR_THREADS=$(CORRIDOR_THREADS))
+	$(call inputs,flow/setup.tcl flow/report.tcl flow/common.tcl flow/corridor_cut.tcl flow/corridor_route.tcl flow/corridor_eco.tcl \
+	  $(TOP_SDCS) $(TOP_LEFS) $<,$(CORRIDOR_SETTINGS) CORRIDOR_THREADS=$(CORRIDOR_THREADS) CORRIDOR_ROUNDS=$(CORRIDOR_ROUNDS))
+
+# Steps 2 and 3 run in rounds: where step 3 finds a design-rule fault of a
+# new wire, it notes the place for step 2 to leave and exits with code 3.
+CORRIDOR_ROUNDS ?= 4
+CORRIDOR_RUN = $(CORRIDOR_ENV) $(CORRIDOR_SETTINGS) $(OPENROAD)
 
 $(CORRIDOR)/eco.odb: $(CORRIDOR)/eco.inputs
-	$(call stage,$(CORRIDOR),corridor_cut,START_DB=$(TOP)/final.odb $(CORRIDOR_ENV) $(CORRIDOR_SETTINGS) $(OPENROAD) flow/corridor_cut.tcl)
-	$(call stage,$(CORRIDOR),corridor_route,LEFS="$(TOP_LEFS)" $(CORRIDOR_ENV) $(CORRIDOR_SETTINGS) $(OPENROAD) flow/corridor_route.tcl)
-	$(call stage,$(CORRIDOR),corridor_eco,$(CORRIDOR_ENV) $(CORRIDOR_SETTINGS) $(OPENROAD) flow/corridor_eco.tcl)
+	$(call stage,$(CORRIDOR),corridor_cut,START_DB=$(TOP)/final.odb $(CORRIDOR_RUN) flow/corridor_cut.tcl)
+	@rm -f $(CORRIDOR)/route_avoid.txt $@
+	@for round in $$(seq $(CORRIDOR_ROUNDS)); do \
+	  for step in route eco; do \
+	    echo "tsdf_top_corridor: corridor_$$step, round $$round"; \
+	    log=$(CORRIDOR)/corridor_$${step}_$$round.log; start=$$(date +%s); \
+	    LEFS="$(TOP_LEFS)" $(CORRIDOR_RUN) flow/corridor_$$step.tcl > $$log 2>&1; status=$$?; \
+	    echo "corridor_$${step}_$$round $$(( $$(date +%s) - start )) s" >> $(CORRIDOR)/runtime.txt; \
+	    if [ $$step = eco ] && [ $$status = 3 ]; then grep "^corridor: " $$log | tail -n 2; break; fi; \
+	    if [ $$status != 0 ]; then tail -n 25 $$log; echo "corridor_$$step failed, see $$log"; exit 1; fi; \
+	    if [ $$step = eco ]; then exit 0; fi; \
+	  done; \
+	done; \
+	echo "the corridor's new wires still had design-rule faults after $(CORRIDOR_ROUNDS) rounds"; exit 1
 
 $(CORRIDOR)/final.inputs: $(CORRIDOR)/eco.odb FORCE
 	$(call inputs,flow/setup.tcl flow/finish.tcl $(TOP_SDCS) $<,CORNERS="$(BACKEND_CORNERS)" FINISH_INPUT=eco.odb)
