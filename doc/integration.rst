@@ -281,7 +281,7 @@ the 96 tracks between its straps.
 
 .. keep-out access table begin
 
-Written by ``flow/keepout_access.tcl`` from ``build/tsdf_top/final.odb``. A track counts when a minimum-width wire on it lies wholly inside the region, and it is free when no wire, via, supply shape, routing blockage, port or cell or macro shape of the block overlaps that wire along the region. The signal nets of a corridor are those with a wire or via on the layer in it. Keep-out 93.312 58.320 118.312 83.320 um, south corridor 93.312 0.000 118.312 58.320 um, west corridor 0.000 58.320 93.312 83.320 um. M8 straps cross it at y = 57.980 to 59.980 (VDD), 60.980 to 62.980 (VSS), 63.980 to 65.980 (VDD), 66.980 to 68.980 (VSS), 69.980 to 71.980 (VDD), 72.980 to 74.980 (VSS), 75.980 to 77.980 (VDD), 78.980 to 80.980 (VSS), 81.980 to 83.980 (VDD) um, and M9 straps cross it at x = 91.660 to 93.660 (VDD), 94.785 to 96.785 (VSS), 97.910 to 99.910 (VDD), 101.035 to 103.035 (VSS), 104.160 to 106.160 (VDD), 107.285 to 109.285 (VSS), 110.410 to 112.410 (VDD), 113.535 to 115.535 (VSS), 116.660 to 118.660 (VDD) um. Signal pins: 239 on the west edge (y = 124.320 to 158.616 um), 307 on the north edge (x = 13.680 to 116.520 um), none on the east edge, none on the south edge.
+Written by ``flow/keepout_access.tcl`` from ``build/tsdf_top_corridor/final.odb``. A track counts when a minimum-width wire on it lies wholly inside the region, and it is free when no wire, via, supply shape, routing blockage, port or cell or macro shape of the block overlaps that wire along the region. The signal nets of a corridor are those with a wire or via on the layer in it. Keep-out 93.312 58.320 118.312 83.320 um, south corridor 93.312 0.000 118.312 58.320 um, west corridor 0.000 58.320 93.312 83.320 um. M8 straps cross it at y = 57.980 to 59.980 (VDD), 60.980 to 62.980 (VSS), 63.980 to 65.980 (VDD), 66.980 to 68.980 (VSS), 69.980 to 71.980 (VDD), 72.980 to 74.980 (VSS), 75.980 to 77.980 (VDD), 78.980 to 80.980 (VSS), 81.980 to 83.980 (VDD) um, and M9 straps cross it at x = 91.660 to 93.660 (VDD), 94.785 to 96.785 (VSS), 97.910 to 99.910 (VDD), 101.035 to 103.035 (VSS), 104.160 to 106.160 (VDD), 107.285 to 109.285 (VSS), 110.410 to 112.410 (VDD), 113.535 to 115.535 (VSS), 116.660 to 118.660 (VDD) um. A routing blockage of the block reserves the south corridor on M7, and its tracks count as free. Signal pins: 239 on the west edge (y = 124.320 to 158.616 um), 307 on the north edge (x = 13.680 to 116.520 um), none on the east edge, none on the south edge.
 
 .. list-table:: Free tracks of the block's layers over the keep-out and along the corridors to the die's edges
    :header-rows: 1
@@ -325,8 +325,8 @@ Written by ``flow/keepout_access.tcl`` from ``build/tsdf_top/final.odb``. A trac
    * - M5
      - vertical
      - 521 of 521
-     - 251 of 521, 217 signal nets
-     - 9.6%
+     - 249 of 521, 216 signal nets
+     - 9.8%
      - n/a
      - n/a
    * - M6
@@ -334,13 +334,13 @@ Written by ``flow/keepout_access.tcl`` from ``build/tsdf_top/final.odb``. A trac
      - 390 of 390
      - n/a
      - n/a
-     - 168 of 390, 174 signal nets
+     - 170 of 390, 174 signal nets
      - 6.5%
    * - M7
      - vertical
      - 391 of 391
-     - 357 of 391, 7 signal nets
-     - 0.4%
+     - 375 of 391, 0 signal nets
+     - 0.1%
      - n/a
      - n/a
    * - M8

@@ -147,11 +147,11 @@ foreach signal_net [$block getNets] {
   if {$wire eq "NULL"} continue
   incr wired
   set net [$signal_net getName]
-  if {[catch {wire_shapes $wire} shapes]} {
-    fail $shapes
+  if {[catch {wire_shapes $wire} net_shapes]} {
+    fail $net_shapes
     stop
   }
-  foreach shape $shapes {
+  foreach shape $net_shapes {
     foreach part [shape_boxes $tech $shape] {
       take {*}$part
     }
