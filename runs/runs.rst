@@ -262,5 +262,16 @@ markers. Area is standard-cell area without taps and macros.
      - 0 (sign-off, 366 windows)
      - 10,802
 
+   * - `Monitor corridor ECO <corridor_eco.rst>`_
+     - 401894d
+     - tsdf_top_corridor
+     - ECO, finish and GDS; ``--only frozen,goals``: frozen PASS
+     - +10.6
+     - 0
+     - +2.1 (fast); flat +8.5, +2.1
+     - n/a (7 nets)
+     - 0 new (47 of the released top)
+     - 10,802
+
 The workload rate and the load study that sized the router are recorded
 in `workload_rate.rst <workload_rate.rst>`_.

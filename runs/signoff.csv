@@ -34,3 +34,21 @@ tsdf_top,setup_slack_ns,0.01058
 tsdf_top,synth_cells,52787
 tsdf_top,timed_endpoints,49026
 tsdf_top,wire_length_um,1.00214e+06
+tsdf_top_corridor,bench_cycles,48188
+tsdf_top_corridor,bench_frame1_done_ns,7429
+tsdf_top_corridor,bench_last_done_ns,21439
+tsdf_top_corridor,bench_paging_read_cycles,11
+tsdf_top_corridor,bench_updates_per_kcycle,3508
+tsdf_top_corridor,cell_area_um2,10802.4
+tsdf_top_corridor,core_area_um2,172253
+tsdf_top_corridor,die_area_um2,176146
+tsdf_top_corridor,die_aspect,2.2
+tsdf_top_corridor,excepted_endpoints,20
+tsdf_top_corridor,exceptions,3
+tsdf_top_corridor,hold_slack_ns,0.002077
+tsdf_top_corridor,period_ns,1
+tsdf_top_corridor,power_mw,30.403
+tsdf_top_corridor,setup_slack_ns,0.01058
+tsdf_top_corridor,synth_cells,52787
+tsdf_top_corridor,timed_endpoints,49026
+tsdf_top_corridor,wire_length_um,1.00216e+06
