@@ -243,14 +243,12 @@ south half of the hub, for a process and thermal monitor that the SoC
 places. It holds no cell and no metal of the block on M1 to M7 (checked on
 the routed top by ``flow/check_routed.tcl``). Nine M8 straps and nine M9
 straps of the supply mesh cross it, each 2 um wide, VDD and VSS
-alternating. The block's LEF cuts the keep-out out of its obstructions on
-every layer up to M7 and on the implant layers, and keeps only those
-straps on M8 and M9, so that the SoC can place the monitor there and wire
-it inside the keep-out.
-
-The monitor's signals have no way out of the keep-out on the block's LEF,
-because the LEF obstructs M1 to M9 everywhere around it. The monitor's
-connection to the SoC is therefore open.
+alternating. The block's LEF cuts the keep-out out of its obstructions on every layer
+up to M7 and on the implant layers, and keeps only those straps on M8 and
+M9, so that the SoC can place the monitor there and wire it inside the
+keep-out. From release 1.1 the LEF also opens a routing corridor from the
+keep-out to the die's south edge (subsection below), so that the
+monitor's signals have a way out.
 
 ``make keepout-access`` counts the routing tracks of M1 to M9 that the
 block leaves free over the keep-out, and along two corridors of the
@@ -260,24 +258,25 @@ one to the west edge horizontal ones (M2, M4, M6, M8). A track is free
 when no wire, via, supply shape, routing blockage, pin or cell shape of
 the block overlaps a minimum-width wire on it along the whole region. The
 script fails when it finds no keep-out or no wire, and when any M1 to M7
-track over the keep-out carries a shape. ``make keepout-access-fails``
-moves the measured keep-out 100 um north onto the routed hub
-(``BREAK=move``) and reads a missing database, and passes only when the
-script fails on both.
+track over the keep-out carries a shape, and on a signal wire of the
+block on M7 or M9 in the south corridor or a corridor without its M7
+routing blockage. ``make keepout-access-fails`` moves the measured
+keep-out 100 um north onto the routed hub (``BREAK=move``), reads a
+missing database, and reads the release 1.0 top, whose seven nets cross
+the corridor on M7, and passes only when the script fails on all three.
 
-On the final top (table below) every M1 to M7 track over the keep-out is
-free. On M8 and M9 only the tracks between the straps are free, 96 and 112
-of 312. Toward the south edge M7 is nearly empty. 357 of its 391 tracks
-are free over the whole 58.3 um, and 0.4% of its track length is used, by
-the M7 landings of the grid's via stacks from M5 to M8 and by seven signal
-nets.
-M9 keeps its 112 tracks between the straps, because the top routes no
-signal on M9. M3 and M5 carry the hub's own wiring south of the keep-out
-(88 of 694 and 251 of 521 tracks free), and M1 holds the cells' pins and
-rails. Toward the west edge no M2 or M4 track is free, because the
-corridor crosses the two staging macros and the rails. M6 keeps 168 of
-390 tracks free beside the hub's own M6 wires and the via stacks, and M8
-the 96 tracks between its straps.
+On the delivered top (table below) every M1 to M7 track over the keep-out
+is free. On M8 and M9 only the tracks between the straps are free, 96 and
+112 of 312. Toward the south edge M7 carries no signal wire of the block:
+375 of its 391 tracks are free over the whole 58.3 um, and the other 16
+hold the M7 landings of the grid's via stacks from M5 to M8. M9 keeps its
+112 tracks between the straps, because the top routes no signal on M9.
+M3 and M5 carry the hub's own wiring south of the keep-out (88 of 694 and
+249 of 521 tracks free), and M1 holds the cells' pins and rails. Toward
+the west edge no M2 or M4 track is free, because that strip crosses the
+two staging macros and the rails. M6 keeps 170 of 390 tracks free beside
+the hub's own M6 wires and the via stacks, and M8 the 96 tracks between
+its straps; the LEF opens neither toward the west.
 
 .. keep-out access table begin
 
@@ -360,27 +359,68 @@ Written by ``flow/keepout_access.tcl`` from ``build/tsdf_top_corridor/final.odb`
 
 .. keep-out access table end
 
-We propose a routing corridor from the keep-out's south edge straight to
-the die's south edge, 25 um wide, on M7 and M9. The top can spare both
-layers there, since only 0.4% of the M7 track length in that corridor is
-in use and M9 carries only the supply straps. The block's pins are all
-on the west and north edges, so the corridor meets no port, and the west
-edge, which faces the depth engine, stays free of monitor wires. The
-corridor costs two changes to the block:
+Routing corridor to the south edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The LEF written by ``flow/handoff_abstract.tcl`` needs the corridor cut
-  out of its M7 and M9 obstructions, as the keep-out is now, keeping only
-  the real shapes there (the M7 via landings and the M9 straps).
-* The top needs a routing blockage on M7 over the corridor, so that the
-  router moves its seven nets there to other tracks and never takes an M7
-  track in it. The blockage belongs in ``flow/floorplan_top.tcl`` beside
-  the keep-out's own, so every top stage reruns, and the top must close
-  timing and pass sign-off again.
+Release 1.1 gives the monitor a corridor of the keep-out's width from
+its south edge straight to the die's south edge:
 
-The number of monitor signals and the layers that the SoC wants are not
-known to us, so the corridor's width and layers must be agreed with the
-SoC before the change is made. Until then the monitor's connection stays
-open.
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Value
+   * - Region
+     - x = 93.312 to 118.312 um, y = 0 to 58.320 um; it joins the
+       keep-out along y = 58.320 um and meets the die's south edge
+   * - Layers open to the SoC
+     - M7 and M9, vertical tracks, straight north to south
+   * - M7
+     - 375 of 391 tracks free over the whole length; the other 16 hold
+       the M7 landings of the grid's via stacks (VDD and VSS), which the
+       LEF keeps as obstruction shapes. No signal wire of the block; a
+       routing blockage of the block reserves the layer there
+   * - M9
+     - 112 of 312 tracks free, between the supply straps (2 um wide, VDD
+       and VSS alternating, the same straps that cross the keep-out); the
+       LEF keeps the straps as obstruction shapes. The top routes no
+       signal on M9
+   * - M1 to M6 and M8
+     - obstructed in the LEF over the corridor: the hub's cells, rails
+       and wiring lie under it (M3 and M5 carry its signals there), and
+       M8 carries supply straps
+   * - Block pins
+     - none on the south edge, so the corridor meets no port
+
+The SoC may route the monitor's signals on free M7 tracks from the
+monitor straight south through the corridor, and on M9 between the
+straps. A wire that leaves on M9 reaches that layer inside the keep-out,
+where M8 is free between its straps; in the corridor itself M8 is
+obstructed, so there is no via between M7 and M9 there, and nothing may
+drop below M7. The SoC must not leave the corridor's x bounds, place a
+cell or a via to a lower layer in it, or join the M7 landings or the M9
+straps with a signal. Those shapes are the block's supply, and its
+router must keep the layer's spacing to them as to any obstruction. One
+VDD bump of the feed plan in the section Power and IR drop stands over
+the corridor, fed at (105.16, 111.41 and 117.66; 35.48 to 47.48) um on
+its M9 straps, and its pad and vias to the straps stay as planned; the
+monitor's M9 wires pass between those straps.
+
+The corridor is a metal-only change to release 1.0 (level
+``tsdf_top_corridor``, ``flow/corridor_cut.tcl``,
+``flow/corridor_route.tcl`` and ``flow/corridor_eco.tcl``, run record
+"Monitor corridor ECO"). It moved the seven signal nets that crossed the
+corridor on M7, two data nets and five clock nets of the step router, to
+other tracks, and left every cell, placement, the clock tree's cells,
+the pins, the outline and the supply grid as released; the netlist is
+byte for byte release 1.0's. The hand-off LEF (``make handoff``) cuts the
+corridor out of its M7 and M9 obstructions and keeps the real shapes
+there. The block's timing views and SPEF do not contain the SoC's wires
+in the corridor. Their coupling to the hub's M5 and M6 wiring below and
+to the block's M7 wires beside the corridor is not in the block's
+sign-off, so monitor signals there should be slow or static, and the
+SoC's own extraction of the assembled chip judges it.
 
 Layers
 ------
@@ -401,8 +441,9 @@ Layers
        mesh, M9 pins
 
 The block's LEF therefore obstructs M1 to M9 over the extent of its
-shapes, which leaves free only the keep-out and strips of about 2 um along
-the south and east edges. The slice links run east on M6 over the slices,
+shapes, which leaves free only the keep-out, the monitor's corridor on M7
+and M9 (section Keep-out for the process and thermal monitor) and strips
+of about 2 um along the south and east edges. The slice links run east on M6 over the slices,
 and the bus plan describes them.
 
 Views

@@ -45,22 +45,8 @@ bus-plan-tables:
 # for the testbench's figures, it must refuse them.
 bus-plan-fails:
 	@mkdir -p $(BUS_PLAN_DIR)
-	@log=$(BUS_PLAN_DIR)/bus_plan_station.log; \
-	if $(BUS_PLAN_ENV) BREAK=station $(OPENROAD) flow/bus_plan.tcl > $$log 2>&1; then \
-	  echo "bus_plan.tcl passed a database broken by BREAK=station"; exit 1; \
-	elif grep "step: stations 1 on the database" $$log; then \
-	  echo "bus_plan.tcl fails with BREAK=station, as it should"; \
-	else \
-	  tail -n 20 $$log; echo "bus_plan.tcl failed with BREAK=station, but not on the station"; exit 1; \
-	fi
-	@log=$(BUS_PLAN_DIR)/bus_plan_bench.log; \
-	if $(BUS_PLAN_ENV) OUT_DIR=$(BUS_PLAN_DIR)/bench_check BENCH_RUN=$(BUILD)/signoff/tsdf_slice $(OPENROAD) flow/bus_plan.tcl > $$log 2>&1; then \
-	  echo "bus_plan.tcl took the testbench's figures of another database"; exit 1; \
-	elif grep "bench figures in .* come from a sign-off run of another database" $$log; then \
-	  echo "bus_plan.tcl refuses the testbench's figures of another database, as it should"; \
-	else \
-	  tail -n 20 $$log; echo "bus_plan.tcl failed on another sign-off run, but not on its database"; exit 1; \
-	fi
+	$(call broken_case,$(BUS_PLAN_DIR)/bus_plan_station.log,$(BUS_PLAN_ENV) BREAK=station $(OPENROAD) flow/bus_plan.tcl,bus_plan.tcl,a database broken by BREAK=station,step: stations 1 on the database,with BREAK=station,the station)
+	$(call broken_case,$(BUS_PLAN_DIR)/bus_plan_bench.log,$(BUS_PLAN_ENV) OUT_DIR=$(BUS_PLAN_DIR)/bench_check BENCH_RUN=$(BUILD)/signoff/tsdf_slice $(OPENROAD) flow/bus_plan.tcl,bus_plan.tcl,the testbench's figures of another database,bench figures in .* come from a sign-off run of another database,on the testbench's figures of another database,its database)
 
 # The design review's north-port table (case S3), rewritten from the
 # functional-mode flat runs that flow/north_ports.tcl reports into.

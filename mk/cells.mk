@@ -13,11 +13,4 @@ cell-breakdown:
 # stage gives, and the script must then fail on that cell.
 cell-breakdown-fails:
 	@mkdir -p $(BUILD)/checks
-	@log=$(BUILD)/checks/cell_breakdown_rename.log; \
-	if BREAK=rename $(CELL_BREAKDOWN) > $$log 2>&1; then \
-	  echo "cell_breakdown.tcl passed a database broken by BREAK=rename"; exit 1; \
-	elif grep "^CELL BREAKDOWN FAILED: tsdf_slice has 1 instances in no category: spare_cell0" $$log; then \
-	  echo "cell_breakdown.tcl fails with BREAK=rename, as it should"; \
-	else \
-	  tail -n 20 $$log; echo "cell_breakdown.tcl failed with BREAK=rename, but not on the renamed cell"; exit 1; \
-	fi
+	$(call broken_case,$(BUILD)/checks/cell_breakdown_rename.log,BREAK=rename $(CELL_BREAKDOWN),cell_breakdown.tcl,a database broken by BREAK=rename,^CELL BREAKDOWN FAILED: tsdf_slice has 1 instances in no category: spare_cell0,with BREAK=rename,the renamed cell)

@@ -131,30 +131,6 @@ $(HANDOFF)/manifest.txt: $(HANDOFF_VIEWS) $(HANDOFF_SPEF_CHECKS) flow/handoff_ma
 # GDS is taken for another file than sign-off read, must both fail.
 handoff-fails: $(HANDOFF)/tsdf_slice.func.sdc $(HANDOFF)/manifest.txt
 	@mkdir -p $(HANDOFF_WORK)/fails
-	@log=$(HANDOFF_WORK)/fails/sdc_drop.log; \
-	if STEP=check LEVEL=tsdf_slice NETLIST=$(HANDOFF)/tsdf_slice.v SPEF=$(HANDOFF)/tsdf_slice_slow.spef CORNER=slow MODE=func \
-	  WORK_DIR=$(HANDOFF_WORK) OUT=$(HANDOFF)/tsdf_slice.func.sdc BREAK=drop sta -no_splash -exit flow/handoff_sdc.tcl > $$log 2>&1; then \
-	  echo "handoff_sdc.tcl passed an SDC broken by BREAK=drop"; exit 1; \
-	elif grep "^HANDOFF SDC FAILED: .* reads back with other timing checks" $$log; then \
-	  echo "handoff_sdc.tcl fails with BREAK=drop, as it should"; \
-	else \
-	  tail -n 20 $$log; echo "handoff_sdc.tcl failed with BREAK=drop, but not on the timing checks"; exit 1; \
-	fi
-	@log=$(HANDOFF_WORK)/fails/spef_annotation.log; \
-	if LEVEL=tsdf_slice CORNER=fast NETLIST=$(HANDOFF)/tsdf_slice.v SPEF=$(HANDOFF)/tsdf_slice_fast.spef \
-	  SDC=constraints/tsdf_slice.func.sdc REPORT=$(SIGNOFF_RUNS)/tsdf_slice/report.json OUT=$(HANDOFF_WORK)/fails/spef.txt \
-	  BREAK=annotation $(call HANDOFF_SPEF_ENV,,fast) sta -no_splash -exit flow/handoff_spef.tcl > $$log 2>&1; then \
-	  echo "handoff_spef.tcl passed a SPEF broken by BREAK=annotation"; exit 1; \
-	elif grep "^HANDOFF SPEF FAILED: 1 loaded drivers" $$log; then \
-	  echo "handoff_spef.tcl fails with BREAK=annotation, as it should"; \
-	else \
-	  tail -n 20 $$log; echo "handoff_spef.tcl failed with BREAK=annotation, but not on the annotation"; exit 1; \
-	fi
-	@log=$(HANDOFF_WORK)/fails/manifest_source.log; \
-	if $(HANDOFF_MANIFEST) --out $(HANDOFF_WORK)/fails/manifest.txt --break source > $$log 2>&1; then \
-	  echo "handoff_manifest.py passed a GDS broken by --break source"; exit 1; \
-	elif grep "^HANDOFF MANIFEST FAILED: .*tsdf_slice/final.gds" $$log; then \
-	  echo "handoff_manifest.py fails with --break source, as it should"; \
-	else \
-	  tail -n 20 $$log; echo "handoff_manifest.py failed with --break source, but not on the GDS"; exit 1; \
-	fi
+	$(call broken_case,$(HANDOFF_WORK)/fails/sdc_drop.log,STEP=check LEVEL=tsdf_slice NETLIST=$(HANDOFF)/tsdf_slice.v SPEF=$(HANDOFF)/tsdf_slice_slow.spef CORNER=slow MODE=func WORK_DIR=$(HANDOFF_WORK) OUT=$(HANDOFF)/tsdf_slice.func.sdc BREAK=drop sta -no_splash -exit flow/handoff_sdc.tcl,handoff_sdc.tcl,an SDC broken by BREAK=drop,^HANDOFF SDC FAILED: .* reads back with other timing checks,with BREAK=drop,the timing checks)
+	$(call broken_case,$(HANDOFF_WORK)/fails/spef_annotation.log,LEVEL=tsdf_slice CORNER=fast NETLIST=$(HANDOFF)/tsdf_slice.v SPEF=$(HANDOFF)/tsdf_slice_fast.spef SDC=constraints/tsdf_slice.func.sdc REPORT=$(SIGNOFF_RUNS)/tsdf_slice/report.json OUT=$(HANDOFF_WORK)/fails/spef.txt BREAK=annotation $(call HANDOFF_SPEF_ENV,,fast) sta -no_splash -exit flow/handoff_spef.tcl,handoff_spef.tcl,a SPEF broken by BREAK=annotation,^HANDOFF SPEF FAILED: 1 loaded drivers,with BREAK=annotation,the annotation)
+	$(call broken_case,$(HANDOFF_WORK)/fails/manifest_source.log,$(HANDOFF_MANIFEST) --out $(HANDOFF_WORK)/fails/manifest.txt --break source,handoff_manifest.py,a GDS broken by --break source,^HANDOFF MANIFEST FAILED: .*tsdf_slice/final.gds,with --break source,the GDS)

@@ -23,27 +23,6 @@ keepout-access:
 # corridor on M7.
 keepout-access-fails:
 	@mkdir -p $(KEEPOUT_DIR)
-	@log=$(KEEPOUT_DIR)/keepout_move.log; \
-	if $(KEEPOUT_ENV) BREAK=move $(OPENROAD) flow/keepout_access.tcl > $$log 2>&1; then \
-	  echo "keepout_access.tcl passed a keep-out moved by BREAK=move"; exit 1; \
-	elif grep "^KEEPOUT ACCESS FAILED: .* tracks over the keep-out carry shapes" $$log; then \
-	  echo "keepout_access.tcl fails with BREAK=move, as it should"; \
-	else \
-	  tail -n 20 $$log; echo "keepout_access.tcl failed with BREAK=move, but not on the keep-out"; exit 1; \
-	fi
-	@log=$(KEEPOUT_DIR)/keepout_missing.log; \
-	if DB=$(KEEPOUT_DIR)/missing.odb TOP_KEEPOUT=$(TOP_KEEPOUT) $(OPENROAD) flow/keepout_access.tcl > $$log 2>&1; then \
-	  echo "keepout_access.tcl passed a missing database"; exit 1; \
-	elif grep "^KEEPOUT ACCESS FAILED: cannot read" $$log; then \
-	  echo "keepout_access.tcl fails on a missing database, as it should"; \
-	else \
-	  tail -n 20 $$log; echo "keepout_access.tcl failed on a missing database, but not on reading it"; exit 1; \
-	fi
-	@log=$(KEEPOUT_DIR)/keepout_released.log; \
-	if $(KEEPOUT_ENV) DB=$(TOP)/final.odb $(OPENROAD) flow/keepout_access.tcl > $$log 2>&1; then \
-	  echo "keepout_access.tcl passed the released top, whose nets cross the corridor"; exit 1; \
-	elif grep "^KEEPOUT ACCESS FAILED: .* signal nets of the block run on M7 in the south corridor" $$log; then \
-	  echo "keepout_access.tcl fails on the released top's nets in the corridor, as it should"; \
-	else \
-	  tail -n 20 $$log; echo "keepout_access.tcl failed on the released top, but not on its nets in the corridor"; exit 1; \
-	fi
+	$(call broken_case,$(KEEPOUT_DIR)/keepout_move.log,$(KEEPOUT_ENV) BREAK=move $(OPENROAD) flow/keepout_access.tcl,keepout_access.tcl,a keep-out moved by BREAK=move,^KEEPOUT ACCESS FAILED: .* tracks over the keep-out carry shapes,with BREAK=move,the keep-out)
+	$(call broken_case,$(KEEPOUT_DIR)/keepout_missing.log,DB=$(KEEPOUT_DIR)/missing.odb TOP_KEEPOUT=$(TOP_KEEPOUT) $(OPENROAD) flow/keepout_access.tcl,keepout_access.tcl,a missing database,^KEEPOUT ACCESS FAILED: cannot read,on a missing database,reading it)
+	$(call broken_case,$(KEEPOUT_DIR)/keepout_released.log,$(KEEPOUT_ENV) DB=$(TOP)/final.odb $(OPENROAD) flow/keepout_access.tcl,keepout_access.tcl,the released top$(comma) whose nets cross the corridor,^KEEPOUT ACCESS FAILED: .* signal nets of the block run on M7 in the south corridor,on the released top,its nets in the corridor)

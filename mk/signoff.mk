@@ -9,14 +9,17 @@ SLICE_BUILD_THREADS ?= 14
 TOP_BUILD_THREADS ?= 12
 LIMIT_FILES := signoff/tsdf_slice.limits.toml signoff/tsdf_top_corridor.limits.toml
 
-# The delivered top is the corridor ECO's database. The released top's own
-# sign-off run goes beside the ECO's unless SIGNOFF_TOP=0, and the three
-# runs share the cores.
+# The delivered top is the corridor ECO's database. A top's levels check
+# reads the slice's sign-off run when it starts, so the slice's run goes
+# first, and the top-level runs follow it: the ECO's, and beside it the
+# released top's own unless SIGNOFF_TOP=0, the two sharing the cores. The
+# own steps (flat timing, simulations and checks) need no sign-off run and
+# go beside them on one core.
 SIGNOFF_TOP ?= 1
-SLICE_SIGNOFF_CORES ?= $(shell echo $$(( ($(SIGNOFF_CORES) + 3) / 4 )))
-TOP_SIGNOFF_CORES ?= $(shell echo $$(( $(SIGNOFF_CORES) - $(SLICE_SIGNOFF_CORES) )))
-CORRIDOR_SIGNOFF_CORES ?= $(if $(filter 1,$(SIGNOFF_TOP)),$(shell echo $$(( ($(TOP_SIGNOFF_CORES) + 1) / 2 ))),$(TOP_SIGNOFF_CORES))
-RELEASED_TOP_SIGNOFF_CORES ?= $(shell echo $$(( $(TOP_SIGNOFF_CORES) - $(CORRIDOR_SIGNOFF_CORES) )))
+LEVEL_SIGNOFF_CORES ?= $(shell echo $$(( $(SIGNOFF_CORES) > 1 ? $(SIGNOFF_CORES) - 1 : 1 )))
+SLICE_SIGNOFF_CORES ?= $(LEVEL_SIGNOFF_CORES)
+CORRIDOR_SIGNOFF_CORES ?= $(if $(filter 1,$(SIGNOFF_TOP)),$(shell echo $$(( ($(LEVEL_SIGNOFF_CORES) + 1) / 2 ))),$(LEVEL_SIGNOFF_CORES))
+RELEASED_TOP_SIGNOFF_CORES ?= $(shell echo $$(( $(LEVEL_SIGNOFF_CORES) > $(CORRIDOR_SIGNOFF_CORES) ? $(LEVEL_SIGNOFF_CORES) - $(CORRIDOR_SIGNOFF_CORES) : 1 )))
 
 # Own checks on the final databases
 VT_CHECK = SLICE_DB=$(SLICE)/final.odb TOP_DB=$(CORRIDOR)/final.odb LIMITS="$(LIMIT_FILES)" $(OPENROAD) flow/check_vt.tcl
@@ -44,7 +47,7 @@ release_step = @$(call release_run,$(1),$(2))
 # ("SIGNOFF PASS tsdf_slice: 28 passed; ..."), since OPEN exits 0.
 signoff_verdict = test "$$(grep '^SIGNOFF ' $(RELEASE)/$(1).log | tail -n 1 | cut -d ' ' -f 1-2)" = "SIGNOFF PASS"
 
-.PHONY: signoff signoff-record checks-fail
+.PHONY: signoff signoff-own-steps signoff-record checks-fail
 
 # Sign-off runs in release mode, so that nothing may stand open and every
 # figure must agree with runs/signoff.csv. After a change that moves the
@@ -65,10 +68,18 @@ signoff:
 	$(call release_step,slice_build,$(MAKE) --no-print-directory slice-final THREADS=$(SLICE_BUILD_THREADS))
 	$(call release_step,top_build,$(MAKE) --no-print-directory top-final THREADS=$(TOP_BUILD_THREADS))
 	$(call release_step,corridor_build,$(MAKE) --no-print-directory corridor THREADS=$(TOP_BUILD_THREADS))
-	@{ $(call release_run,signoff_slice,$(call signoff_level,signoff_slice,tsdf_slice,$(SLICE_SIGNOFF_CORES))); } & \
-	{ $(call release_run,signoff_corridor,$(call signoff_level,signoff_corridor,tsdf_top_corridor,$(CORRIDOR_SIGNOFF_CORES))); } & \
-	$(if $(filter 1,$(SIGNOFF_TOP)),{ $(call release_run,signoff_top,$(call signoff_level,signoff_top,tsdf_top,$(RELEASED_TOP_SIGNOFF_CORES))); } &) \
+	@{ $(call release_run,signoff_slice,$(call signoff_level,signoff_slice,tsdf_slice,$(SLICE_SIGNOFF_CORES))); \
+	  { $(call release_run,signoff_corridor,$(call signoff_level,signoff_corridor,tsdf_top_corridor,$(CORRIDOR_SIGNOFF_CORES))); } & \
+	  $(if $(filter 1,$(SIGNOFF_TOP)),{ $(call release_run,signoff_top,$(call signoff_level,signoff_top,tsdf_top,$(RELEASED_TOP_SIGNOFF_CORES))); } &) \
+	  wait; } & \
+	$(MAKE) --no-print-directory signoff-own-steps; \
 	wait
+	@echo; echo "Sign-off run of $$(git rev-parse --short HEAD), $$(date -u '+%Y-%m-%d %H:%M UTC')"; \
+	cat $(RELEASE)/results.txt; \
+	awk 'NR > 1 && $$2 != "PASS" { failed++ } END { if (failed) { print failed " steps did not pass"; exit 1 } print "every step passed" }' $(RELEASE)/results.txt
+
+# The own steps of make signoff, which add their rows to its results
+signoff-own-steps:
 	$(call release_step,flat_timing,$(MAKE) --no-print-directory flat-timing)
 	$(call release_step,scan_slice,tests/scan/run.sh tsdf_slice)
 	$(call release_step,scan_top,tests/scan/run.sh tsdf_top $(CORRIDOR)/final.odb)
@@ -79,9 +90,6 @@ signoff:
 	$(call release_step,routed_top,$(TOP_ROUTED_CHECK))
 	$(call release_step,corridor,$(CORRIDOR_ACCESS_CHECK))
 	$(call release_step,vt,$(VT_CHECK))
-	@echo; echo "Sign-off run of $$(git rev-parse --short HEAD), $$(date -u '+%Y-%m-%d %H:%M UTC')"; \
-	cat $(RELEASE)/results.txt; \
-	awk 'NR > 1 && $$2 != "PASS" { failed++ } END { if (failed) { print failed " steps did not pass"; exit 1 } print "every step passed" }' $(RELEASE)/results.txt
 
 # Own checks on bad input
 # Each case breaks its check's input in memory (BREAK) or hands it a
@@ -102,6 +110,21 @@ define expect_failure
 endef
 
 comma := ,
+
+# $(call broken_case,LOG,COMMAND,SCRIPT,PASSED,PATTERN,CASE,CAUSE) runs one
+# bad-input case of a check: COMMAND must fail, and its log must show
+# PATTERN. The lines name SCRIPT and say that it passed PASSED, or failed
+# CASE but not on CAUSE.
+define broken_case
+	@log=$(1); \
+	if $(2) > $$log 2>&1; then \
+	  echo "$(3) passed $(4)"; exit 1; \
+	elif grep "$(5)" $$log; then \
+	  echo "$(3) fails $(6), as it should"; \
+	else \
+	  tail -n 20 $$log; echo "$(3) failed $(6), but not on $(7)"; exit 1; \
+	fi
+endef
 
 # $(call expect_selftest,NAME,COMMAND,PASS_LINE)
 define expect_selftest
