@@ -1,7 +1,11 @@
 # Slice links and clock trunks of the routed top, drawn by layer from the wires that bus_plan.tcl writes
 import os
+import sys
 
 import pya
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from klayout_view import show_layer, white_view  # noqa: E402
 
 layout = pya.Layout()
 layout.dbu = 0.001
@@ -45,25 +49,11 @@ with open(wires) as file:
                 pads.append(shape)
 top.shapes(index["die"]).insert(die)
 
-stream = os.path.splitext(out)[0] + ".oas"
-layout.write(stream)
-
-view = pya.LayoutView()
-view.load_layout(stream, True)
-view.clear_layers()
-view.set_config("background-color", "#ffffff")
-view.set_config("text-visible", "false")
-view.set_config("grid-visible", "false")
+view = white_view(layout)
 
 
 def show(name, color, dither, width=1):
-    node = pya.LayerPropertiesNode()
-    node.source = "%d/%d@1" % LAYERS[name]
-    node.fill_color = color
-    node.frame_color = color
-    node.dither_pattern = dither
-    node.width = width
-    view.insert_layer(view.end_layers(), node)
+    show_layer(view, *LAYERS[name], color, dither, width=width)
 
 
 # Lower layers first, so that M6 and M7 stay in view over them
@@ -92,4 +82,3 @@ pad = min((shape for shape in pads if far.contains(shape.center())),
 span = float(detail_um)
 view.zoom_box(pya.DBox(pad.center().x - span, pad.center().y - span / 2, pad.center().x + span, pad.center().y + span / 2))
 view.save_image(os.path.splitext(out)[0] + "_detail.png", int(width) // 2, int(width) // 4)
-os.remove(stream)

@@ -1,7 +1,12 @@
 # Overview picture of the top from the shapes that overview_picture.tcl writes
+import os
 import re
+import sys
 
 import pya
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from klayout_view import show_layer, white_view  # noqa: E402
 
 # Cell groups in legend order
 # A group is a hub unit, found by its instance name prefix, or a kind of
@@ -135,28 +140,14 @@ for index, (text, colors) in enumerate(entries):
 legend = pya.DBox(die.left, die.bottom - 26, die.right, die.bottom)
 
 # View
-view = pya.LayoutView()
-view.show_layout(layout, False)
-view.clear_layers()
-view.set_config("background-color", "#ffffff")
-view.set_config("text-visible", "true")
-view.set_config("text-font", "2")
-view.set_config("default-text-size", str(text_um))
-view.set_config("apply-text-trans", "true")
-view.set_config("grid-visible", "false")
+view = white_view(layout, text_um)
 
 
 def show(name, color, dither=0, frame=None, width=1):
     if name not in layer:
         return
     info = layout.get_info(layer[name])
-    node = pya.LayerPropertiesNode()
-    node.source = "%d/%d@1" % (info.layer, info.datatype)
-    node.fill_color = color
-    node.frame_color = color if frame is None else frame
-    node.dither_pattern = dither
-    node.width = width
-    view.insert_layer(view.end_layers(), node)
+    show_layer(view, info.layer, info.datatype, color, dither, frame, width)
 
 
 # Later entries are painted over earlier ones. The slice outlines go over

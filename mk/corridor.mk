@@ -55,3 +55,16 @@ $(CORRIDOR)/final.gds: $(CORRIDOR)/final.def $(SLICE)/final.gds
 
 $(CORRIDOR)/final.png: $(CORRIDOR)/final.odb flow/picture.tcl flow/picture.py
 	$(call stage,$(CORRIDOR),picture_final,LEVEL=tsdf_top OUT_DIR=$(CORRIDOR) PICTURE=final $(OPENROAD) flow/picture.tcl)
+
+# The corridor before and after the ECO, from the two top GDS files, with
+# the keep-out and the corridor where make keepout-access measures them on
+# the ECO's database
+CORRIDOR_PICTURE ?= runs/img/corridor.png
+.PHONY: corridor-picture
+corridor-picture: keepout-access $(TOP)/final.gds $(CORRIDOR)/final.gds
+	@boxes=$$(grep -o 'Keep-out [0-9. ]* um, south corridor [0-9. ]* um' $(KEEPOUT_DIR)/keepout_access.rst) || \
+	  { echo "$(KEEPOUT_DIR)/keepout_access.rst gives no keep-out and south corridor"; exit 1; }; \
+	keepout=$$(echo "$$boxes" | sed 's/Keep-out \([0-9. ]*\) um, south corridor .*/\1/'); \
+	corridor=$$(echo "$$boxes" | sed 's/.* south corridor \([0-9. ]*\) um/\1/'); \
+	klayout -zz -r flow/corridor_picture.py -rd before=$(TOP)/final.gds -rd after=$(CORRIDOR)/final.gds \
+	  -rd keepout="$$keepout" -rd corridor="$$corridor" -rd out=$(CORRIDOR_PICTURE)
