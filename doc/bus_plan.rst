@@ -312,6 +312,16 @@ byte and the same flat timing to the tenth of a picosecond, and its
 sign-off run read the same ``paging_read_cycles`` of 11
 (``runs/signoff.csv``), so the tables hold for it.
 
+The tables themselves are regenerated from the delivered top of release
+1.1, the monitor corridor ECO on that database, with the flat runs and the
+testbench runs of its release run (commit a08be06). The ECO moved no link
+wire: every routed length, repeater and loop count is as before. Five
+rerouted clock nets of the step router moved the mean clock arrival over
+the top's registers from 520.1 to 520.2 ps at the slow corner, and the
+worst stage slacks by 0.3 ps at most (setup of ``u_slice3`` ``pgrd`` at
+the slow corner, 162.2 to 161.9 ps). The prose keeps the figures of the 923aab3
+top where they differ by no more than that.
+
 No link has a station, so every slice keeps 5 cycles in the credit loop
 and 11 in the paging read, against limits of 8 and 12, and the testbench
 agrees on the RTL and on the final netlist. The links to ``u_slice0`` need
@@ -335,7 +345,7 @@ nothing.
 
 .. bus plan tables begin
 
-Written by ``flow/bus_plan.tcl`` from ``build/tsdf_top/final.odb`` of ``tsdf_top`` (routed wires, lengths along the wires), flat timing runs func fast, func slow, shift fast, shift slow, and the testbench runs of the sign-off run in ``build/signoff/tsdf_top``.
+Written by ``flow/bus_plan.tcl`` from ``build/tsdf_top_corridor/final.odb`` of ``tsdf_top`` (routed wires, lengths along the wires), flat timing runs func fast, func slow, shift fast, shift slow, and the testbench runs of the sign-off run in ``build/signoff/tsdf_top_corridor``.
 
 .. list-table:: Loop latency in cycles: top stages counted on the database plus the slice's own, with the testbench beside them (final netlist / RTL)
    :header-rows: 1
@@ -713,7 +723,7 @@ Written by ``flow/bus_plan.tcl`` from ``build/tsdf_top/final.odb`` of ``tsdf_top
      - 24.2
    * - u_slice1
      - ``step``
-     - 296.3
+     - 296.4
      - 578.0
      - 220.6
      - 124.7
@@ -797,8 +807,8 @@ Written by ``flow/bus_plan.tcl`` from ``build/tsdf_top/final.odb`` of ``tsdf_top
      - 207.4
    * - u_slice3
      - ``evt``
-     - 162.2
-     - 430.1
+     - 161.9
+     - 429.9
      - 395.4
      - 220.9
 
@@ -820,7 +830,7 @@ Written by ``flow/bus_plan.tcl`` from ``build/tsdf_top/final.odb`` of ``tsdf_top
      - hub 1, hub edge 8 at 127
      - 259
      - M6 246 (95%), M2 4 (1%), M4 3 (1%), M3 3 (1%), M7 2 (1%)
-     - 292.4 / 520.1 / 227.8
+     - 292.4 / 520.2 / 227.8
      - -5.5
      - 171.4 / 294.9 / 123.5
      - -21.7
@@ -829,26 +839,26 @@ Written by ``flow/bus_plan.tcl`` from ``build/tsdf_top/final.odb`` of ``tsdf_top
      - hub 1, hub edge 1 at 127, channel 1 6 at 250
      - 386
      - M6 370 (96%), M4 7 (2%), M3 4 (1%), M2 3 (1%)
-     - 289.8 / 520.1 / 230.3
-     - -3.0
-     - 175.3 / 294.9 / 119.5
-     - -25.7
+     - 289.8 / 520.2 / 230.4
+     - -2.9
+     - 175.3 / 294.9 / 119.6
+     - -25.6
    * - u_slice2
      - 4 BUFx12f, 2 BUFx4, 1 BUFx8
      - hub 1, hub edge 1 at 127, channel 1 1 at 250, channel 2 4 at 375
      - 509
      - M6 493 (97%), M4 6 (1%), M3 5 (1%), M2 3 (1%)
-     - 284.4 / 520.1 / 235.8
-     - 2.5
-     - 176.7 / 294.9 / 118.1
-     - -27.1
+     - 284.4 / 520.2 / 235.9
+     - 2.6
+     - 176.7 / 294.9 / 118.2
+     - -27.0
    * - u_slice3
      - 5 BUFx12f, 1 BUFx4, 1 BUFx8
      - hub 1, hub edge 1 at 127, channel 1 1 at 250, channel 2 1 at 375, channel 3 3 at 499
      - 510
      - M6 493 (97%), M4 7 (1%), M3 6 (1%), M2 3 (1%)
-     - 291.6 / 520.1 / 228.5
-     - -4.8
+     - 291.6 / 520.2 / 228.6
+     - -4.7
      - 187.5 / 294.9 / 107.4
      - -37.8
 

@@ -47,7 +47,7 @@ tsdf_top_corridor,excepted_endpoints,20
 tsdf_top_corridor,exceptions,3
 tsdf_top_corridor,hold_slack_ns,0.002077
 tsdf_top_corridor,period_ns,1
-tsdf_top_corridor,power_mw,30.403
+tsdf_top_corridor,power_mw,263.855
 tsdf_top_corridor,setup_slack_ns,0.01058
 tsdf_top_corridor,synth_cells,52787
 tsdf_top_corridor,timed_endpoints,49026
