@@ -9,10 +9,13 @@ point and event streams on the west edge, the paging port to the DMA on
 the north edge, the scan ports, and the supplies on M9. These notes give
 what the SoC team needs to place, wire, time and test the block. The port
 behaviour is specified in the interface specification, and the design in
-the specification. Figures come from the final databases of both levels,
-built from an empty build folder (equal to those of commits 923aab3 and
-741e1ed), and from the release run of ``make signoff`` at commit f0b2f53
-that judged them.
+the specification. Figures come from the databases delivered in release
+1.1: the slice and the top built from an empty build folder (equal to
+those of commits 923aab3 and 741e1ed), the monitor corridor ECO on that
+top, which is the delivered ``tsdf_top``, and the release run of ``make
+signoff`` at commit 02d8b1d that judged the slice and the ECO. Figures
+that name release 1.0 come from its run at commit f0b2f53 on the top
+before the ECO.
 
 Figures marked *(estimate)* rest on the slice's abstract rather than its
 layout, or on the SRAM macros, which have typical views only and are timed
@@ -70,7 +73,7 @@ there (its hold check stays). The shift mode times every scan port at 100
 MHz.
 
 The block's port registers see the clock late. The mean clock arrival
-over the top's registers is 520.1 ps after the ``clk`` pin at the slow
+over the top's registers is 520.2 ps after the ``clk`` pin at the slow
 corner and 294.9 ps at the fast one, timed on the top's final database
 with its own SPEF (bus plan, table of the clock trunk to each slice). The
 SoC therefore either feeds ``clk`` early by that insertion delay, as the
@@ -416,7 +419,11 @@ other tracks, and left every cell, placement, the clock tree's cells,
 the pins, the outline and the supply grid as released; the netlist is
 byte for byte release 1.0's. The hand-off LEF (``make handoff``) cuts the
 corridor out of its M7 and M9 obstructions and keeps the real shapes
-there. The block's timing views and SPEF do not contain the SoC's wires
+there: on M7, 304 rectangles of the via landings, 32 nm wide and 188 or
+210 nm long, 0.1% of the corridor's area; on M9, the straps from y =
+2.151 um to the keep-out. M1 to M6 and M8 stay obstructed over the whole
+corridor (read from ``build/handoff/tsdf_top.lef`` of the release 1.1
+hand-off). The block's timing views and SPEF do not contain the SoC's wires
 in the corridor. Their coupling to the hub's M5 and M6 wiring below and
 to the block's M7 wires beside the corridor is not in the block's
 sign-off, so monitor signals there should be slow or static, and the
@@ -493,7 +500,7 @@ that read them, and refuses a source that differs from what sign-off read.
 
 Sign-off judges DRC on 366 of the top's 1,827 windows and on 68 of the
 slice's 336, which is its rule for this kit, and it found no judged marker
-on either level in the release run of ``make signoff`` at commit f0b2f53.
+on either level in the release run of ``make signoff`` at commit 02d8b1d.
 LVS passes on both levels in the same run.
 
 The SPEF files are sign-off's own extraction, copied as they are. They
@@ -522,18 +529,18 @@ of the normalizer at the top, 18 SRAM outputs in the slice.
    * - top, slow
      - +10.58
      - +10.58
-     - +9.45
-     - +9.12
+     - +8.45
+     - +9.74
    * - top, typical
-     - +139.03
-     - +139.76
-     - +7.52
-     - +8.38
+     - +139.66
+     - +140.09
+     - +8.25
+     - +8.81
    * - top, fast
-     - +189.43
-     - +189.79
-     - +7.38
-     - +7.85
+     - +189.81
+     - +189.62
+     - +2.08
+     - +2.08
    * - slice, slow
      - +26.39
      - +26.39
@@ -550,11 +557,22 @@ of the normalizer at the top, 18 SRAM outputs in the slice.
      - +16.33
      - +16.33
 
-The top differs by up to 0.9 ps because sta counts the four slices' clock
-pins in the mean clock arrival that the port budgets count from, and
-sign-off leaves them out. Note that the top's hold at the fast corner
-then reads 0.5 ps worse than sign-off's. Figures from ``make handoff`` on
-the databases of the release run (Mesarthim-TSDF release 1.0).
+On the release 1.1 top the read-back fails at the slow corner: its worst
+hold, on the input ``pg_req_slot[1]``, reads 8.45 ps against sign-off's
+9.74 ps, 1.29 ps apart where ``make handoff`` allows 1 ps, so ``make
+handoff`` stops before it writes the manifest. On release 1.0's top the
+same comparison was 9.45 against 9.12 ps. The path's hold rests on the
+port budget, which counts from the mean clock arrival over the top's
+registers; sta counts the four slices' clock pins in that mean and
+sign-off leaves them out, which in release 1.0 moved the top's figures by
+up to 0.9 ps. Why the gap grew to 1.29 ps after the ECO, whose rerouted
+clock nets moved the mean by 0.1 ps, was not established.
+Flat timing of both levels, also in sta, reads the same 8.5 ps at the
+slow corner, so the lower figure is the one to plan with; hold is met in
+every view. It is a listed miss of release 1.1 (Mesarthim-TSDF release
+1.1, section Open items), and the check's 1 ps tolerance stays. The other corners
+agree within 0.6 ps. Figures from ``make handoff`` on the databases and
+runs of the release 1.1 run.
 
 The stand-alone SDC files source nothing. The port budgets that the
 project's constraints compute at run time are written out with the
@@ -566,7 +584,8 @@ the top's hold slack at the typical corner 10.24 ps against 8.38
 (``flow/handoff_spef.tcl`` run once with the stand-alone files in place
 of the project's constraints, on the release databases).
 
-In the release run of ``make signoff`` at commit f0b2f53 both levels
-passed ``signoff run --release``: SIGNOFF PASS with 29 checks on the slice
-and 30 on the top. The release notes give the runs and the limits that stay
-written down (Mesarthim-TSDF release 1.0, section Open items).
+In the release run of ``make signoff`` at commit 02d8b1d the slice and the
+delivered top passed ``signoff run --release``: SIGNOFF PASS with 29
+checks on ``tsdf_slice`` and 31 on ``tsdf_top_corridor``. The release
+notes give the runs and the limits that stay written down
+(Mesarthim-TSDF release 1.1, section Open items).

@@ -1,5 +1,183 @@
-Mesarthim-TSDF release 1.0
+Mesarthim-TSDF release 1.1
 ==========================
+
+Release 1.1 gives the process and thermal monitor a routing corridor from
+its keep-out to the die's south edge, made as a metal-only change to
+release 1.0's routed top (level ``tsdf_top_corridor``). The release is
+commit 02d8b1d. Its ``make signoff`` judged the slice and the delivered
+top with ``signoff run --release``, and both ended SIGNOFF PASS. The
+released top's own sign-off run was left out of it (``SIGNOFF_TOP=0``):
+its database is release 1.0's, byte for byte, and release 1.0's verdict
+``SIGNOFF PASS tsdf_top`` stands for it.
+
+.. image:: ../runs/img/corridor.png
+   :width: 600
+
+The corridor on release 1.0's top (left) and on the ECO (right), drawn by
+``make corridor-picture`` from the two GDS files: M7 in red, M5 in light
+blue, the M9 straps outlined. Seven signal nets crossed the corridor on
+M7 in release 1.0; in release 1.1 only the grid's M7 via landings stand
+there.
+
+What changed
+------------
+
+* The corridor, x = 93.312 to 118.312 um, y = 0 to 58.320 um: a routing
+  blockage on M7 over it, and the seven signal nets that crossed it on
+  M7 (two data nets and five clock nets of the step router) routed again
+  off it. The finish (fillers, extraction, netlist, DEF), the stream and
+  the picture are the top's own scripts (``make corridor``, run record
+  "Monitor corridor ECO").
+* The top's hand-off views come from the ECO's database, and its LEF cuts
+  the corridor out of the M7 and M9 obstructions, keeping only the M7
+  landings and the M9 straps there (integration notes, section Keep-out
+  for the process and thermal monitor).
+* ``make keepout-access`` and the release run's ``corridor`` step fail on
+  a signal wire of the block on M7 or M9 in the corridor, or on a
+  corridor without its M7 blockage; ``make checks-fail`` feeds it release
+  1.0's top as the bad input.
+* ``make signoff`` builds the ECO after the top and judges
+  ``tsdf_top_corridor`` in place of ``tsdf_top``; flat timing, the scan
+  simulation of the top, the floorplan, routed and Vt checks and the bus
+  plan read the ECO's database.
+
+What did not change
+-------------------
+
+The RTL, the constraints, the slice, and every cell, placement, the
+clock tree's cells, the pins, the outline and the supply grid of the top.
+The ECO database's netlist is byte for byte release 1.0's (md5
+c02c52d0...), which ``make handoff`` checks, and sign-off's ``frozen``
+check passed with cells_added, cells_removed, cells_resized and
+cells_moved 0 and nets_rerouted 7, nothing listed under ``except``. ``make
+top-final`` still rebuilds release 1.0's top, the ECO's start.
+
+Timing moved only where the rerouted clock nets feed: the fast-corner
+hold of the top fell from +7.8 to +2.1 ps (sign-off and flat), on a path
+between two registers of the step router's ``g_expander[1]``. It still
+holds with the full 8 ps of hold uncertainty, so no cell was added.
+
+Databases and runs
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Source
+     - Result
+   * - ``tsdf_slice`` final database
+     - release 1.0's, built from an empty build folder at the release
+       1.0 flow inputs (``make slice-final THREADS=14``)
+     - ``SIGNOFF PASS tsdf_slice``, 29 checks, ``signoff run --release``
+       in ``make signoff`` at commit 02d8b1d
+   * - ``tsdf_top`` final database
+     - release 1.0's, built after it (``make top-final THREADS=12``);
+       DEF and netlist with release 1.0's checksums
+     - release 1.0's ``SIGNOFF PASS tsdf_top`` (30 checks, commit
+       f0b2f53); not judged again in this run
+   * - ``tsdf_top_corridor`` final database
+     - ``make corridor`` on the ``tsdf_top`` database (commit 401894d,
+       whose flow inputs are those of 02d8b1d)
+     - ``SIGNOFF PASS tsdf_top_corridor``, 31 checks,
+       ``signoff run --release`` in the same run
+   * - Flat timing of both levels on the ECO database
+     - ``make flat-timing`` in that run
+     - passes in both modes at both corners: setup +10.6 ps, hold +8.5
+       ps (slow) and +2.1 ps (fast); scan shift hold +21.0 and +2.1 ps
+   * - Scan shift, four-state and own checks
+     - ``make signoff`` at commit 02d8b1d
+     - every step passes
+   * - Hand-off views
+     - ``make handoff`` after the release run, on its databases and runs
+     - every view rebuilt, the top's from the ECO's database; the SPEF
+       read-back fails on the top's slow-corner hold (8.45 ps against
+       sign-off's 9.74 ps, 1 ps allowed), so no manifest was written
+   * - Own checks on bad input
+     - ``make checks-fail`` after the release run
+     - not run to its end on release 1.1 at this commit; the corridor's
+       own bad-input case (release 1.0's top) is in it
+   * - Bus plan
+     - ``make bus-plan-tables`` on the ECO database and the flat runs of
+       the run at commit a08be06, which repeat those of 02d8b1d
+     - loops of 5 and 11 cycles at every slice, every stage met; no link
+       moved, stage slacks within 0.3 ps of release 1.0's
+
+The run record "Release 1.1 run" gives each step with its time, and the
+two runs of ``make signoff`` before it that failed: one whose ECO run
+started beside the slice's and so found no slice run for its ``levels``
+check, and one that failed ``record`` on the ECO level's power, which had
+been recorded without the slices (commit 02d8b1d corrected it).
+
+Views
+-----
+
+``make handoff`` writes into ``build/handoff/``, with a manifest that names
+each file's source and the sign-off check that judged it:
+
+* GDS of the top (the slices inside) and of the slice;
+* the slice's LEF and its Liberty at the slow, typical and fast corners,
+  the files that the top's sign-off read;
+* the top's LEF, with the monitor's keep-out open and the corridor open on
+  M7 and M9, and its Liberty at the three corners, for the SoC;
+* the final netlists of both levels;
+* SPEF of both levels at the three corners, as sign-off extracted them,
+  which a plain ``read_spef`` annotates on every driver that has a load
+  (``make handoff`` reads each back in sta and compares the worst slack
+  with sign-off's);
+* stand-alone SDC of both levels for the functional and scan shift modes.
+
+The top's views are those of ``tsdf_top_corridor`` under the name
+``tsdf_top``. The integration notes (Mesarthim-TSDF integration notes,
+section Views) say which check covered each view. The top's LEF and
+Liberty and the stand-alone SDC are judged by no sign-off check.
+
+Open items
+----------
+
+Nothing stands in ``signoff/pending``. The monitor's connection, open in
+release 1.0, is closed by the corridor. These limits stay written down,
+each with its figure; only the first fails a check, the project's own
+SPEF read-back in ``make handoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Item
+     - Figure
+     - Where
+   * - Hand-off manifest
+     - ``make handoff`` stops on the top's SPEF read-back: worst hold at
+       the slow corner 8.45 ps in sta against 9.74 ps in sign-off, 1 ps
+       allowed; the views are built, the manifest is not
+     - integration notes, section Views
+   * - Fast-corner hold of the top
+     - +2.1 ps after the ECO, against +7.8 ps in release 1.0; met with the
+       full 8 ps of uncertainty
+     - run record "Monitor corridor ECO"
+   * - SoC wires in the corridor
+     - their coupling to the block's wires is in no view of the block
+     - integration notes, section Keep-out for the process and thermal
+       monitor
+   * - Rate on turned scenes
+     - the model gives 3,204 and 3,011 updates per 1,000 cycles for the
+       room turned 20 and 45 degrees, against 3,200
+     - run record "Workload rate"
+   * - Mutant survivors
+     - four at the top and four in the slice, each explained
+     - testbench README, Mutants
+   * - DRC sample
+     - sign-off's deck ran on 366 of the top's 1,827 windows and 68 of the
+       slice's 336
+     - sign-off runs of the release
+
+Release 1.0
+-----------
+
+The section below is release 1.0's note as it was issued at commit
+f0b2f53. Its open item on the monitor keep-out is closed by release 1.1.
 
 Release 1.0 hands the truncated signed distance fusion engine ``tsdf_top``
 to chip integration: the top with its four copies of the hardened slice
@@ -10,7 +188,7 @@ its ``make signoff`` judged them with ``signoff run --release`` and both
 ended SIGNOFF PASS.
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +210,7 @@ Contents
      - ``runs/``
 
 Databases and runs
-------------------
+~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -79,7 +257,7 @@ Databases and runs
 The run record "Release run" gives each step with its time.
 
 Views
------
+~~~~~
 
 ``make handoff`` writes into ``build/handoff/``, with a manifest that names
 each file's source and the sign-off check that judged it:
@@ -102,7 +280,7 @@ The top's LEF and Liberty and the stand-alone SDC are judged by no
 sign-off check.
 
 Open items
-----------
+~~~~~~~~~~
 
 Nothing stands in ``signoff/pending``. These limits stay written down,
 each with its figure, and none fails a check.
