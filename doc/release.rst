@@ -96,8 +96,9 @@ Databases and runs
        sign-off's 9.74 ps, 1 ps allowed), so no manifest was written
    * - Own checks on bad input
      - ``make checks-fail`` after the release run
-     - not run to its end on release 1.1 at this commit; the corridor's
-       own bad-input case (release 1.0's top) is in it
+     - 22 of 23 broken inputs caught, the corridor check's new case
+       (release 1.0's top) among them; the hand-off self-test could not
+       run, since its manifest stops on the SPEF read-back above
    * - Bus plan
      - ``make bus-plan-tables`` on the ECO database and the flat runs of
        the run at commit a08be06, which repeat those of 02d8b1d

@@ -181,8 +181,15 @@ hand-off LEF the corridor holds on M7 only the grid's via landings (304
 rectangles, 0.1% of its area) and on M9 only the straps, and M1 to M6 and
 M8 are obstructed over it.
 
-``make checks-fail`` on the release 1.1 databases had not ended when this
-record was written.
+``make checks-fail`` after the run caught 22 of its 23 broken inputs.
+The corridor check failed on release 1.0's top, as it should::
+
+    KEEPOUT ACCESS FAILED: 7 signal nets of the block run on M7 in the south corridor: ...
+    keepout_access.tcl fails on the released top, as it should
+
+The hand-off case reads ``self-test failed``: its prerequisite, the
+manifest, stops on the top's SPEF read-back above, so the broken SDC,
+SPEF and manifest inputs were not tried. It stays in the list as a miss.
 
 ``bash .ci/run`` in a clean clone with an empty HOME passed at commits
 e400c76 (24 minutes), a08be06 and 02d8b1d, each beside a sign-off run.
