@@ -192,7 +192,8 @@ manifest, stops on the top's SPEF read-back above, so the broken SDC,
 SPEF and manifest inputs were not tried. It stays in the list as a miss.
 
 ``bash .ci/run`` in a clean clone with an empty HOME passed at commits
-e400c76 (24 minutes), a08be06 and 02d8b1d, each beside a sign-off run.
+e400c76 (24 minutes), a08be06 and 02d8b1d, each beside a sign-off run,
+and at 934a942, whose changes since 02d8b1d are documents only.
 
 Not run in this record
 ----------------------
