@@ -21,9 +21,15 @@ if {[info exists ::env(BREAK)] && $::env(BREAK) eq "annotation"} {
   puts "handoff spef: BREAK=annotation read without the parasitics of $dropped"
 }
 
+# The project's constraints, as sign-off reads them
+# The port budgets take their reference register at this corner, from the
+# mean clock arrival over the registers without the macros, as in
+# sign-off's session (flow/budget_registers.tcl).
 read_handoff_level $level $corner $::env(NETLIST) $spef [expr {$level eq "tsdf_top" ? $::env(SLICE_LIB) : ""}]
+source $::env(FLOW_DIR)/budget_registers.tcl
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+read_budget_sdc $::env(SDC) $::env(WORK_DIR)/${level}_${corner}.budget.sdc $::handoff_blocks
+puts "handoff spef: port budgets count from [join [budget_reference_pins] {, }]"
 
 # Drivers without parasitics
 # Only a driver without a load may lack them: unread input bits and unused
@@ -69,12 +75,9 @@ if {[llength $missing]} {
 }
 
 # Worst slack against sign-off's run
-# The session reads the project's constraints, as sign-off does, so the
-# port budgets take their reference register at each corner. The
-# stand-alone SDC fixes those of the slow corner and would move input
-# paths at the other corners by up to 4 ps. In sta the mean clock arrival
-# also counts the four slices' clock pins, which sign-off leaves out, and
-# that moves the top's port paths by under 1 ps.
+# The stand-alone SDC fixes the reference registers of the slow corner and
+# would move input paths at the other corners by up to 4 ps, so the
+# session reads the project's constraints.
 package require json
 set file [open $::env(REPORT)]
 set run [json::json2dict [read $file]]

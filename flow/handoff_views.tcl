@@ -19,4 +19,21 @@ proc read_handoff_level {level corner netlist spef {slice_lib ""}} {
   read_verilog $netlist
   link_design $level
   read_spef $spef
+
+  # The macros, which the database knows as blocks: the SRAMs and, at the
+  # top, the slice
+  set macro_libraries [list fakeram_256x128 fakeram7_128x64]
+  if {$slice_lib ne ""} {
+    lappend macro_libraries tsdf_slice_$corner
+  }
+  set ::handoff_blocks {}
+  foreach library $macro_libraries {
+    set cells [get_lib_cells -quiet $library/*]
+    if {![llength $cells]} {
+      error "read_handoff_level: the library $library has no cell"
+    }
+    foreach cell $cells {
+      lappend ::handoff_blocks [get_name $cell]
+    }
+  }
 }

@@ -109,7 +109,8 @@ HANDOFF_SPEF_ENV = TOLERANCE_PS=1.0 WORK_DIR=$(HANDOFF_WORK) SLICE_LIB=$(HANDOFF
 
 define spef_check
 $(HANDOFF_WORK)/spef_$(1)_$(2).txt: $(HANDOFF)/$(1)_$(2).spef $(HANDOFF)/$(1).v constraints/$(1).func.sdc \
-  $(SIGNOFF_RUNS)/$(call source_of,$(1))/report.json $(HANDOFF)/tsdf_slice_$(2).lib flow/handoff_spef.tcl flow/handoff_views.tcl
+  $(SIGNOFF_RUNS)/$(call source_of,$(1))/report.json $(HANDOFF)/tsdf_slice_$(2).lib flow/handoff_spef.tcl flow/handoff_views.tcl \
+  flow/budget_registers.tcl
 	@mkdir -p $$(@D)
 	$$(call stage,$(HANDOFF_WORK),spef_check_$(1)_$(2),LEVEL=$(1) CORNER=$(2) NETLIST=$(HANDOFF)/$(1).v \
 	  SPEF=$(HANDOFF)/$(1)_$(2).spef SDC=constraints/$(1).func.sdc REPORT=$(SIGNOFF_RUNS)/$(call source_of,$(1))/report.json OUT=$$@ \
