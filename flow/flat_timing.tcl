@@ -46,37 +46,17 @@ if {[catch {
   # Constraints
   # The top's SDC with the tree built, so that the port budgets count from
   # the registers' mean arrival. That mean is taken over the top's own
-  # registers, as in the top's sign-off where the slices are blocks: over
-  # the flat netlist the slices' 26,000 registers pulled it 107 ps later
-  # and took that much from every top port budget. The SDC's own copy of
-  # the arrival procedures is therefore sourced here first and narrowed.
+  # registers without the staging SRAMs, as in the top's sign-off where the
+  # slices and the SRAMs are blocks: over the flat netlist the slices'
+  # 26,000 registers pulled it 107 ps later and took that much from every
+  # top port budget (flow/budget_registers.tcl).
   # The slices' hash macros have a typical view only, as the staging
   # macros do, and get the same derate.
   set ::clock_tree_built 1
-  set sdc_file [open constraints/tsdf_top.$mode.sdc]
-  set sdc_text [read $sdc_file]
-  close $sdc_file
-  if {![regexp -line {^source (\S+/sdc\.tcl)$} $sdc_text line arrival_script]} {
-    error "constraints/tsdf_top.$mode.sdc sources no arrival procedures"
-  }
-  source $arrival_script
-  rename ::clock_arrival::latencies ::clock_arrival::all_latencies
-  proc ::clock_arrival::latencies {{skip {}}} {
-    set found [::clock_arrival::all_latencies $skip]
-    dict for {clock pins} $found {
-      dict for {pin corners} $pins {
-        if {[string match u_slice* [sta::get_full_name $pin]]} {
-          dict unset found $clock $pin
-        }
-      }
-    }
-    return $found
-  }
-  set flat_sdc [file dirname $::env(TOP_SPEF)]/tsdf_top.$mode.flat.sdc
-  set sdc_file [open $flat_sdc w]
-  puts -nonewline $sdc_file [string map [list $line "# $line"] $sdc_text]
-  close $sdc_file
-  read_sdc $flat_sdc
+  source $::env(FLOW_DIR)/budget_registers.tcl
+  read_budget_sdc constraints/tsdf_top.$mode.sdc [file dirname $::env(TOP_SPEF)]/tsdf_top.$mode.flat.sdc \
+    {fakeram_256x128 fakeram7_128x64} {u_slice*}
+  puts "port budgets count from [join [budget_reference_pins] {, }]"
   set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_128x64]
   set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_128x64]
 
