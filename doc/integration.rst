@@ -557,22 +557,21 @@ of the normalizer at the top, 18 SRAM outputs in the slice.
      - +16.33
      - +16.33
 
-On the release 1.1 top the read-back fails at the slow corner: its worst
-hold, on the input ``pg_req_slot[1]``, reads 8.45 ps against sign-off's
-9.74 ps, 1.29 ps apart where ``make handoff`` allows 1 ps, so ``make
-handoff`` stops before it writes the manifest. On release 1.0's top the
-same comparison was 9.45 against 9.12 ps. The path's hold rests on the
-port budget, which counts from the mean clock arrival over the top's
-registers; sta counts the four slices' clock pins in that mean and
-sign-off leaves them out, which in release 1.0 moved the top's figures by
-up to 0.9 ps. Why the gap grew to 1.29 ps after the ECO, whose rerouted
-clock nets moved the mean by 0.1 ps, was not established.
-Flat timing of both levels, also in sta, reads the same 8.5 ps at the
-slow corner, so the lower figure is the one to plan with; hold is met in
-every view. It is a listed miss of release 1.1 (Mesarthim-TSDF release
-1.1, section Open items), and the check's 1 ps tolerance stays. The other corners
-agree within 0.6 ps. Figures from ``make handoff`` on the databases and
-runs of the release 1.1 run.
+On the release 1.1 top, in the run at commit 02d8b1d, the read-back
+failed at the slow corner: its worst hold, on the input
+``pg_req_slot[1]``, read 8.45 ps against sign-off's 9.74 ps, 1.29 ps apart
+where ``make handoff`` allows 1 ps, so ``make handoff`` stopped before it
+wrote the manifest (release 1.0's top: 9.45 against 9.12 ps). The path's
+hold rests on the port budget, which counts from the register nearest
+the mean clock arrival. Sign-off's arrival procedures leave the blocks'
+clock pins out of that mean and find the blocks in the database; plain
+sta has no database, so its mean also counted the two staging SRAMs and
+the four slice views, and another register became the reference. The
+read-back now leaves them out as well (``flow/budget_registers.tcl``), and
+on the rebuilt release 1.1 databases its session then chose sign-off's
+register and read 9.74 ps (Release 1.1 run, section The SPEF read-back's
+gap). The table above is the run at 02d8b1d, before that change; the
+check's 1 ps tolerance is unchanged.
 
 The stand-alone SDC files source nothing. The port budgets that the
 project's constraints compute at run time are written out with the

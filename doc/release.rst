@@ -150,10 +150,13 @@ SPEF read-back in ``make handoff``.
      - Figure
      - Where
    * - Hand-off manifest
-     - ``make handoff`` stops on the top's SPEF read-back: worst hold at
-       the slow corner 8.45 ps in sta against 9.74 ps in sign-off, 1 ps
-       allowed; the views are built, the manifest is not
-     - integration notes, section Views
+     - ``make handoff`` stopped on the top's SPEF read-back in the run at
+       02d8b1d: worst hold at the slow corner 8.45 ps in sta against 9.74
+       ps in sign-off, 1 ps allowed. The cause, the staging SRAMs' and
+       slice views' clock pins in plain sta's port budget mean, is
+       removed (commits 3b013f5 and aa0cd02); the manifest needs a run at
+       those commits
+     - integration notes, section Views; run record "Release 1.1 run"
    * - Fast-corner hold of the top
      - +2.1 ps after the ECO, against +7.8 ps in release 1.0; met with the
        full 8 ps of uncertainty

@@ -195,6 +195,65 @@ SPEF and manifest inputs were not tried. It stays in the list as a miss.
 e400c76 (24 minutes), a08be06 and 02d8b1d, each beside a sign-off run,
 and at 934a942, whose changes since 02d8b1d are documents only.
 
+The SPEF read-back's gap
+------------------------
+
+The port budgets of the constraints come from sign-off's arrival
+procedures, which the SDC sources: each budget counts from the register
+whose clock arrival lies nearest the mean over the registers, and the
+mean leaves out every block's clock pins. The procedures find the blocks
+in the database. The read-back runs in plain sta, which has none, so its
+mean also counted the two staging SRAMs and the four slice views, and
+another register became the reference of every port budget.
+
+The build folder was empty at commit 8ad8864, and ``make slice-final
+THREADS=14``, ``make top-final THREADS=12`` and ``make corridor
+THREADS=12`` rebuilt it in 15,390 s; the top's ``final.def`` and
+``final.v`` and the ECO's ``final.v`` have the checksums above. Sessions
+on these databases at the slow corner, each reading the flow's
+``final.spef`` and the functional SDC (OpenROAD on ``final.odb`` as
+sign-off reads it, and sta on ``final.v`` as ``flow/handoff_spef.tcl``
+reads it, before and after leaving the blocks out; scratch scripts, not
+kept), gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, session
+     - Reference register of the port budgets
+     - Worst hold (ps)
+   * - release 1.0, OpenROAD
+     - ``u_paging_hub/g_return[2]...g_entry[1].value_q[50]``
+     - 9.12
+   * - release 1.0, sta
+     - ``u_step_router/g_expander[2].g_slot[1].stored[74]``
+     - 9.45
+   * - release 1.0, sta without the blocks
+     - as OpenROAD
+     - 9.12
+   * - release 1.1, OpenROAD
+     - ``g_lane[3].u_lane/g_walk[2].back_stored[29]``
+     - 9.74
+   * - release 1.1, sta
+     - ``u_ingress/g_queue[0].stored[15]``
+     - 8.45
+   * - release 1.1, sta without the blocks
+     - as OpenROAD
+     - 9.74
+
+These are sign-off's figures (9.12 ps in release 1.0, 9.74 ps in release
+1.1) and the read-backs' (9.45 and 8.45 ps). The worst setup, 10.58 ps,
+was the same in every session. On the slice the same change moved the
+read-back's setup at the fast and typical corners from 183.16 and 135.56
+ps to sign-off's 183.21 and 135.53 ps.
+
+Commit 3b013f5 leaves the blocks out of the read-back's mean
+(``flow/budget_registers.tcl``), and commit aa0cd02 does the same in
+flat timing, which had left out the slices but counted the staging
+SRAMs: on the rebuilt release 1.0 top its slow-corner hold now reads
+9.1 ps, where release 1.0's run read 9.7 ps. The 1 ps tolerance of the
+read-back is unchanged.
+
 Not run in this record
 ----------------------
 
