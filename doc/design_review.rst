@@ -194,13 +194,16 @@ hub's north port registers within -8.3 to +27.7 ps (slow) and -6.2 to
 303.3 ps, from which every port budget counts. The final build of commit
 741e1ed repeated those figures to the tenth of a picosecond. The table
 below comes from the delivered top of release 1.1, the monitor corridor
-ECO on that database, timed flat in its release run (commit a08be06). The
-ranges of the north registers' arrivals are unchanged, and the mean moved by 0.1 ps, to
-520.2 and 303.4 ps, because the ECO rerouted five clock nets of the step
-router. The outputs keep 88.8 to 142.5 ps of setup at the slow corner,
-not the 30 ps of the failing case. The least setup is +37.6 ps, on
-``pg_rd_ready`` (slow), and the least hold +7.9 ps, on the write data
-(fast). The first routed top (commit 65bdbc6) had read -0.1 ps of hold on
+ECO on that database, timed flat in its release run at commit aa0cd02,
+whose mean leaves out the staging SRAMs' clock pins as sign-off's does
+(before that commit flat timing counted them, and its budgets counted
+from another register: the port slacks below moved by up to 1.2 ps). The
+ranges of the north registers' arrivals are unchanged, and the mean moved
+by 0.1 ps, to 520.2 and 303.4 ps, because the ECO rerouted five clock
+nets of the step router. The outputs keep 87.6 to 141.3 ps of setup at
+the slow corner, not the 30 ps of the failing case. The least setup is
++38.8 ps, on ``pg_rd_ready`` (slow), and the least hold +7.8 ps, on the
+write data (fast). The first routed top (commit 65bdbc6) had read -0.1 ps of hold on
 ``pg_wr_data[121]``; this one reads no negative slack on any north port. The
 table is written by ``make north-ports-table`` from the functional-mode
 flat runs.
@@ -221,39 +224,39 @@ Flat timing, functional mode: mean clock arrival over the top's registers 520.2 
    * - ``pg_req_valid``, ``pg_req_op``, ``pg_req_slice``, ``pg_req_slot`` (in)
      - 11
      - 527.3 to 547.5
-     - +135.8 / +8.5
+     - +137.0 / +9.7
      - 303.9 to 317.7
-     - +262.1 / +8.4
+     - +261.9 / +8.3
    * - ``pg_wr_valid``, ``pg_wr_data``, ``pg_wr_last`` (in)
      - 261
      - 511.8 to 547.8
-     - +51.0 / +12.9
+     - +52.2 / +14.1
      - 297.1 to 318.0
-     - +189.8 / +7.9
+     - +189.6 / +7.8
    * - ``pg_rd_ready`` (in)
      - 2
      - 546.0 to 546.8
-     - +37.6 / +26.7
+     - +38.8 / +28.0
      - 316.1 to 317.0
-     - +197.9 / +14.3
+     - +197.8 / +14.1
    * - ``pg_req_ready`` (out)
      - 1
      - 547.5 to 547.5
-     - +88.8 / +274.0
+     - +87.6 / +272.7
      - 317.7 to 317.7
-     - +239.1 / +147.2
+     - +239.3 / +147.4
    * - ``pg_wr_ready`` (out)
      - 1
      - 547.1 to 547.1
-     - +142.5 / +232.3
+     - +141.3 / +231.1
      - 317.3 to 317.3
-     - +265.8 / +124.5
+     - +266.0 / +124.6
    * - ``pg_rd_valid``, ``pg_rd_data``, ``pg_rd_last``, ``pg_rd_status``, ``pg_rd_retired`` (out)
      - 164
      - 512.3 to 546.8
-     - +115.8 / +167.7
+     - +114.6 / +166.5
      - 297.4 to 317.0
-     - +260.9 / +85.8
+     - +261.1 / +85.9
 
 .. north ports table: end
 
