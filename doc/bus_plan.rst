@@ -314,7 +314,10 @@ sign-off run read the same ``paging_read_cycles`` of 11
 
 The tables themselves are regenerated from the delivered top of release
 1.1, the monitor corridor ECO on that database, with the flat runs and the
-testbench runs of its release run (commit a08be06). The ECO moved no link
+testbench runs of a release run (commit a08be06); regenerated again from
+the release run at commit aa0cd02, whose flat timing counts its port
+budgets from sign-off's register, they came out byte for byte the same,
+since no bus stage starts or ends at a port. The ECO moved no link
 wire: every routed length, repeater and loop count is as before. Five
 rerouted clock nets of the step router moved the mean clock arrival over
 the top's registers from 520.1 to 520.2 ps at the slow corner, and the

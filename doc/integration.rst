@@ -13,7 +13,7 @@ the specification. Figures come from the databases delivered in release
 1.1: the slice and the top built from an empty build folder (equal to
 those of commits 923aab3 and 741e1ed), the monitor corridor ECO on that
 top, which is the delivered ``tsdf_top``, and the release run of ``make
-signoff`` at commit 02d8b1d that judged the slice and the ECO. Figures
+signoff`` at commit aa0cd02 that judged the slice and the ECO. Figures
 that name release 1.0 come from its run at commit f0b2f53 on the top
 before the ECO.
 
@@ -500,7 +500,7 @@ that read them, and refuses a source that differs from what sign-off read.
 
 Sign-off judges DRC on 366 of the top's 1,827 windows and on 68 of the
 slice's 336, which is its rule for this kit, and it found no judged marker
-on either level in the release run of ``make signoff`` at commit 02d8b1d.
+on either level in the release run of ``make signoff`` at commit aa0cd02.
 LVS passes on both levels in the same run.
 
 The SPEF files are sign-off's own extraction, copied as they are. They
@@ -529,15 +529,15 @@ of the normalizer at the top, 18 SRAM outputs in the slice.
    * - top, slow
      - +10.58
      - +10.58
-     - +8.45
+     - +9.74
      - +9.74
    * - top, typical
-     - +139.66
      - +140.09
-     - +8.25
+     - +140.09
+     - +8.81
      - +8.81
    * - top, fast
-     - +189.81
+     - +189.62
      - +189.62
      - +2.08
      - +2.08
@@ -547,31 +547,29 @@ of the normalizer at the top, 18 SRAM outputs in the slice.
      - +39.81
      - +39.81
    * - slice, typical
-     - +135.56
+     - +135.53
      - +135.53
      - +27.20
      - +27.20
    * - slice, fast
-     - +183.16
+     - +183.21
      - +183.21
      - +16.33
      - +16.33
 
-On the release 1.1 top, in the run at commit 02d8b1d, the read-back
-failed at the slow corner: its worst hold, on the input
-``pg_req_slot[1]``, read 8.45 ps against sign-off's 9.74 ps, 1.29 ps apart
-where ``make handoff`` allows 1 ps, so ``make handoff`` stopped before it
-wrote the manifest (release 1.0's top: 9.45 against 9.12 ps). The path's
-hold rests on the port budget, which counts from the register nearest
-the mean clock arrival. Sign-off's arrival procedures leave the blocks'
-clock pins out of that mean and find the blocks in the database; plain
-sta has no database, so its mean also counted the two staging SRAMs and
-the four slice views, and another register became the reference. The
-read-back now leaves them out as well (``flow/budget_registers.tcl``), and
-on the rebuilt release 1.1 databases its session then chose sign-off's
-register and read 9.74 ps (Release 1.1 run, section The SPEF read-back's
-gap). The table above is the run at 02d8b1d, before that change; the
-check's 1 ps tolerance is unchanged.
+Figures from ``make handoff`` after the release run at commit aa0cd02:
+every one equals sign-off's to the hundredth of a picosecond. The port
+budgets count from the register nearest the mean clock arrival, and
+sign-off's arrival procedures leave the blocks' clock pins out of that
+mean, finding the blocks in the database. Plain sta has no database, so
+the read-back leaves out the SRAMs' and the slice views' clock pins itself
+(``flow/budget_registers.tcl``). Before it did, in the run at commit
+02d8b1d, its mean counted them and its input ports were timed from
+another register: the top's worst hold at the slow corner, on the input
+``pg_req_slot[1]``, read 8.45 ps against sign-off's 9.74 ps, beyond the
+check's 1 ps, and ``make handoff`` stopped before the manifest (run record
+"Release 1.1 run", section The SPEF read-back's gap). The tolerance is
+unchanged.
 
 The stand-alone SDC files source nothing. The port budgets that the
 project's constraints compute at run time are written out with the
@@ -583,7 +581,7 @@ the top's hold slack at the typical corner 10.24 ps against 8.38
 (``flow/handoff_spef.tcl`` run once with the stand-alone files in place
 of the project's constraints, on the release databases).
 
-In the release run of ``make signoff`` at commit 02d8b1d the slice and the
+In the release run of ``make signoff`` at commit aa0cd02 the slice and the
 delivered top passed ``signoff run --release``: SIGNOFF PASS with 29
 checks on ``tsdf_slice`` and 31 on ``tsdf_top_corridor``. The release
 notes give the runs and the limits that stay written down

@@ -4,8 +4,9 @@ Mesarthim-TSDF release 1.1
 Release 1.1 gives the process and thermal monitor a routing corridor from
 its keep-out to the die's south edge, made as a metal-only change to
 release 1.0's routed top (level ``tsdf_top_corridor``). The release is
-commit 02d8b1d. Its ``make signoff`` judged the slice and the delivered
-top with ``signoff run --release``, and both ended SIGNOFF PASS. The
+commit aa0cd02. Its ``make signoff`` judged the slice and the delivered
+top with ``signoff run --release``, and both ended SIGNOFF PASS; ``make
+handoff`` then wrote the views and their manifest. The
 released top's own sign-off run was left out of it (``SIGNOFF_TOP=0``):
 its database is release 1.0's, byte for byte, and release 1.0's verdict
 ``SIGNOFF PASS tsdf_top`` stands for it.
@@ -71,45 +72,53 @@ Databases and runs
      - release 1.0's, built from an empty build folder at the release
        1.0 flow inputs (``make slice-final THREADS=14``)
      - ``SIGNOFF PASS tsdf_slice``, 29 checks, ``signoff run --release``
-       in ``make signoff`` at commit 02d8b1d
+       in ``make signoff`` at commit aa0cd02
    * - ``tsdf_top`` final database
      - release 1.0's, built after it (``make top-final THREADS=12``);
        DEF and netlist with release 1.0's checksums
      - release 1.0's ``SIGNOFF PASS tsdf_top`` (30 checks, commit
        f0b2f53); not judged again in this run
    * - ``tsdf_top_corridor`` final database
-     - ``make corridor`` on the ``tsdf_top`` database (commit 401894d,
-       whose flow inputs are those of 02d8b1d)
+     - ``make corridor`` on the ``tsdf_top`` database, rebuilt with both
+       levels from an empty build folder at commit 8ad8864, whose flow
+       inputs are those of aa0cd02; netlist with release 1.0's checksum
      - ``SIGNOFF PASS tsdf_top_corridor``, 31 checks,
        ``signoff run --release`` in the same run
    * - Flat timing of both levels on the ECO database
      - ``make flat-timing`` in that run
-     - passes in both modes at both corners: setup +10.6 ps, hold +8.5
+     - passes in both modes at both corners: setup +10.6 ps, hold +9.7
        ps (slow) and +2.1 ps (fast); scan shift hold +21.0 and +2.1 ps
    * - Scan shift, four-state and own checks
-     - ``make signoff`` at commit 02d8b1d
+     - ``make signoff`` at commit aa0cd02
      - every step passes
    * - Hand-off views
      - ``make handoff`` after the release run, on its databases and runs
-     - every view rebuilt, the top's from the ECO's database; the SPEF
-       read-back fails on the top's slow-corner hold (8.45 ps against
-       sign-off's 9.74 ps, 1 ps allowed), so no manifest was written
+     - every view rebuilt, the top's from the ECO's database; every SPEF
+       read back in sta at sign-off's worst setup and hold to 0.01 ps;
+       manifest written
    * - Own checks on bad input
      - ``make checks-fail`` after the release run
-     - 22 of 23 broken inputs caught, the corridor check's new case
-       (release 1.0's top) among them; the hand-off self-test could not
-       run, since its manifest stops on the SPEF read-back above
+     - after the run at 02d8b1d: 22 of 23 broken inputs caught, the
+       corridor check's new case (release 1.0's top) among them; the
+       hand-off self-test could not run then, since its manifest stopped
+       on the SPEF read-back (run record "Release 1.1 run")
    * - Bus plan
      - ``make bus-plan-tables`` on the ECO database and the flat runs of
-       the run at commit a08be06, which repeat those of 02d8b1d
-     - loops of 5 and 11 cycles at every slice, every stage met; no link
-       moved, stage slacks within 0.3 ps of release 1.0's
+       the release run
+     - loops of 5 and 11 cycles at every slice, every stage met; the
+       tables came out byte for byte those of the earlier run at a08be06
 
 The run record "Release 1.1 run" gives each step with its time, and the
-two runs of ``make signoff`` before it that failed: one whose ECO run
-started beside the slice's and so found no slice run for its ``levels``
-check, and one that failed ``record`` on the ECO level's power, which had
-been recorded without the slices (commit 02d8b1d corrected it).
+three runs of ``make signoff`` before it: one whose ECO run started beside
+the slice's and so found no slice run for its ``levels`` check, one that
+failed ``record`` on the ECO level's power, which had been recorded
+without the slices (commit 02d8b1d corrected it), and the run at 02d8b1d,
+which passed every step but whose ``make handoff`` stopped on the top's
+SPEF read-back (8.45 ps of slow-corner hold in sta against sign-off's
+9.74 ps). That read-back counted the staging SRAMs' and the slice views'
+clock pins in the port budgets' mean clock arrival, which sign-off leaves
+out, and so timed the input ports from another register; commits 3b013f5
+and aa0cd02 leave them out of the read-back and of flat timing.
 
 Views
 -----
@@ -139,8 +148,7 @@ Open items
 
 Nothing stands in ``signoff/pending``. The monitor's connection, open in
 release 1.0, is closed by the corridor. These limits stay written down,
-each with its figure; only the first fails a check, the project's own
-SPEF read-back in ``make handoff``.
+each with its figure; none of them fails a check.
 
 .. list-table::
    :header-rows: 1
@@ -149,14 +157,6 @@ SPEF read-back in ``make handoff``.
    * - Item
      - Figure
      - Where
-   * - Hand-off manifest
-     - ``make handoff`` stopped on the top's SPEF read-back in the run at
-       02d8b1d: worst hold at the slow corner 8.45 ps in sta against 9.74
-       ps in sign-off, 1 ps allowed. The cause, the staging SRAMs' and
-       slice views' clock pins in plain sta's port budget mean, is
-       removed (commits 3b013f5 and aa0cd02); the manifest needs a run at
-       those commits
-     - integration notes, section Views; run record "Release 1.1 run"
    * - Fast-corner hold of the top
      - +2.1 ps after the ECO, against +7.8 ps in release 1.0; met with the
        full 8 ps of uncertainty

@@ -6,9 +6,12 @@ runs ``signoff run --release`` on ``tsdf_slice`` and on
 ``tsdf_top_corridor``, the monitor corridor ECO on release 1.0's top. The
 released top's own run is left out (``SIGNOFF_TOP=0``), and release 1.0's
 ``SIGNOFF PASS tsdf_top`` stands for its database, which is release 1.0's
-byte for byte. Three runs of ``make signoff`` were made on the same
+byte for byte. Four runs of ``make signoff`` were made on the same
 databases; the first two failed and are kept here with their causes. The
-third, at commit 02d8b1d, is the release run.
+third, at commit 02d8b1d, passed every step, but ``make handoff`` after it
+stopped on the top's SPEF read-back. The fourth, at commit aa0cd02 on the
+databases rebuilt from an empty build folder, is the release run, and
+``make handoff`` after it wrote the manifest.
 
 Build
 -----
@@ -155,14 +158,15 @@ Figures
      -
 
 Flat timing of both levels on the ECO database (``make flat-timing`` in
-runs 2 and 3): functional setup +10.6 ps and hold +8.5 ps at the slow
+runs 2 and 3, before its port budgets left out the staging SRAMs):
+functional setup +10.6 ps and hold +8.5 ps at the slow
 corner, +189.8 and +2.1 ps at the fast one; scan shift +3,617.6 and +21.0
 ps slow, +3,757.6 and +2.1 ps fast. Release 1.0's were +9.7 ps of hold
 (slow) and +7.8 ps (fast) in the functional mode and +8.6 ps in shift at
 the fast corner; setup did not move.
 
-Hand-off, own checks and CI
----------------------------
+Hand-off, own checks and CI after run 3
+---------------------------------------
 
 ``make handoff -j8 THREADS=1`` after the run rebuilt every view, the
 top's from the ECO's database; the top's netlist has release 1.0's md5
@@ -175,8 +179,7 @@ slow corner, before the manifest::
 The typical and fast corners and the slice's three agreed within 1 ps.
 Sign-off's worst slow hold is on the input ``pg_req_slot[1]``, whose
 budget counts from the mean clock arrival over the top's registers. The
-cause of the 1.29 ps gap (0.33 ps in release 1.0) was not established;
-it stays a listed miss, and the check's tolerance is unchanged. In the
+cause of the 1.29 ps gap (0.33 ps in release 1.0) is in the next section. In the
 hand-off LEF the corridor holds on M7 only the grid's via landings (304
 rectangles, 0.1% of its area) and on M9 only the straps, and M1 to M6 and
 M8 are obstructed over it.
@@ -254,10 +257,72 @@ SRAMs: on the rebuilt release 1.0 top its slow-corner hold now reads
 9.1 ps, where release 1.0's run read 9.7 ps. The 1 ps tolerance of the
 read-back is unchanged.
 
+Run 4: commit aa0cd02, the release run
+--------------------------------------
+
+Sign-off run of aa0cd02 (``build/signoff_release/checkout.log``),
+2026-12-24, on the rebuilt databases; every step passed. Its closing
+line names 9dceeba, the checkout's HEAD when the run ended: commits
+e034297 and 9dceeba, documents only, landed while it ran::
+
+    step             result   seconds
+    checkout         PASS           0
+    slice_build      PASS           1
+    top_build        PASS           3
+    corridor_build   PASS           4
+    signoff_slice    PASS        1435
+    flat_timing      PASS        1448
+    scan_slice       PASS         145
+    scan_top         PASS        1066
+    xcheck           PASS           6
+    floorplan_slice  PASS          13
+    floorplan_top    PASS          49
+    routed_slice     PASS          27
+    routed_top       PASS         118
+    corridor         PASS         178
+    vt               PASS          27
+    signoff_corridor PASS        7199
+    every step passed
+
+    SIGNOFF PASS tsdf_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tsdf_top_corridor: 31 passed; not applicable: antenna, rebuilt, faults
+    PASS  frozen       13 of 13 items passed, 612 s
+    PASS  drc          3 of 3 items passed, 4792 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        11 of 11 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+
+The record check found every figure of ``runs/signoff.csv`` again, so the
+figures above stand. Flat timing, whose port budgets now leave out the
+staging SRAMs as sign-off's do, read functional setup +10.6 ps and hold
++9.7 ps at the slow corner, +189.6 and +2.1 ps at the fast one, and scan
+shift +3,617.6 and +21.0 ps slow, +3,757.6 and +2.1 ps fast. Its slow
+hold (sign-off 9.74 ps) and fast setup (sign-off 189.62 ps) moved from
++8.5 and +189.8 ps in run 3; no path inside a level moved.
+
+``make -j8 handoff THREADS=1`` after the run (126 s) rebuilt every view
+and wrote ``build/handoff/manifest.txt``, which names both release runs
+and commit aa0cd02. Every SPEF read back at sign-off's worst slack::
+
+    handoff spef tsdf_top slow: 101 drivers without a load unannotated, every other driver annotated; setup 10.58 ps, sign-off 10.58 ps; hold 9.74 ps, sign-off 9.74 ps
+    handoff spef tsdf_top typical: ...; setup 140.09 ps, sign-off 140.09 ps; hold 8.81 ps, sign-off 8.81 ps
+    handoff spef tsdf_top fast: ...; setup 189.62 ps, sign-off 189.62 ps; hold 2.08 ps, sign-off 2.08 ps
+    handoff spef tsdf_slice slow: 18 drivers without a load unannotated, ...; setup 26.39 ps, sign-off 26.39 ps; hold 39.81 ps, sign-off 39.81 ps
+    handoff spef tsdf_slice typical: ...; setup 135.53 ps, sign-off 135.53 ps; hold 27.20 ps, sign-off 27.20 ps
+    handoff spef tsdf_slice fast: ...; setup 183.21 ps, sign-off 183.21 ps; hold 16.33 ps, sign-off 16.33 ps
+
+The manifest's entry for the top's netlist::
+
+    tsdf_top.v
+      source  build/tsdf_top_corridor/final.v
+      made    copy, equal to the netlist that sign-off wrote from final.odb and to the released netlist build/tsdf_top/final.v
+
+``make checks-fail`` was started after the hand-off; its result is not
+in this record.
+
 Not run in this record
 ----------------------
 
-The released top's sign-off run (``SIGNOFF_TOP=0``). The hand-off
-manifest, which ``make handoff`` did not reach. DRC was judged on
+The released top's sign-off run (``SIGNOFF_TOP=0``). DRC was judged on
 sign-off's sample of windows only, 366 of the top's 1,827 and 68 of the
 slice's 336.

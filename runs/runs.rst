@@ -292,6 +292,28 @@ markers. Area is standard-cell area without taps and macros.
      - n/a (7 nets)
      - 0 (sign-off, 366 windows)
      - 10,802
+   * - `Release 1.1 run <release_1_1.rst>`_
+     - aa0cd02
+     - tsdf_slice
+     - rebuilt from an empty folder; GDS, ``signoff run --release``:
+       SIGNOFF PASS
+     - +26.4
+     - 0
+     - +16.3 (fast)
+     - 0
+     - 0 (sign-off, 68 windows)
+     - 5,785
+   * - `Release 1.1 run <release_1_1.rst>`_
+     - aa0cd02
+     - tsdf_top_corridor
+     - rebuilt from an empty folder; ECO to GDS, ``signoff run
+       --release``: SIGNOFF PASS; hand-off manifest written
+     - +10.6
+     - 0
+     - +2.1 (fast); flat +9.7, +2.1
+     - n/a (7 nets)
+     - 0 (sign-off, 366 windows)
+     - 10,802
 
 The workload rate and the load study that sized the router are recorded
 in `workload_rate.rst <workload_rate.rst>`_.
