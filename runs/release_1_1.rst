@@ -317,8 +317,12 @@ The manifest's entry for the top's netlist::
       source  build/tsdf_top_corridor/final.v
       made    copy, equal to the netlist that sign-off wrote from final.odb and to the released netlist build/tsdf_top/final.v
 
-``make checks-fail`` was started after the hand-off; its result is not
-in this record.
+``make checks-fail`` was started after the hand-off. When this record
+was written its first 15 of 23 cases had run, each caught (the
+floorplan, Vt and routed checks' broken inputs, and the slice's scan
+self-test); the top's scan self-test was running, and the four-state,
+bus plan, hand-off, corridor and cell breakdown self-tests had not run.
+Their result is not in this record.
 
 Not run in this record
 ----------------------
