@@ -318,11 +318,16 @@ The manifest's entry for the top's netlist::
       made    copy, equal to the netlist that sign-off wrote from final.odb and to the released netlist build/tsdf_top/final.v
 
 ``make checks-fail`` was started after the hand-off. When this record
-was written its first 15 of 23 cases had run, each caught (the
-floorplan, Vt and routed checks' broken inputs, and the slice's scan
-self-test); the top's scan self-test was running, and the four-state,
-bus plan, hand-off, corridor and cell breakdown self-tests had not run.
-Their result is not in this record.
+was written its first 21 of 23 cases had run, each caught: the
+floorplan, Vt and routed checks' broken inputs, the scan self-tests of
+both levels, the four-state, bus plan and hand-off self-tests (the
+hand-off's broken SDC, SPEF and manifest inputs, which could not run
+after run 3). The corridor and cell breakdown self-tests were running;
+their result is not in this record.
+
+``bash .ci/run`` in a clean clone with an empty HOME passed at commit
+f51d1aa (29 minutes, beside ``make checks-fail``); the commits after it
+change only this record.
 
 Not run in this record
 ----------------------
