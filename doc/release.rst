@@ -98,10 +98,10 @@ Databases and runs
        manifest written
    * - Own checks on bad input
      - ``make checks-fail`` after the release run
-     - after the run at 02d8b1d: 22 of 23 broken inputs caught, the
-       corridor check's new case (release 1.0's top) among them; the
-       hand-off self-test could not run then, since its manifest stopped
-       on the SPEF read-back (run record "Release 1.1 run")
+     - after the run at aa0cd02: the first 21 of 23 cases caught, the
+       hand-off self-test among them, when the record was written; after
+       the run at 02d8b1d: 22 of 23, the corridor check's new case
+       (release 1.0's top) among them (run record "Release 1.1 run")
    * - Bus plan
      - ``make bus-plan-tables`` on the ECO database and the flat runs of
        the release run
