@@ -146,13 +146,15 @@ outstanding requests is sized for it. The block gives 11:
      - 11
      - sign-off run of the top (bench, gatesim)
 
-The paging hub keeps up to eight accepted requests in order until their
-responses are complete, and each slice holds two of them at a time. Beyond
-that ``pg_req_ready`` stays low until a response finishes. Steps that are
-updating the slot being read, or a READ queued behind another request, add
-the stalls listed in the specification, section Slice pipeline.
+The paging hub accepts at most eleven requests whose responses have not
+left ``pg_rd_``: one in its ``pg_req_`` port register, eight in its order
+queue and two complete responses in the ``pg_rd_`` port registers. Each
+slice holds at most three of them, two in its request queue and one in
+service. Steps that are updating the slot being read, or a READ queued
+behind another request, add the stalls listed in the specification,
+section Slice pipeline.
 
-Two rules bind the DMA:
+Three rules bind the DMA:
 
 * It must take ``pg_rd_`` beats without waiting for ``pg_req_`` or
   ``pg_wr_`` to accept anything. A response can wait on LOAD rows queued
@@ -161,6 +163,9 @@ Two rules bind the DMA:
   Paging).
 * The key beat and the 64 rows of a LOAD follow on ``pg_wr_`` in request
   order, and a LOAD's status beat leaves only after its last row.
+* It must send the key beat and the 64 rows of every accepted LOAD
+  without waiting for ``ev_``, ``pg_rd_`` or another request, because the
+  slice's steps wait for that key beat.
 
 Event stream
 ------------

@@ -293,10 +293,10 @@ beat. A QUERY beat carries the slot's key [38:0], home index [45:39], last
 frame [61:46] and an allocated bit [63]; a free slot reads as zeros. A
 one-beat EMPTY, PRESENT or FULL response has data zero.
 
-LOAD takes its first ``pg_wr_`` beat as the key [38:0] and the next 64 beats
-as rows 0 to 63 of the block, the last of them with ``pg_wr_last``. Beats on
-``pg_wr_`` belong to LOAD requests in request order. Where the LOAD takes
-effect:
+LOAD takes its first ``pg_wr_`` beat as the key [38:0], its other bits
+ignored, and the next 64 beats as rows 0 to 63 of the block, the last of
+them with ``pg_wr_last``. Beats on ``pg_wr_`` belong to LOAD requests in
+request order. Where the LOAD takes effect:
 
 1. when the key is found, the response is PRESENT and the 64 rows are
    discarded;
@@ -346,8 +346,8 @@ Where requests meet
   one slice every rule above holds unchanged.
 * Events of one slice leave in order. Events of different slices may leave
   in any order. A frame's FRAME_DONE leaves after every failure event of
-  that frame, but a FAIL of the next frame from another slice may leave
-  before it.
+  that frame, but a FAIL of a later frame may leave before it, from any
+  slice, including one that has already passed the FENCE.
 * A reset cancels every request, and its response may be cut off. The hub
   may accept ``pg_wr_`` beats ahead of their LOAD request, and a reset
   loses them too, so every LOAD without a complete response is sent again
@@ -427,4 +427,6 @@ number.
 
 Inside the slice, ``rst_n`` passes exactly two flops before it resets
 anything, and the top drives it so that these flops put the slice's reset
-at the same depth as the top's own.
+at the same depth as the top's own. A slice link keeps a beat only from
+the third rising edge at which ``rst_n`` is sampled high. A beat sent
+earlier is lost together with its credit.

@@ -168,7 +168,7 @@ for fixed streams of one slice:
    * - eight voxels of one word
      - 1.000
      - 1
-   * - a new word every step
+   * - a new word in another bank every step
      - 1.000
      - 1
    * - two words in turn
@@ -491,7 +491,8 @@ The lookup stage holds a step for these reasons, counted in cycles:
    * - Slot held by a READ, EVICT or LOAD
      - until the last row is read or written
    * - Word not open, its bank written back in that cycle
-     - 1
+     - 1, so a new word every step within one bank runs at one update in
+       two cycles
    * - Word not open, a LOAD row written to its bank in that cycle
      - 1
    * - Word not open, evicted by one of the three updates ahead
@@ -504,8 +505,7 @@ The lookup stage holds a step for these reasons, counted in cycles:
 
 Steps never wait on events. With every block resident and cached, a
 stream retires one update per cycle whether it stays in one word, moves
-to a new word every step or alternates between two words. Diagonal rays
-run at 0.97 and random voxels over 12 blocks at 0.89 updates per cycle.
+to a new word in another bank every step or alternates between two words.
 
 Map protocol rules
 ------------------

@@ -508,7 +508,7 @@ def stream_checks():
     rows = [(r % 8) * 64 + (r // 8) * 8 for r in range(64)]
     return [
         ("eight voxels of one word", stream_rate([(key, x) for x in range(8)]), 1.0),
-        ("a new word every step", stream_rate([(key, row) for row in rows]), 1.0),
+        ("a new word in another bank every step", stream_rate([(key, row) for row in rows]), 1.0),
         ("two words in turn", stream_rate([(key, x + (x & 1) * 8) for x in range(8)]), 1.0),
         ("one voxel", stream_rate([(key, 0)]), 1 / 3),
         ("nine blocks in turn, table hits at distance 0", stream_rate([(k << 2, 0) for k in range(1, 10)]), 1 / 7),
