@@ -91,7 +91,9 @@ slice-synth: $(SLICE)/synth.v
 slice-floorplan: $(SLICE)/floorplan.odb
 slice-grid: $(SLICE)/grid.odb
 slice-place: $(SLICE)/place.odb $(SLICE)/place.png
-slice-abstract: $(SLICE)/tsdf_slice.lef $(SLICE)/tsdf_slice_fast.lib $(SLICE)/tsdf_slice_typical.lib
+SLICE_SHIFT_VIEWS := $(foreach corner,slow typical fast,$(SLICE)/tsdf_slice_shift_$(corner).lib)
+SLICE_MODES_VIEWS := $(foreach corner,slow typical fast,$(SLICE)/tsdf_slice_modes_$(corner).lib)
+slice-abstract: $(SLICE)/tsdf_slice.lef $(SLICE)/tsdf_slice_fast.lib $(SLICE)/tsdf_slice_typical.lib $(SLICE_MODES_VIEWS)
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/floorplan.odb
 top-grid: $(TOP)/grid.odb
@@ -329,6 +331,21 @@ $(SLICE)/tsdf_slice_slow.lib: $(SLICE)/tsdf_slice.lef ;
 
 $(SLICE)/tsdf_slice_%.lib: $(SLICE)/abstract.inputs
 	$(call stage,$(SLICE),abstract_$*,CORNER=$* ABSTRACT_SOURCE=$(SLICE_ABSTRACT_SOURCE) $(SLICE_ENV) $(OPENROAD) flow/abstract_slice.tcl)
+
+# Shift views, from the shift SDC in the same way. The top's sign-off takes
+# one Liberty a corner for both modes, so merge_views.py adds the shift arcs
+# to the functional view under the condition scan_en. With scan_en held at 0
+# that view times as the functional one, and with scan_en free it holds the
+# arcs of both modes. The top's flow reads the functional view.
+$(SLICE)/abstract_shift.inputs: $(SLICE)/$(SLICE_ABSTRACT_SOURCE).odb FORCE
+	$(call inputs,flow/setup.tcl flow/abstract_slice.tcl constraints/tsdf_slice.shift.sdc $<,$(SLICE_ABSTRACT_SOURCE))
+
+$(SLICE_SHIFT_VIEWS): $(SLICE)/tsdf_slice_shift_%.lib: $(SLICE)/abstract_shift.inputs
+	$(call stage,$(SLICE),abstract_shift_$*,MODE=shift CORNER=$* ABSTRACT_SOURCE=$(SLICE_ABSTRACT_SOURCE) $(SLICE_ENV) \
+	  SDC=constraints/tsdf_slice.shift.sdc $(OPENROAD) flow/abstract_slice.tcl)
+
+$(SLICE_MODES_VIEWS): $(SLICE)/tsdf_slice_modes_%.lib: $(SLICE)/tsdf_slice_%.lib $(SLICE)/tsdf_slice_shift_%.lib flow/merge_views.py
+	python3 flow/merge_views.py --func $(SLICE)/tsdf_slice_$*.lib --shift $(SLICE)/tsdf_slice_shift_$*.lib --out $@
 
 # Top physical stages
 # The flow reads the functional SDC through tsdf_top.flow.sdc, which adds

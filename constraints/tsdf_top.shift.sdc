@@ -6,7 +6,16 @@ set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # Shift only: every scan flop takes its scan input.
-set_case_analysis 1 [get_ports scan_en]
+# The case analysis holds the scan flops' SE pins, not the scan_en port. The
+# port also drives the clock gates' test enables, and a gate whose test
+# enable is held at 1 passes no rising edge in the kit's Liberty, which
+# would leave every register behind a gate untimed. The slices' view then
+# sees scan_en free and times the arcs of both modes. A netlist from
+# synthesis has no scan flops yet, and the mode then holds nothing.
+set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"]
+if {[llength $scan_flops]} {
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+}
 
 # Derates
 set_timing_derate -early -cell_delay -net_delay 0.95

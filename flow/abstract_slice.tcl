@@ -1,7 +1,10 @@
-# tsdf_slice views for the top: LEF and Liberty at one corner
+# tsdf_slice views for the top: LEF and Liberty at one corner and mode
 set source $::env(ABSTRACT_SOURCE)
 set input_db $::env(OUT_DIR)/$source.odb
 source $::env(FLOW_DIR)/setup.tcl
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+set stem [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
+set view_name [expr {$mode eq "func" ? "tsdf_slice_$corner" : "tsdf_slice_${mode}_$corner"}]
 
 # Parasitics
 # The routed slice is extracted, and its clock is propagated, so that every
@@ -12,7 +15,7 @@ source $::env(FLOW_DIR)/setup.tcl
 if {$source eq "final"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  set spef $::env(OUT_DIR)/abstract_$corner.spef
+  set spef $::env(OUT_DIR)/abstract_$stem.spef
   write_spef $spef
   read_spef $spef
   set ::clock_tree_built 1
@@ -47,17 +50,17 @@ set file [open $::env(SDC)]
 set text [read $file]
 close $file
 regsub -all -line {^set_(driving_cell|input_delay|output_delay) .*$} $text {} text
-set view_sdc $::env(OUT_DIR)/abstract_$corner.sdc
+set view_sdc $::env(OUT_DIR)/abstract_$stem.sdc
 set file [open $view_sdc w]
 puts -nonewline $file $text
 close $file
 read_constraints $view_sdc
 
 # Views
-set view $::env(OUT_DIR)/tsdf_slice_$corner.lib
+set view $::env(OUT_DIR)/$view_name.lib
 set model_file $view.model
-write_timing_model -library_name tsdf_slice_$corner -cell_name tsdf_slice $model_file
-if {$corner eq "slow"} {
+write_timing_model -library_name $view_name -cell_name tsdf_slice $model_file
+if {$corner eq "slow" && $mode eq "func"} {
   write_abstract_lef -bloat_occupied_layers $::env(OUT_DIR)/tsdf_slice.lef
 }
 if {$source ne "final"} {

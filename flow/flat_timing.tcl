@@ -59,24 +59,6 @@ if {[catch {
   puts "port budgets count from [join [budget_reference_pins] {, }]"
   set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_128x64]
   set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_128x64]
-
-  # Scan enable in shift mode
-  # Held at 1 from its port, scan_en also holds the clock gates' test
-  # enables, and OpenSTA then passes no rising edge through the gates. The
-  # registers behind them went untimed, among them the last flop of 11 of
-  # the 20 chains. The case analysis therefore moves to the scan flops' SE
-  # pins, and the gates see a free test enable.
-  if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-    set enables {}
-    foreach cell [get_cells -hierarchical -filter "ref_name =~ SDFH*"] {
-      lappend enables {*}[get_pins -of_objects $cell -filter "lib_pin_name == SE"]
-    }
-    if {![llength $enables]} {
-      error "no scan flop enables found for shift mode"
-    }
-    set_case_analysis 1 $enables
-  }
 } message]} {
   fail "$mode $corner could not be set up: $message"
 }

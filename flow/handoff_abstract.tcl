@@ -1,4 +1,4 @@
-# tsdf_top views for the SoC: LEF and Liberty at one corner
+# tsdf_top views for the SoC: LEF and Liberty at one corner and mode
 set input_db $::env(DB)
 source $::env(FLOW_DIR)/setup.tcl
 set block [ord::get_db_block]
@@ -11,12 +11,14 @@ read_signoff_parasitics $::env(SPEF)
 
 # Constraints without port drivers
 # write_timing_model would add the clock port's driver to every arc, so the
-# view is written from a copy of the functional SDC without set_driving_cell.
+# view is written from a copy of the mode's SDC without set_driving_cell.
 set file [open $::env(SDC)]
 set text [read $file]
 close $file
 regsub -all -line {^set_driving_cell .*$} $text {} text
-set view_sdc $::env(WORK_DIR)/tsdf_top_view_$corner.sdc
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+set view_name [expr {$mode eq "func" ? "tsdf_top_$corner" : "tsdf_top_${mode}_$corner"}]
+set view_sdc $::env(WORK_DIR)/${view_name}_view.sdc
 set file [open $view_sdc w]
 puts -nonewline $file $text
 close $file
@@ -26,7 +28,7 @@ if {[read_constraints $view_sdc]} {
 }
 
 # Liberty
-write_timing_model -library_name tsdf_top_$corner -cell_name tsdf_top $::env(LIB)
+write_timing_model -library_name $view_name -cell_name tsdf_top $::env(LIB)
 if {![info exists ::env(LEF)]} {
   exit 0
 }

@@ -104,7 +104,7 @@ def main():
     for level, directory in (("tsdf_slice", slice_dir), ("tsdf_top", top_dir)):
         judged_source(os.path.join(directory, "final.odb"), level)
         judged_source(os.path.join(directory, "final.gds"), level)
-    for name in ["tsdf_slice.lef"] + [f"tsdf_slice_{corner}.lib" for corner in CORNERS]:
+    for name in ["tsdf_slice.lef"] + [f"tsdf_slice_modes_{corner}.lib" for corner in CORNERS]:
         judged_source(os.path.join(slice_dir, name), "tsdf_top")
     if args.broken == "source":
         hashes[os.path.join(slice_dir, "final.gds")] = "0" * 64
@@ -127,14 +127,28 @@ def main():
     views.append(("tsdf_top.lef", os.path.join(top_dir, "final.odb"),
                   f"written by flow/handoff_abstract.tcl, {cut} cut out of the obstructions",
                   ["no sign-off check"]))
+    shift_checks = {}
+    for level in runs:
+        path = os.path.join(args.checks, f"shift_{level}.txt")
+        try:
+            with open(path) as file:
+                shift_checks[level] = f"flow/check_shift.tcl: {file.read().strip()}"
+        except OSError:
+            failures.append(f"{path} is missing: the shift check did not pass")
+            shift_checks[level] = "flow/check_shift.tcl: missing"
     for corner, short in CORNERS.items():
-        views.append((f"tsdf_slice_{corner}.lib", os.path.join(slice_dir, f"tsdf_slice_{corner}.lib"), "copy",
+        views.append((f"tsdf_slice_{corner}.lib", os.path.join(slice_dir, f"tsdf_slice_modes_{corner}.lib"),
+                      "copy of the functional view with the shift view's arcs under the condition scan_en",
                       [f"{runs['tsdf_top']} {verdict(top_run, 'slack', f'.*/{short}')} reads it as the slice",
                        f"{runs['tsdf_top']} {verdict(top_run, 'macros', 'liberty/tsdf_slice')}",
-                       "not judged against the slice's layout by sign-off; flat timing covers those paths"]))
-        views.append((f"tsdf_top_{corner}.lib", os.path.join(top_dir, "final.odb"),
-                      f"written by flow/handoff_abstract.tcl at {corner} with tsdf_top_{corner}.spef",
-                      ["no sign-off check"]))
+                       "not judged against the slice's layout by sign-off; flat timing covers those paths",
+                       f"scan arcs: {shift_checks['tsdf_slice']}"]))
+        for mode, title in MODES.items():
+            name = f"tsdf_top_{corner}.lib" if mode == "func" else f"tsdf_top_{mode}_{corner}.lib"
+            judged = ["no sign-off check"] + ([f"scan arcs: {shift_checks['tsdf_top']}"] if mode == "shift" else [])
+            views.append((name, os.path.join(top_dir, "final.odb"),
+                          f"{title} mode written by flow/handoff_abstract.tcl at {corner} with tsdf_top_{corner}.spef",
+                          judged))
     for level, directory, run in (("tsdf_slice", slice_dir, slice_run), ("tsdf_top", top_dir, top_run)):
         netlist = os.path.join(directory, "final.v")
         exported = os.path.join(args.signoff, runs[level], "layout", "final.v")
@@ -169,7 +183,8 @@ def main():
                           "timing checks in a fresh sta session",
                           [f"the source: {runs[level]} {verdict(run, 'sdc', f'.*/{mode}')}",
                            f"{runs[level]} {verdict(run, 'constrained')}", f"{runs[level]} {verdict(run, 'exceptions')}",
-                           "the stand-alone file: no sign-off check"]))
+                           "the stand-alone file: no sign-off check"]
+                          + ([f"the source in shift mode: {shift_checks[level]}"] if mode == "shift" else [])))
 
     # Each copy must equal its source
     lines = []

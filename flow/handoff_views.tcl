@@ -1,5 +1,6 @@
 # read_handoff_level LEVEL CORNER NETLIST SPEF ?SLICE_LIB?: the kit's views
-# at one corner, a final netlist and its SPEF, read plainly in sta
+# at one corner, a final netlist and its SPEF (none if empty), read plainly
+# in sta
 proc read_handoff_level {level corner netlist spef {slice_lib ""}} {
   set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
   set process [dict get {slow SS typical TT fast FF} $corner]
@@ -18,7 +19,9 @@ proc read_handoff_level {level corner netlist spef {slice_lib ""}} {
   }
   read_verilog $netlist
   link_design $level
-  read_spef $spef
+  if {$spef ne ""} {
+    read_spef $spef
+  }
 
   # The macros, which the database knows as blocks: the SRAMs and, at the
   # top, the slice

@@ -4,8 +4,9 @@
 # and from the sign-off runs that judged them (signoff run ... writes
 # build/signoff/NAME). The top's views keep the name tsdf_top.
 # Files that sign-off judged are copied as they are: the GDS, the slice's LEF
-# and Liberty, and the SPEF that sign-off extracted itself. The top's own LEF
-# and Liberty and the stand-alone SDC are written here.
+# and Liberty, and the SPEF that sign-off extracted itself. The slice's
+# Liberty is the view of both modes that the top's sign-off read. The top's
+# own LEF, its Liberty for each mode and the stand-alone SDC are written here.
 # The databases are named by absolute path, so that make only compares their
 # times and never rebuilds one: the hand-off takes what sign-off judged, and
 # the manifest fails where a source differs from it.
@@ -23,7 +24,8 @@ source_of = $(if $(filter tsdf_top,$(1)),$(TOP_SOURCE),$(1))
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/, \
   $(foreach level,$(LEVELS),$(level).gds $(level).lef $(level).v \
     $(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).lib $(level)_$(corner).spef) \
-    $(foreach mode,$(HANDOFF_MODES),$(level).$(mode).sdc)))
+    $(foreach mode,$(HANDOFF_MODES),$(level).$(mode).sdc)) \
+  $(foreach corner,$(HANDOFF_CORNERS),tsdf_top_shift_$(corner).lib))
 
 .PHONY: handoff handoff-fails
 handoff: $(HANDOFF)/manifest.txt
@@ -44,7 +46,7 @@ $(HANDOFF)/tsdf_slice.lef: $(FINAL)/tsdf_slice/tsdf_slice.lef
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/tsdf_slice_%.lib: $(FINAL)/tsdf_slice/tsdf_slice_%.lib
+$(HANDOFF)/tsdf_slice_%.lib: $(FINAL)/tsdf_slice/tsdf_slice_modes_%.lib
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -63,10 +65,17 @@ $(SIGNOFF_RUNS)/%.spef $(SIGNOFF_RUNS)/%/report.json:
 	@echo "$@ is missing: the hand-off takes the sign-off runs of the final databases"; exit 1
 
 # Top views for the SoC
-# One corner a session, from the functional SDC without set_driving_cell, as
-# for the slice's views. The LEF comes with the slow Liberty.
+# One corner and mode a session, from the mode's SDC without
+# set_driving_cell, as for the slice's views. The LEF comes with the slow
+# functional Liberty.
 HANDOFF_TOP_ENV = LEVEL=tsdf_top SLICE_DIR=$(HANDOFF) DB=$(FINAL)/$(TOP_SOURCE)/final.odb SDC=constraints/tsdf_top.func.sdc \
   WORK_DIR=$(HANDOFF_WORK) TOP_KEEPOUT=$(TOP_KEEPOUT)
+
+$(HANDOFF)/tsdf_top_shift_%.lib: $(FINAL)/$(TOP_SOURCE)/final.odb $(HANDOFF)/tsdf_top_%.spef $(HANDOFF)/tsdf_slice_%.lib \
+  flow/setup.tcl flow/handoff_abstract.tcl flow/signoff_parasitics.tcl constraints/tsdf_top.shift.sdc
+	@mkdir -p $(HANDOFF_WORK)
+	$(call stage,$(HANDOFF_WORK),abstract_shift_$*,$(HANDOFF_TOP_ENV) MODE=shift SDC=constraints/tsdf_top.shift.sdc CORNER=$* \
+	  SPEF=$(HANDOFF)/tsdf_top_$*.spef LIB=$@ $(OPENROAD) flow/handoff_abstract.tcl)
 
 $(HANDOFF)/tsdf_top_%.lib: $(FINAL)/$(TOP_SOURCE)/final.odb $(HANDOFF)/tsdf_top_%.spef $(HANDOFF)/tsdf_slice_%.lib flow/setup.tcl \
   flow/handoff_abstract.tcl flow/signoff_parasitics.tcl constraints/tsdf_top.func.sdc
@@ -118,11 +127,29 @@ $(HANDOFF_WORK)/spef_$(1)_$(2).txt: $(HANDOFF)/$(1)_$(2).spef $(HANDOFF)/$(1).v 
 endef
 $(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call spef_check,$(level),$(corner)))))
 
+# Shift check of the views
+# flow/check_shift.tcl times both levels' final netlists in shift mode with
+# the kit's Liberty, the top with the slice's view, and fails where a scan
+# flop or scan port has no setup or hold check. It also holds each Liberty
+# that the SoC times shift with to arcs on every scan port.
+HANDOFF_SHIFT_CHECKS := $(foreach level,$(LEVELS),$(HANDOFF_WORK)/shift_$(level).txt)
+shift_views = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(if $(filter tsdf_top,$(1)),tsdf_top_shift,tsdf_slice)_$(corner).lib)
+
+define shift_check
+$(HANDOFF_WORK)/shift_$(1).txt: $(HANDOFF)/$(1).v constraints/$(1).shift.sdc $(call shift_views,$(1)) $(HANDOFF)/tsdf_slice_slow.lib \
+  flow/check_shift.tcl flow/handoff_views.tcl
+	@mkdir -p $$(@D)
+	$$(call stage,$(HANDOFF_WORK),shift_check_$(1),LEVEL=$(1) CORNER=slow NETLIST=$(HANDOFF)/$(1).v SDC=constraints/$(1).shift.sdc \
+	  SLICE_LIB=$(HANDOFF)/tsdf_slice_slow.lib VIEWS="$(call shift_views,$(1))" sta -no_splash -exit flow/check_shift.tcl)
+	@grep "^shift check $(1) passed" $(HANDOFF_WORK)/shift_check_$(1).log > $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call shift_check,$(level))))
+
 # Manifest: every view with its source and the sign-off check that judged it
 HANDOFF_MANIFEST = python3 flow/handoff_manifest.py --handoff $(HANDOFF) --build $(BUILD) --signoff $(SIGNOFF_RUNS) \
   --release $(BUILD)/signoff_release --checks $(HANDOFF_WORK) --top-source $(TOP_SOURCE)
 
-$(HANDOFF)/manifest.txt: $(HANDOFF_VIEWS) $(HANDOFF_SPEF_CHECKS) flow/handoff_manifest.py \
+$(HANDOFF)/manifest.txt: $(HANDOFF_VIEWS) $(HANDOFF_SPEF_CHECKS) $(HANDOFF_SHIFT_CHECKS) flow/handoff_manifest.py \
   $(foreach level,$(LEVELS),$(SIGNOFF_RUNS)/$(call source_of,$(level))/report.json) $(FINAL)/tsdf_top/final.v
 	$(HANDOFF_MANIFEST) --out $@
 	@cat $@

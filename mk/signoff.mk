@@ -27,6 +27,11 @@ SLICE_ROUTED_CHECK = LEVEL=tsdf_slice DB=$(SLICE)/final.odb FLOORPLAN_DB=$(SLICE
   LIMITS=signoff/tsdf_slice.limits.toml $(OPENROAD) flow/check_routed.tcl
 TOP_ROUTED_CHECK = LEVEL=tsdf_top DB=$(CORRIDOR)/final.odb FLOORPLAN_DB=$(TOP)/floorplan.odb \
   LIMITS=signoff/tsdf_top_corridor.limits.toml $(OPENROAD) flow/check_routed.tcl
+SHIFT_CHECK = CORNER=slow sta -no_splash -exit flow/check_shift.tcl
+SLICE_SHIFT_CHECK = LEVEL=tsdf_slice NETLIST=$(SLICE)/final.v SDC=constraints/tsdf_slice.shift.sdc \
+  VIEWS="$(foreach corner,slow typical fast,$(SLICE)/tsdf_slice_modes_$(corner).lib)" $(SHIFT_CHECK)
+TOP_SHIFT_CHECK = LEVEL=tsdf_top NETLIST=$(CORRIDOR)/final.v SDC=constraints/tsdf_top.shift.sdc \
+  SLICE_LIB=$(SLICE)/tsdf_slice_modes_slow.lib $(SHIFT_CHECK)
 SLICE_FLOORPLAN_CHECK = $(CHECK_ENV) LEVEL=tsdf_slice DB=$(SLICE)/final.odb $(OPENROAD) flow/check_floorplan.tcl
 TOP_FLOORPLAN_CHECK = $(CHECK_ENV) LEVEL=tsdf_top DB=$(CORRIDOR)/final.odb $(OPENROAD) flow/check_floorplan.tcl
 
@@ -84,6 +89,8 @@ signoff-own-steps:
 	$(call release_step,scan_slice,tests/scan/run.sh tsdf_slice)
 	$(call release_step,scan_top,tests/scan/run.sh tsdf_top $(CORRIDOR)/final.odb)
 	$(call release_step,xcheck,tests/xcheck/run.sh)
+	$(call release_step,shift_slice,$(SLICE_SHIFT_CHECK))
+	$(call release_step,shift_top,$(TOP_SHIFT_CHECK))
 	$(call release_step,floorplan_slice,$(SLICE_FLOORPLAN_CHECK))
 	$(call release_step,floorplan_top,$(TOP_FLOORPLAN_CHECK))
 	$(call release_step,routed_slice,$(SLICE_ROUTED_CHECK))
@@ -142,6 +149,7 @@ checks-fail:
 	$(call expect_failure,floorplan_top_pin,BREAK=pin $(TOP_FLOORPLAN_CHECK),^FLOORPLAN CHECK FAILED: port pt_valid)
 	$(call expect_failure,floorplan_top_chain,BREAK=chain $(TOP_FLOORPLAN_CHECK),^FLOORPLAN CHECK FAILED: .*(chain|scan flops))
 	$(call expect_failure,floorplan_top_aspect,BREAK=aspect $(TOP_FLOORPLAN_CHECK),^FLOORPLAN CHECK FAILED: die is 2.288:1)
+	$(call expect_failure,shift_port,BREAK=port $(SLICE_SHIFT_CHECK),^SHIFT CHECK FAILED: tsdf_slice: [0-9]+ of [0-9]+ setup and hold checks)
 	$(call expect_failure,vt,BREAK=vt $(VT_CHECK),^VT CHECK FAILED: SLVT share)
 	$(call expect_failure,vt_missing,$(subst $(SLICE)/final.odb,$(MISSING_DB),$(VT_CHECK)),^VT CHECK FAILED: cannot read)
 	$(call expect_failure,routed_slice_layer,BREAK=layer $(SLICE_ROUTED_CHECK),^ROUTED CHECK FAILED: .* above M5)

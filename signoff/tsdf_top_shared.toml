@@ -19,11 +19,13 @@ model = ["sim/fakeram_256x128.v"]
 name = "fakeram7_128x64"
 model = ["sim/fakeram7_128x64.v"]
 
+# The slice's view for both modes: its functional arcs, and its shift arcs
+# under the condition scan_en (Makefile, slice views)
 [[macro]]
 name = "tsdf_slice"
 lef = "build/tsdf_slice/tsdf_slice.lef"
 gds = "build/tsdf_slice/final.gds"
-lib = { slow = "build/tsdf_slice/tsdf_slice_slow.lib", typical = "build/tsdf_slice/tsdf_slice_typical.lib", fast = "build/tsdf_slice/tsdf_slice_fast.lib" }
+lib = { slow = "build/tsdf_slice/tsdf_slice_modes_slow.lib", typical = "build/tsdf_slice/tsdf_slice_modes_typical.lib", fast = "build/tsdf_slice/tsdf_slice_modes_fast.lib" }
 
 # scan chains are stitched after placement, so the RTL has only their ports
 [[inserted]]
