@@ -206,6 +206,17 @@ passes between the free clock and a gated branch, and the project's shift
 simulation (``tests/scan``) flushes a pattern through every chain of both
 levels.
 
+The shift constraints hold the SE pin of every scan flop at 1 and leave
+``scan_en`` itself free. ``scan_en`` is also the test enable of every clock
+gate, and a gate whose test enable is held at 1 passes no rising edge in
+the kit's Liberty. Holding the port instead leaves every register behind a
+gate untimed, 4,538 of the 6,547 scan flops of a slice. The SoC's own
+shift constraints must hold the same pins, as the hand-off's
+``tsdf_top.shift.sdc`` does. With ``scan_en`` free, shift mode also times
+``scan_en`` into the clock gates' test enables, within the same 3,000 ps
+budget. ``flow/check_shift.tcl`` fails on a scan flop or scan port
+without a setup or hold check in either level's final netlist.
+
 Power and IR drop
 -----------------
 
@@ -486,22 +497,36 @@ that read them, and refuses a source that differs from what sign-off read.
        three corners hold the same parasitics
    * - Slice LEF and Liberty
      - ``tsdf_slice.lef``, ``tsdf_slice_{slow,typical,fast}.lib``
-     - the top's sign-off timing and its macro checks; sign-off does not
-       judge the Liberty against the slice's layout, which flat timing of
-       both levels covers *(estimate where a figure rests on them)*
+     - the top's sign-off timing in both modes and its macro checks;
+       sign-off does not judge the Liberty against the slice's layout,
+       which flat timing of both levels covers *(estimate where a figure
+       rests on them)*
    * - Top LEF
      - ``tsdf_top.lef``
      - no sign-off check
    * - Top Liberty for the SoC
-     - ``tsdf_top_{slow,typical,fast}.lib``
-     - no sign-off check *(estimate: it rests on the slice's Liberty and
-       on typical-only SRAM views)*
+     - ``tsdf_top_{slow,typical,fast}.lib`` (functional),
+       ``tsdf_top_shift_{slow,typical,fast}.lib`` (scan shift)
+     - no sign-off check; ``flow/check_shift.tcl`` holds the shift files
+       to setup and hold on every ``scan_in`` bit and a clocked arc on
+       every ``scan_out`` bit *(estimate: they rest on the slice's Liberty
+       and on typical-only SRAM views)*
    * - SDC per mode
      - ``tsdf_top.{func,shift}.sdc``, ``tsdf_slice.{func,shift}.sdc``
      - their sources passed sign-off's SDC, constrained and exceptions
-       checks; the stand-alone files only the read-back in a fresh sta
-       session, with the same timing checks and worst slacks as the
-       constraints they were written from
+       checks, and the shift sources ``flow/check_shift.tcl``; the
+       stand-alone files only the read-back in a fresh sta session, with
+       the same timing checks and worst slacks as the constraints they
+       were written from
+
+The slice's Liberty serves both modes, because the top's sign-off reads
+one Liberty a corner for every mode. It holds the arcs of the functional
+view and, under the condition ``scan_en``, those of a view written from
+the shift constraints. With ``scan_en`` held at 0 it times exactly as the
+functional view, and with ``scan_en`` free, as at the top in shift mode,
+it times the arcs of both modes. The top's own flow reads the functional
+view. The top's Liberty comes as one file a mode, each written from that
+mode's constraints.
 
 Sign-off judges DRC on 366 of the top's 1,827 windows and on 68 of the
 slice's 336, which is its rule for this kit, and it found no judged marker

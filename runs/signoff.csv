@@ -14,7 +14,7 @@ tsdf_slice,period_ns,1
 tsdf_slice,power_mw,58.3631
 tsdf_slice,setup_slack_ns,0.026393
 tsdf_slice,synth_cells,29920
-tsdf_slice,timed_endpoints,29238
+tsdf_slice,timed_endpoints,29337
 tsdf_slice,wire_length_um,453055
 tsdf_top,bench_cycles,48188
 tsdf_top,bench_frame1_done_ns,7429
