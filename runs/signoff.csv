@@ -50,5 +50,5 @@ tsdf_top_corridor,period_ns,1
 tsdf_top_corridor,power_mw,263.855
 tsdf_top_corridor,setup_slack_ns,0.01058
 tsdf_top_corridor,synth_cells,52787
-tsdf_top_corridor,timed_endpoints,49026
+tsdf_top_corridor,timed_endpoints,49626
 tsdf_top_corridor,wire_length_um,1.00216e+06
