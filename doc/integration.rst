@@ -10,10 +10,11 @@ the north edge, the scan ports, and the supplies on M9. These notes give
 what the SoC team needs to place, wire, time and test the block. The port
 behaviour is specified in the interface specification, and the design in
 the specification. Figures come from the databases delivered in release
-1.1: the slice and the top built from an empty build folder (equal to
-those of commits 923aab3 and 741e1ed), the monitor corridor ECO on that
-top, which is the delivered ``tsdf_top``, and the release run of ``make
-signoff`` at commit aa0cd02 that judged the slice and the ECO. Figures
+1.2, which are release 1.1's: the slice and the top built from an empty
+build folder (equal to those of commits 923aab3 and 741e1ed), the monitor
+corridor ECO on that top, which is the delivered ``tsdf_top``, and the
+release run of ``make signoff`` at commit 42c2e5b that judged the slice
+and the ECO. Figures
 that name release 1.0 come from its run at commit f0b2f53 on the top
 before the ECO.
 
@@ -530,7 +531,7 @@ mode's constraints.
 
 Sign-off judges DRC on 366 of the top's 1,827 windows and on 68 of the
 slice's 336, which is its rule for this kit, and it found no judged marker
-on either level in the release run of ``make signoff`` at commit aa0cd02.
+on either level in the release run of ``make signoff`` at commit 42c2e5b.
 LVS passes on both levels in the same run.
 
 The SPEF files are sign-off's own extraction, copied as they are. They
@@ -587,7 +588,7 @@ of the normalizer at the top, 18 SRAM outputs in the slice.
      - +16.33
      - +16.33
 
-Figures from ``make handoff`` after the release run at commit aa0cd02:
+Figures from ``make handoff`` after the release run at commit 42c2e5b:
 every one equals sign-off's to the hundredth of a picosecond. The port
 budgets count from the register nearest the mean clock arrival, and
 sign-off's arrival procedures leave the blocks' clock pins out of that
@@ -611,8 +612,8 @@ the top's hold slack at the typical corner 10.24 ps against 8.38
 (``flow/handoff_spef.tcl`` run once with the stand-alone files in place
 of the project's constraints, on the release databases).
 
-In the release run of ``make signoff`` at commit aa0cd02 the slice and the
+In the release run of ``make signoff`` at commit 42c2e5b the slice and the
 delivered top passed ``signoff run --release``: SIGNOFF PASS with 29
 checks on ``tsdf_slice`` and 31 on ``tsdf_top_corridor``. The release
 notes give the runs and the limits that stay written down
-(Mesarthim-TSDF release 1.1, section Open items).
+(Mesarthim-TSDF release 1.2, section Open items).

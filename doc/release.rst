@@ -1,5 +1,139 @@
-Mesarthim-TSDF release 1.1
+Mesarthim-TSDF release 1.2
 ==========================
+
+Release 1.2 corrects the scan shift constraints and views of both levels.
+The RTL, the functional constraints and every database are release 1.1's,
+byte for byte. The release is commit 42c2e5b. Its ``make signoff THREADS=14
+SIGNOFF_TOP=0`` judged the slice and the delivered top with ``signoff run
+--release``, and both ended SIGNOFF PASS; ``make handoff`` then wrote the
+views and their manifest. The released top's own sign-off run was left
+out (``SIGNOFF_TOP=0``).
+
+What changed
+------------
+
+* Both shift SDCs hold the SE pins of the scan flops at 1 and leave
+  ``scan_en`` free. Held at 1 on its port, ``scan_en`` also held every
+  clock gate's test enable, and the kit's Liberty then passes no rising
+  edge through the gate. With the kit's views, 4,538 of a slice's 6,547
+  scan flops and 10,142 of the top's 11,302 had no setup or hold check in
+  shift, and the top's ``scan_out[3:0]`` none at all. Sign-off times such
+  registers with its own copy of the gate's view, so release 1.1's
+  verdicts stood, but the hand-off's shift SDC did not time them for the
+  SoC. Shift mode now also times ``scan_en`` into the clock gates' test
+  enables, 99 in a slice and 596 at the top.
+* The slice's Liberty that the top's sign-off reads holds both modes: the
+  functional view's arcs and, under the condition ``scan_en``, the arcs
+  of a view written from the shift SDC, because sign-off reads one
+  Liberty a corner for every mode. The top's flow still reads the
+  functional view, whose files are byte for byte release 1.1's.
+* The hand-off adds the top's shift Liberty at the three corners, and its
+  slice Liberty is the view for both modes.
+* ``flow/check_shift.tcl`` fails on a scan flop or scan port that has no
+  setup or hold check in shift mode with the kit's Liberty. It runs in
+  ``make signoff`` and ``make handoff``, and ``make checks-fail`` gives it
+  the old port form.
+
+The run record "Shift-mode constraints and views" has the cause and the
+check's result on the old and new files.
+
+What did not change
+-------------------
+
+The RTL, the functional constraints, the flow's stages and every
+database. The slice's views for the top's flow, the top's DEF and netlist
+and the ECO's netlist have release 1.1's checksums, and sign-off's
+functional figures are release 1.1's: setup +26.4 ps and +10.6 ps, hold
++16.3 ps and +2.1 ps at the slice and the delivered top. The number of
+timed endpoints grew by the clock gates' test enables, from 29,238 to
+29,337 at the slice and from 49,026 to 49,626 at the top, and
+``runs/signoff.csv`` was renewed for them. No limit was eased.
+
+Shift figures
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup, slow (ps)
+     - Hold, slow (ps)
+     - Hold, fast (ps)
+   * - ``tsdf_slice``, sign-off
+     - +4,781
+     - +39.8
+     - +16.3
+   * - ``tsdf_top_corridor``, sign-off
+     - +3,617.6
+     - +9.7
+     - +2.1
+   * - flat, both levels
+     - +3,617.6
+     - +9.7
+     - +2.1
+
+Databases and runs
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Source
+     - Result
+   * - ``tsdf_slice``, ``tsdf_top`` and ``tsdf_top_corridor`` final
+       databases
+     - rebuilt from an empty build folder (``make slice-final
+       THREADS=14``, ``top-final THREADS=12``, ``corridor THREADS=12``),
+       found up to date by ``make signoff`` at commit 42c2e5b; top DEF
+       and netlist md5 9e9d8452... and c02c52d0..., as in release 1.0
+     - ``SIGNOFF PASS tsdf_slice``, 29 checks, and ``SIGNOFF PASS
+       tsdf_top_corridor``, 31 checks, ``signoff run --release`` in
+       ``make signoff`` at commit 42c2e5b (635 s and 3,414 s)
+   * - Flat timing of both levels on the ECO database
+     - ``make flat-timing`` in that run
+     - passes in both modes at both corners: functional setup +10.6 ps,
+       hold +9.7 ps (slow) and +2.1 ps (fast); shift setup +3,617.6 ps,
+       hold +9.7 and +2.1 ps
+   * - Scan shift simulation, four-state, shift and own checks
+     - ``make signoff`` at commit 42c2e5b
+     - every step passes
+   * - Hand-off views
+     - ``make handoff`` after the release run
+     - 25 views and the manifest; every SPEF read back in sta at
+       sign-off's worst setup and hold to 0.01 ps
+   * - Own checks on bad input
+     - ``make checks-fail`` after the release run
+     - not finished when this note was written
+
+The run record "Shift-mode constraints and views" gives each step with
+its time.
+
+Views
+-----
+
+``make handoff`` writes into ``build/handoff/`` what release 1.1's hand-off
+held, with two changes: the slice's Liberty at each corner is its view
+for both modes, which the top's sign-off read, and the top's shift
+Liberty joins its functional one (``tsdf_top_shift_{slow,typical,fast}.lib``).
+The integration notes (Mesarthim-TSDF integration notes, section Views)
+say which check covered each view.
+
+Open items
+----------
+
+Nothing stands in ``signoff/pending``. The limits of release 1.1 below
+stay written down. The released top ``tsdf_top`` was not judged again
+under the new shift constraints (``SIGNOFF_TOP=0``), and the top's
+sign-off times the slice's functional arcs in shift mode as well as its
+shift arcs, which is pessimistic only.
+
+Release 1.1
+-----------
+
+The section below is release 1.1's note as it was issued at commit
+aa0cd02. Its shift SDC and views are replaced by release 1.2's.
 
 Release 1.1 gives the process and thermal monitor a routing corridor from
 its keep-out to the die's south edge, made as a metal-only change to
@@ -21,7 +155,7 @@ M7 in release 1.0; in release 1.1 only the grid's M7 via landings stand
 there.
 
 What changed
-------------
+~~~~~~~~~~~~
 
 * The corridor, x = 93.312 to 118.312 um, y = 0 to 58.320 um: a routing
   blockage on M7 over it, and the seven signal nets that crossed it on
@@ -43,7 +177,7 @@ What changed
   plan read the ECO's database.
 
 What did not change
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 The RTL, the constraints, the slice, and every cell, placement, the
 clock tree's cells, the pins, the outline and the supply grid of the top.
@@ -59,7 +193,7 @@ between two registers of the step router's ``g_expander[1]``. It still
 holds with the full 8 ps of hold uncertainty, so no cell was added.
 
 Databases and runs
-------------------
+~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -121,7 +255,7 @@ out, and so timed the input ports from another register; commits 3b013f5
 and aa0cd02 leave them out of the read-back and of flat timing.
 
 Views
------
+~~~~~
 
 ``make handoff`` writes into ``build/handoff/``, with a manifest that names
 each file's source and the sign-off check that judged it:
@@ -144,7 +278,7 @@ section Views) say which check covered each view. The top's LEF and
 Liberty and the stand-alone SDC are judged by no sign-off check.
 
 Open items
-----------
+~~~~~~~~~~
 
 Nothing stands in ``signoff/pending``. The monitor's connection, open in
 release 1.0, is closed by the corridor. These limits stay written down,

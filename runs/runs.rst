@@ -314,6 +314,28 @@ markers. Area is standard-cell area without taps and macros.
      - n/a (7 nets)
      - 0 (sign-off, 366 windows)
      - 10,802
+   * - `Shift-mode constraints and views <shift_mode.rst>`_
+     - 42c2e5b
+     - tsdf_slice
+     - rebuilt from an empty folder; shift SDC and views corrected,
+       ``signoff run --release``: SIGNOFF PASS
+     - +26.4 (shift +4,781)
+     - 0
+     - +16.3 (fast)
+     - 0
+     - 0 (sign-off, 68 windows)
+     - 5,785
+   * - `Shift-mode constraints and views <shift_mode.rst>`_
+     - 42c2e5b
+     - tsdf_top_corridor
+     - rebuilt from an empty folder; shift SDC and views corrected,
+       ``signoff run --release``: SIGNOFF PASS; hand-off manifest written
+     - +10.6 (shift +3,617.6)
+     - 0
+     - +2.1 (fast); flat +9.7, +2.1 (both modes)
+     - n/a
+     - 0 (sign-off, 366 windows)
+     - 10,802
 
 The workload rate and the load study that sized the router are recorded
 in `workload_rate.rst <workload_rate.rst>`_.

@@ -64,3 +64,100 @@ On the slice's final netlist (slow corner, kit Liberty)::
 
 That is 4,538 of the slice's 6,547 scan flops without a clock edge in
 shift, and ``scan_out[0]`` and ``scan_out[3]`` untimed.
+
+On the top's final netlist, with the slice's functional view and the old
+SDC, 10,142 of the top's 11,302 scan flops and its own ``scan_out[3:0]``
+had no check; with the new SDC and the view for both modes the check
+passes (11,302 scan inputs and 40 scan ports). With the new SDC and the
+slice's functional view it passes as well, since that view already has
+the slice's scan ports. The view for both modes adds ``scan_en``.
+
+The view for both modes in functional mode
+------------------------------------------
+
+Held at 0, ``scan_en`` disables every conditional arc, so the top's
+functional timing must not move. The top's timing-only sign-off run with
+the new view gave the figures of release 1.1: setup +10.6 ps and hold
++9.7 ps (slow), +189.6 and +2.1 ps (fast). The top's functional Liberty
+for the SoC, written once with this view and once with the slice's
+functional view, came out byte for byte the same (md5 35000078...).
+
+Release run
+-----------
+
+Sign-off run of 42c2e5b, 2026-12-24 21:03 UTC, on the databases built
+from an empty build folder in this session (the slice at the flow inputs
+of 44c46cf, which 42c2e5b leaves unchanged apart from the views' script,
+whose functional output is byte for byte the old one's)::
+
+    step             result   seconds
+    checkout         PASS           0
+    slice_build      PASS           2
+    top_build        PASS           3
+    corridor_build   PASS           3
+    signoff_slice    PASS         635
+    flat_timing      PASS         697
+    scan_slice       PASS          59
+    scan_top         PASS         646
+    xcheck           PASS           3
+    shift_slice      PASS          11
+    shift_top        PASS          14
+    floorplan_slice  PASS          10
+    floorplan_top    PASS          29
+    routed_slice     PASS          18
+    routed_top       PASS          71
+    corridor         PASS          98
+    vt               PASS          11
+    signoff_corridor PASS        3414
+    every step passed
+
+    SIGNOFF PASS tsdf_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tsdf_top_corridor: 31 passed; not applicable: antenna, rebuilt, faults
+
+Before these, a timing-only run of each level (``signoff run --only
+timing --record``, own ``--out``) renewed the one recorded figure that
+moved, ``timed_endpoints``, and a ``signoff run --release`` of the slice
+alone at e54666b passed with 29 checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (release 1.1)
+     - After
+   * - Scan flops with a shift check, kit Liberty, slice
+     - 2,009 of 6,547
+     - 6,547 of 6,547
+   * - Scan flops with a shift check, kit Liberty, top
+     - 1,160 of 11,302
+     - 11,302 of 11,302
+   * - Timed endpoints, slice / top (sign-off)
+     - 29,238 / 49,026
+     - 29,337 / 49,626
+   * - Shift setup, slow, slice / top (sign-off)
+     - not recorded
+     - +4,781 / +3,617.6 ps
+   * - Shift hold, slow and fast, top (sign-off)
+     - not recorded
+     - +9.7 and +2.1 ps
+   * - Flat shift hold, slow and fast
+     - +21.0 and +2.1 ps
+     - +9.7 and +2.1 ps
+   * - Functional setup and hold, both levels
+     - as after
+     - unchanged
+
+Flat shift hold at the slow corner is now the functional figure, +9.7 ps
+on the ``pg_req_`` inputs, because shift's port budgets count from the
+same register as functional mode's
+(``g_lane[3].u_lane/g_walk[2].back_stored[29]``). In release 1.1 the SDC
+was read with the gates held shut, so the mean arrival was taken over
+fewer registers. That run's logs were not kept, so its register was not
+compared.
+
+``make handoff`` then wrote 25 views. Every SPEF read back at sign-off's
+worst setup and hold to 0.01 ps, and the shift checks of both levels
+passed on the hand-off netlists and views.
+
+Not done: the released top's own sign-off run (``SIGNOFF_TOP=0``), so
+``tsdf_top`` stands on release 1.0's verdict under the old shift SDC.
