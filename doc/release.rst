@@ -105,7 +105,8 @@ Databases and runs
        sign-off's worst setup and hold to 0.01 ps
    * - Own checks on bad input
      - ``make checks-fail`` after the release run
-     - not finished when this note was written
+     - all 22 broken inputs caught, the shift check's old port form
+       (``BREAK=port``) among them
 
 The run record "Shift-mode constraints and views" gives each step with
 its time.

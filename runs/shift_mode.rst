@@ -159,5 +159,11 @@ compared.
 worst setup and hold to 0.01 ps, and the shift checks of both levels
 passed on the hand-off netlists and views.
 
+``make checks-fail`` after the hand-off caught all 22 broken inputs. The
+shift check's case read::
+
+    SHIFT CHECK FAILED: tsdf_slice: 9080 of 13110 setup and hold checks of the scan inputs (SI)
+    and scan ports are missing, first u_banks/read_data[0]$_DFF_P_/SI (max) ...
+
 Not done: the released top's own sign-off run (``SIGNOFF_TOP=0``), so
 ``tsdf_top`` stands on release 1.0's verdict under the old shift SDC.
