@@ -6,8 +6,10 @@ The RTL, the functional constraints and every database are release 1.1's,
 byte for byte. The release is commit 42c2e5b. Its ``make signoff THREADS=14
 SIGNOFF_TOP=0`` judged the slice and the delivered top with ``signoff run
 --release``, and both ended SIGNOFF PASS; ``make handoff`` then wrote the
-views and their manifest. The released top's own sign-off run was left
-out (``SIGNOFF_TOP=0``).
+views and their manifest. The released top's own sign-off run, left out
+of that run (``SIGNOFF_TOP=0``), followed it alone on the same databases
+at commit b5dc01d, which differs from 42c2e5b only in documents, and
+ended ``SIGNOFF PASS tsdf_top`` (30 checks).
 
 What changed
 ------------
@@ -125,9 +127,7 @@ Open items
 ----------
 
 Nothing stands in ``signoff/pending``. The limits of release 1.1 below
-stay written down. The released top ``tsdf_top`` was not judged again
-under the new shift constraints (``SIGNOFF_TOP=0``), and the top's
-sign-off times the slice's functional arcs in shift mode as well as its
+stay written down. The top's sign-off times the slice's functional arcs in shift mode as well as its
 shift arcs, which is pessimistic only.
 
 Release 1.1

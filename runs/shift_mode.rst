@@ -165,5 +165,12 @@ shift check's case read::
     SHIFT CHECK FAILED: tsdf_slice: 9080 of 13110 setup and hold checks of the scan inputs (SI)
     and scan ports are missing, first u_banks/read_data[0]$_DFF_P_/SI (max) ...
 
-Not done: the released top's own sign-off run (``SIGNOFF_TOP=0``), so
-``tsdf_top`` stands on release 1.0's verdict under the old shift SDC.
+The released top's own run, left out of ``make signoff``
+(``SIGNOFF_TOP=0``), followed alone at commit b5dc01d (documents only
+since 42c2e5b), on 14 cores::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS tsdf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its fast-corner hold is +7.8 ps, as in release 1.0, since the corridor
+ECO's rerouted clock nets are not in it.
