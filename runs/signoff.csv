@@ -32,7 +32,7 @@ tsdf_top,period_ns,1
 tsdf_top,power_mw,263.855
 tsdf_top,setup_slack_ns,0.01058
 tsdf_top,synth_cells,52787
-tsdf_top,timed_endpoints,49026
+tsdf_top,timed_endpoints,49626
 tsdf_top,wire_length_um,1.00214e+06
 tsdf_top_corridor,bench_cycles,48188
 tsdf_top_corridor,bench_frame1_done_ns,7429
