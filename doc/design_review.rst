@@ -50,7 +50,7 @@ First review
        frame f, and the event carries no frame.
      - medium
      - Every event carries slice and frame, and FRAME_DONE of f follows
-       every failure of f.
+       the failures of every point of f.
      - ``overflow``
    * - R5
      - At weight 63 the index w+1 wraps to entry 0 of a 64-entry table.

@@ -178,7 +178,7 @@ for as long as it likes: steps and paging go on, failures beyond a slice's
 small queue are dropped and counted in the next FRAME_DONE, and the
 ingress holds ``pt_ready`` low on a FRAME_END once four frames are
 outstanding. Events of one slice keep their order, and a frame's
-FRAME_DONE follows all of its failures.
+FRAME_DONE follows the failures of every point of that frame.
 
 Scan
 ----

@@ -104,9 +104,13 @@ FRAME_END    4     frame [75:60]
 Reset values: voxel size 50 mm, band 384 (3 voxels), weight cap 63, origin
 (0, 0, 0), frame 0.
 
-A frame is a FRAME_START, the points that follow, and a FRAME_END. The
-frame numbers of FRAME_START and FRAME_END are carried as given and are
-not checked against each other.
+A frame is a FRAME_START, the points that follow, and a FRAME_END. A
+point accepted after a FRAME_END and before the next FRAME_START belongs
+to no frame. Its FAIL events carry the frame of the last FRAME_START (0
+if none has been accepted since reset) and may leave after that frame's
+FRAME_DONE, and its dropped failures are counted in the FRAME_DONE of the
+next FRAME_END. The frame numbers of FRAME_START and FRAME_END are carried
+as given and are not checked against each other.
 
 Order of processing
 -------------------
@@ -345,9 +349,9 @@ Where requests meet
   reflect points several hundred packets apart in arrival order. Within
   one slice every rule above holds unchanged.
 * Events of one slice leave in order. Events of different slices may leave
-  in any order. A frame's FRAME_DONE leaves after every failure event of
-  that frame, but a FAIL of a later frame may leave before it, from any
-  slice, including one that has already passed the FENCE.
+  in any order. A frame's FRAME_DONE leaves after the FAIL events of every
+  point of that frame, but a FAIL of a later point may leave before it,
+  from any slice, including one that has already passed the FENCE.
 * A reset cancels every request, and its response may be cut off. The hub
   may accept ``pg_wr_`` beats ahead of their LOAD request, and a reset
   loses them too, so every LOAD without a complete response is sent again
